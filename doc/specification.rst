@@ -1,0 +1,845 @@
+==========================
+Bromyard-HDN specification
+==========================
+
+Bromyard-HDN is the hit dispatcher network of the track-trigger chip. It
+takes hits from eight link receiver lanes, one lane per detector layer, looks
+each hit up in its layer's table, and sends it through a six-level tree of
+splitter-router nodes to every engine port whose tile its span reaches. There
+are 64 engine ports, one for each 4x4-cell tile of the 32x32 parameter grid.
+End-of-event markers reach every port, behind all hits of their event.
+
+The block is built in sky130hd at 80 MHz as two levels:
+
+* ``hdn_top`` holds the lane input stages, the eight table SRAMs with their
+  lookup stages, network levels 1 and 2, the feed stages and the AXI4-Lite
+  registers.
+* Four copies of the hardened partition ``hdn_quadrant``
+  (``u_quadrant_0`` to ``u_quadrant_3``, west to east) hold levels 3 to 6 and
+  16 engine ports each. The copies are one netlist and have no position
+  input.
+
+Port lists, register map, handshakes and reset behaviour at the pins are
+given in the Bromyard-HDN interface specification. This document gives the
+rules inside the block, the floorplan, clocking and budgets.
+
+
+Words and the parameter grid
+============================
+
+A lane transfer with ``hit_eoe`` low carries a hit. A transfer with
+``hit_eoe`` high is an end-of-event marker whose tag is in data bits 4:0.
+
+.. list-table:: Hit word (28 bits)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - use
+   * - 27:25
+     - layer
+     - carried, not used for routing
+   * - 24:15
+     - x
+     - x[9:5] forms the table index
+   * - 14:5
+     - y
+     - y[9:6] forms the table index
+   * - 4:0
+     - tag
+     - event tag
+
+The table index is {x[9:5], y[9:6]}, nine bits. Lane n always reads table n,
+whatever its layer field holds.
+
+.. list-table:: Table word (32 bits)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 4:0
+     - col_lo
+   * - 9:5
+     - col_hi
+   * - 14:10
+     - row_lo
+   * - 19:15
+     - row_hi
+   * - 31:20
+     - stored, not used
+
+The four bounds give the span of grid cells that a hit can reach. A span with
+lo > hi on either axis is empty. Such a hit reaches no port. It is counted as
+accepted on its lane and dropped at the first node.
+
+The lane input stage keeps only the tag of a marker. A marker therefore
+leaves an engine port with ``eng_data[27:5]`` = 0 and ``eng_data[4:0]`` equal
+to its tag. A hit leaves every port it reaches with its 28-bit word
+unchanged.
+
+Grid cell (col, row) lies in tile column c = col[4:2] and tile row
+r = row[4:2]. The tile's port index is the Morton order
+t = {c[2], r[2], c[1], r[1], c[0], r[0]}. The quadrant is q = t[5:4] and the
+port inside the quadrant is p = t[3:0]. The order follows the tree, so each
+partition owns 16 consecutive ports, and ports rise from west to east along
+the north edge.
+
+
+Network
+=======
+
+Each level splits one axis at one bit of the grid coordinate.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 10 15 15 60
+
+   * - level
+     - split
+     - where
+     - nodes
+   * - 1
+     - col bit 4
+     - top
+     - four 2x2 nodes, node k takes lane 2k on input 0 and lane 2k+1 on
+       input 1
+   * - 2
+     - row bit 4
+     - top
+     - four 2x2 nodes W0, W1, E0, E1
+   * - 3
+     - col bit 3
+     - partition
+     - one dual splitter
+   * - 4
+     - row bit 3
+     - partition
+     - two dual splitters
+   * - 5
+     - col bit 2
+     - partition
+     - four dual splitters
+   * - 6
+     - row bit 2
+     - partition
+     - eight 2x2 nodes, one per 4x8-cell region
+
+Level 2 takes the low (west) outputs of level-1 nodes 0 and 1 into W0 and of
+nodes 2 and 3 into W1. E0 and E1 take the high (east) outputs in the same way.
+The level-2 outputs feed the partitions as follows.
+
+.. list-table:: Level 2 to the partitions
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - partition
+     - quadrant lane 0
+     - quadrant lane 1
+   * - ``u_quadrant_0``
+     - W0 low
+     - W1 low
+   * - ``u_quadrant_1``
+     - W0 high
+     - W1 high
+   * - ``u_quadrant_2``
+     - E0 low
+     - E1 low
+   * - ``u_quadrant_3``
+     - E0 high
+     - E1 high
+
+Quadrant lane 0 of every partition carries hit lanes 0 to 3, and quadrant
+lane 1 carries hit lanes 4 to 7. Inside the partition the two lanes stay
+apart through levels 3 to 5. Each level-6 node takes quadrant lane 0 on
+input 0 and quadrant lane 1 on input 1, and its outputs are the two tile
+ports of its region (row bit 2 low, then high).
+
+
+Node rules
+==========
+
+Split and clip
+--------------
+
+A node with split bit b on its axis sends a hit to its low output when
+lo[b] = 0 and to its high output when hi[b] = 1. On the low output a high
+bound with hi[b] = 1 is clipped to all ones below bit b. On the high output a
+low bound with lo[b] = 0 is clipped to zero below bit b. Bit b is then dropped
+from the bounds that are passed on, so the partition receives 4-bit bounds
+relative to its quadrant. Every node drops a hit whose span is empty on
+either axis.
+
+2x2 nodes (levels 1, 2 and 6)
+-----------------------------
+
+A 2x2 node has two input FIFOs of ``NODE_FIFO_DEPTH`` entries and two
+outputs.
+
+* A hit at a FIFO head needs the set of outputs that its span reaches. It
+  moves only when every output in that set can take it in this cycle, and
+  then it is written to all of them at once (atomic multicast).
+* Two hit heads whose sets are disjoint move in the same cycle.
+* Two hit heads whose sets share an output are arbitrated round robin among
+  the heads that are able to move. The pointer passes to the other input
+  after each such choice. A head that cannot move never blocks the other.
+* A node decides from its FIFO heads and writes the next level's FIFOs in the
+  same cycle.
+
+Markers at a 2x2 node follow three rules.
+
+* A marker head waits while the other input's head is a hit, and the hit
+  moves as usual. A marker head also waits while the other FIFO is empty.
+* When both heads are markers with equal tags, both are popped in one cycle
+  and one marker is written to both outputs. This needs both outputs able to
+  take it.
+* When both heads are markers with different tags, the older one is popped
+  and dropped. With d = (tag1 - tag0) mod 32, input 0's marker is older for d
+  from 1 to 16 and input 1's marker is older for d from 17 to 31. Assigning a
+  difference of 16 to input 0 means that no pair of tags can hang a node.
+
+Every port therefore sees one marker per event, behind every hit of that
+event from all eight lanes.
+
+Dual splitters (levels 3 to 5)
+------------------------------
+
+A dual splitter carries the two quadrant lanes side by side, with one input
+FIFO per lane, and never mixes them. Each lane copies a hit to every half
+that its span reaches, atomically as above, and copies a marker to both
+halves of its own lane. A quadrant therefore keeps two hits per cycle down to
+level 6.
+
+FIFOs, buffers and engine ports
+-------------------------------
+
+Every FIFO and buffer, the lane buffer and feed stage included, holds two
+entries at least, and its ready (not full) depends on its own state only.
+Each engine port has a two-entry output buffer. ``eng_valid``, ``eng_eoe``
+and ``eng_data`` come straight from flops, and ``eng_ready`` reaches only
+control flops.
+
+
+Lane input stage
+================
+
+Each lane has a two-entry input buffer with a registered ``hit_ready``.
+In normal operation it passes hits and markers to its lookup stage in order.
+
+Lead limit
+----------
+
+Each lane counts the markers that it has passed into the network since it
+last started passing traffic. A lane holds ``hit_ready`` low while it has
+passed 15 more markers than the lane that has passed fewest. No two lanes are
+then ever more than 15 events apart, inside the block or at its inputs, which
+keeps every marker pair at a node within the range where the modulo-32 age
+test is correct.
+
+Alignment after a core reset
+----------------------------
+
+After every core reset, power-up included, the lanes are brought back into
+step before any traffic enters the network.
+
+#. Each lane accepts and discards every transfer up to and including its
+   first marker. That marker's tag is the lane's position p.
+#. The lane then holds ``hit_ready`` low until every lane has a position.
+#. The target T is the newest position, the p_i for which (p_i - p_j) mod 32
+   is 0 to 15 for every j.
+#. A lane whose position is T starts passing traffic. A lane whose position
+   is older keeps accepting and discarding every transfer up to and
+   including the first marker whose tag is T or newer ((tag - T) mod 32 in 0
+   to 15), and then starts passing traffic.
+
+Every lane's first event into the network is then T+1, no hit of an older
+event enters it, and repeated resets cannot widen the gap between lanes. The
+marker counts of the lead limit start at zero when a lane starts passing
+traffic.
+
+Each lane's first event after a core reset is used only for alignment, so a
+sender that wants no loss sends a lone marker first. No traffic flows until
+every lane has sent a marker. The lane hit counters count every hit accepted
+at the lane port, discarded or not.
+
+
+Lookup and credit rule
+======================
+
+The lookup stage of lane n reads table n through SRAM port 1 and writes the
+hit with its bounds into the lane's level-1 FIFO. A marker needs no read and
+takes the same slot as a read would.
+
+The lookup issues only when its level-1 FIFO will have a free entry at the
+next edge:
+
+   occupancy + reads in flight - pop by the level-1 node in this cycle
+   < ``NODE_FIFO_DEPTH``
+
+Counting the pop of the current cycle lets two entries sustain one hit per
+cycle, and a stalled lane never loses a bound. This pop-to-issue path is the
+only place where a ready depends on the next level's decision, and it stays
+inside one row of the lookup street.
+
+The lookup does not issue in a cycle in which an AXI write takes port 0 of
+its table, so port 1 never reads a word that port 0 is writing.
+
+
+Latency
+=======
+
+Latency is counted in core clock edges from the edge of the lane transfer
+(E0), with no other traffic and every engine ready.
+
+.. list-table:: Latency of one hit
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - E0
+     - hit in the lane input buffer
+   * - E1
+     - SRAM port 1 takes the address
+   * - E2
+     - hit and bounds written into the level-1 FIFO (read data valid after
+       the falling edge between E1 and E2)
+   * - E3
+     - level-2 FIFO
+   * - E4
+     - feed stage
+   * - E5
+     - level-3 FIFO
+   * - E6
+     - level-4 FIFO
+   * - E7
+     - level-5 FIFO
+   * - E8
+     - level-6 FIFO
+   * - E9
+     - port output register, ``eng_valid`` high
+   * - E10
+     - port transfer
+
+That is 10 cycles against the specification's limit of 11. The feed stage
+is the one cycle beyond the node levels, and it carries each lane across the
+die to its partition. The testbench prints ``FIGURE latency_cycles N``, the
+largest latency counted this way over hits sent into an empty network, and
+the limit holds it at 11 or less.
+
+
+Rate
+====
+
+With no two hits on one node output, the network accepts eight lane
+transfers per cycle and each engine port delivers at most one per cycle.
+Because a node holds a lane behind its marker until the partner lane's marker
+arrives, each event runs at the pace of its longest lane. The rate claim is
+therefore made for equal per-lane event lengths.
+
+The workload run of the testbench prints ``FIGURE lane_rate R``. R is the
+number of lane transfers per cycle summed over the eight lanes, markers
+included, over a window of at least 1,000 cycles, with equal per-lane event
+lengths and no two hits on one node output. The limit holds R at 7.9 or
+more.
+
+
+Buffering and event skew
+========================
+
+Node FIFO depth sets burst tolerance, not rate. Ahead of the first marker
+merge, a lane can run ahead of its partner by its lane buffer (2 entries),
+its read in flight (1) and its level-1 FIFO (``NODE_FIFO_DEPTH``), which is 5
+entries at depth 2. When per-lane event lengths differ by more than that
+slack, the shorter lane stalls at its marker and the total rate falls below
+eight per cycle. Order and delivery stay correct at any skew. A lane that is
+stalled keeps its hit in the lane buffer for as long as the engines stall.
+
+
+Tables and AXI4-Lite
+====================
+
+The eight tables are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros behind the
+wrapper ``hdn_table_ram``. Port 1 serves the lookup and port 0 serves AXI
+writes. Tables are written over AXI and never read back over it, because
+read-back would add 256 wires through the SRAM channels for no function that
+the trigger needs. The tables keep their contents through every reset and
+are undefined after power-up.
+
+The AXI4-Lite slave (``hdn_axi_regs``) handles one access at a time. It
+writes table words, reads the eight 32-bit lane hit counters and clears them.
+Each counter counts hits (not markers) accepted on its lane, and wraps. The
+register map and the outcome of every access that meets a lookup or a count
+are given in the Bromyard-HDN interface specification.
+
+
+Clocking
+========
+
+The block has two related clocks and no asynchronous clock.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 12.5 ns
+     - core, every network register and the SRAMs
+   * - ``s_axi_aclk``
+     - 25 ns
+     - AXI4-Lite slave, ``clk`` divided by two outside the block, rising
+       edges aligned at the pins
+
+Every ``s_axi_aclk`` rising edge is also a ``clk`` rising edge. The two
+domains are timed together, so crossings are timed paths without
+synchronizers. Table write requests, clear requests and counter reads cross
+with a four-phase request and done handshake. A crossing path in either
+direction is timed over one ``clk`` period of 12.5 ns, which is its worst
+case. In shift mode both clocks run at 40 ns.
+
+The top clock is a designed structure, not the stock tree.
+
+* A trunk from the ``clk`` pin gives one tap to each partition's clock pin,
+  the feed band, each half of the lookup street, the lane input stages and
+  the AXI strip.
+* Partition taps lead the others by the partition's own insertion delay,
+  read from its timing view.
+* The SRAMs' ``clk0`` and ``clk1`` hang on the register tree of their street
+  half, not on a separate macro tree.
+* The ``s_axi_aclk`` tree in the AXI strip is built to the insertion delay of
+  the strip's ``clk`` tap, because the crossing paths assume aligned edges.
+
+The skew target is 0.4 ns across both levels, against the specification's
+limit of 0.8 ns. The project's flat timing script measures it at every
+corner.
+
+
+Resets
+======
+
+Both resets are active low and synchronous in assertion and release.
+
+* ``rst_n`` passes through ``hdn_reset_sync`` (two plain flops, no
+  asynchronous pin) and then two pipeline flops, four stages in all. Every
+  core register at the top and the ``rst_n`` of all four partitions take the
+  last stage, so the whole core domain enters and leaves reset at the same
+  edge. The partitions use their ``rst_n`` without further registering.
+* ``s_axi_aresetn`` passes through its own ``hdn_reset_sync`` of two flops
+  in the ``s_axi_aclk`` domain and reaches the AXI registers directly.
+
+No asynchronous clear can then land in a setup window, and a value shifted
+into a synchronizer during scan shift clears nothing. Each domain sees the
+other's reset state only through timed paths. Only control state takes a
+reset. Data flops have none.
+
+A core reset empties every FIFO and buffer, clears the counters and restarts
+lane alignment. An AXI access that has already been accepted is kept through
+a core reset. The edge counts, the minimum lengths and the behaviour of each
+reset alone at the pins are given in the Bromyard-HDN interface
+specification.
+
+
+Clock gating and scan
+=====================
+
+Every FIFO entry and buffer entry (lane buffer, level-1 and level-2 FIFOs,
+feed stage, partition FIFOs and engine port buffer) and every AXI holding
+register is written through its own clock gate. The gate is
+``hdn_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_2``, and its test enable
+is ``scan_en``. Pointers, counters and state machines are plain flops.
+Registers otherwise have no enable muxes.
+
+The block has full scan. Flops are swapped for scan flops after the
+floorplan and stitched by location after the first global placement. Scan
+shift bypasses the synchronous resets through the scan input of each flop,
+so no reset needs a test bypass. No chain mixes clocks, so no lockup latch is
+needed.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - count
+     - pins at the top
+   * - each partition
+     - ``clk``
+     - 4
+     - ``scan_in``/``scan_out`` [4q+3:4q] for ``u_quadrant_q``
+   * - top core
+     - ``clk``
+     - 4
+     - [19:16]
+   * - top AXI
+     - ``s_axi_aclk``
+     - 1
+     - [20]
+   * - total at the top
+     -
+     - 21
+     - [20:0]
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1,
+both clocks at 40 ns).
+
+
+Floorplan
+=========
+
+The sizes below are first-cut values in um. The partition height is resized
+from the first synthesis.
+
+Die and notch
+-------------
+
+The die bounding box is 2,400 x 2,520. The link receiver block takes the
+south-west notch, x below 600 and y below 840, which is a quarter of the
+width and a third of the height. The die is the notched polygon with corners
+(600, 0), (2400, 0), (2400, 2520), (0, 2520), (0, 840) and (600, 840). The
+floorplan is initialized with that polygon as the die area.
+
+Partition row
+-------------
+
+The partition is 560 wide because its north edge carries 16 ports of 31
+signals, 496 pins at about 1.13 um pitch. Its height comes from the cell area
+after the scan swap, with taps, the clock tree and repair buffers added, so
+that the final placed utilization is 50%. We plan 560 x 450 until the first
+synthesis gives the area.
+
+The four partitions stand in one row along the north edge, all in R0 so that
+one pin order serves every position.
+
+.. list-table:: Partition positions
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - instance
+     - x
+     - y
+   * - ``u_quadrant_0``
+     - 20 to 580
+     - 2,060 to 2,510
+   * - ``u_quadrant_1``
+     - 610 to 1,170
+     - 2,060 to 2,510
+   * - ``u_quadrant_2``
+     - 1,200 to 1,760
+     - 2,060 to 2,510
+   * - ``u_quadrant_3``
+     - 1,790 to 2,350
+     - 2,060 to 2,510
+
+The channels between partitions are 30 wide, the specification's limit. The
+margins are 20 at the west edge, 50 at the east edge and 10 to the north
+edge. Engine pins sit on the partition's north edge in port order, on met2
+and met4, and each top-level engine pin lies directly above its partition
+pin. The lane pins sit on the partition's south edge.
+
+SRAM columns and rows
+---------------------
+
+The SRAM is 683.1 x 416.54. The eight SRAMs form two columns of four.
+
+* The west column spans x from 680 to 1,363.1 in R0. The east column spans
+  x from 1,563 to 2,246.1 and is mirrored (MY). The port-1 side of every SRAM
+  then faces the lookup street between the columns, which is 199.9 wide.
+* The rows are 483 apart (70 times 6.9) starting at y = 18.96. Every SRAM
+  north edge is then 0.8 above a multiple of the 6.9 routing grid, an offset
+  that routed cleanly, while offsets of 2.5 and 3.6 overflowed (the sign-off
+  tool's notes on closing, section sky130hd at size). A pitch of exactly
+  70 grid steps keeps the offset equal in every row.
+* The channels between rows are 66.46 high.
+
+.. list-table:: SRAM rows
+   :header-rows: 1
+   :widths: 15 25 20 40
+
+   * - row
+     - y
+     - north edge
+     - lanes served
+   * - 0
+     - 18.96 to 435.50
+     - 63 x 6.9 + 0.8
+     - 4 and 5
+   * - 1
+     - 501.96 to 918.50
+     - 133 x 6.9 + 0.8
+     - 6 and 7
+   * - 2
+     - 984.96 to 1,401.50
+     - 203 x 6.9 + 0.8
+     - 0 and 1
+   * - 3
+     - 1,467.96 to 1,884.50
+     - 273 x 6.9 + 0.8
+     - 2 and 3
+
+Each row holds the two tables of one lane pair, one in each column.
+
+Lookup street and feed band
+---------------------------
+
+The street (x from 1,363.1 to 1,563) holds, row by row, the lookup stages and
+the level-1 node of the row's lane pair. Port-1 read data leaves each SRAM's
+north edge and runs along the channel above its row into the street.
+
+The feed band (y from 1,890 to 2,050) lies across the north end of the street
+and below the partition row. It holds the four level-2 nodes and the eight
+feed stages. The street then carries only the level-1 outputs north, eight
+outputs of 49 nets (28 hit bits, 18 bound bits, valid, end of event and
+ready), 392 nets in all. Its met2 (0.46 pitch) and met4 (0.92 pitch) give
+about 650 vertical tracks over 200. Each feed runs registered along the band
+to its partition's south-edge pins, up to 1.2 mm for ``u_quadrant_0``.
+
+Lane entry and the west arm
+---------------------------
+
+Hits enter on the notch's two inner edges. Lanes 0 to 3 enter on the notch's
+north edge and lanes 4 to 7 on its east edge. Each lane pair reaches the
+street through the channel above its own row, so no channel carries more
+than one pair.
+
+* Lanes 4 and 5 are captured in the 80 wide strip between the notch's east
+  edge and the west SRAM column and run through channel 0/1.
+* Lanes 6 and 7 are captured at the notch's inner corner and run through
+  channel 1/2.
+* Lanes 0 and 1 are captured in the west arm above the notch and run through
+  channel 2/3.
+* Lanes 2 and 3 are captured in the west arm and run along the feed band.
+
+The west arm (x below 680, y from 840 to the feed band) holds only the lane
+input stages of lanes 0 to 3. Its remaining area is the cost of the notch's
+proportions against 683 wide SRAMs, and we leave it free for later changes.
+
+AXI strip
+---------
+
+The AXI strip is 153.9 wide, from x = 2,246.1 to the east edge, east of the
+SRAMs. It holds the AXI slave, the counters (fed by one accept pulse per
+lane) and the port-0 write bus, which runs to the SRAMs through the channels
+between rows. AXI4-Lite, ``clk``, ``rst_n``, ``s_axi_aclk``,
+``s_axi_aresetn`` and the scan pins enter on the east edge.
+
+Routing layers
+--------------
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - level
+     - signals
+     - power
+   * - ``hdn_quadrant``
+     - met1 to met4
+     - met1 rails, met4 straps (the supply pins)
+   * - ``hdn_top``
+     - met1 to met5
+     - met4 straps up and met5 straps across
+
+Power grid and IR drop
+----------------------
+
+At the top, met4 straps run up and met5 straps run across over the
+standard-cell areas, and only met5 runs over the SRAMs and the partitions.
+Over an SRAM the met5 straps meet its met4 supply stripes. Over a partition
+they meet the partition's met4 straps, which are its supply pins. The top is
+fed at the ends of its met5 straps on the east and west edges, where the chip
+grid joins, and not over every strap. South of y = 840 the straps begin at
+the notch's east edge.
+
+The static drop limit of 3% per rail is shared out between the levels,
+because their drops add.
+
+.. list-table:: IR drop split
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - share
+     - run
+   * - ``hdn_top``
+     - 2.0%
+     - top grid, with the power of the top's cells, the SRAMs (8 mW each)
+       and the four partitions
+   * - ``hdn_quadrant``
+     - 1.0%
+     - partition grid from its met4 pins
+
+The partitions' current flows through the top's met5 straps, so the top's
+drop run counts the partitions' power as well as its own.
+
+
+Budgets
+=======
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - budget
+   * - core period
+     - 12.5 ns at ss_100C_1v60, 0.375 ns setup and 0.05 ns hold
+       uncertainty, 5% derate, hold also at ff_n40C_1v95
+   * - hit lanes
+     - 4.4 ns input delay, 4.4 ns output delay on ``hit_ready``
+   * - engine ports
+     - 5.0 ns output delay, 5.0 ns input delay on ``eng_ready``
+   * - AXI4-Lite
+     - 11.3 ns input and output delay against 25 ns
+   * - other ports
+     - 5.0 ns in ``func``, 16 ns of 40 ns in ``shift``
+   * - drivers and loads
+     - ``sky130_fd_sc_hd__buf_2`` on inputs, 10 fF on outputs
+   * - node hop
+     - about 5 ns for the node's logic (see below)
+   * - lookup read
+     - about 4.7 ns from SRAM read data to the level-1 FIFO, estimated (see
+       below)
+   * - partition ports
+     - one budget set for all four copies (see below)
+
+Node hop
+--------
+
+A hop reads the FIFO heads, decides, clips, muxes and writes the next
+level's FIFO in one cycle. The longest hop runs from level 1 in row 0 to
+level 2 in the feed band, about 2 mm one way. Buffered met3 costs about
+0.5 ns a mm at the slow corner, so the ready coming back and the data going
+out cost about 1 ns each. We budget about 5 ns for the node's logic. The rest
+of the period covers clock-to-output, setup, uncertainty and the 5% derate
+with margin for repair.
+
+Lookup read
+-----------
+
+The SRAM takes the address at E1 and gives read data after the falling edge
+6.25 ns later. Its Liberty view is typical-only (1.8 V, 25 C), with read data
+0.38 to 0.53 ns after the falling edge and an address setup of 0.10 ns. At
+the slow corner we derate the SRAM's arcs by the typical-to-slow delay ratio
+of the standard cells, measured from the cell libraries, not by a flat 10%.
+
+We measured the ratio as the mean over nine common cells (inv_2, buf_2,
+nand2_2, nor2_2, a21oi_2, o21ai_2, mux2_2, xor2_2 and the clock-to-output of
+dfxtp_1) of the delay at the middle point of each table, ss_100C_1v60 over
+tt_025C_1v80. It is 2.18, from 2.10 to 2.26 across the cells, and we apply
+2.2.
+
+Derated, read data arrives about 1.2 ns after the falling edge. With 0.375 ns
+of setup uncertainty, about 4.7 ns remain for the wire along the channel and
+the write into the level-1 FIFO. The derated address setup is about 0.23 ns
+on the pop-to-issue path. Every figure on these paths rests on the
+typical-only model and is an estimate.
+
+
+Partition budget set
+====================
+
+The partition's port budgets are derived from the top floorplan, which fixes
+where each partition pin is driven and read. The lane pins face the feed
+stages along the feed band, and the engine pins lie below the top-level
+engine pins. There is one budget set for all four copies, and every copy must
+meet it in flat timing with extracted parasitics across both levels. The
+flow fills in this table.
+
+.. list-table:: Partition port budgets (not yet derived)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``lane_valid``, ``lane_eoe``, ``lane_hit``, ``lane_span``
+     - ``clk``
+     - not yet derived
+     -
+   * - ``lane_ready``
+     - ``clk``
+     -
+     - not yet derived
+   * - ``eng_valid``, ``eng_eoe``, ``eng_data``
+     - ``clk``
+     -
+     - not yet derived
+   * - ``eng_ready``
+     - ``clk``
+     - not yet derived
+     -
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (shift)
+     - ``clk``
+     - not yet derived
+     - not yet derived
+
+
+Planned size
+============
+
+We plan 15,000 cells per level. A count from the unit list gives about 7,000
+per partition and 8,000 at the top before taps and repair buffers, so the
+first synthesis corrects the plan. The limits set ``cells`` to 30,000,
+because synthesis settings alone move the count by half and the size check
+allows 1.5 times the setting. ``NODE_FIFO_DEPTH`` is 2 as planned, and 3 is
+allowed once the first synthesis gives the area. It takes one value for every
+node.
+
+.. list-table:: Size after the first synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - planned
+     - measured
+   * - ``hdn_quadrant`` cells
+     - 15,000
+     - to be measured
+   * - ``hdn_top`` cells
+     - 15,000
+     - to be measured
+   * - ``NODE_FIFO_DEPTH``
+     - 2
+     - to be measured
+
+
+Protocol models
+===============
+
+The marker merge, atomic multicast and backpressure are the block's ordering
+rules. They are model-checked in Murphi with ``make model``, in two models.
+
+* ``model/hdn_messages.m`` models the messages, with two lanes, one 2x2 node
+  and two downstream nodes, FIFO depths 1 and 2, two events and a core reset
+  step in mid-event. A message that a state does not expect is an error.
+* ``model/hdn_node_cycle.m`` models a 2x2 node with the lookup credit count
+  cycle by cycle.
+
+Each checks delivery to exactly the ports that a span reaches, order behind
+markers, freedom from deadlock, and that the lanes are back in step after a
+reset. Their results, what each model leaves out and what their writing
+decided are to be recorded here.
+
+
+Known risks
+===========
+
+* The lookup read path rests on a typical-only SRAM model, so its slack at
+  the slow corner is an estimate.
+* The channels between SRAM rows carry port-1 data, the port-0 write bus and
+  one lane pair each. Global route must show no overflow there before
+  detailed routing.
+* The feed runs to ``u_quadrant_0`` and ``u_quadrant_3`` are the longest
+  registered paths at the top. The latency bound leaves one spare cycle for
+  them.
+* The top's clock trunk must match the partitions' insertion delay for both
+  skew and hold.
+* 1,984 engine-port signals on the north edge and the lane feeds into each
+  partition cross an L-shaped top area with SRAM blockages.
+* A core reset costs each lane its first event, which is used for alignment.
