@@ -1,0 +1,80 @@
+// Table lookup of one lane, from the lane buffer head into the level-1 FIFO.
+module hdn_lookup
+  import hdn_pkg::*;
+#(
+  localparam int COUNT_W = $clog2(NODE_FIFO_DEPTH + 1),
+  localparam int SPAN_W  = 4 * BOUND_W
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // LANE BUFFER HEAD
+  input  logic                    head_valid,
+  input  logic                    head_eoe,
+  input  logic [HIT_W-1:0]        head_data,
+  output logic                    head_pop,
+
+  // TABLE READ PORT
+  input  logic                    table_write,    // the register write takes port 0 this cycle
+  output logic                    read_enable,
+  output logic [TABLE_ADDR_W-1:0] read_addr,
+  input  logic [TABLE_DATA_W-1:0] read_data,
+
+  // LEVEL-1 FIFO
+  input  logic [COUNT_W-1:0]      fifo_count,
+  input  logic                    fifo_pop,
+  output logic                    fifo_push,
+  output logic                    fifo_eoe,
+  output logic [HIT_W-1:0]        fifo_hit,
+  output logic [SPAN_W-1:0]       fifo_span      // col_lo, col_hi, row_lo, row_hi from bit 0
+);
+
+  logic               flight_valid_q;
+  logic               flight_eoe_q;
+  logic [HIT_W-1:0]   flight_hit_q;
+
+  logic [COUNT_W:0]   fifo_level_next;
+  logic               credit;
+  logic               issue;
+
+  logic [TABLE_DATA_W-SPAN_W-1:0] unused_table_bits;
+
+  // CREDIT
+  // The FIFO must have room at the edge after next, when this read lands.
+  // Counting the node's pop of this cycle keeps one hit per cycle with two
+  // entries, at the cost of a path from the node's decision to the issue.
+  assign fifo_level_next = {1'b0, fifo_count} + {{COUNT_W{1'b0}}, flight_valid_q} - {{COUNT_W{1'b0}}, fifo_pop};
+  assign credit          = (fifo_level_next < (COUNT_W+1)'(NODE_FIFO_DEPTH));
+
+  // ISSUE
+  // Port 1 never reads in the cycle in which port 0 writes the same table.
+  assign issue       = head_valid & credit & ~table_write;
+  assign head_pop    = issue;
+  assign read_enable = issue & ~head_eoe;
+  assign read_addr   = {head_data[HIT_X_LSB+5 +: 5], head_data[HIT_Y_LSB+6 +: 4]};
+
+  // FLIGHT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid_q <= 1'b0;
+    end else begin
+      flight_valid_q <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_eoe_q <= head_eoe;
+    flight_hit_q <= head_data;
+  end
+
+  // FIFO WRITE
+  // The read data is valid only after the falling edge, so it goes straight
+  // to the FIFO entries and nowhere else.
+  assign fifo_push = flight_valid_q;
+  assign fifo_eoe  = flight_eoe_q;
+  assign fifo_hit  = flight_hit_q;
+  assign fifo_span = read_data[SPAN_W-1:0];
+
+  assign unused_table_bits = read_data[TABLE_DATA_W-1:SPAN_W];
+
+endmodule
