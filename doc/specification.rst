@@ -260,8 +260,7 @@ traffic.
 
 Each lane's first event after a core reset is used only for alignment, so a
 sender that wants no loss sends a lone marker first. No traffic flows until
-every lane has sent a marker. The lane hit counters count every hit accepted
-at the lane port, discarded or not.
+every lane has sent a marker.
 
 
 Lookup and credit rule

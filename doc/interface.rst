@@ -1,0 +1,637 @@
+======================
+Bromyard-HDN interface
+======================
+
+This note gives what is seen at the pins of ``hdn_top`` and of the partition
+``hdn_quadrant``, fully enough to verify from. Word formats, network rules
+and port delays are in the Bromyard-HDN specification.
+
+Every signal is active high except ``rst_n`` and ``s_axi_aresetn``. A
+transfer on a valid/ready pair takes place at a rising edge of its clock at
+which both are high.
+
+
+Ports of hdn_top
+================
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 12.5 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, sampled synchronously
+   * - ``s_axi_aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 25 ns, ``clk`` divided by two outside the block with
+       rising edges aligned at the pins
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - AXI reset, active low, sampled synchronously
+
+.. list-table:: Hit lanes (n = 0 to 7)
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``hit_valid``
+     - in
+     - 8
+     - ``clk``
+     - lane n offers a transfer
+   * - ``hit_eoe``
+     - in
+     - 8
+     - ``clk``
+     - lane n's transfer is an end-of-event marker
+   * - ``hit_data``
+     - in
+     - 224
+     - ``clk``
+     - lane n in bits 28n+27:28n, a hit word, or a marker with its tag in
+       bits 4:0
+   * - ``hit_ready``
+     - out
+     - 8
+     - ``clk``
+     - lane n accepts, straight from a flop
+
+.. list-table:: Engine ports (t = 0 to 63)
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``eng_valid``
+     - out
+     - 64
+     - ``clk``
+     - port t offers a transfer, straight from a flop
+   * - ``eng_eoe``
+     - out
+     - 64
+     - ``clk``
+     - port t's transfer is an end-of-event marker, straight from a flop
+   * - ``eng_data``
+     - out
+     - 1792
+     - ``clk``
+     - port t in bits 28t+27:28t, straight from flops
+   * - ``eng_ready``
+     - in
+     - 64
+     - ``clk``
+     - the engine of tile t accepts, reaches only control flops
+
+.. list-table:: AXI4-Lite (no PROT signals)
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - write address valid
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``s_axi_aclk``
+     - write address ready
+   * - ``s_axi_awaddr``
+     - in
+     - 16
+     - ``s_axi_aclk``
+     - write byte address, bits 1:0 ignored
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - write data valid
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``s_axi_aclk``
+     - write data ready
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``s_axi_aclk``
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``s_axi_aclk``
+     - byte strobes, the SRAM byte mask for table writes
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``s_axi_aclk``
+     - write response valid
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - write response ready
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``s_axi_aclk``
+     - OKAY (0b00) or SLVERR (0b10)
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - read address valid
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``s_axi_aclk``
+     - read address ready
+   * - ``s_axi_araddr``
+     - in
+     - 16
+     - ``s_axi_aclk``
+     - read byte address, bits 1:0 ignored
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``s_axi_aclk``
+     - read data valid
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - read data ready
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``s_axi_aclk``
+     - read data, 0 with SLVERR
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``s_axi_aclk``
+     - OKAY (0b00) or SLVERR (0b10)
+
+.. list-table:: Scan
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in ``func``, 1 in ``shift``, also the test enable of every clock
+       gate
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - ``clk``
+     - partition chains, [4q+3:4q] to ``u_quadrant_q``
+   * - ``scan_in[19:16]``
+     - in
+     - 4
+     - ``clk``
+     - top core chains
+   * - ``scan_in[20]``
+     - in
+     - 1
+     - ``s_axi_aclk``
+     - top AXI chain
+   * - ``scan_out[20:0]``
+     - out
+     - 21
+     - as ``scan_in``
+     - chain outputs, same numbering
+
+Before the chains are stitched in the layout flow, the RTL ties
+``scan_out[20:16]`` to 0 and the partitions tie their own ``scan_out`` to 0.
+
+.. list-table:: Pin placement of hdn_top
+   :header-rows: 1
+   :widths: 35 65
+
+   * - group
+     - edge
+   * - lanes 0 to 3
+     - the notch's north edge (y = 840, x below 600)
+   * - lanes 4 to 7
+     - the notch's east edge (x = 600, y below 840)
+   * - engine ports
+     - north edge, in the order of the section on engine-port order
+   * - AXI4-Lite, clocks, resets and scan
+     - east edge
+
+
+Ports of hdn_quadrant
+=====================
+
+Every partition port is on ``clk``. Quadrant lane l is 0 or 1 and port p is 0
+to 15.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, from its tap of the top's trunk
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, synchronous, straight from the top's last
+       reset stage and used without further registering
+   * - ``lane_valid``
+     - in
+     - 2
+     - ``clk``
+     - quadrant lane l offers a transfer
+   * - ``lane_eoe``
+     - in
+     - 2
+     - ``clk``
+     - quadrant lane l's transfer is an end-of-event marker
+   * - ``lane_hit``
+     - in
+     - 56
+     - ``clk``
+     - lane l in bits 28l+27:28l, the hit word, or the marker tag in bits 4:0
+       with bits 27:5 zero
+   * - ``lane_span``
+     - in
+     - 32
+     - ``clk``
+     - lane l in bits 16l+15:16l, col_lo [3:0], col_hi [7:4], row_lo
+       [11:8], row_hi [15:12], relative to the quadrant, not used with a
+       marker
+   * - ``lane_ready``
+     - out
+     - 2
+     - ``clk``
+     - the level-3 FIFO of lane l has a free entry, from its own state only
+   * - ``eng_valid``
+     - out
+     - 16
+     - ``clk``
+     - port p offers a transfer, straight from a flop
+   * - ``eng_eoe``
+     - out
+     - 16
+     - ``clk``
+     - port p's transfer is a marker, straight from a flop
+   * - ``eng_data``
+     - out
+     - 448
+     - ``clk``
+     - port p in bits 28p+27:28p, straight from flops
+   * - ``eng_ready``
+     - in
+     - 16
+     - ``clk``
+     - the engine of port p accepts, reaches only control flops
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable and clock gate test enable
+   * - ``scan_in``
+     - in
+     - 4
+     - ``clk``
+     - four chains
+   * - ``scan_out``
+     - out
+     - 4
+     - ``clk``
+     - four chains
+
+Partition port p of ``u_quadrant_q`` is top engine port t = 16q + p. The
+engine pins stand on the partition's north edge in the order of p, rising
+west to east, and the lane pins on its south edge. The four copies are one
+netlist in R0, so this order serves every position.
+
+
+Lane handshake
+==============
+
+A lane transfer takes place at every ``clk`` edge at which ``hit_valid[n]``
+and ``hit_ready[n]`` are high. ``hit_ready`` comes from a flop and never
+depends on ``hit_valid`` in the same cycle. The block sets no rule on how
+long a sender holds ``hit_valid`` or its data.
+
+``hit_ready[n]`` is low in these cases:
+
+* while the lane's input buffer is full,
+* while the lane waits for the other lanes during alignment after a core
+  reset,
+* while the lane has passed 15 more markers into the network than the lane
+  that has passed fewest (the lead limit),
+* during a core reset, as given under Resets.
+
+While it aligns after a core reset, a lane accepts and discards transfers
+with ``hit_ready`` high. The sender must send every event tag in sequence on
+every lane (each marker's tag one more than the last, modulo 32). A port
+receives the marker of an event only when every lane has sent that marker.
+If a lane skips a tag, the hits of the skipped event are delivered in the
+next event that every lane closes. The skipping lane also falls one marker
+behind in the lead limit's count for good, so after 15 skipped tags on one
+lane the other lanes stop until a core reset.
+
+
+Engine port handshake
+=====================
+
+A port transfer takes place at every ``clk`` edge at which ``eng_valid[t]``
+and ``eng_ready[t]`` are high. The engine may hold ``eng_ready`` low for any
+number of cycles. Once ``eng_valid[t]`` is high, it stays high with
+``eng_eoe[t]`` and ``eng_data[t]`` unchanged until the transfer. Only a core
+reset takes it away (see Resets). Each port makes at most one transfer per
+cycle.
+
+For every event after alignment, port t delivers every hit from the eight
+lanes whose span reaches tile t, and then one marker carrying the event's
+tag. Events leave every port in the order in which they entered the lanes.
+Hits from one lane keep their lane order at every port. The interleaving of
+hits from different lanes inside one event is free. Hits reach different
+ports with no fixed timing between them.
+
+
+AXI4-Lite handshake
+===================
+
+The slave handles one access at a time. After accepting an access it
+accepts no further AW, W or AR transfer until the access's B or R handshake
+has taken place.
+
+* AW and W may arrive in either order or together.
+* The response is held until it is accepted (``s_axi_bvalid`` or
+  ``s_axi_rvalid`` stays high with its response and data unchanged).
+* The response latency is not fixed. A write to a table or to the clear
+  register is answered after the core has performed it.
+
+
+Register map
+============
+
+Address bits 1:0 are ignored, so each register occupies four byte addresses.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - address
+     - access
+     - register
+     - behaviour
+   * - 0x0000 to 0x3FFC
+     - write only
+     - table word, lane = addr[13:11], entry = addr[10:2]
+     - A write goes to SRAM port 0 of that lane's table with
+       ``s_axi_wstrb`` as its byte mask and returns OKAY. A read returns SLVERR.
+   * - 0x4000 + 4n (n = 0 to 7)
+     - read only
+     - hit counter of lane n
+     - A read returns the 32-bit count of hits (``hit_eoe`` = 0) accepted on
+       lane n since the last clear or core reset, wrapping, with OKAY. A
+       write has no effect and returns SLVERR.
+   * - 0x4020
+     - write
+     - counter clear
+     - A write with ``s_axi_wstrb[0]`` = 1 and ``s_axi_wdata[0]`` = 1 clears
+       all eight counters. Any other write has no effect. Both return OKAY.
+       A read returns 0 with OKAY.
+   * - any other address
+     -
+     -
+     - Reads and writes have no effect and return SLVERR.
+
+A counter counts every hit accepted at the lane port, including hits that
+the lane discards while it aligns after a core reset and hits with an empty
+span.
+
+
+Resets
+======
+
+Both resets are synchronous. Edges below are rising edges of the named clock.
+
+Core reset
+----------
+
+Let S be the first ``clk`` edge that samples ``rst_n`` low and R the first
+edge that samples it high again. ``rst_n`` passes through four flops, so
+core registers load their reset values at edges S+4 to R+3, and R+4 is the
+first normal edge.
+
+The minimum length is 4 ``clk`` cycles (``rst_n`` sampled low at four
+consecutive edges). The core then holds reset for at least four edges, which
+include two ``s_axi_aclk`` edges, so the AXI slave sees it through its timed
+path.
+
+A core reset alone does the following at the pins.
+
+* ``hit_ready`` is low at every edge from S+4 to R+4, so no lane transfer
+  takes place there. The first lane transfer can take place at R+5.
+* ``eng_valid`` is low at every edge from S+5 to R+4. A port transfer at
+  edge S+4 is an ordinary transfer of a word that was in the port buffer
+  before the reset.
+* Lane transfers accepted before S+4 that have not left an engine port are
+  lost. Every FIFO and buffer is empty after R+3, and the counters are zero.
+* Alignment restarts, so each lane's first event accepted after the reset is
+  used for alignment and discarded (see the specification's section on the
+  lane input stage).
+* No AW, W or AR transfer takes place at an ``s_axi_aclk`` edge from S+4 to
+  R+4. The slave sees the core reset through a timed path, so its ready
+  outputs may fall up to two ``s_axi_aclk`` cycles before S+4 and rise up to
+  two ``s_axi_aclk`` cycles after R+4.
+* The AXI domain keeps running. An access that was accepted before the readys
+  fell is kept and answered exactly once (see the table below).
+* The tables keep their contents.
+
+AXI reset
+---------
+
+Let S' be the first ``s_axi_aclk`` edge that samples ``s_axi_aresetn`` low
+and R' the first that samples it high again. It passes through two flops, so
+the AXI registers load their reset values at ``s_axi_aclk`` edges S'+2 to
+R'+1, and R'+2 is the first normal edge.
+
+The minimum length is 2 ``s_axi_aclk`` cycles (``s_axi_aresetn`` sampled low
+at two consecutive ``s_axi_aclk`` edges), which gives the AXI registers two
+reset edges and returns the core side of the write handshake to idle.
+
+An AXI reset alone does the following at the pins.
+
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
+  ``s_axi_aclk`` edge from S'+2 to R'+2, so no address or data transfer takes
+  place there.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every ``s_axi_aclk`` edge
+  from S'+3 to R'+2. A B or R handshake at S'+2 is an ordinary completion.
+  A response for an access still in progress is not given.
+* A table write or clear that has not reached the core is dropped whole. A
+  write reaches SRAM port 0 in one core cycle or not at all, so a table word
+  is never written in part.
+* The core domain keeps running. Hits keep flowing, the counters keep
+  counting and the tables keep their contents.
+
+Both resets
+-----------
+
+When both resets overlap, each domain does what its own reset does, and an
+access accepted before either reset is either answered once or, if the AXI
+reset catches it, dropped whole as above.
+
+
+Requests that meet
+==================
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - a table write and a lookup of the same word
+     - The lookup does not issue in the core cycle in which the write takes
+       SRAM port 0, so no read sees a half-written word. A hit accepted on
+       the lane after the write's B handshake reads the new word. A hit
+       accepted before it may read the old or the new word, because it can
+       wait in the lane buffer for as long as the engines stall.
+   * - two table writes to one word
+     - Performed in the order in which they were accepted. The later one
+       wins.
+   * - a counter clear and a count
+     - Hits accepted before the AW or W handshake that completes the clear
+       write are not in the counter afterwards. Hits accepted after the B
+       handshake are. Hits accepted in between may or may not be.
+   * - a counter read and a count
+     - The value counts every hit accepted before the AR handshake and none
+       accepted after the R handshake. Hits in between may or may not be
+       counted.
+   * - a complete write (AW and W) and AR, pending together while the slave
+       is idle
+     - The write goes first.
+   * - AW or W alone and AR, pending together while the slave is idle
+     - The order is free.
+   * - two FIFO heads that need one node output
+     - Round robin among the heads that are able to move. The pointer passes
+       to the other input after each such choice. Its position after a core
+       reset is free. A head that cannot move does not block the other, and
+       two heads with disjoint outputs move in the same cycle.
+   * - a hit that needs two outputs, one of them unable to take it
+     - The hit waits, and neither output gets it until both can.
+   * - markers arriving apart on the two inputs of a 2x2 node
+     - The first marker waits at its FIFO head while the other input delivers
+       hits or is empty. When both heads are markers with equal tags, one
+       marker goes to both outputs in one cycle.
+   * - markers with different tags at the two heads of a 2x2 node
+     - With d = (tag1 - tag0) mod 32, input 0's marker is dropped for d from
+       1 to 16 and input 1's for d from 17 to 31. The other marker stays.
+   * - an accepted table write or clear across a core reset
+     - It is kept. It is performed after the core leaves reset and gets
+       exactly one B. A write or clear that the reset interrupted may be
+       performed a second time, which is harmless because it carries the
+       same word and data.
+   * - an accepted counter read across a core reset
+     - It returns the counter at its sampling edge, which may be zero, and
+       gets exactly one R.
+   * - an AXI reset during a table write or clear
+     - A write that has not reached the core is dropped whole and one that
+       has reached it is performed whole. No B is given for either.
+   * - a lane transfer and the lead limit
+     - The lane holds ``hit_ready`` low while it leads the slowest lane by 15
+       markers and accepts again when the slowest lane passes a marker.
+
+
+Engine-port order
+=================
+
+Each engine port serves one 4x4-cell tile of the 32x32 parameter grid. Tile
+(c, r) covers grid columns 4c to 4c+3 and rows 4r to 4r+3, so a grid cell
+(col, row) lies in tile c = col[4:2], r = row[4:2]. The tile's port is the
+Morton index
+
+   t = {c4, r4, c3, r3, c2, r2}
+
+where c4 to c2 are the bits of c (col[4:2]) and r4 to r2 the bits of r
+(row[4:2]).
+
+.. list-table:: Examples
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - tile (c, r)
+     - t
+     - partition and port
+   * - (0, 0)
+     - 0
+     - ``u_quadrant_0`` port 0
+   * - (0, 1)
+     - 1
+     - ``u_quadrant_0`` port 1
+   * - (1, 0)
+     - 2
+     - ``u_quadrant_0`` port 2
+   * - (0, 2)
+     - 4
+     - ``u_quadrant_0`` port 4
+   * - (2, 0)
+     - 8
+     - ``u_quadrant_0`` port 8
+   * - (0, 4)
+     - 16
+     - ``u_quadrant_1`` port 0
+   * - (4, 0)
+     - 32
+     - ``u_quadrant_2`` port 0
+   * - (7, 7)
+     - 63
+     - ``u_quadrant_3`` port 15
+
+The 31 signals of port t (``eng_valid[t]``, ``eng_eoe[t]``,
+``eng_data[28t+27:28t]`` and ``eng_ready[t]``) stand together on the north
+edge, in the same order inside every group, and the groups rise in t from
+west to east. Each top pin lies directly above its partition pin. This is the
+order that is given to the engine team at RTL freeze. RTL freeze has not yet
+been declared.
