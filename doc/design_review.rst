@@ -1,0 +1,169 @@
+==========================
+Bromyard-HDN design review
+==========================
+
+The plan was reviewed twice before design work, by reviewers who had only
+the requirements and the plan and worked concrete cases through it. Every
+finding below is fixed in the Bromyard-HDN specification or stated there as
+a limit of the claim. Coverage that has not run yet is marked planned.
+
+Testbench runs are named by their ``+test`` argument, flow runs by their
+stage, and the protocol models by their file.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - At depth 2 a lane sending every cycle got two lookups in three
+       cycles, because the credit count ignored the level-1 pop of the same
+       cycle. Eight lanes then reach 5.33 transfers per cycle.
+     - serious
+     - The lookup counts the current cycle's pop in its credit, so two
+       entries sustain one hit per cycle. The path stays in one street row.
+     - ``+test=single_lane``, ``+test=workload``,
+       ``model/hdn_node_cycle.m`` (planned)
+   * - R2
+     - A hit waiting in its lane buffer behind stalled engines is looked up
+       after a write to its table word has completed, and reads the new word
+       where the old one was promised.
+     - serious
+     - The promise now holds only after the B handshake. Hits accepted
+       before it may read either word.
+     - ``+test=axi``, ``+test=backpressure`` (planned)
+   * - R3
+     - Lanes 0 and 1 send 3 and 5 hits per event into one level-1 node.
+       Lane 0 waits at every marker, the total falls to 6.67 per cycle and
+       held hits take 15 to 17 cycles.
+     - serious
+     - None in the design. An event runs at the pace of its longest lane.
+       The rate is claimed for equal event lengths and the latency for an
+       empty network, and the specification says so.
+     - ``+test=workload``, ``+test=latency``, ``+test=unequal`` (planned)
+   * - R4
+     - A core reset in mid-event leaves one lane a marker ahead of its
+       partner, and the node pairs markers of different events from then on
+       without any error.
+     - serious
+     - Nodes merge only markers with equal tags and drop the older marker of
+       an unequal pair. The lane alignment of S1 completes the fix.
+     - ``model/hdn_messages.m``, ``+test=reset_core`` (planned)
+   * - R5
+     - The top and the partitions left reset at different edges, so
+       ``eng_valid`` could be high in reset. An asynchronous AXI clear could
+       land in the setup window of the core's write flag. Scan shift through
+       a synchronizer cleared asynchronously reset flops.
+     - serious
+     - Synchronous assertion and release in both domains, plain-flop
+       synchronizers, and one last pipeline stage for every core register.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``,
+       scan shift simulation (planned)
+   * - R6
+     - An outline sized from the area before the scan swap ends at 68 to 71%
+       placed utilization, and a square of that area is too narrow for 496
+       engine pins.
+     - serious
+     - Width 560 um from the pin pitch, height from the area after scan
+       swap, taps, tree and repair, for 50% placed.
+     - partition global placement (planned)
+   * - R7
+     - A 120 um lookup street gave 390 vertical tracks to 474 nets at row 2.
+     - serious
+     - Level-2 nodes move to the feed band and the street widens to 200 um.
+     - top global route (planned)
+   * - R8
+     - With 60 um channels the SRAM north edges sat 1.84 to 3.16 um above
+       the 6.9 um grid, in the range that overflowed, and drifted 0.44 um a
+       row.
+     - serious
+     - Rows at a 483 um pitch from y = 18.96 put every north edge 0.8 um
+       above the grid.
+     - top global placement, top global route (planned)
+   * - R9
+     - All four south lanes crossed one channel, about 190 nets against
+       about 140 usable tracks.
+     - serious
+     - Each lane pair runs through the channel above its own row.
+     - top global route (planned)
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - After a core reset in mid-event, a lane sends the rest of the
+       interrupted event into the network. Those hits pass the node ahead of
+       the partner's marker and reach the engines inside the next event.
+     - serious
+     - Fixed by lane alignment. After every core reset each lane discards
+       up to its first marker, and all lanes start at the event after the
+       newest position.
+     - ``model/hdn_messages.m``, ``+test=reset_core``,
+       ``+test=model_cases`` (planned)
+   * - S2
+     - The planned abstract of ``hdn_top`` was a rectangle with the notch
+       blocked on every layer, so the link receiver block cannot be placed
+       in the notch without overlapping it.
+     - serious
+     - Settled for the abstract. The LEF of ``hdn_top`` leaves the notch
+       free of obstructions and marks the L-shaped outline on the OVERLAP
+       layer.
+     - hand-off views (planned, not yet built)
+   * - S3
+     - A core reset during an accepted AXI write clears the core side of the
+       handshake, so the write is lost or its response never comes.
+     - serious
+     - Fixed by keeping the accepted access. It is performed after the core
+       leaves reset and gets exactly one response.
+     - ``+test=reset_core``, ``+test=reset_both``, ``+test=axi`` (planned)
+   * - S4
+     - Nothing bounded how many events two lanes can be apart, and the
+       modulo-32 age test of a marker pair holds only within 15 events. At
+       16 apart the plan's rule dropped neither marker and hung the node.
+     - serious
+     - Fixed by the lead limit of 15 markers and alignment to the newest
+       position. A difference of 16 drops input 0's marker.
+     - ``model/hdn_messages.m``, ``+test=reset_core``, ``+test=random``,
+       ``+test=model_cases`` (planned)
+   * - S5
+     - The lookup read was timed on the typical-only SRAM view with a 10%
+       derate, while the standard cells are about 2.2 times slower at the
+       slow corner, so the half-cycle read path could pass in timing and still
+       be short at that corner.
+     - serious
+     - Fixed by derating the SRAM at the slow corner by the measured
+       typical-to-slow ratio of the standard cells. Its figures stay
+       estimates.
+     - flat timing and top timing at the slow corner (planned)
+   * - S6
+     - The top's 2.0% share of drop was to be checked with the top's own
+       cells only, although the partitions' current flows through the
+       top's met5 straps.
+     - serious
+     - Handled by adding the partitions' power to the top's drop run.
+     - top IR drop (planned, not yet run)
+
+
+Review of the alignment change
+==============================
+
+The lane alignment and the lead limit change the architecture, so they get
+the same review. Its findings follow.
