@@ -1,0 +1,2 @@
+set sdc_mode func
+source constraints/hdn_quadrant/hdn_quadrant.sdc
