@@ -1,0 +1,43 @@
+export DESIGN_NAME = hdn_quadrant
+export DESIGN_NICKNAME = quadrant
+export PLATFORM = sky130hd
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
+export SDC_FILE = constraints/hdn_quadrant/flow.sdc
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_LIB)
+export FAST_LIB_FILES = $(FAST_LIB)
+export HOLD_SLACK_MARGIN = 0.15
+
+# FLOORPLAN
+# 560 um for the 496 engine pins at 1.1 um, height from the scan-swapped area.
+export DIE_AREA = 0 0 560 450
+export CORE_AREA = 5.52 5.44 554.48 443.36
+export FOOTPRINT_TCL = flow/scripts/quadrant_pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+export TIE_SEPARATION = 0
+
+# POWER GRID
+export PDN_TCL = flow/scripts/quadrant_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/tie_padding.tcl
+export SCAN_CHAINS = 4
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

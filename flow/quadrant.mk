@@ -1,0 +1,80 @@
+# HDN_QUADRANT
+quadrant_TOP := hdn_quadrant
+quadrant_SDC := constraints/hdn_quadrant/flow.sdc
+
+QUADRANT_RESULTS := build/quadrant/results/sky130hd/quadrant/base
+QUADRANT_REPORTS := build/quadrant/reports/sky130hd/quadrant/base
+QUADRANT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/hdn_quadrant/config.mk WORK_HOME=$(CURDIR)/build/quadrant \
+  SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) RTL_FILES="$(RTL_FILES)"
+QUADRANT_SCRIPTS := $(wildcard flow/scripts/*.tcl) flow/hdn_quadrant/config.mk
+
+.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-timing ci-flow quadrant-eqcheck
+all: quadrant-place
+
+# SYNTHESIS
+quadrant-synth: $(QUADRANT_RESULTS)/1_synth.odb
+
+$(QUADRANT_RESULTS)/1_synth.odb: build/quadrant/synth/synth.v flow/hdn_quadrant/config.mk
+	$(QUADRANT_FLOW) do-yosys do-1_synth
+
+# FLOORPLAN
+# Outline, pins, scan swap, taps and power grid, each saved by the flow.
+quadrant-floorplan: $(QUADRANT_RESULTS)/2_floorplan.odb
+
+$(QUADRANT_RESULTS)/2_floorplan.odb: $(QUADRANT_RESULTS)/1_synth.odb $(QUADRANT_SCRIPTS)
+	$(QUADRANT_FLOW) do-floorplan
+
+# PLACEMENT
+# Scan chains are stitched by location after global placement.
+$(QUADRANT_RESULTS)/3_3_place_gp.odb: $(QUADRANT_RESULTS)/2_floorplan.odb
+	$(QUADRANT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+quadrant-place: $(QUADRANT_RESULTS)/3_place.odb quadrant-timing
+
+$(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_RESULTS)/3_3_place_gp.odb
+	$(QUADRANT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+build/quadrant/place/3_place.def: $(QUADRANT_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	DB=$< DEF=$@ $(PNR_RUN) flow/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+
+# Timing at placement, both corners, with the sign-off mode constraints.
+quadrant-timing: build/quadrant/place/timing.txt
+
+build/quadrant/place/timing.txt: $(QUADRANT_RESULTS)/3_place.odb constraints/hdn_quadrant/func.sdc
+	mkdir -p $(@D)
+	DB=$< SDC=constraints/hdn_quadrant/func.sdc SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing.log 2>&1 \
+	  || { tail -20 $(@D)/timing.log; exit 1; }
+	cat $@
+
+# CI
+# Synthesis and global placement, then the flow's own checks and the
+# layout targets.
+ci-flow: $(QUADRANT_RESULTS)/3_3_place_gp.odb
+	DB=$< SDC=$(quadrant_SDC) SLOW_LIB=$(SLOW_LIB) REPORT_DIR=build/quadrant \
+	  $(PNR_RUN) flow/scripts/check_flow.tcl > build/quadrant/check_flow.log 2>&1; \
+	  status=$$?; grep -E '^(CHECK|FAIL)' build/quadrant/check_flow.log; test $$status -eq 0
+	sed -n '/^SDC BEGIN/,/^SDC END/p' build/quadrant/check_flow.log | grep -E 'WARNING|ERROR' \
+	  && { echo "FAIL constraints that match nothing"; exit 1; } || echo "CHECK constraints               pass"
+	DB=$< TARGETS=flow/hdn_quadrant/layout_targets.txt CONFIG=flow/hdn_quadrant/config.mk \
+	  $(PNR_RUN) scripts/check_layout.tcl
+
+# EQUIVALENCE
+quadrant-eqcheck: build/quadrant/eqcheck/pass
+
+build/quadrant/eqcheck/in/net.v: $(QUADRANT_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(PNR_RUN) flow/scripts/write_functional_netlist.tcl > build/quadrant/eqcheck/netlist.log 2>&1 \
+	  || { tail -20 build/quadrant/eqcheck/netlist.log; exit 1; }
+
+# The layout check must fail on targets that the placement misses.
+.PHONY: check-layout-fails
+check-layout-fails: $(QUADRANT_RESULTS)/3_3_place_gp.odb
+	DB=$< TARGETS=tests/cases/layout_targets_bad.txt CONFIG=flow/hdn_quadrant/config.mk \
+	  $(PNR_RUN) scripts/check_layout.tcl > build/quadrant/check_layout_bad.log 2>&1; \
+	  status=$$?; grep '^LAYOUT' build/quadrant/check_layout_bad.log; test $$status -ne 0
+	for item in die pins_west scan_chain_4 routing_layers supply_pins; do \
+	  grep -q "^LAYOUT $$item *FAIL" build/quadrant/check_layout_bad.log || { echo "missed $$item"; exit 1; }; \
+	done

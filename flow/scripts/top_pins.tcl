@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+
+# The notch is the corner of the die's outline that lies inside its bounding box.
+set notch_x 0.0
+set notch_y 0.0
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    set x [expr {double([$point getX]) / $dbu}]
+    set y [expr {double([$point getY]) / $dbu}]
+    if {$x > 0 && $x < $die_right && $y > 0 && $y < $die_top} {
+        set notch_x $x
+        set notch_y $y
+    }
+}
+if {$notch_x == 0.0} { error "die outline has no notch" }
+
+proc lane_pins {lane} {
+    set names [list "hit_valid\[$lane\]" "hit_eoe\[$lane\]"]
+    for {set bit 0} {$bit < 28} {incr bit} { lappend names "hit_data\[[expr {28 * $lane + $bit}]\]" }
+    lappend names "hit_ready\[$lane\]"
+}
+
+# Pins along a horizontal edge on a vertical layer, or along a vertical edge on a horizontal one, from start by step.
+proc place_row {names layer edge fixed start step} {
+    set position $start
+    foreach name $names {
+        if {$edge eq "horizontal"} {
+            place_pin -pin_name $name -layer $layer -location [list $position $fixed] -pin_size {0.28 1.0}
+        } else {
+            place_pin -pin_name $name -layer $layer -location [list $fixed $position] -pin_size {1.0 0.3}
+        }
+        set position [expr {$position + $step}]
+    }
+}
+
+# HIT LANES
+# Lanes 0 to 3 leave the notch's north edge into the west arm, with lane 0 next to the corner, and lanes 2 and 3
+# farther west because they run up to the feed band. Lanes 6 and 7 enter the east edge at the corner and take
+# channel 1/2, and lanes 4 and 5 enter level with channel 0/1.
+set lane_step 1.84
+set lane_length [expr {31 * $lane_step}]
+foreach lane {0 1 2 3} {
+    set start [expr {$notch_x - 10.0 - $lane * ($lane_length + 10.0) - $lane_length}]
+    place_row [lane_pins $lane] met2 horizontal $notch_y $start $lane_step
+}
+set east_step 2.04
+set east_length [expr {31 * $east_step}]
+foreach lane {7 6} top [list [expr {$notch_y - 10.0}] [expr {$notch_y - 20.0 - $east_length}]] {
+    place_row [lane_pins $lane] met3 vertical $notch_x $top [expr {-$east_step}]
+}
+set channel_middle 468.7
+foreach lane {5 4} top [list [expr {$channel_middle + $east_length + 5.0}] [expr {$channel_middle - 5.0}]] {
+    place_row [lane_pins $lane] met3 vertical $notch_x $top [expr {-$east_step}]
+}
+
+# ENGINE PORTS
+# Each top-level engine pin stands straight above the partition pin that drives or takes it, on the same layer.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hdn_quadrant"} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match eng_* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] does not reach one port directly"
+        }
+        set port [[lindex [$net getBTerms] 0] getName]
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        set layer [[$shape getTechLayer] getName]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name $port -layer $layer -location [list $x $die_top] -pin_size {0.28 1.0}
+    }
+}
+
+# EAST EDGE
+# Clocks and resets enter level with the feed band, where the clock trunk starts, scan below them and the AXI
+# port in the middle of the AXI strip.
+set east_names {clk rst_n s_axi_aclk s_axi_aresetn scan_en}
+for {set bit 0} {$bit < 21} {incr bit} { lappend east_names "scan_in\[$bit\]" "scan_out\[$bit\]" }
+place_row $east_names met3 vertical $die_right 1990.0 -4.08
+set axi_names {}
+foreach port [$block getBTerms] {
+    if {[string match s_axi_* [$port getName]] && [$port getName] ni {s_axi_aclk s_axi_aresetn}} {
+        lappend axi_names [$port getName]
+    }
+}
+place_row [lsort -dictionary $axi_names] met3 vertical $die_right 1200.0 -2.04
+
+# Every port must now be placed.
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {![string match *PLACED* [$port getFirstPinPlacementStatus]] && [$port getFirstPinPlacementStatus] ne "FIXED"} {
+        error "port [$port getName] is not placed"
+    }
+}
