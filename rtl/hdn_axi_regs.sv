@@ -5,6 +5,7 @@ module hdn_axi_regs
   // AXI DOMAIN
   input  logic                    s_axi_aclk,
   input  logic                    axi_rst_n,      // synchronized AXI reset
+  input  logic                    axi_rst_pin_n,  // s_axi_aresetn before synchronization
   input  logic                    core_running,   // core reset stages all released
   input  logic                    scan_en,
 
@@ -76,6 +77,7 @@ module hdn_axi_regs
   logic              idle_next;
   logic              launch_write;
   logic              serve_read;
+  logic              accept_allowed;
 
   // HOLDING REGISTERS
   logic [15:2]       aw_addr_q;
@@ -165,10 +167,14 @@ module hdn_axi_regs
   // Readies rise only after a valid has been seen, one access at a time,
   // and a pending write keeps the read waiting. They stay low while the core
   // reset is on its way or held, so no access is taken that the core cannot
-  // see.
-  assign awready_next = core_running & idle_next & ~ar_full_next & ~aw_full_next & s_axi_awvalid;
-  assign wready_next  = core_running & idle_next & ~ar_full_next & ~w_full_next & s_axi_wvalid;
-  assign arready_next = core_running & idle_next & ~ar_full_next & ~aw_full_next & ~w_full_next
+  // see. The AXI reset pin is synchronous to s_axi_aclk and drops them one
+  // edge before the synchronized reset arrives, because an access taken at
+  // the first reset edge would be lost without a response.
+  assign accept_allowed = core_running & axi_rst_pin_n;
+
+  assign awready_next = accept_allowed & idle_next & ~ar_full_next & ~aw_full_next & s_axi_awvalid;
+  assign wready_next  = accept_allowed & idle_next & ~ar_full_next & ~w_full_next & s_axi_wvalid;
+  assign arready_next = accept_allowed & idle_next & ~ar_full_next & ~aw_full_next & ~w_full_next
                       & s_axi_arvalid & ~s_axi_awvalid & ~s_axi_wvalid;
 
   always_ff @(posedge s_axi_aclk) begin

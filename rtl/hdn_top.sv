@@ -386,6 +386,7 @@ module hdn_top
   hdn_axi_regs u_axi_regs (
     .s_axi_aclk       (s_axi_aclk),
     .axi_rst_n        (axi_rst_n),
+    .axi_rst_pin_n    (s_axi_aresetn),
     .core_running     (core_running),
     .scan_en          (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
