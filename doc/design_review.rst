@@ -109,14 +109,15 @@ Second review
      - fix or reason
      - covered by
    * - S1
-     - After a core reset in mid-event, a lane sends the rest of the
-       interrupted event into the network. Those hits pass the node ahead of
-       the partner's marker and reach the engines inside the next event.
+     - A long link stall on lane 4 lets lanes 0 to 3 fill every stage with
+       16 empty events. A core reset clears them, after which the lanes
+       restart 16 tags apart, neither marker of a pair is older, and every
+       port hangs. At depth 3 the lead is 22, and events 32 apart merge.
      - serious
-     - Fixed by lane alignment. After every core reset each lane discards
-       up to its first marker, and all lanes start at the event after the
-       newest position.
-     - ``model/hdn_messages.m``, ``+test=reset_core``,
+     - Fixed by the lead limit (no lane accepts a marker 16 or more tags
+       ahead of another) and by aligning every lane on the newest first
+       marker after each core reset before any traffic enters.
+     - ``model/hdn_messages.m``, ``+test=reset_core``, ``+test=random``,
        ``+test=model_cases`` (planned)
    * - S2
      - The planned abstract of ``hdn_top`` was a rectangle with the notch
@@ -135,14 +136,14 @@ Second review
        leaves reset and gets exactly one response.
      - ``+test=reset_core``, ``+test=reset_both``, ``+test=axi`` (planned)
    * - S4
-     - Nothing bounded how many events two lanes can be apart, and the
-       modulo-32 age test of a marker pair holds only within 15 events. At
-       16 apart the plan's rule dropped neither marker and hung the node.
+     - At a core reset lane 0 still owes a hit and the marker of event 5.
+       After the reset it sends them, and the event-5 hit is forwarded while
+       its marker is dropped as older, so ports see it inside event 6.
      - serious
-     - Fixed by the lead limit of 15 markers and alignment to the newest
-       position. A difference of 16 drops input 0's marker.
-     - ``model/hdn_messages.m``, ``+test=reset_core``, ``+test=random``,
-       ``+test=model_cases`` (planned)
+     - Fixed by the alignment, which discards hits as well as markers of
+       every event up to the target before they enter the network.
+     - ``+test=reset_core``, ``+test=model_cases``,
+       ``model/hdn_messages.m`` (planned)
    * - S5
      - The lookup read was timed on the typical-only SRAM view with a 10%
        derate, while the standard cells are about 2.2 times slower at the
@@ -154,16 +155,74 @@ Second review
        estimates.
      - flat timing and top timing at the slow corner (planned)
    * - S6
-     - The top's 2.0% share of drop was to be checked with the top's own
-       cells only, although the partitions' current flows through the
-       top's met5 straps.
+     - The top's limits give power only to the SRAMs, so the top's drop run
+       could see nearly unloaded met5 straps over the partition row while
+       the partitions draw most of the current.
      - serious
-     - Handled by adding the partitions' power to the top's drop run.
+     - Handled by the sign-off's rule for a hardened block, which adds each
+       copy's power from its own run to the top's drop run, and by feeding
+       the top only at its met5 strap ends on the east and west edges.
      - top IR drop (planned, not yet run)
-
 
 Review of the alignment change
 ==============================
 
-The lane alignment and the lead limit change the architecture, so they get
-the same review. Its findings follow.
+The lane alignment and the lead limit change the architecture, so they were
+reviewed in the same way, from the requirements and the changed plan only.
+Every finding was taken into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - A1
+     - Lanes at the target start while an older lane is still discarding and
+       its sender stalls. Lanes 0 to 3 then run 16 events ahead, and a second
+       reset finds no newest position (hang) or merges events 32 apart.
+     - serious
+     - No lane passes traffic until every lane has reached the target, and
+       then every lane starts at the same edge.
+     - ``+test=reset_core``, ``model/hdn_messages.m`` (planned)
+   * - A2
+     - The lead limit counted markers passed into the network, while the
+       two-entry lane buffer accepts two more. Lanes 0 to 3 accept 16 more
+       markers than a stalled lane 4, and a reset then finds no target.
+     - serious
+     - The limit is taken from markers accepted at the lane port, and the
+       ready flop is computed from the next-state tags.
+     - ``+test=reset_core``, ``+test=backpressure`` (planned)
+   * - A3
+     - A sender that skips one tag left the marker counts one apart for
+       good. After 15 such skips the rate fell to 0.6 per lane, and from 17
+       on every lane stopped.
+     - minor
+     - The limit compares the tags of the last accepted markers, which
+       recover with the node drop rule.
+     - ``+test=random`` (planned)
+   * - A4
+     - At the minimum AXI reset length the synchronizer kept ``s_axi_bvalid``
+       and ``s_axi_rvalid`` high for the whole assertion of
+       ``s_axi_aresetn``, which AXI4 forbids.
+     - minor
+     - Both outputs are gated by the ``s_axi_aresetn`` pin.
+     - ``+test=reset_axi`` (planned)
+   * - A5
+     - ``hit_ready`` was still high in the cycle ending at the first reset
+       edge, so a hit could be accepted there and lost uncounted.
+     - minor
+     - ``hit_ready`` takes reset one pipeline stage early and is low at that
+       edge.
+     - ``+test=reset_core`` (planned)
+   * - A6
+     - The pop-to-issue path runs from the level-2 FIFO state in the feed
+       band to the lane buffer at the notch, about 2.2 to 2.5 mm, where the
+       plan had called it local to one street row.
+     - minor
+     - No change to the design. The path is budgeted in the specification
+       and read at placement.
+     - top global placement (planned)

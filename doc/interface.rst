@@ -364,9 +364,9 @@ long a sender holds ``hit_valid`` or its data.
 
 * while the lane's input buffer is full,
 * while the lane waits for the other lanes during alignment after a core
-  reset,
-* while the lane has passed 15 more markers into the network than the lane
-  that has passed fewest (the lead limit),
+  reset (a lane that has reached the target waits until every lane has),
+* while the tag of the last marker that the lane accepted is 15 or 16 ahead,
+  modulo 32, of the last accepted tag of some other lane (the lead limit),
 * during a core reset, as given under Resets.
 
 While it aligns after a core reset, a lane accepts and discards transfers
@@ -374,9 +374,8 @@ with ``hit_ready`` high. The sender must send every event tag in sequence on
 every lane (each marker's tag one more than the last, modulo 32). A port
 receives the marker of an event only when every lane has sent that marker.
 If a lane skips a tag, the hits of the skipped event are delivered in the
-next event that every lane closes. The skipping lane also falls one marker
-behind in the lead limit's count for good, so after 15 skipped tags on one
-lane the other lanes stop until a core reset.
+next event that every lane closes. The lead limit follows the tags, so it
+recovers as soon as the lanes are back in step.
 
 
 Engine port handshake
@@ -506,9 +505,10 @@ An AXI reset alone does the following at the pins.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
   ``s_axi_aclk`` edge from S'+2 to R'+2, so no address or data transfer takes
   place there.
-* ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at every ``s_axi_aclk`` edge
-  from S'+3 to R'+2. A B or R handshake at S'+2 is an ordinary completion.
-  A response for an access still in progress is not given.
+* ``s_axi_bvalid`` and ``s_axi_rvalid`` are low whenever ``s_axi_aresetn``
+  is low, because the register outputs are gated by the pin itself, and they
+  stay low at every ``s_axi_aclk`` edge up to R'+2. A response for an access
+  still in progress is not given.
 * A table write or clear that has not reached the core is dropped whole. A
   write reaches SRAM port 0 in one core cycle or not at all, so a table word
   is never written in part.
@@ -580,8 +580,9 @@ Requests that meet
      - A write that has not reached the core is dropped whole and one that
        has reached it is performed whole. No B is given for either.
    * - a lane transfer and the lead limit
-     - The lane holds ``hit_ready`` low while it leads the slowest lane by 15
-       markers and accepts again when the slowest lane passes a marker.
+     - The lane holds ``hit_ready`` low while its last accepted tag leads
+       another lane's by 15 or 16, and accepts again a few edges after the
+       slowest lane accepts its next marker.
 
 
 Engine-port order

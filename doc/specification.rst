@@ -183,7 +183,9 @@ outputs.
 * Two hit heads whose sets are disjoint move in the same cycle.
 * Two hit heads whose sets share an output are arbitrated round robin among
   the heads that are able to move. The pointer passes to the other input
-  after each such choice. A head that cannot move never blocks the other.
+  only after a real contest, in which both heads could move and they share
+  an output. A head that cannot move never blocks the other, and the pointer
+  then stays where it is. The pointer's value after reset is not specified.
 * A node decides from its FIFO heads and writes the next level's FIFOs in the
   same cycle.
 
@@ -230,12 +232,20 @@ In normal operation it passes hits and markers to its lookup stage in order.
 Lead limit
 ----------
 
-Each lane counts the markers that it has passed into the network since it
-last started passing traffic. A lane holds ``hit_ready`` low while it has
-passed 15 more markers than the lane that has passed fewest. No two lanes are
-then ever more than 15 events apart, inside the block or at its inputs, which
-keeps every marker pair at a node within the range where the modulo-32 age
-test is correct.
+Each lane keeps the tag of the last marker that it accepted at its port.
+Lane i holds ``hit_ready`` low while, for some lane j, (t_i - t_j) mod 32 is
+15 or 16, where t is that tag. The ready flop is computed from the next-state
+tags, so a lane never accepts a marker that would put it 16 or more events
+ahead of another lane. Including 16 in the stop window keeps one skipped tag
+from opening it. No two lanes are then more than 15 events apart at the
+inputs or inside the block, so every marker pair at a node stays within the
+range where the modulo-32 age test is correct.
+
+The limit follows tags, not counts. A sender that skips or repeats a tag
+therefore skews it only until the node drop rule has put the lanes back in
+step. A count of markers passed would instead stay skewed until the next core
+reset, and would let the two-entry lane buffer carry a lane 16 or more events
+ahead at its input.
 
 Alignment after a core reset
 ----------------------------
@@ -245,18 +255,21 @@ step before any traffic enters the network.
 
 #. Each lane accepts and discards every transfer up to and including its
    first marker. That marker's tag is the lane's position p.
-#. The lane then holds ``hit_ready`` low until every lane has a position.
 #. The target T is the newest position, the p_i for which (p_i - p_j) mod 32
-   is 0 to 15 for every j.
-#. A lane whose position is T starts passing traffic. A lane whose position
-   is older keeps accepting and discarding every transfer up to and
-   including the first marker whose tag is T or newer ((tag - T) mod 32 in 0
-   to 15), and then starts passing traffic.
+   is 0 to 15 for every j. If no position qualifies, which the lead limit
+   rules out for senders that keep their tags in sequence, lane 0's position
+   is used so that the block cannot hang.
+#. A lane whose position is older than T keeps accepting and discarding every
+   transfer up to and including the first marker whose tag is T or newer
+   ((tag - T) mod 32 in 0 to 15).
+#. A lane that has reached T holds ``hit_ready`` low. When every lane has
+   reached T, every lane's ``hit_ready`` rises at the same edge, and every
+   lane's lead-limit tag starts at T.
 
-Every lane's first event into the network is then T+1, no hit of an older
-event enters it, and repeated resets cannot widen the gap between lanes. The
-marker counts of the lead limit start at zero when a lane starts passing
-traffic.
+Every lane's first event into the network is then T+1, and no hit of an older
+event enters it. Because no lane passes traffic while another is still
+discarding, a second reset during alignment finds the lanes no further apart
+than the first did, so repeated resets cannot widen the gap.
 
 Each lane's first event after a core reset is used only for alignment, so a
 sender that wants no loss sends a lone marker first. No traffic flows until
@@ -278,8 +291,10 @@ next edge:
 
 Counting the pop of the current cycle lets two entries sustain one hit per
 cycle, and a stalled lane never loses a bound. This pop-to-issue path is the
-only place where a ready depends on the next level's decision, and it stays
-inside one row of the lookup street.
+only place where a ready depends on the next level's decision. It is not local
+to one street row: it starts at the level-2 FIFO state in the feed band and
+ends at the lane buffer's ready flop at the notch, and its budget is given
+below.
 
 The lookup does not issue in a cycle in which an AXI write takes port 0 of
 its table, so port 1 never reads a word that port 0 is writing.
@@ -703,6 +718,10 @@ Budgets
    * - lookup read
      - about 4.7 ns from SRAM read data to the level-1 FIFO, estimated (see
        below)
+   * - pop-to-issue
+     - about 2.5 mm of wire (1.2 ns) and about 4 ns of logic, from a level-2
+       FIFO's state through the level-1 decision, the credit compare and the
+       lane buffer pop to ``hit_ready`` (see below)
    * - partition ports
      - one budget set for all four copies (see below)
 
@@ -716,6 +735,19 @@ level 2 in the feed band, about 2 mm one way. Buffered met3 costs about
 out cost about 1 ns each. We budget about 5 ns for the node's logic. The rest
 of the period covers clock-to-output, setup, uncertainty and the 5% derate
 with margin for repair.
+
+Pop-to-issue path
+-----------------
+
+The level-1 node's pop depends on whether the level-2 FIFOs in the feed band
+can take its head, and the lookup's issue and the lane buffer's ready depend
+on that pop. For lanes 4 and 5 the path runs from the band (y above 1,890 um)
+down the street to row 0 and along the row-0 channel to the notch strip,
+about 2.2 to 2.5 mm. For lanes 2 and 3 it runs along the band to the west arm
+and down to the lane stage, about 2 to 2.4 mm. At 0.5 ns a mm the wire costs
+about 1.2 ns, and the logic (level-1 decision, credit compare, buffer pop and
+ready) about 4 ns, which fits in the 12.5 ns period with the clock-to-output,
+setup, uncertainty and derate. The path is read at placement.
 
 Lookup read
 -----------
