@@ -2,7 +2,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
 proc microns {value} {
@@ -11,15 +10,6 @@ proc microns {value} {
 
 proc snap_down {value pitch} {
     expr {floor($value / $pitch + 1e-6) * $pitch}
-}
-
-# Hard blockage of the instance's outline grown by the halo, clipped to nothing beyond the die.
-proc block_halo {inst halo} {
-    set box [$inst getBBox]
-    set grow [expr {round($halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    odb::dbBlockage_create [ord::get_db_block] \
-        [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }
 
 proc soft_blockage {left bottom right top} {
@@ -31,12 +21,18 @@ proc soft_blockage {left bottom right top} {
 }
 
 # PARTITIONS
-# One row along the north edge, flush with the core's west and north edges, all in R0 so that one pin order
-# serves every position. Origins fall on the met4 pitch, so the partitions' pins land on the top's tracks.
+# One row along the north edge, flush with the core's west edge, all in R0 so that one pin order serves every
+# position. A 30 um band of rows stays free above them for the engine ports' buffers, so every engine net runs
+# straight up from its partition pin. Origins fall on the met4 pitch, so the partitions' pins land on the
+# top's tracks.
 set channel 30.0
+set port_band 30.0
 set pitch_x 0.92
 set pitch_y 3.4
-set partition_halo 5.0
+
+# The tap step cuts the rows 5 um around every macro, and channel blockages start there.
+set halo 5.0
+
 set partitions {}
 for {set index 0} {$index < 4} {incr index} {
     set inst [$block findInst u_quadrant_$index]
@@ -46,16 +42,15 @@ for {set index 0} {$index < 4} {incr index} {
 set master [[lindex $partitions 0] getMaster]
 set partition_width [microns [$master getWidth]]
 set partition_height [microns [$master getHeight]]
-set partition_y [snap_down [expr {$core_top - $partition_height}] $pitch_y]
+set partition_y [snap_down [expr {$core_top - $port_band - $partition_height}] $pitch_y]
 set partition_x [expr {ceil($core_left / $pitch_x - 1e-6) * $pitch_x}]
 foreach inst $partitions {
     place_macro -macro_name [$inst getName] -location [list $partition_x $partition_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
-    block_halo $inst $partition_halo
     set next [snap_down [expr {$partition_x + $partition_width + $channel}] $pitch_x]
     if {$inst ne [lindex $partitions end]} {
-        soft_blockage [expr {$partition_x + $partition_width + $partition_halo}] $partition_y \
-            [expr {$next - $partition_halo}] [expr {$partition_y + $partition_height}]
+        soft_blockage [expr {$partition_x + $partition_width + $halo}] $partition_y \
+            [expr {$next - $halo}] [expr {$partition_y + $partition_height}]
     }
     set partition_x $next
 }
@@ -65,7 +60,6 @@ puts "partitions [format %.2f $partition_width] x [format %.2f $partition_height
 # Two columns of four around the lookup street. The west column is R0 and the east column MY, so that every
 # read port faces the street. Each row holds one lane pair, even lane west.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set sram_halo 10.0
 set column_x {680.0 1563.0}
 set column_orient {R0 MY}
 set row_y0 18.96
@@ -90,7 +84,6 @@ dict for {lane row} $lane_row {
     place_macro -macro_name [$inst getName] -location [list [lindex $column_x $side] $y] \
         -orientation [lindex $column_orient $side] -exact
     $inst setPlacementStatus FIRM
-    block_halo $inst $sram_halo
 
     # Global routing overflowed at SRAM edges between 2.5 and 3.6 um above its 6.9 um grid, and routed at 0.8.
     set offset [expr {fmod($y + $sram_height, 6.9)}]
@@ -101,9 +94,9 @@ dict for {lane row} $lane_row {
 # each. Repair buffers may still go there.
 foreach left $column_x {
     for {set row 0} {$row < 3} {incr row} {
-        set bottom [expr {$row_y0 + $row * $row_pitch + $sram_height + $sram_halo}]
-        set top [expr {$row_y0 + ($row + 1) * $row_pitch - $sram_halo}]
-        soft_blockage [expr {$left - $sram_halo}] $bottom [expr {$left + $sram_width + $sram_halo}] $top
+        set bottom [expr {$row_y0 + $row * $row_pitch + $sram_height + $halo}]
+        set top [expr {$row_y0 + ($row + 1) * $row_pitch - $halo}]
+        soft_blockage [expr {$left - $halo}] $bottom [expr {$left + $sram_width + $halo}] $top
     }
 }
 

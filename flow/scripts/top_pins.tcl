@@ -4,12 +4,19 @@ set die [$block getDieArea]
 set die_right [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
-# The notch is the corner of the die's outline that lies inside its bounding box.
+# The notch is the corner of the die's outline that lies inside its bounding box. A vertex comes either as a
+# point object or as a coordinate pair, depending on the database build.
 set notch_x 0.0
 set notch_y 0.0
 foreach point [[$block getDieAreaPolygon] getPoints] {
-    set x [expr {double([$point getX]) / $dbu}]
-    set y [expr {double([$point getY]) / $dbu}]
+    if {[llength $point] == 2} {
+        lassign $point x y
+    } else {
+        set x [$point getX]
+        set y [$point getY]
+    }
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
     if {$x > 0 && $x < $die_right && $y > 0 && $y < $die_top} {
         set notch_x $x
         set notch_y $y
@@ -23,7 +30,8 @@ proc lane_pins {lane} {
     lappend names "hit_ready\[$lane\]"
 }
 
-# Pins along a horizontal edge on a vertical layer, or along a vertical edge on a horizontal one, from start by step.
+# Pins along a horizontal edge on a vertical layer, or along a vertical edge on a horizontal one, from start by
+# step. A pin is placed by its centre, so fixed lies half a pin length inside the edge.
 proc place_row {names layer edge fixed start step} {
     set position $start
     foreach name $names {
@@ -44,16 +52,23 @@ set lane_step 1.84
 set lane_length [expr {31 * $lane_step}]
 foreach lane {0 1 2 3} {
     set start [expr {$notch_x - 10.0 - $lane * ($lane_length + 10.0) - $lane_length}]
-    place_row [lane_pins $lane] met2 horizontal $notch_y $start $lane_step
+    place_row [lane_pins $lane] met2 horizontal [expr {$notch_y + 0.5}] $start $lane_step
 }
 set east_step 2.04
 set east_length [expr {31 * $east_step}]
 foreach lane {7 6} top [list [expr {$notch_y - 10.0}] [expr {$notch_y - 20.0 - $east_length}]] {
-    place_row [lane_pins $lane] met3 vertical $notch_x $top [expr {-$east_step}]
+    place_row [lane_pins $lane] met3 vertical [expr {$notch_x + 0.5}] $top [expr {-$east_step}]
 }
-set channel_middle 468.7
+set row_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    set box [$inst getBBox]
+    lappend row_edges [list [$box yMin] [$box yMax]]
+}
+lassign [lsort -unique -integer -index 0 $row_edges] row0 row1
+set channel_middle [expr {([lindex $row0 1] + [lindex $row1 0]) / 2.0 / $dbu}]
 foreach lane {5 4} top [list [expr {$channel_middle + $east_length + 5.0}] [expr {$channel_middle - 5.0}]] {
-    place_row [lane_pins $lane] met3 vertical $notch_x $top [expr {-$east_step}]
+    place_row [lane_pins $lane] met3 vertical [expr {$notch_x + 0.5}] $top [expr {-$east_step}]
 }
 
 # ENGINE PORTS
@@ -71,7 +86,8 @@ foreach inst [$block getInsts] {
         set layer [[$shape getTechLayer] getName]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        place_pin -pin_name $port -layer $layer -location [list $x $die_top] -pin_size {0.28 1.0}
+        set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+        place_pin -pin_name $port -layer $layer -location [list $x [expr {$die_top - 0.5}]] -pin_size [list $width 1.0]
     }
 }
 
@@ -80,19 +96,19 @@ foreach inst [$block getInsts] {
 # port in the middle of the AXI strip.
 set east_names {clk rst_n s_axi_aclk s_axi_aresetn scan_en}
 for {set bit 0} {$bit < 21} {incr bit} { lappend east_names "scan_in\[$bit\]" "scan_out\[$bit\]" }
-place_row $east_names met3 vertical $die_right 1990.0 -4.08
+place_row $east_names met3 vertical [expr {$die_right - 0.5}] 1990.0 -4.08
 set axi_names {}
 foreach port [$block getBTerms] {
     if {[string match s_axi_* [$port getName]] && [$port getName] ni {s_axi_aclk s_axi_aresetn}} {
         lappend axi_names [$port getName]
     }
 }
-place_row [lsort -dictionary $axi_names] met3 vertical $die_right 1200.0 -2.04
+place_row [lsort -dictionary $axi_names] met3 vertical [expr {$die_right - 0.5}] 1070.0 -2.04
 
 # Every port must now be placed.
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
-    if {![string match *PLACED* [$port getFirstPinPlacementStatus]] && [$port getFirstPinPlacementStatus] ne "FIXED"} {
-        error "port [$port getName] is not placed"
+    if {[$port getFirstPinPlacementStatus] ni {PLACED FIRM FIXED LOCKED}} {
+        error "port [$port getName] is not placed ([$port getFirstPinPlacementStatus])"
     }
 }

@@ -1,0 +1,48 @@
+export DESIGN_NAME = hdn_top
+export DESIGN_NICKNAME = hdn_top
+export PLATFORM = sky130hd
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
+export SDC_FILE = constraints/hdn_top/flow.sdc
+
+# MACROS
+# Run-time copies of the SRAM views (see flow/hdn_top.mk) and the partition's abstract.
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(QUADRANT_VIEWS)/hdn_quadrant.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SLOW_LIB) $(ADDITIONAL_LIBS) $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
+export FAST_LIB_FILES = $(FAST_LIB) $(ADDITIONAL_LIBS) $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib
+export HOLD_SLACK_MARGIN = 0.15
+
+# FLOORPLAN
+# The die is 2,400 x 2,520 um less the notch below x = 600 and y = 840, and the core lies 10 um inside it.
+export DIE_AREA = 0 0 2400 0 2400 2520 0 2520 0 840 600 840 600 0
+export CORE_AREA = 610 10 2390 10 2390 2510 10 2510 10 850 610 850
+export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = flow/scripts/top_pins.tcl
+# Halos and channel blockages come from the macro script.
+export MACRO_PLACE_HALO = 0 0
+export REMOVE_ABC_BUFFERS = 0
+export TIE_SEPARATION = 0
+export TAPCELL_TCL = flow/scripts/top_taps.tcl
+
+# POWER GRID
+export PDN_TCL = flow/scripts/top_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5
+export MIN_CLK_ROUTING_LAYER = met3
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
