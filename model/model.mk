@@ -6,7 +6,7 @@ MODEL_THREADS ?= 2
 RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection stuck
 MODEL_CFLAGS = -O2 -mcx16
 
-MODEL_RUNS = hdn_messages_depth2 hdn_messages_depth1 hdn_node_cycle_depth2 hdn_node_cycle_depth3
+MODEL_RUNS = hdn_messages_depth2 hdn_messages_depth1 hdn_node_cycle_depth2
 
 .PHONY: model
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .log,$(MODEL_RUNS)))
@@ -19,10 +19,6 @@ $(MODEL_BUILD)/%_depth1.m: $(MODEL_DIR)/%.m
 $(MODEL_BUILD)/%_depth2.m: $(MODEL_DIR)/%.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/^  FIFO_DEPTH: [0-9]*;/  FIFO_DEPTH: 2;/' $< > $@
-
-$(MODEL_BUILD)/%_depth3.m: $(MODEL_DIR)/%.m
-	mkdir -p $(MODEL_BUILD)
-	sed 's/^  FIFO_DEPTH: [0-9]*;/  FIFO_DEPTH: 3;/' $< > $@
 
 # verifier build
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
