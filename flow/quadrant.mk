@@ -39,15 +39,15 @@ build/quadrant/place/3_place.def: $(QUADRANT_RESULTS)/3_place.odb
 	mkdir -p $(@D)
 	DB=$< DEF=$@ $(PNR_RUN) flow/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
 
-# Timing at placement, both corners, with the sign-off mode constraints.
-quadrant-timing: build/quadrant/place/timing.txt
+# Timing at placement, both corners, in each sign-off mode.
+quadrant-timing: build/quadrant/place/timing_func.txt build/quadrant/place/timing_shift.txt
 
-build/quadrant/place/timing.txt: $(QUADRANT_RESULTS)/3_place.odb constraints/hdn_quadrant/func.sdc
+build/quadrant/place/timing_%.txt: $(QUADRANT_RESULTS)/3_place.odb $(wildcard constraints/hdn_quadrant/*.sdc)
 	mkdir -p $(@D)
-	DB=$< SDC=constraints/hdn_quadrant/func.sdc SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
-	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing.log 2>&1 \
-	  || { tail -20 $(@D)/timing.log; exit 1; }
-	cat $@
+	DB=$< SDC=constraints/hdn_quadrant/$*.sdc SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	sed 's/^/$* /' $@
 
 # CI
 # Synthesis and global placement, then the flow's own checks and the

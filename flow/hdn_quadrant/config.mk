@@ -15,9 +15,12 @@ export FAST_LIB_FILES = $(FAST_LIB)
 export HOLD_SLACK_MARGIN = 0.15
 
 # FLOORPLAN
-# 560 um for the 496 engine pins at 1.1 um, height from the scan-swapped area.
-export DIE_AREA = 0 0 560 450
-export CORE_AREA = 5.52 5.44 554.48 443.36
+# 560 um wide for the 496 engine pins at 1.1 um. The height makes the final
+# utilization 50%: 120,369 um2 after the scan swap, 9.1 um2 of taps per um of
+# height, and 10% more for the clock tree and repair (8.2% in a trial tree
+# with hold repair at the fast corner) give 501 um of core, or 185 rows.
+export DIE_AREA = 0 0 560 515.2
+export CORE_AREA = 5.52 5.44 554.48 508.64
 export FOOTPRINT_TCL = flow/scripts/quadrant_pins.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
