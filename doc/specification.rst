@@ -844,18 +844,68 @@ Protocol models
 ===============
 
 The marker merge, atomic multicast and backpressure are the block's ordering
-rules. They are model-checked in Murphi with ``make model``, in two models.
+rules. They are model-checked in Murphi with ``make model``, which fails on an
+error or on a run past five minutes.
 
-* ``model/hdn_messages.m`` models the messages, with two lanes, one 2x2 node
-  and two downstream nodes, FIFO depths 1 and 2, two events and a core reset
-  step in mid-event. A message that a state does not expect is an error.
-* ``model/hdn_node_cycle.m`` models a 2x2 node with the lookup credit count
-  cycle by cycle.
+.. list-table:: Model runs
+   :header-rows: 1
 
-Each checks delivery to exactly the ports that a span reaches, order behind
-markers, freedom from deadlock, and that the lanes are back in step after a
-reset. Their results, what each model leaves out and what their writing
-decided are to be recorded here.
+   * - model
+     - size checked
+     - states
+     - time
+   * - ``hdn_messages.m``, depth 1
+     - 2 lanes, one 2x2 node, 2 downstream FIFOs, lane buffer 2, 5 events a
+       lane, any output set a hit, two core resets anywhere
+     - 322,370
+     - 5 s
+   * - ``hdn_messages.m``, depth 2
+     - as above
+     - 6,198,699
+     - 140 s
+   * - ``hdn_node_cycle.m``, depth 2
+     - one 2x2 node cycle by cycle, lookup and credit count on input 0, free
+       downstream readies and lane offers
+     - 95,280
+     - 26 s
+
+The message model scales the tag arithmetic down to tags modulo 4, an older
+window of 1 to 2 and a lead limit of 1, which keeps the limit one below the
+window as 15 is below 16 at full size. It checks that every hit entered after
+the last reset reaches exactly the outputs of its span, that each output sees
+events in sequence with one marker each, that merged markers carry equal
+events after alignment, that the drop rule never fires for aligned senders,
+and that every state with work pending can move. It leaves out arbitration
+order (the cycle model covers it), the lookup timing, the other six lanes,
+senders that skip or repeat tags, and table writes.
+
+The cycle model checks that no FIFO overflows, that the lookup issues every
+cycle once the outputs are ready (the credit rule of the first review's R1;
+with the older rule it issues in two cycles of three), atomic multicast, that
+round robin refuses a head that could move at most one cycle in a row, and
+that the node can always drain. It leaves out depth 3, whose drain check ran
+past five minutes, the cycles in which a table write takes port 0, a lookup
+on input 1, reset and the drop rule.
+
+The models found three faults in the first alignment rule, each with a
+counterexample at the real sizes.
+
+#. A core reset repeated before a stalled lane has sent its first marker
+   moves the other lanes one further event ahead each time, because a lane
+   cannot refuse its first marker with a registered ready. Two such resets
+   leave the lanes 16 apart and every lane waits for good. The design does not
+   prevent this, so it is a rule for users: a core reset must not be repeated
+   until every lane has sent a marker since the last one.
+#. A lane at the target that started on its own ran up to 15 events ahead of
+   a lane that was still discarding, and a reset then found the lanes 16 or
+   more apart. Every lane now waits until all have reached the target.
+#. Markers counted as they entered the network missed the two in the lane
+   buffer, so a sender could get 17 events ahead. The lead limit now counts at
+   the lane port.
+
+Each counterexample is a case of the testbench run ``+test=model_cases``.
+The models were written to the rules of the current alignment, and the
+model with the first rule fails as described.
 
 
 Known risks
