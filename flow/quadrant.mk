@@ -35,9 +35,9 @@ quadrant-place: $(QUADRANT_RESULTS)/3_place.odb quadrant-timing
 $(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_RESULTS)/3_3_place_gp.odb
 	$(QUADRANT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-build/quadrant/place/3_place.def: $(QUADRANT_RESULTS)/3_place.odb
+build/quadrant/place/%.def: $(QUADRANT_RESULTS)/%.odb
 	mkdir -p $(@D)
-	DB=$< DEF=$@ $(PNR_RUN) flow/scripts/write_def.tcl > $(@D)/write_def.log 2>&1
+	DB=$< DEF=$@ $(PNR_RUN) flow/scripts/write_def.tcl > $(@D)/write_def_$*.log 2>&1
 
 # Timing at placement, both corners, in each sign-off mode.
 quadrant-timing: build/quadrant/place/timing_func.txt build/quadrant/place/timing_shift.txt
@@ -60,6 +60,12 @@ ci-flow: $(QUADRANT_RESULTS)/3_3_place_gp.odb
 	  && { echo "FAIL constraints that match nothing"; exit 1; } || echo "CHECK constraints               pass"
 	DB=$< TARGETS=flow/hdn_quadrant/layout_targets.txt CONFIG=flow/hdn_quadrant/config.mk \
 	  $(PNR_RUN) scripts/check_layout.tcl
+
+# EARLY SIGN-OFF
+# Constraints and taps of the globally placed design, as CI places it.
+.PHONY: quadrant-early
+quadrant-early: build/quadrant/place/3_3_place_gp.def
+	signoff run signoff/hdn_quadrant.toml --early $< --out build/quadrant/early
 
 # EQUIVALENCE
 quadrant-eqcheck: build/quadrant/eqcheck/pass
