@@ -84,3 +84,14 @@ check-layout-fails: $(QUADRANT_RESULTS)/3_3_place_gp.odb
 	for item in die pins_west scan_chain_4 routing_layers supply_pins; do \
 	  grep -q "^LAYOUT $$item *FAIL" build/quadrant/check_layout_bad.log || { echo "missed $$item"; exit 1; }; \
 	done
+
+# The flow checks must fail on constraints that leave endpoints open and
+# name a port that does not exist.
+.PHONY: check-flow-fails
+check-flow-fails: $(QUADRANT_RESULTS)/3_3_place_gp.odb
+	mkdir -p build/quadrant/bad
+	DB=$< SDC=tests/cases/flow_bad.sdc SLOW_LIB=$(SLOW_LIB) REPORT_DIR=build/quadrant/bad \
+	  $(PNR_RUN) flow/scripts/check_flow.tcl > build/quadrant/check_flow_bad.log 2>&1; \
+	  status=$$?; grep -E '^(CHECK|FAIL)' build/quadrant/check_flow_bad.log; test $$status -ne 0
+	grep -q '^CHECK timing_setup *FAIL' build/quadrant/check_flow_bad.log
+	sed -n '/^SDC BEGIN/,/^SDC END/p' build/quadrant/check_flow_bad.log | grep -q WARNING
