@@ -22,6 +22,16 @@ build/%/synth/synth.v: tools/synth.tcl $(RTL_FILES) $$(wildcard constraints/$$($
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 
 # EQUIVALENCE
+# LEVEL-eqcheck proves the last netlist of the level's CI flow, named by
+# LEVEL_CI_DB, equal to the RTL.
+%-eqcheck: build/%/eqcheck/pass ;
+.PRECIOUS: build/%/eqcheck/pass build/%/eqcheck/in/net.v
+
+build/%/eqcheck/in/net.v: $$($$*_CI_DB)
+	mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(PNR_RUN) flow/scripts/write_functional_netlist.tcl > $(@D)/../netlist.log 2>&1 \
+	  || { tail -20 $(@D)/../netlist.log; exit 1; }
+
 # The checker refuses inputs behind a link and in its own folder, so it runs
 # in the real build folder with its inputs one level below. The reference
 # and the netlist both lose the scan outputs, and scan_en is held low.
