@@ -9,7 +9,7 @@ QUADRANT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) RTL_FILES="$(RTL_FILES)"
 QUADRANT_SCRIPTS := $(wildcard flow/scripts/*.tcl) flow/hdn_quadrant/config.mk
 
-.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-timing ci-flow quadrant-eqcheck
+.PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-timing ci-flow
 all: quadrant-place
 
 # SYNTHESIS
@@ -68,12 +68,8 @@ quadrant-early: build/quadrant/place/3_3_place_gp.def
 	signoff run signoff/hdn_quadrant.toml --early $< --out build/quadrant/early
 
 # EQUIVALENCE
-quadrant-eqcheck: build/quadrant/eqcheck/pass
-
-build/quadrant/eqcheck/in/net.v: $(QUADRANT_RESULTS)/3_3_place_gp.odb
-	mkdir -p $(@D)
-	DB=$< NETLIST=$@ $(PNR_RUN) flow/scripts/write_functional_netlist.tcl > build/quadrant/eqcheck/netlist.log 2>&1 \
-	  || { tail -20 build/quadrant/eqcheck/netlist.log; exit 1; }
+# The proof takes the last database of the CI flow.
+quadrant_CI_DB := $(QUADRANT_RESULTS)/3_3_place_gp.odb
 
 # The layout check must fail on targets that the placement misses.
 .PHONY: check-layout-fails
