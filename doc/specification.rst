@@ -716,7 +716,7 @@ Budgets
    * - node hop
      - about 5 ns for the node's logic (see below)
    * - lookup read
-     - about 4.7 ns from SRAM read data to the level-1 FIFO, estimated (see
+     - about 4.9 ns from SRAM read data to the level-1 FIFO, estimated (see
        below)
    * - pop-to-issue
      - about 2.5 mm of wire (1.2 ns) and about 4 ns of logic, from a level-2
@@ -758,57 +758,74 @@ The SRAM takes the address at E1 and gives read data after the falling edge
 the slow corner we derate the SRAM's arcs by the typical-to-slow delay ratio
 of the standard cells, measured from the cell libraries, not by a flat 10%.
 
-We measured the ratio as the mean over nine common cells (inv_2, buf_2,
-nand2_2, nor2_2, a21oi_2, o21ai_2, mux2_2, xor2_2 and the clock-to-output of
-dfxtp_1) of the delay at the middle point of each table, ss_100C_1v60 over
-tt_025C_1v80. It is 2.18, from 2.10 to 2.26 across the cells, and we apply
-2.2.
+The ratio is measured by a generator script in the flow, which reads every
+``cell_rise`` and ``cell_fall`` table of the standard-cell library at
+tt_025C_1v80, takes its middle slew and load, and interpolates the same
+point in the ss_100C_1v60 and ff_n40C_1v95 tables. The mean over 2,684 tables
+is 1.773 slow over typical and 0.646 fast over typical. With the 5% OCV
+derate on top, the SRAM's delays and checks are derated by 1.862 late and
+0.614 early. The generated constraint fragment names the script and the
+figures.
 
-Derated, read data arrives about 1.2 ns after the falling edge. With 0.375 ns
-of setup uncertainty, about 4.7 ns remain for the wire along the channel and
-the write into the level-1 FIFO. The derated address setup is about 0.23 ns
-on the pop-to-issue path. Every figure on these paths rests on the
-typical-only model and is an estimate.
+Derated, read data arrives about 1.0 ns after the falling edge. With 0.375 ns
+of setup uncertainty, about 4.9 ns remain for the wire along the channel and
+the write into the level-1 FIFO. At the first placement of the top the lookup
+read paths had 2.8 ns of slack with this derate, so a ratio of 2.2, which some
+single cells reach, would still leave about 2.5 ns. Every figure on these
+paths rests on the typical-only model and is an estimate.
 
 
 Partition budget set
 ====================
 
 The partition's port budgets are derived from the top floorplan, which fixes
-where each partition pin is driven and read. The lane pins face the feed
-stages along the feed band, and the engine pins lie below the top-level
-engine pins. There is one budget set for all four copies, and every copy must
-meet it in flat timing with extracted parasitics across both levels. The
-flow fills in this table.
+where each partition pin is driven and read. There is one budget set for all
+four copies, and every copy must meet it in flat timing with extracted
+parasitics across both levels. Each budget is the top's own share of the
+path, estimated from the floorplan and multiplied by 1.5 for margin, with
+buffered met3 at 0.5 ns a mm. Delays count from the mean clock arrival at the
+partition's registers.
 
-.. list-table:: Partition port budgets (not yet derived)
+* Lane inputs come from the feed stage flops in the feed band, up to 1.2 mm
+  from ``u_quadrant_0``'s south-edge pins: 0.8 ns for the flop and its driver,
+  0.6 ns of wire and 0.4 ns of skew.
+* ``lane_ready`` goes back over the same wire to the feed stage's pop logic:
+  0.6 ns of wire, 1.4 ns of logic, 0.2 ns of setup and 0.4 ns of skew.
+* Engine ports run straight up to the top's north pins, so the partition
+  carries the top's 5.0 ns budget plus 0.2 ns for the top's port buffer and
+  0.4 ns of skew.
+* ``rst_n`` comes from the last reset stage: 0.6 ns for the flop, 1.5 ns for
+  the run across the die and 0.4 ns of skew.
+* Scan pins run 2.4 mm from the top's east pins, which carry 5.0 ns outside.
+
+.. list-table:: Partition port budgets (``func`` unless stated)
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 40 30 30
 
    * - ports
-     - clock
-     - input delay
-     - output delay
+     - input delay, max / min (ns)
+     - output delay, max / min (ns)
    * - ``lane_valid``, ``lane_eoe``, ``lane_hit``, ``lane_span``
-     - ``clk``
-     - not yet derived
+     - 2.7 / 0.1
      -
    * - ``lane_ready``
-     - ``clk``
      -
-     - not yet derived
+     - 3.9 / 0.0
    * - ``eng_valid``, ``eng_eoe``, ``eng_data``
-     - ``clk``
      -
-     - not yet derived
+     - 5.9 / 0.0
    * - ``eng_ready``
-     - ``clk``
-     - not yet derived
+     - 5.9 / 0.1
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out`` (shift)
-     - ``clk``
-     - not yet derived
-     - not yet derived
+   * - ``rst_n``
+     - 3.8 / 0.1
+     -
+   * - ``scan_in``, ``scan_out``
+     - 7.4 / 0.1
+     - 7.4 / 0.0
+   * - every port in ``shift`` (40 ns)
+     - 17.6 (``scan_in`` 18.4)
+     - 17.6 (``scan_out`` 18.4)
 
 
 Planned size
