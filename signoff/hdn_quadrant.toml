@@ -1,0 +1,74 @@
+include = "signoff/hdn_quadrant.limits.toml"
+design = "designs/hdn_quadrant.json"
+
+[files]
+synth = "build/quadrant/synth/synth.v"
+def = "build/quadrant/place/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hdn_quadrant/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hdn_quadrant/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# PARTITION BUDGET SET
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 3.8]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "eng_*"
+modes = ["func"]
+input_ns = [0.1, 5.9]
+output_ns = [0.0, 5.9]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.1, 7.4]
+output_ns = [0.0, 7.4]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.1, 18.4]
+output_ns = [0.0, 18.4]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 17.6]
+output_ns = [0.0, 17.6]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 2.7]
+output_ns = [0.0, 3.9]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
