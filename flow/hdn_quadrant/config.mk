@@ -16,11 +16,12 @@ export HOLD_SLACK_MARGIN = 0.15
 
 # FLOORPLAN
 # 560 um wide for the 496 engine pins at 1.1 um. The height makes the final
-# utilization 50%: 120,369 um2 after the scan swap, 9.1 um2 of taps per um of
-# height, and 10% more for the clock tree and repair (8.2% in a trial tree
-# with hold repair at the fast corner) give 501 um of core, or 185 rows.
-export DIE_AREA = 0 0 560 515.2
-export CORE_AREA = 5.52 5.44 554.48 508.64
+# utilization 50% at NODE_FIFO_DEPTH = 3: 163,841 um2 after the scan swap,
+# 9.1 um2 of taps per um of height, and 10% more for the clock tree and
+# repair give 682 um of core, or 251 rows. The die top is rounded up to the
+# 0.92 um met4 pitch.
+export DIE_AREA = 0 0 560 693.68
+export CORE_AREA = 5.52 5.44 554.48 688.16
 export FOOTPRINT_TCL = flow/scripts/quadrant_pins.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 export REMOVE_ABC_BUFFERS = 0
