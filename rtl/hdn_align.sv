@@ -1,4 +1,4 @@
-// Alignment target and slowest marker count across the eight lanes.
+// Alignment target, common start and lead-limit tag mask across the eight lanes.
 module hdn_align
   import hdn_pkg::*;
 (
@@ -8,51 +8,49 @@ module hdn_align
   // FROM THE LANES
   input  logic [LANES-1:0]       lane_positioned,
   input  logic [LANES*TAG_W-1:0] lane_position,
-  input  logic [LANES*TAG_W-1:0] lane_marker_count,
+  input  logic [LANES-1:0]       lane_aligned,
+  input  logic [LANES*TAG_W-1:0] lane_marker_tag,
 
   // TO THE LANES
   output logic                   target_valid,
   output logic [TAG_W-1:0]       target,
-  output logic [TAG_W-1:0]       min_marker_count
+  output logic                   start,
+  output logic [31:0]            tag_present
 );
 
   // Inputs and outputs are registered because the lanes are spread over the
-  // die. The extra cycles only delay the start after alignment and make the
-  // lead limit a little stricter.
+  // die. The start and the tag mask pass the same two stages, so the mask
+  // already shows every lane at the target when the lanes start.
 
   logic [LANES-1:0] positioned_q;
   logic [TAG_W-1:0] position_q [LANES];
-  logic [TAG_W-1:0] count_q [LANES];
+  logic [LANES-1:0] aligned_q;
+  logic [TAG_W-1:0] tag_q [LANES];
 
   logic             target_valid_q;
   logic [TAG_W-1:0] target_q;
-  logic [TAG_W-1:0] min_count_q;
+  logic             start_q;
+  logic [31:0]      tag_present_q;
 
   logic [LANES-1:0] newest;
   logic [TAG_W-1:0] target_next;
-  logic [TAG_W-1:0] offset [LANES];
-  logic [TAG_W-1:0] min_offset_pair [LANES/2];
-  logic [TAG_W-1:0] min_offset_quad [LANES/4];
-  logic [TAG_W-1:0] min_offset;
-
-  // Smaller of two offsets read as signed, both within 15 of zero
-  function automatic logic [TAG_W-1:0] smaller(input logic [TAG_W-1:0] a, input logic [TAG_W-1:0] b);
-    smaller = ($signed(a) < $signed(b)) ? a : b;
-  endfunction
+  logic [31:0]      tag_present_next;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       positioned_q <= '0;
+      aligned_q    <= '0;
       for (int i = 0; i < LANES; i++) begin
         position_q[i] <= '0;
-        count_q[i]    <= '0;
+        tag_q[i]      <= '0;
       end
     end else begin
       positioned_q <= lane_positioned;
+      aligned_q    <= lane_aligned;
       for (int i = 0; i < LANES; i++) begin
         position_q[i] <= lane_position[i*TAG_W +: TAG_W];
-        count_q[i]    <= lane_marker_count[i*TAG_W +: TAG_W];
+        tag_q[i]      <= lane_marker_tag[i*TAG_W +: TAG_W];
       end
     end
   end
@@ -80,20 +78,12 @@ module hdn_align
     end
   end
 
-  // SLOWEST MARKER COUNT
-  // Counts wrap at 32 but never differ by more than 15, so offsets from
-  // lane 0 read as signed numbers order them correctly.
+  // LEAD-LIMIT TAG MASK
   always_comb begin
+    tag_present_next = '0;
     for (int i = 0; i < LANES; i++) begin
-      offset[i] = count_q[i] - count_q[0];
+      tag_present_next[tag_q[i]] = 1'b1;
     end
-    for (int i = 0; i < LANES / 2; i++) begin
-      min_offset_pair[i] = smaller(offset[2*i], offset[2*i+1]);
-    end
-    for (int i = 0; i < LANES / 4; i++) begin
-      min_offset_quad[i] = smaller(min_offset_pair[2*i], min_offset_pair[2*i+1]);
-    end
-    min_offset = smaller(min_offset_quad[0], min_offset_quad[1]);
   end
 
   // OUTPUT REGISTERS
@@ -101,16 +91,19 @@ module hdn_align
     if (!rst_n) begin
       target_valid_q <= 1'b0;
       target_q       <= '0;
-      min_count_q    <= '0;
+      start_q        <= 1'b0;
+      tag_present_q  <= '0;
     end else begin
       target_valid_q <= &positioned_q;
       target_q       <= target_next;
-      min_count_q    <= count_q[0] + min_offset;
+      start_q        <= &aligned_q;
+      tag_present_q  <= tag_present_next;
     end
   end
 
-  assign target_valid     = target_valid_q;
-  assign target           = target_q;
-  assign min_marker_count = min_count_q;
+  assign target_valid = target_valid_q;
+  assign target       = target_q;
+  assign start        = start_q;
+  assign tag_present  = tag_present_q;
 
 endmodule

@@ -288,11 +288,16 @@ module hdn_axi_regs
   assign s_axi_awready = awready_q;
   assign s_axi_wready  = wready_q;
   assign s_axi_arready = arready_q;
-  assign s_axi_bvalid  = bvalid_q;
   assign s_axi_bresp   = {error_q, 1'b0};
-  assign s_axi_rvalid  = rvalid_q;
   assign s_axi_rresp   = {error_q, 1'b0};
   assign s_axi_rdata   = r_data_q;
+
+  // AXI4 wants both valids low during ARESETn, but the synchronizer resets
+  // their flops two edges late. The pin covers the assertion, and the
+  // synchronized reset covers the edges after a short one, until the flops
+  // have been cleared.
+  assign s_axi_bvalid  = bvalid_q & axi_rst_pin_n & axi_rst_n;
+  assign s_axi_rvalid  = rvalid_q & axi_rst_pin_n & axi_rst_n;
 
   assign table_write      = table_write_q;
   assign table_write_mask = w_strb_q;

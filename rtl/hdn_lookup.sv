@@ -69,11 +69,12 @@ module hdn_lookup
 
   // FIFO WRITE
   // The read data is valid only after the falling edge, so it goes straight
-  // to the FIFO entries and nowhere else.
+  // to the FIFO entries and nowhere else. A marker issues no read and would
+  // carry an unknown span, so its span is written as zero.
   assign fifo_push = flight_valid_q;
   assign fifo_eoe  = flight_eoe_q;
   assign fifo_hit  = flight_hit_q;
-  assign fifo_span = read_data[SPAN_W-1:0];
+  assign fifo_span = read_data[SPAN_W-1:0] & {SPAN_W{~flight_eoe_q}};
 
   assign unused_table_bits = read_data[TABLE_DATA_W-1:SPAN_W];
 

@@ -63,10 +63,12 @@ module hdn_top
   // LANES AND ALIGNMENT
   logic [LANES-1:0]              lane_positioned;
   logic [LANES*TAG_W-1:0]        lane_position;
-  logic [LANES*TAG_W-1:0]        lane_marker_count;
+  logic [LANES-1:0]              lane_aligned;
+  logic [LANES*TAG_W-1:0]        lane_marker_tag;
   logic                          target_valid;
   logic [TAG_W-1:0]              target;
-  logic [TAG_W-1:0]              min_marker_count;
+  logic                          start;
+  logic [31:0]                   tag_present;
   logic [LANES-1:0]              hit_accept;
 
   // LOOKUP
@@ -155,10 +157,12 @@ module hdn_top
       .hit_ready        (hit_ready[n]),
       .positioned       (lane_positioned[n]),
       .position         (lane_position[n*TAG_W +: TAG_W]),
-      .marker_count     (lane_marker_count[n*TAG_W +: TAG_W]),
+      .aligned          (lane_aligned[n]),
+      .marker_tag       (lane_marker_tag[n*TAG_W +: TAG_W]),
       .target_valid     (target_valid),
       .target           (target),
-      .min_marker_count (min_marker_count),
+      .start            (start),
+      .tag_present      (tag_present),
       .head_valid       (head_valid[n]),
       .head_eoe         (head_eoe[n]),
       .head_data        (head_data[n]),
@@ -199,14 +203,16 @@ module hdn_top
 
   // ALIGNMENT AND LEAD LIMIT
   hdn_align u_align (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .lane_positioned   (lane_positioned),
-    .lane_position     (lane_position),
-    .lane_marker_count (lane_marker_count),
-    .target_valid      (target_valid),
-    .target            (target),
-    .min_marker_count  (min_marker_count)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .lane_positioned (lane_positioned),
+    .lane_position   (lane_position),
+    .lane_aligned    (lane_aligned),
+    .lane_marker_tag (lane_marker_tag),
+    .target_valid    (target_valid),
+    .target          (target),
+    .start           (start),
+    .tag_present     (tag_present)
   );
 
   // LEVEL 1, COLUMN BIT 4
