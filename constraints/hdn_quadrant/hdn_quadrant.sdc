@@ -14,6 +14,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
+# The clock slew limit binds at the slow corner. There 0.23 ns keeps the
+# typical corner under 150 ps, since clock slews at ss are about 1.6 times
+# those at tt.
+set clock_slew_limit 0.23
+set_max_transition -clock_path $clock_slew_limit [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
