@@ -91,3 +91,65 @@ check-flow-fails: $(QUADRANT_RESULTS)/3_3_place_gp.odb
 	  status=$$?; grep -E '^(CHECK|FAIL)' build/quadrant/check_flow_bad.log; test $$status -ne 0
 	grep -q '^CHECK timing_setup *FAIL' build/quadrant/check_flow_bad.log
 	sed -n '/^SDC BEGIN/,/^SDC END/p' build/quadrant/check_flow_bad.log | grep -q WARNING
+
+# CLOCK TREE
+.PHONY: quadrant-cts
+quadrant-cts: $(QUADRANT_RESULTS)/4_cts.odb
+
+$(QUADRANT_RESULTS)/4_cts.odb: $(QUADRANT_RESULTS)/3_place.odb flow/scripts/quadrant_post_cts.tcl
+	$(QUADRANT_FLOW) do-cts
+
+# Timing behind the tree, both corners, in each sign-off mode.
+quadrant-cts: build/quadrant/cts/timing_func.txt build/quadrant/cts/timing_shift.txt
+
+build/quadrant/cts/timing_%.txt: $(QUADRANT_RESULTS)/4_cts.odb $(wildcard constraints/hdn_quadrant/*.sdc)
+	mkdir -p $(@D)
+	DB=$< TREE=1 SDC=constraints/hdn_quadrant/$*.sdc SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	sed 's/^/$* /' $@
+
+# ROUTING
+# Global route with antenna repair, detailed route, filler cells.
+.PHONY: quadrant-grt quadrant-route quadrant-final
+quadrant-grt: $(QUADRANT_RESULTS)/5_1_grt.odb
+
+$(QUADRANT_RESULTS)/5_1_grt.odb: $(QUADRANT_RESULTS)/4_cts.odb flow/scripts/quadrant_antennas.tcl
+	$(QUADRANT_FLOW) do-5_1_grt
+
+quadrant-route: $(QUADRANT_RESULTS)/5_route.odb
+
+$(QUADRANT_RESULTS)/5_route.odb: $(QUADRANT_RESULTS)/5_1_grt.odb
+	$(QUADRANT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Timing after global routing, both corners, in each sign-off mode.
+quadrant-grt: build/quadrant/grt/timing_func.txt build/quadrant/grt/timing_shift.txt
+
+build/quadrant/grt/timing_%.txt: $(QUADRANT_RESULTS)/5_1_grt.odb $(wildcard constraints/hdn_quadrant/*.sdc)
+	mkdir -p $(@D)
+	DB=$< TREE=1 PARASITICS=global_routing SDC=constraints/hdn_quadrant/$*.sdc SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	sed 's/^/$* /' $@
+
+# FINISHING
+# Metal fill, the final database, DEF and netlist, then the GDS with the
+# block's pin shapes also on the drawing datatype.
+QUADRANT_FINAL := build/quadrant/final
+
+quadrant-final: $(QUADRANT_FINAL)/hdn_quadrant.def $(QUADRANT_FINAL)/hdn_quadrant.gds
+
+$(QUADRANT_RESULTS)/6_final.odb: $(QUADRANT_RESULTS)/5_route.odb
+	$(QUADRANT_FLOW) do-finish
+
+$(QUADRANT_RESULTS)/6_final.gds: $(QUADRANT_RESULTS)/6_final.odb
+	$(QUADRANT_FLOW) do-gds
+
+$(QUADRANT_FINAL)/hdn_quadrant.def: $(QUADRANT_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(QUADRANT_RESULTS)/6_final.def $@
+	cp $(QUADRANT_RESULTS)/6_final.v $(@D)/hdn_quadrant.v
+
+$(QUADRANT_FINAL)/hdn_quadrant.gds: $(QUADRANT_RESULTS)/6_final.gds flow/scripts/gds_pins.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/scripts/gds_pins.py $< $@ hdn_quadrant

@@ -38,10 +38,32 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/tie_padding.tcl
 export SCAN_CHAINS = 4
 
+# CLOCK TREE
+# The constraints are read again after the tree, so that port budgets count
+# from its mean arrival, and timing is repaired then.
+export QUADRANT_SDC = constraints/hdn_quadrant/flow.sdc
+export PRE_CTS_TCL = flow/scripts/tie_padding.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/quadrant_post_cts.tcl
+
+# The top's trunk leads the partition's tap by the mean arrival at the
+# registers at ss_100C_1v60, taken from the first tree with the final
+# constraints (1.935 ns). Later trees must stay within the tolerance.
+export QUADRANT_INSERTION_NS = 1.94
+export QUADRANT_INSERTION_TOLERANCE_NS = 0.10
+
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/quadrant_antennas.tcl
+
+# FINISHING
+export USE_FILL = 1
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

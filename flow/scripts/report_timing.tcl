@@ -1,11 +1,17 @@
-# Timing of a placed database at both corners with estimated wires.
+# Timing of a placed database at both corners with estimated wires. Behind
+# a clock tree the constraints take the propagated clock and its arrival.
 read_db $::env(DB)
+set ::clock_tree_built [expr {[info exists ::env(TREE)] && $::env(TREE)}]
 define_corners slow fast
 read_liberty -corner slow $::env(SLOW_LIB)
 read_liberty -corner fast $::env(FAST_LIB)
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT) w]
 foreach corner {slow fast} {
