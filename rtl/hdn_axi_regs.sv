@@ -167,10 +167,9 @@ module hdn_axi_regs
   // Readies rise only after a valid has been seen, one access at a time,
   // and a pending write keeps the read waiting. They stay low while the core
   // reset is on its way or held, so no access is taken that the core cannot
-  // see. The AXI reset pin is synchronous to s_axi_aclk and drops them one
-  // edge before the synchronized reset arrives, because an access taken at
-  // the first reset edge would be lost without a response.
-  assign accept_allowed = core_running & axi_rst_pin_n;
+  // see. The AXI reset pin reaches no flop here: the master holds its valids
+  // low while the pin is low, so the synchronized reset is early enough.
+  assign accept_allowed = core_running;
 
   assign awready_next = accept_allowed & idle_next & ~ar_full_next & ~aw_full_next & s_axi_awvalid;
   assign wready_next  = accept_allowed & idle_next & ~ar_full_next & ~w_full_next & s_axi_wvalid;
