@@ -365,8 +365,9 @@ long a sender holds ``hit_valid`` or its data.
 * while the lane's input buffer is full,
 * while the lane waits for the other lanes during alignment after a core
   reset (a lane that has reached the target waits until every lane has),
-* while the tag of the last marker that the lane accepted is 15 or 16 ahead,
-  modulo 32, of the last accepted tag of some other lane (the lead limit),
+* while the tag of the last marker that the lane accepted is 15 ahead,
+  modulo 32, of the last accepted tag of some other lane, or 16 ahead where
+  the lane's own marker made that distance (the lead limit),
 * during a core reset, as given under Resets.
 
 While it aligns after a core reset, a lane accepts and discards transfers
@@ -504,11 +505,13 @@ An AXI reset alone does the following at the pins.
 
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low at every
   ``s_axi_aclk`` edge from S'+2 to R'+2, so no address or data transfer takes
-  place there.
+  place there. At S' and S'+1 the master holds its valids low, as AXI4
+  requires while ``s_axi_aresetn`` is low, so no transfer takes place there
+  either.
 * ``s_axi_bvalid`` and ``s_axi_rvalid`` are low whenever ``s_axi_aresetn``
-  is low, because the register outputs are gated by the pin itself, and they
-  stay low at every ``s_axi_aclk`` edge up to R'+2. A response for an access
-  still in progress is not given.
+  is low, because the register outputs are gated by the pin itself and by
+  the synchronized reset, and they stay low at every ``s_axi_aclk`` edge up to
+  R'+2. A response for an access still in progress is not given.
 * A table write or clear that has not reached the core is dropped whole. A
   write reaches SRAM port 0 in one core cycle or not at all, so a table word
   is never written in part.

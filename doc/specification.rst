@@ -234,10 +234,12 @@ Lead limit
 
 Each lane keeps the tag of the last marker that it accepted at its port.
 Lane i holds ``hit_ready`` low while, for some lane j, (t_i - t_j) mod 32 is
-15 or 16, where t is that tag. The ready flop is computed from the next-state
+15, where t is that tag, and also while it is 16 where lane i's own accepted
+marker made that distance. The ready flop is computed from the next-state
 tags, so a lane never accepts a marker that would put it 16 or more events
-ahead of another lane. Including 16 in the stop window keeps one skipped tag
-from opening it. No two lanes are then more than 15 events apart at the
+ahead of another lane. The second clause keeps one skipped tag from opening
+the window, and because a distance of 16 reads the same from both lanes, only
+the lane that moved is held, so the two lanes cannot hold each other. No two lanes are then more than 15 events apart at the
 inputs or inside the block, so every marker pair at a node stays within the
 range where the modulo-32 age test is correct.
 
