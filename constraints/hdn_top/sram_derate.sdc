@@ -4,8 +4,8 @@
 #   ff_n40C_1v95 0.6458 (mean of 2684 tables)
 # The late derate is the slow ratio and the early one the fast ratio, each with 5% OCV added.
 # Both apply at every corner, which only adds pessimism away from the corner they come from.
+# Hold checks keep their own values: a factor below one on them would shrink the check.
 set sram_lib_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.862 $sram_lib_cells
 set_timing_derate -early -cell_delay 0.614 $sram_lib_cells
 set_timing_derate -late -cell_check 1.862 $sram_lib_cells
-set_timing_derate -early -cell_check 0.614 $sram_lib_cells

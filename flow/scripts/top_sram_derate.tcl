@@ -93,9 +93,10 @@ puts $out "#   ss_100C_1v60 [format %.4f $slow] (mean of $slow_count tables)"
 puts $out "#   ff_n40C_1v95 [format %.4f $fast] (mean of $fast_count tables)"
 puts $out "# The late derate is the slow ratio and the early one the fast ratio, each with 5% OCV added."
 puts $out "# Both apply at every corner, which only adds pessimism away from the corner they come from."
+puts $out "# Hold checks keep their own values: a factor below one on them would shrink the check."
 puts $out "set sram_lib_cells \[get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8\]"
-foreach type {cell_delay cell_check} {
-    puts $out "set_timing_derate -late -$type $late \$sram_lib_cells"
-    puts $out "set_timing_derate -early -$type $early \$sram_lib_cells"
-}
+puts $out "set_timing_derate -late -cell_delay $late \$sram_lib_cells"
+puts $out "set_timing_derate -early -cell_delay $early \$sram_lib_cells"
+puts $out "set_timing_derate -late -cell_check $late \$sram_lib_cells"
+
 close $out

@@ -1,0 +1,29 @@
+# CI
+# The landing checks: sign-off's functional groups at both levels, the
+# partition's flow through global placement with its own checks, the
+# equivalence proof of that netlist, and early sign-off of both levels. The
+# top is judged early on a netlist whose partitions are black boxes, because
+# CI does not route the partition that would give their views.
+topci_TOP := hdn_top
+topci_SDC := constraints/hdn_top/flow.sdc
+topci_MACROS := hdn_quadrant
+topci_MACRO_LIBS = build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+topci_MACRO_LEFS = build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+build/topci/synth/synth.v: $(topci_MACRO_LIBS) $(topci_MACRO_LEFS)
+
+CI_OUT := build/ci
+CI_FUNCTION ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early ci-checks
+ci: ci-function ci-flow quadrant-eqcheck ci-checks ci-early
+
+ci-function:
+	signoff run signoff/hdn_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
+	signoff run signoff/hdn_quadrant.toml --only lock,design,bench --out $(CI_OUT)/quadrant_function
+
+ci-checks: check-layout-fails check-flow-fails
+
+ci-early: build/quadrant/place/3_3_place_gp.def build/topci/synth/synth.v
+	signoff run signoff/hdn_quadrant.toml --early build/quadrant/place/3_3_place_gp.def --out $(CI_OUT)/quadrant_early
+	signoff run signoff/hdn_top.toml --early build/topci/synth/synth.v --out $(CI_OUT)/top_early
