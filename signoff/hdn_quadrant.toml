@@ -5,6 +5,10 @@ design = "designs/hdn_quadrant.json"
 synth = "build/quadrant/synth/synth.v"
 def = "build/quadrant/place/3_place.def"
 
+# the top's table SRAM, only for the bench, which tests the partition where it stands
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hdn_quadrant/func.sdc"]
