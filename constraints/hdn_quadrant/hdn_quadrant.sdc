@@ -27,7 +27,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func view}} {
   # Functional mode: scan_en is held low, so flops take D and gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
@@ -36,9 +36,14 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $data_inputs
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
+# A timing view for the top is written without drivers, because the model
+# would count the clock driver into every arc and the top drives the pins
+# with its own cells.
+if {$sdc_mode ne "view"} {
+  set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $data_inputs
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
