@@ -153,3 +153,86 @@ $(QUADRANT_FINAL)/hdn_quadrant.def: $(QUADRANT_RESULTS)/6_final.odb
 $(QUADRANT_FINAL)/hdn_quadrant.gds: $(QUADRANT_RESULTS)/6_final.gds flow/scripts/gds_pins.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/scripts/gds_pins.py $< $@ hdn_quadrant
+
+# VIEWS FOR THE TOP
+# Abstract, GDS, final netlist, and a timing view and SPEF for each corner.
+QUADRANT_VIEWS := build/quadrant/views
+RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+quadrant_slow_LIB := $(SLOW_LIB)
+quadrant_slow_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+quadrant_typical_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+quadrant_typical_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+quadrant_fast_LIB := $(FAST_LIB)
+quadrant_fast_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
+.PHONY: quadrant-views
+quadrant-views: $(foreach corner,slow typical fast,$(QUADRANT_VIEWS)/hdn_quadrant_$(corner).lib) \
+  $(QUADRANT_VIEWS)/hdn_quadrant.gds $(QUADRANT_VIEWS)/hdn_quadrant.v
+
+$(QUADRANT_VIEWS)/hdn_quadrant_%.lib: $(QUADRANT_RESULTS)/6_final.odb flow/scripts/quadrant_views.tcl \
+  constraints/hdn_quadrant/view.sdc constraints/hdn_quadrant/hdn_quadrant.sdc
+	mkdir -p $(@D)
+	DB=$< CORNER=$* LIB=$(quadrant_$*_LIB) RULES=$(quadrant_$*_RULES) SDC=constraints/hdn_quadrant/view.sdc \
+	  VIEWS=$(@D) $(PNR_RUN) flow/scripts/quadrant_views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+$(QUADRANT_VIEWS)/hdn_quadrant.lef: $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
+
+$(QUADRANT_VIEWS)/hdn_quadrant.gds: $(QUADRANT_FINAL)/hdn_quadrant.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(QUADRANT_VIEWS)/hdn_quadrant.v: $(QUADRANT_FINAL)/hdn_quadrant.def
+	mkdir -p $(@D)
+	cp $(QUADRANT_FINAL)/hdn_quadrant.v $@
+
+# ROUTED TIMING AND CLOCK CHECKS
+# Each mode at each corner on the extracted parasitics. The clock check
+# measures the slew at every pin of the tree against the constraints'
+# limit, the clock gates and registers on the tree, and the insertion delay
+# at ss against its target.
+QUADRANT_CHECKS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+QUADRANT_CHECK_DIR := build/quadrant/checks
+quadrant_setting = $(shell sed -n 's/^export $(1) = //p' flow/hdn_quadrant/config.mk)
+QUADRANT_INSERTION_NS := $(call quadrant_setting,QUADRANT_INSERTION_NS)
+QUADRANT_INSERTION_TOLERANCE_NS := $(call quadrant_setting,QUADRANT_INSERTION_TOLERANCE_NS)
+
+.PHONY: quadrant-routed-timing quadrant-clock-check clock-check-fails
+quadrant-routed-timing: $(foreach check,$(QUADRANT_CHECKS),$(QUADRANT_CHECK_DIR)/timing_$(check).txt)
+	cat $^
+
+quadrant-clock-check: $(foreach check,$(QUADRANT_CHECKS),$(QUADRANT_CHECK_DIR)/clock_$(check).txt)
+	cat $^
+
+check_mode = $(firstword $(subst _, ,$*))
+check_corner = $(lastword $(subst _, ,$*))
+
+$(QUADRANT_CHECK_DIR)/timing_%.txt: $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib $(QUADRANT_VIEWS)/hdn_quadrant_typical.lib \
+  $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib flow/scripts/routed_timing.tcl
+	mkdir -p $(@D)
+	DB=$(QUADRANT_RESULTS)/6_final.odb LIB=$(quadrant_$(check_corner)_LIB) \
+	  SPEF=$(QUADRANT_VIEWS)/hdn_quadrant_$(check_corner).spef SDC=constraints/hdn_quadrant/$(check_mode).sdc \
+	  MODE=$(check_mode) CORNER=$(check_corner) REPORT=$@ \
+	  $(PNR_RUN) flow/scripts/routed_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+$(QUADRANT_CHECK_DIR)/clock_%.txt: $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib $(QUADRANT_VIEWS)/hdn_quadrant_typical.lib \
+  $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib flow/scripts/clock_check.tcl
+	mkdir -p $(@D)
+	DB=$(QUADRANT_RESULTS)/6_final.odb LIB=$(quadrant_$(check_corner)_LIB) \
+	  SPEF=$(QUADRANT_VIEWS)/hdn_quadrant_$(check_corner).spef SDC=constraints/hdn_quadrant/$(check_mode).sdc \
+	  MODE=$(check_mode) CORNER=$(check_corner) \
+	  INSERTION_NS=$(if $(filter slow,$(check_corner)),$(QUADRANT_INSERTION_NS)) \
+	  INSERTION_TOLERANCE_NS=$(QUADRANT_INSERTION_TOLERANCE_NS) \
+	  $(PNR_RUN) flow/scripts/clock_check.tcl > $(@D)/clock_$*.log 2>&1; status=$$?; \
+	  grep '^CLOCK' $(@D)/clock_$*.log > $@.part; test $$status -eq 0 && mv $@.part $@ || { cat $@.part; exit 1; }
+
+# The clock check must fail on a limit that the tree does not meet.
+clock-check-fails: $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
+	mkdir -p $(QUADRANT_CHECK_DIR)
+	DB=$(QUADRANT_RESULTS)/6_final.odb LIB=$(SLOW_LIB) SPEF=$(QUADRANT_VIEWS)/hdn_quadrant_slow.spef \
+	  SDC=tests/cases/clock_slew_tight.sdc MODE=func CORNER=slow \
+	  INSERTION_NS=1.0 INSERTION_TOLERANCE_NS=$(QUADRANT_INSERTION_TOLERANCE_NS) \
+	  $(PNR_RUN) flow/scripts/clock_check.tcl > $(QUADRANT_CHECK_DIR)/clock_bad.log 2>&1; \
+	  status=$$?; grep '^CLOCK' $(QUADRANT_CHECK_DIR)/clock_bad.log; test $$status -ne 0
+	grep -q '^CLOCK func  slow  slew  *FAIL' $(QUADRANT_CHECK_DIR)/clock_bad.log
+	grep -q '^CLOCK func  slow  insertion  *FAIL' $(QUADRANT_CHECK_DIR)/clock_bad.log

@@ -43,14 +43,15 @@ export SCAN_CHAINS = 4
 # from its mean arrival, and timing is repaired then.
 export QUADRANT_SDC = constraints/hdn_quadrant/flow.sdc
 export PRE_CTS_TCL = flow/scripts/tie_padding.tcl
-export CTS_ARGS = -repair_clock_nets -max_skew 0.15
+export CTS_ARGS = -repair_clock_nets -max_skew 0.15 -max_slew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/quadrant_post_cts.tcl
 
 # The top's trunk leads the partition's tap by the mean arrival at the
-# registers at ss_100C_1v60, taken from the first tree with the final
-# constraints (1.935 ns). Later trees must stay within the tolerance.
-export QUADRANT_INSERTION_NS = 1.94
+# registers at ss_100C_1v60, taken from the first tree with these settings
+# (1.78 ns at placement, 1.82 ns routed and extracted). Later trees must
+# stay within the tolerance.
+export QUADRANT_INSERTION_NS = 1.80
 export QUADRANT_INSERTION_TOLERANCE_NS = 0.10
 
 # ROUTING

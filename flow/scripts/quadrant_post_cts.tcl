@@ -5,6 +5,61 @@ set ::clock_tree_built 1
 read_sdc $::env(QUADRANT_SDC)
 estimate_parasitics -placement
 
+# TIMING REPAIR
+repair_timing_helper
+
+# CLOCK SLEW MARGIN
+# Routing adds about 15% to the tree's slews over this estimate, most on the
+# short branches behind the clock gates, where the tree builder leaves the
+# least margin. Timing repair may size these cells down, so this comes
+# after it. Each tree cell or clock gate that drives a pin above 85% of
+# the constraints' limit is sized up, until none does or no larger size
+# exists.
+set sizes {
+  sky130_fd_sc_hd__inv_ {1 2 4 6 8 12 16}
+  sky130_fd_sc_hd__clkinv_ {1 2 4 8 16}
+  sky130_fd_sc_hd__buf_ {1 2 4 6 8 12 16}
+  sky130_fd_sc_hd__clkbuf_ {1 2 4 8 16}
+  sky130_fd_sc_hd__sdlclkp_ {1 2 4}
+}
+set bound [expr {0.85 * $::clock_slew_limit}]
+for {set round 0} {$round < 4} {incr round} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set tree_cell [expr {[string match clkbuf_* [$inst getName]]
+                         || [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]}]
+    if {!$tree_cell
+        || ![regexp {^(sky130_fd_sc_hd__[a-z]+_)([0-9]+)$} [[$inst getMaster] getName] -> family drive]
+        || ![dict exists $sizes $family]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+        }
+      }
+    }
+    set next [lindex [dict get $sizes $family] [expr {[lsearch [dict get $sizes $family] $drive] + 1}]]
+    if {$worst > $bound && $next ne ""} {
+      replace_cell [$inst getName] $family$next
+      incr resized
+    }
+  }
+  utl::info FLW 921 "Clock slew margin, round $round: $resized cells sized up"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+detailed_placement
+check_placement -verbose
+
 # INSERTION DELAY
 # The top's trunk leads the partition's tap by this figure.
 set report [open $::env(REPORTS_DIR)/4_insertion_delay.txt w]
@@ -12,8 +67,3 @@ foreach corner {slow fast} {
   puts $report [format "%-5s mean_arrival_ns %.3f" $corner [mean_clock_arrival clk $corner]]
 }
 close $report
-
-# TIMING REPAIR
-repair_timing_helper
-detailed_placement
-check_placement -verbose
