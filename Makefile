@@ -15,4 +15,5 @@ all:
 include tools/tools.mk
 -include model/model.mk
 -include tools/sim.mk
+include tools/scan.mk
 include $(sort $(wildcard flow/*.mk))
