@@ -3,7 +3,8 @@ design = "designs/hdn_quadrant.json"
 
 [files]
 synth = "build/quadrant/synth/synth.v"
-def = "build/quadrant/place/3_place.def"
+def = "build/quadrant/final/hdn_quadrant.def"
+gds = "build/quadrant/final/hdn_quadrant.gds"
 
 # the top's table SRAM, only for the bench, which tests the partition where it stands
 [[macro]]

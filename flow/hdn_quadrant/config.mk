@@ -48,10 +48,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/quadrant_post_cts.tcl
 
 # The top's trunk leads the partition's tap by the mean arrival at the
-# registers at ss_100C_1v60, taken from the first tree with these settings
-# (1.78 ns at placement, 1.82 ns routed and extracted). Later trees must
-# stay within the tolerance.
-export QUADRANT_INSERTION_NS = 1.80
+# registers at ss_100C_1v60, routed and extracted. The tree builder gave
+# 1.82 to 2.07 ns on two placements, so the target lies above that range
+# and the root is padded up to it after the tree is built.
+export QUADRANT_INSERTION_NS = 2.25
 export QUADRANT_INSERTION_TOLERANCE_NS = 0.10
 
 # ROUTING

@@ -12,7 +12,7 @@ repair_timing_helper
 # Routing adds about 15% to the tree's slews over this estimate, most on the
 # short branches behind the clock gates, where the tree builder leaves the
 # least margin. Timing repair may size these cells down, so this comes
-# after it. Each tree cell or clock gate that drives a pin above 85% of
+# after it. Each tree cell or clock gate that drives a pin above 80% of
 # the constraints' limit is sized up, until none does or no larger size
 # exists.
 set sizes {
@@ -22,7 +22,7 @@ set sizes {
   sky130_fd_sc_hd__clkbuf_ {1 2 4 8 16}
   sky130_fd_sc_hd__sdlclkp_ {1 2 4}
 }
-set bound [expr {0.85 * $::clock_slew_limit}]
+set bound [expr {0.8 * $::clock_slew_limit}]
 for {set round 0} {$round < 4} {incr round} {
   set resized 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,6 +56,24 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# INSERTION DELAY TARGET
+# The top's trunk leads the partition's clock pin by a fixed insertion
+# delay, while the tree builder's own figure moves by about 0.3 ns from one
+# placement to the next. The root is therefore padded with clock buffers
+# until the mean arrival at the registers at ss lies within a third of a
+# buffer of the target, less the 0.05 ns that routing adds.
+set aim [expr {$::env(QUADRANT_INSERTION_NS) - 0.05}]
+for {set pad 0} {$pad < 12} {incr pad} {
+  set arrival [mean_clock_arrival clk slow]
+  if {$arrival >= $aim - 0.05} {
+    break
+  }
+  insert_buffer -net [get_nets -of_objects [get_ports clk]] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+    -buffer_name clock_pad_$pad -net_name clock_pad_net_$pad
+  estimate_parasitics -placement
+}
+utl::info FLW 922 [format "Insertion delay: %d pad buffers, mean arrival %.3f ns for %.3f ns" $pad $arrival $aim]
 
 detailed_placement
 check_placement -verbose

@@ -129,8 +129,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $bterm connect $previous
+
+  # The port takes the chain through a buffer of its own, since the last
+  # flop's output also feeds logic.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $port_net
+  $bterm connect $port_net
+  lassign [centre [lindex $order end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   utl::info FLW 912 "Scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
+# The port buffers join the supplies.
+global_connect
 estimate_parasitics -placement
