@@ -236,3 +236,9 @@ clock-check-fails: $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
 	  status=$$?; grep '^CLOCK' $(QUADRANT_CHECK_DIR)/clock_bad.log; test $$status -ne 0
 	grep -q '^CLOCK func  slow  slew  *FAIL' $(QUADRANT_CHECK_DIR)/clock_bad.log
 	grep -q '^CLOCK func  slow  insertion  *FAIL' $(QUADRANT_CHECK_DIR)/clock_bad.log
+
+# PICTURE
+doc/img/hdn_quadrant.png: $(QUADRANT_FINAL)/hdn_quadrant.def flow/scripts/quadrant_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< WIDTH=240 IMAGE=$@ \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/quadrant_image.tcl > build/quadrant/final/image.log 2>&1 \
+	  || { tail -20 build/quadrant/final/image.log; exit 1; }
