@@ -433,6 +433,18 @@ The skew target is 0.4 ns across both levels, against the specification's
 limit of 0.8 ns. The project's flat timing script measures it at every
 corner.
 
+The partition's own tree is built to a fixed insertion delay, so that the
+top's trunk can lead the partition taps by a known figure.
+
+* The target is 2.25 ns, the mean clock arrival at the partition's registers
+  at ss_100C_1v60, routed and extracted, with a tolerance of 0.1 ns. The
+  tree builder alone gave 1.8 to 2.1 ns from one placement to the next, so
+  the clock root is padded with clock buffers up to the target.
+* Clock slews in the partition are limited to 0.23 ns by the constraints.
+  The limit binds at the slow corner and keeps the typical corner under
+  150 ps. The tree aims at 0.15 ns at the registers, because routing adds
+  about 15% to the slews at placement.
+
 
 Resets
 ======
@@ -525,8 +537,11 @@ Partition row
 The partition is 560 wide because its north edge carries 16 ports of 31
 signals, 496 pins at about 1.13 um pitch. Its height comes from the cell area
 after the scan swap, with taps, the clock tree and repair buffers added, so
-that the final placed utilization is 50%. We plan 560 x 450 until the first
-synthesis gives the area.
+that the final placed utilization is 50%. At a ``NODE_FIFO_DEPTH`` of 3
+synthesis gives 133,860 um2 and 4,790 flops, or 163,841 um2 after the scan
+swap. With 9.1 um2 of taps per um of height and 10% for the tree and repair,
+the core needs 251 rows, and the partition is 560 x 693.68. The partition
+row below must take that height.
 
 The four partitions stand in one row along the north edge, all in R0 so that
 one pin order serves every position.

@@ -10,7 +10,7 @@ QUADRANT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 QUADRANT_SCRIPTS := $(wildcard flow/scripts/*.tcl) flow/hdn_quadrant/config.mk
 
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-timing ci-flow
-all: quadrant-place
+all: quadrant-views quadrant-routed-timing quadrant-clock-check quadrant-scan doc/img/hdn_quadrant.png
 
 # SYNTHESIS
 quadrant-synth: $(QUADRANT_RESULTS)/1_synth.odb

@@ -4,3 +4,7 @@ top_place_1,23c24a3,hdn_top,place,0.423,0.000,0.025,16,,158817,17388,partition v
 quadrant_synth_1,80226c2,hdn_quadrant,synth,,,,,,98362,7448,first synthesis at NODE_FIFO_DEPTH 2; 3516 flops and 92 clock gates; no scan
 quadrant_place_0,ea79344,hdn_quadrant,place,2.058,0.000,0.122,,,128398,8378,first-cut outline 560 x 450 um; 53.4% at placement; scan swapped and stitched; ideal clocks
 quadrant_place_1,80226c2,hdn_quadrant,place,2.744,0.000,0.154,,,129015,8409,outline 560 x 515.2 um; 46.7% at placement; scan swapped and stitched; ideal clocks
+quadrant_synth_2,7a6a6d9,hdn_quadrant,synth,,,,,,133860,10333,NODE_FIFO_DEPTH 3; 4790 flops and 122 clock gates; no scan
+quadrant_place_2,c9db2d7,hdn_quadrant,place,1.983,0.000,0.139,,,170405,,outline 560 x 693.68 um; 47.1% at placement; scan swapped and stitched; ideal clocks
+quadrant_route_1,b2832be,hdn_quadrant,route,1.864,0.000,0.147,0,0,,,own clock check failed: 28 clock pins over 0.23 ns at ss (worst 0.243 ns); extracted timing from the views step
+quadrant_route_2,1924ffa,hdn_quadrant,route,1.854,0.000,0.140,0,0,178120,,sign-off timing and layout: port_buffers failed on scan_out[0] and scan_out[3]; insertion delay moved 0.25 ns on the next placement
