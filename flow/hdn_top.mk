@@ -8,14 +8,14 @@ QUADRANT_VIEWS ?= build/quadrant/views
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 top_MACRO_LIBS = $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
-top_MACRO_LEFS = $(TOP_VIEWS)/$(SRAM_NAME).lef $(QUADRANT_VIEWS)/hdn_quadrant.lef
+top_MACRO_LEFS = $(TOP_VIEWS)/$(SRAM_NAME).lef $(TOP_VIEWS)/hdn_quadrant.lef
 
 TOP_RESULTS := build/top/results/sky130hd/hdn_top/base
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/hdn_top/config.mk WORK_HOME=$(CURDIR)/build/top \
   SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) RTL_FILES="$(RTL_FILES)" \
   TOP_VIEWS=$(CURDIR)/$(TOP_VIEWS) QUADRANT_VIEWS=$(abspath $(QUADRANT_VIEWS))
-TOP_SCRIPTS := $(wildcard flow/scripts/top_*.tcl) flow/hdn_top/config.mk
+TOP_SCRIPTS := $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/tie_padding.tcl flow/hdn_top/config.mk
 
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early
 
@@ -33,6 +33,14 @@ $(TOP_VIEWS)/$(SRAM_NAME).lef: $(SRAM_KIT)/lef/$(SRAM_NAME).lef
 	mkdir -p $(@D)
 	awk '/DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' $< > $@
 
+# PARTITION ABSTRACT
+# The partition routes on met1 to met4, but its abstract covers met5 with an obstruction too, which would keep
+# the top's met5 straps off the partitions. The flow reads a copy without the met5 obstruction.
+$(TOP_VIEWS)/hdn_quadrant.lef: $(QUADRANT_VIEWS)/hdn_quadrant.lef
+	mkdir -p $(@D)
+	awk '/^ *OBS/ { obs = 1 } obs && /^ *LAYER/ { skip = ($$2 == "met5") } obs && /^ *END/ { obs = 0; skip = 0 } !skip { print }' $< > $@
+	grep -q 'LAYER met5' $@ && { echo "met5 left in $@"; exit 1; } || true
+
 # The derates of the typical-only SRAM view follow the standard cells' slow and fast delay ratios.
 constraints/hdn_top/sram_derate.sdc: flow/scripts/top_sram_derate.tcl
 	tclsh $< $(CELL_LIBS) $@
@@ -40,7 +48,7 @@ constraints/hdn_top/sram_derate.sdc: flow/scripts/top_sram_derate.tcl
 # SYNTHESIS
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
-build/top/synth/synth.v: $(TOP_VIEWS)/$(SRAM_NAME).lib $(TOP_VIEWS)/$(SRAM_NAME).lef $(QUADRANT_VIEWS)/hdn_quadrant.lef
+build/top/synth/synth.v: $(TOP_VIEWS)/$(SRAM_NAME).lib $(TOP_VIEWS)/$(SRAM_NAME).lef $(TOP_VIEWS)/hdn_quadrant.lef
 
 $(TOP_RESULTS)/1_synth.odb: build/top/synth/synth.v flow/hdn_top/config.mk
 	$(TOP_FLOW) do-yosys do-1_synth

@@ -87,13 +87,17 @@ set_output_delay {*}$axi -max $axi_budget $axi_outputs
 set_output_delay {*}$axi -min 0.0 $axi_outputs
 
 # RESETS
-# rst_n and s_axi_aresetn are asynchronous. Each is bounded from its pin to its two-flop synchronizer, and
-# s_axi_aresetn also to the AXI ready flops, which drop one edge ahead of the synchronized reset. Hold is not
-# checked on these paths, because the pins change with no relation to either clock.
+# rst_n and s_axi_aresetn are asynchronous. Each reaches the first flop of its own two-flop synchronizer, and
+# the bound from the pin covers that path. Hold is not checked from either pin, because the pins change with
+# no relation to the clocks.
 foreach reset {rst_n s_axi_aresetn} {
   set_max_delay 5.0 -ignore_clock_latency -from [get_ports $reset]
   set_false_path -hold -from [get_ports $reset]
 }
+
+# The raw s_axi_aresetn also gates s_axi_bvalid and s_axi_rvalid, so that both are low for as long as the pin
+# is low, as AXI4 requires. This pin-to-pin path has no clock. Its bound includes the valids' output delay.
+set_max_delay 16.3 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # SCAN
 # Chains 0 to 19 shift on clk and chain 20 on s_axi_aclk.

@@ -9,8 +9,8 @@ export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/synth.v
 export SDC_FILE = constraints/hdn_top/flow.sdc
 
 # MACROS
-# Run-time copies of the SRAM views (see flow/hdn_top.mk) and the partition's abstract.
-export ADDITIONAL_LEFS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(QUADRANT_VIEWS)/hdn_quadrant.lef
+# Run-time copies of the SRAM views and the partition's abstract (see flow/hdn_top.mk).
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(TOP_VIEWS)/hdn_quadrant.lef
 export ADDITIONAL_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 
 # CORNERS
@@ -20,9 +20,9 @@ export FAST_LIB_FILES = $(FAST_LIB) $(ADDITIONAL_LIBS) $(QUADRANT_VIEWS)/hdn_qua
 export HOLD_SLACK_MARGIN = 0.15
 
 # FLOORPLAN
-# The die is 2,400 x 2,520 um less the notch below x = 600 and y = 840, and the core lies 10 um inside it.
-export DIE_AREA = 0 0 2400 0 2400 2520 0 2520 0 840 600 840 600 0
-export CORE_AREA = 610 10 2390 10 2390 2510 10 2510 10 850 610 850
+# The die is 2,400 x 2,760 um less the notch below x = 600 and y = 920, and the core lies 10 um inside it.
+export DIE_AREA = 600 0 2400 0 2400 2760 0 2760 0 920 600 920
+export CORE_AREA = 610 10 2390 10 2390 2750 10 2750 10 930 610 930
 export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
 export POST_MACRO_PLACE_TCL = flow/scripts/top_pins.tcl
 # Halos and channel blockages come from the macro script.
@@ -30,6 +30,12 @@ export MACRO_PLACE_HALO = 0 0
 export REMOVE_ABC_BUFFERS = 0
 export TIE_SEPARATION = 0
 export TAPCELL_TCL = flow/scripts/top_taps.tcl
+export POST_TAPCELL_TCL = flow/scripts/top_regions.tcl
+
+# SCAN
+# Flops are swapped for scan flops after the floorplan and stitched by location after global placement.
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan_stitch.tcl
 
 # POWER GRID
 export PDN_TCL = flow/scripts/top_pdn.tcl
@@ -38,6 +44,7 @@ export PDN_TCL = flow/scripts/top_pdn.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL = flow/scripts/tie_padding.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
