@@ -62,7 +62,11 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/quadrant_antennas.tcl
 
 # FINISHING
-export USE_FILL = 1
+# The partition takes filler cells but no metal fill. The platform's fill
+# rules write layer numbers that sky130's GDS map does not use, so the fill
+# never reached the GDS, and they fill met5, where the top runs its straps
+# over the partition. Metal fill is left to the top level.
+export USE_FILL = 0
 export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0
 
