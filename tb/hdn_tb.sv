@@ -185,11 +185,18 @@ module hdn_tb;
   // alignment: lanes that reached the target wait, then all start together
   bit all_started = 1'b1;
 
+  // outputs straight from flops, as seen at the falling edge
+  logic [7:0]    fall_hit_ready;
+  logic [63:0]   fall_eng_valid;
+  logic [63:0]   fall_eng_eoe;
+  logic [1791:0] fall_eng_data;
+  bit          fall_seen = 1'b0;
+
   // port stability
-  bit [63:0]   last_eng_valid = '0;
-  bit [63:0]   last_eng_ready = '0;
-  bit [63:0]   last_eng_eoe = '0;
-  bit [1791:0] last_eng_data = '0;
+  logic [63:0]   last_eng_valid = '0;
+  logic [63:0]   last_eng_ready = '0;
+  logic [63:0]   last_eng_eoe = '0;
+  logic [1791:0] last_eng_data = '0;
 
   // AXI MASTER STATE
   class axi_request;
@@ -214,11 +221,11 @@ module hdn_tb;
     $error("cycle %0d: %s", cycle, message);
   endfunction
 
-  function automatic bit [27:0] lane_word(int lane);
+  function automatic logic [27:0] lane_word(int lane);
     return hit_data[28*lane +: 28];
   endfunction
 
-  function automatic bit [27:0] port_word(int port);
+  function automatic logic [27:0] port_word(int port);
     return eng_data[28*port +: 28];
   endfunction
 
@@ -229,6 +236,11 @@ module hdn_tb;
       sample_edge();
       -> edge_done;
       @(negedge clk);
+      fall_hit_ready = hit_ready;
+      fall_eng_valid = eng_valid;
+      fall_eng_eoe = eng_eoe;
+      fall_eng_data = eng_data;
+      fall_seen = 1'b1;
       drive_inputs();
     end
   end
@@ -248,6 +260,13 @@ module hdn_tb;
     axi_reset_now = axi_edge && !axi_history[2];
     axi_quiet_ready = !axi_history[2] || !axi_history[3];
     axi_quiet_response = axi_history[3:0] != 4'b1111;
+
+    // Flop outputs cannot move between the falling edge, where the bench
+    // changes the inputs, and the rising edge.
+    if (core_judged && fall_seen &&
+        (hit_ready !== fall_hit_ready || eng_valid !== fall_eng_valid ||
+         eng_eoe !== fall_eng_eoe || eng_data !== fall_eng_data))
+      fail("hit_ready or an engine port output changed after the falling edge");
 
     // pins during and after reset
     if (core_judged) begin
@@ -292,7 +311,7 @@ module hdn_tb;
     // port transfers
     if (core_judged)
       for (int port = 0; port < PORTS; port++) begin
-        if (last_eng_valid[port] && !last_eng_ready[port] && !core_quiet_valid &&
+        if (last_eng_valid[port] === 1'b1 && last_eng_ready[port] === 1'b0 && !core_quiet_valid &&
             (eng_valid[port] !== 1'b1 || eng_eoe[port] !== last_eng_eoe[port] ||
              port_word(port) !== last_eng_data[28*port +: 28]))
           fail($sformatf("port %0d dropped or changed its offer before the transfer", port));
@@ -1102,8 +1121,10 @@ module hdn_tb;
     push_events(40, 0, 12);
     drain(8000);
 
-    lead_limit_case(4);
-    drain(8000);
+    for (int round = 0; round < 4; round++) begin
+      lead_limit_case((4 + 3 * round) % LANES);
+      drain(8000);
+    end
   endtask
 
   // Lane stalls inside an event while the others send empty events: the others
@@ -1123,6 +1144,27 @@ module hdn_tb;
       fail($sformatf("with lane %0d stalled the others lead by %0d markers, the limit is %0d",
                      slow_lane, board.lead_now(), LEAD_LIMIT));
     push_marker(slow_lane);
+  endtask
+
+  // One lane stalls inside an event while each other lane runs its own number
+  // of empty events ahead, then a core reset: alignment must pick the newest
+  // of eight different positions.
+  task automatic skewed_reset_case(int slow_lane, int lead);
+    set_ready(100);
+    even_up();
+    drain();
+    push_hit(slow_lane, pick_entry(slow_lane));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != slow_lane) begin
+        int ahead = test_random.range(1, lead);
+        for (int e = 0; e < ahead; e++)
+          push_marker(lane);
+      end
+    wait_cycles(60);
+    core_reset(4);
+    push_marker(slow_lane);
+    push_events(3, 0, 3);
+    drain(4000);
   endtask
 
   // One lane back to back must be accepted in every cycle.
@@ -1293,6 +1335,26 @@ module hdn_tb;
     core_reset(4);
     push_events(20, 0, 6);
     drain(8000);
+
+    // lanes at eight different positions when the reset comes
+    for (int round = 0; round < 6; round++)
+      skewed_reset_case(test_random.below(LANES), test_random.range(3, 15));
+
+    // accesses offered while the core is in reset wait for it to end
+    for (int offset = 0; offset < 6; offset++) begin
+      push_events(3, 0, 3);
+      fork
+        core_reset(10);
+        begin
+          wait_cycles(2 + 2 * offset);
+          fork
+            axi_read(16'h4000 + 16'(4 * offset));
+            write_entry(offset, lane_entries[offset][1], random_span(0, 31, 0, 31));
+          join
+        end
+      join
+      drain();
+    end
 
     // a counter read and a clear across a core reset
     push_events(3, 0, 3);
@@ -1488,6 +1550,9 @@ module hdn_tb;
     drain(6000);
     lane_gap[6] = 0;
 
+    for (int round = 0; round < 4; round++)
+      skewed_reset_case(round * 2 + 1, 15);
+
     atomic_multicast_case();
     drain();
   endtask
@@ -1587,7 +1652,7 @@ module hdn_tb;
     drive_random = new(seed + 1000);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_gap[lane] = 0;
-      next_tag[lane] = 0;
+      next_tag[lane] = 32 + 5 * int'(seed % 7) + test_name.len();
       sequence_number[lane] = 0;
     end
     set_ready(100);
