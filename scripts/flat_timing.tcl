@@ -1,0 +1,223 @@
+set prefix FLAT
+source [file join [file dirname [info script]] flat_load.tcl]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+set stem $reports/flat_${mode}_$corner
+file delete ${stem}_ports_setup.rpt ${stem}_ports_hold.rpt
+
+# WHOLE CHIP
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+verdict setup [expr {![known $setup_wns] || $setup_wns < 0}] [format "wns %.3f ns, tns %.3f ns" $setup_wns $setup_tns]
+verdict hold [expr {![known $hold_wns] || $hold_wns < 0}] [format "wns %.3f ns, tns %.3f ns" $hold_wns $hold_tns]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > ${stem}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > ${stem}_hold.rpt
+
+# PATHS THROUGH EACH PARTITION'S PORTS
+foreach instance $quadrants {
+  foreach direction {input output} {
+    set pins [get_pins -filter "direction==$direction" $instance/*]
+    if {$direction eq "input"} {
+      set pins [lsearch -all -inline -not -exact $pins [get_pins $instance/clk]]
+    }
+    foreach {delay check} {max setup min hold} {
+      set worst ""
+      foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      if {$worst eq ""} {
+        verdict "$instance $direction $check" 1 "no timed path"
+        continue
+      }
+      set slack [get_property $worst slack]
+      verdict "$instance $direction $check" [expr {$slack < 0}] [format "slack %.3f ns from %s to %s" $slack \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+      report_checks -through $pins -path_delay $delay -digits 3 -fields {slew cap} >> ${stem}_ports_$check.rpt
+    }
+  }
+}
+
+# PARTITION BUDGET SET
+# The partition's constraints are run in a bare interpreter that only
+# records each port delay, its side and its ports, so the budgets are read
+# from the file that the partition is built with.
+set reader [interp create]
+$reader eval [list set sdc_mode $mode]
+$reader eval {
+  set delays {}
+  set uncertainty {}
+  proc source {args} {
+    return ""
+  }
+  proc unknown {args} {
+    return ""
+  }
+  proc get_ports {args} {
+    concat {*}[lsearch -all -inline -not -glob $args -*]
+  }
+  proc record {direction words} {
+    global delays
+    set positional {}
+    set sides {min max}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+      set word [lindex $words $i]
+      switch -- $word {
+        -clock - -reference_pin { incr i }
+        -min { set sides min }
+        -max { set sides max }
+        default {
+          if {[string index $word 0] ne "-"} {
+            lappend positional $word
+          }
+        }
+      }
+    }
+    lassign $positional value ports
+    foreach side $sides {
+      lappend delays [list $direction $side $value $ports]
+    }
+  }
+  proc set_input_delay {args} {
+    record input $args
+  }
+  proc set_output_delay {args} {
+    record output $args
+  }
+  proc set_clock_uncertainty {args} {
+    global uncertainty
+    dict set uncertainty [string range [lindex $args 0] 1 end] [lindex $args 1]
+  }
+}
+set file [open $::env(BUDGET_SDC)]
+$reader eval [read $file]
+close $file
+set budgets [$reader eval {set delays}]
+set uncertainty [$reader eval {set uncertainty}]
+interp delete $reader
+if {![llength $budgets] || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
+  verdict budgets 1 "no port delays or clock uncertainty read from $::env(BUDGET_SDC)"
+  finish
+}
+
+# The later of the two arrivals or required times, or the earlier, leaving
+# out an edge that no path times.
+proc pick {choose pin property} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {[known $value]} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  tcl::mathfunc::$choose {*}$values
+}
+
+# The last delay that names a port binds, as in the constraints.
+proc budget {port direction side} {
+  global budgets
+  set found ""
+  foreach entry $budgets {
+    lassign $entry entry_direction entry_side value patterns
+    if {$entry_direction ne $direction || $entry_side ne $side} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match [string map {\[ \\\[ \] \\\]} $pattern] $port]} {
+        set found $value
+      }
+    }
+  }
+  return $found
+}
+
+# Each port's share outside the partition is measured at its pin on the
+# flat chip, from the mean clock arrival at that copy's registers (midway
+# between early and late), which is where the budgets count from.
+set period [get_property [get_clocks clk] period]
+set arrivals [clock_arrivals clk]
+set table [open ${stem}_budgets.txt w]
+puts $table [format "%-14s %-14s %-6s %-6s %8s %8s %8s  %s" instance port side dir budget used slack pin]
+set groups {}
+foreach instance $quadrants {
+  set sum 0.0
+  set count 0
+  dict for {pin times} $arrivals {
+    if {[string match $instance/* $pin]} {
+      set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    verdict "budgets $instance" 1 "no register of this copy is clocked"
+    continue
+  }
+  set mean [expr {$sum / $count}]
+  puts $table [format "# %s: mean clock arrival %.3f ns over %d registers" $instance $mean $count]
+
+  foreach pin [get_pins $instance/*] {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    set direction [get_property $pin direction]
+    set group [regsub {\[.*} $port ""]
+    foreach side {max min} {
+      set value [budget $port $direction $side]
+      if {$value eq ""} {
+        continue
+      }
+      if {$direction eq "input"} {
+        set time [pick $side $pin arrival_$side]
+      } else {
+        set time [pick [expr {$side eq "max" ? "min" : "max"}] $pin required_$side]
+      }
+      set key [list $group $side]
+      if {![known $time]} {
+        dict set groups $key untimed [expr {[dict exists $groups $key untimed] ? [dict get $groups $key untimed] + 1 : 1}]
+        continue
+      }
+      if {$direction eq "input" && $side eq "max"} {
+        set used [expr {$time - $mean}]
+        set slack [expr {$value - $used}]
+      } elseif {$direction eq "input"} {
+        set used [expr {$time - $mean}]
+        set slack [expr {$used - $value}]
+      } elseif {$side eq "max"} {
+        set used [expr {$period + $mean - [dict get $uncertainty setup] - $time}]
+        set slack [expr {$value - $used}]
+      } else {
+        set used [expr {$time - $mean - [dict get $uncertainty hold]}]
+        set slack [expr {-$value - $used}]
+      }
+      puts $table [format "%-14s %-14s %-6s %-6s %8.3f %8.3f %8.3f" $instance $port $side $direction $value $used $slack]
+      if {![dict exists $groups $key slack] || $slack < [dict get $groups $key slack]} {
+        dict set groups $key slack $slack
+        dict set groups $key worst "$instance/$port"
+        dict set groups $key budget $value
+        dict set groups $key used $used
+      }
+      dict set groups $key timed [expr {[dict exists $groups $key timed] ? [dict get $groups $key timed] + 1 : 1}]
+    }
+  }
+}
+close $table
+
+# One line for each port group and side, at its worst pin over the four copies.
+foreach key [lsort [dict keys $groups]] {
+  lassign $key group side
+  set entry [dict get $groups $key]
+  set untimed [expr {[dict exists $entry untimed] ? [dict get $entry untimed] : 0}]
+  if {![dict exists $entry slack]} {
+    puts [format "%s %s %-20s %s  %d pins untimed in this mode" $prefix $label "budget $group $side" "n/a " $untimed]
+    continue
+  }
+  set slack [dict get $entry slack]
+  verdict "budget $group $side" [expr {$slack < 0}] [format "budget %.2f ns, used %.3f ns, slack %.3f ns at %s, %d pins timed, %d untimed" \
+    [dict get $entry budget] [dict get $entry used] $slack [dict get $entry worst] [dict get $entry timed] $untimed]
+}
+
+finish
