@@ -1,0 +1,146 @@
+# SIGN-OFF
+# make signoff rebuilds both levels, runs sign-off on each, and then the
+# project's own checks across the hierarchy. Every step runs even when an
+# earlier one failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff
+QUADRANT_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_quadrant
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
+
+# The partition first, since the top is built on its views.
+QUADRANT_BUILD_TARGETS := quadrant-final quadrant-views quadrant-routed-timing
+TOP_BUILD_TARGETS := top-views top-place top-cts top-grt top-route top-final
+
+.PHONY: signoff signoff-build checks checks-fail
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	status=0; \
+	signoff run signoff/hdn_quadrant.toml --out $(QUADRANT_SIGNOFF) || status=1; \
+	signoff run signoff/hdn_top.toml --out $(TOP_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+signoff-build:
+	$(MAKE) --no-print-directory $(QUADRANT_BUILD_TARGETS)
+	$(MAKE) --no-print-directory $(TOP_BUILD_TARGETS)
+
+# The partition's own clock and scan checks run here too.
+checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
+  check-xprop check-ir-stack
+
+# Each check must be seen to fail on a bad input.
+checks-fail: check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails \
+  check-xprop-fails check-ir-stack-fails
+
+# INPUTS
+# Netlists, layouts and parasitics are the ones that sign-off judged and
+# extracted. Another run's folder can be named on the command line.
+CHECKS_DIR := build/checks
+TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
+TOP_DEF = $(TOP_SIGNOFF)/layout/final.def
+TOP_PARASITICS = $(TOP_SIGNOFF)/parasitics
+TOP_IR = $(TOP_SIGNOFF)/ir
+QUADRANT_NETLIST = $(QUADRANT_SIGNOFF)/layout/final.v
+QUADRANT_PARASITICS = $(QUADRANT_SIGNOFF)/parasitics
+QUADRANT_IR = $(QUADRANT_SIGNOFF)/ir
+QUADRANT_INSTANCES := u_quadrant_0 u_quadrant_1 u_quadrant_2 u_quadrant_3
+
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+  $(TOP_VIEWS)/$(SRAM_NAME).lef
+CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+TIMING_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# The specification's limits across both levels
+CLOCK_SKEW_LIMIT_NS := 0.8
+IR_DROP_LIMIT_PCT := 3.0
+
+# FLAT SESSIONS
+# One session for each script, mode and corner: $(1) script, $(2) mode,
+# $(3) corner, $(4) constraints. A session passes only on exit 0 with its
+# closing PASS line.
+flat_session = MODE=$(2) CORNER=$(3) SDC=$(4) LEFS="$(CHECK_LEFS)" \
+  LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(3).lib $(TOP_VIEWS)/$(SRAM_NAME).lib" \
+  TOP_NETLIST=$(TOP_NETLIST) QUADRANT_NETLIST=$(QUADRANT_NETLIST) \
+  TOP_SPEF=$(TOP_PARASITICS)/$(3).spef QUADRANT_SPEF=$(QUADRANT_PARASITICS)/$(3).spef \
+  BUDGET_SDC=constraints/hdn_quadrant/hdn_quadrant.sdc SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
+  REPORT_DIR=$(CHECKS_DIR)/reports \
+  $(PNR_RUN) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log 2>&1; status=$$?; \
+  grep -E '^(FLAT|SKEW|SLEW) ' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log || tail -5 $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log; \
+  test $$status -eq 0 && grep -qE '^(FLAT|SKEW|SLEW) .* PASS$$' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log
+
+.PHONY: check-flat-timing check-clock-skew check-clock-slew check-north-pins check-ir-stack
+
+# Setup and hold across both levels, the worst paths through each copy's
+# ports, and each port group against the partition's budget set.
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+	  $(call flat_session,flat_timing,$${mode},$${corner},constraints/hdn_top/$${mode}.sdc) || status=1; \
+	done; done; exit $$status
+
+# Core clock skew over the registers of both levels and the SRAMs.
+check-clock-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  $(call flat_session,clock_skew,func,$${corner},constraints/hdn_top/func.sdc) || status=1; \
+	done; exit $$status
+
+# Clock-path slew on the flat chip, which holds the top's tree and the
+# partitions' trees as they are driven. The partition's own clock check
+# (quadrant-clock-check) covers its layout alone.
+check-clock-slew:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; for mode in func shift; do for corner in $(CHECK_CORNERS); do \
+	  $(call flat_session,clock_slew,$${mode},$${corner},constraints/hdn_top/$${mode}.sdc) || status=1; \
+	done; done; exit $$status
+
+# Engine pins along the north edge of the top's final layout.
+north_session = DEF=$(1) LEFS="$(CHECK_LEFS) $(TOP_VIEWS)/hdn_quadrant.lef" \
+  $(PNR_RUN) scripts/north_pins.tcl > $(2) 2>&1; status=$$?; \
+  grep '^NORTH' $(2) || tail -5 $(2); test $$status -eq 0 && grep -q '^NORTH PASS' $(2)
+
+check-north-pins:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call north_session,$(TOP_DEF),$(CHECKS_DIR)/north_pins.log)
+
+# Static drop of the top at each copy's supply pins plus the partition's own.
+check-ir-stack:
+	python3 scripts/ir_stack.py --top $(TOP_IR) --partition $(QUADRANT_IR) \
+	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT)
+
+# FAILURES ON BAD INPUTS
+.PHONY: check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails check-ir-stack-fails
+
+check-flat-timing-fails: tests/cases/flat_timing_tight.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call flat_session,flat_timing,func,ss_100C_1v60,$<,_bad); then echo "FAIL the tight clock passed"; exit 1; fi
+	grep -q '^FLAT func  ss_100C_1v60 setup  *FAIL' $(CHECKS_DIR)/flat_timing_func_ss_100C_1v60_bad.log
+
+check-clock-skew-fails: tests/cases/clock_skew_slow_quadrant.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call flat_session,clock_skew,func,ss_100C_1v60,$<,_bad); then echo "FAIL the slow partition passed"; exit 1; fi
+	grep -q '^SKEW func  ss_100C_1v60 skew  *FAIL' $(CHECKS_DIR)/clock_skew_func_ss_100C_1v60_bad.log
+
+check-clock-slew-fails: tests/cases/clock_slew_tight_flat.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call flat_session,clock_slew,func,ss_100C_1v60,$<,_bad); then echo "FAIL the tight slew limit passed"; exit 1; fi
+	grep -q '^SLEW func  ss_100C_1v60 slew  *FAIL' $(CHECKS_DIR)/clock_slew_func_ss_100C_1v60_bad.log
+
+check-north-pins-fails: tests/cases/north_pins_swap.sed
+	@mkdir -p $(CHECKS_DIR)
+	sed -f $< $(TOP_DEF) > $(CHECKS_DIR)/north_pins_swapped.def
+	! cmp -s $(TOP_DEF) $(CHECKS_DIR)/north_pins_swapped.def
+	@if $(call north_session,$(CHECKS_DIR)/north_pins_swapped.def,$(CHECKS_DIR)/north_pins_bad.log); then \
+	  echo "FAIL the swapped pins passed"; exit 1; fi
+	grep -q '^NORTH west_to_east  *FAIL' $(CHECKS_DIR)/north_pins_bad.log
+	grep -q '^NORTH above  *FAIL' $(CHECKS_DIR)/north_pins_bad.log
+
+check-ir-stack-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/ir_stack.py --top tests/cases/ir_top_bad --partition $(QUADRANT_IR) \
+	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT) > $(CHECKS_DIR)/ir_stack_bad.log; then \
+	  cat $(CHECKS_DIR)/ir_stack_bad.log; echo "FAIL the high drop passed"; exit 1; fi
+	cat $(CHECKS_DIR)/ir_stack_bad.log
+	grep -q '^IR VPWR u_quadrant_0  *FAIL' $(CHECKS_DIR)/ir_stack_bad.log
+
+include tools/checks.mk
