@@ -48,6 +48,7 @@ while {[llength $nets]} {
 }
 
 set kinds {}
+set levels {}
 set over {}
 set worst 0.0
 set worst_pin ""
@@ -72,15 +73,30 @@ foreach pin $pins {
     }
   }
   dict incr kinds $kind
+  set level [expr {[regexp {^(u_quadrant_\d+)/} $name -> instance] ? $instance : "top"}]
+  if {![dict exists $levels $level]} {
+    dict set levels $level [list 0 0.0 ""]
+  }
+  lassign [dict get $levels $level] level_over level_worst level_pin
   if {$slew > $limit} {
     lappend over [format "%s %.3f" $name $slew]
+    incr level_over
   }
+  if {$slew > $level_worst} {
+    set level_worst $slew
+    set level_pin $name
+  }
+  dict set levels $level [list $level_over $level_worst $level_pin]
   if {$slew > $worst} {
     set worst $slew
     set worst_pin $name
   }
 }
 puts [format "%s %s %-20s %s" $prefix $label pins [join [lmap {kind count} $kinds { format "%s %d" $kind $count }] ", "]]
+foreach level [lsort [dict keys $levels]] {
+  lassign [dict get $levels $level] level_over level_worst level_pin
+  puts [format "%s %s %-20s worst %.3f ns at %s, over %d" $prefix $label $level $level_worst $level_pin $level_over]
+}
 foreach line [lrange [lsort -real -decreasing -index end $over] 0 9] {
   puts [format "%s %s %-20s %s" $prefix $label over $line]
 }
