@@ -7,7 +7,10 @@ QUADRANT_REPORTS := build/quadrant/reports/sky130hd/quadrant/base
 QUADRANT_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/hdn_quadrant/config.mk WORK_HOME=$(CURDIR)/build/quadrant \
   SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) RTL_FILES="$(RTL_FILES)"
-QUADRANT_SCRIPTS := $(wildcard flow/scripts/*.tcl) flow/hdn_quadrant/config.mk
+# Each stage depends on its own hook scripts, so a change to another level's
+# scripts rebuilds nothing here.
+QUADRANT_SCRIPTS := flow/hdn_quadrant/config.mk flow/scripts/quadrant_pins.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/quadrant_pdn.tcl
 
 .PHONY: quadrant-synth quadrant-floorplan quadrant-place quadrant-timing ci-flow
 all: quadrant-views quadrant-routed-timing quadrant-clock-check quadrant-scan doc/img/hdn_quadrant.png
@@ -27,12 +30,12 @@ $(QUADRANT_RESULTS)/2_floorplan.odb: $(QUADRANT_RESULTS)/1_synth.odb $(QUADRANT_
 
 # PLACEMENT
 # Scan chains are stitched by location after global placement.
-$(QUADRANT_RESULTS)/3_3_place_gp.odb: $(QUADRANT_RESULTS)/2_floorplan.odb
+$(QUADRANT_RESULTS)/3_3_place_gp.odb: $(QUADRANT_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
 	$(QUADRANT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 quadrant-place: $(QUADRANT_RESULTS)/3_place.odb quadrant-timing
 
-$(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_RESULTS)/3_3_place_gp.odb
+$(QUADRANT_RESULTS)/3_place.odb: $(QUADRANT_RESULTS)/3_3_place_gp.odb flow/scripts/tie_padding.tcl
 	$(QUADRANT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 build/quadrant/place/%.def: $(QUADRANT_RESULTS)/%.odb
