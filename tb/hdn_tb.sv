@@ -1121,28 +1121,38 @@ module hdn_tb;
     push_events(40, 0, 12);
     drain(8000);
 
-    for (int round = 0; round < 4; round++) begin
-      lead_limit_case((4 + 3 * round) % LANES);
+    // the stop window follows tags modulo 32, so the slow lane stops at each
+    for (int tag = 0; tag < 32; tag++) begin
+      lead_limit_case((4 + 3 * tag) % LANES, tag);
       drain(8000);
     end
   endtask
 
-  // Lane stalls inside an event while the others send empty events: the others
-  // must stop 15 markers ahead, and the network recovers when it resumes.
-  task automatic lead_limit_case(int slow_lane);
+  // Lane stalls inside an event, just after its marker with the given tag,
+  // while the others send empty events: the others must stop 15 markers
+  // ahead, and the network recovers when it resumes.
+  task automatic lead_limit_case(int slow_lane, int last_tag);
+    int waited = 0;
     set_ready(100);
     even_up();
+    while (((next_tag[slow_lane] - 1) & 31) != last_tag)
+      for (int lane = 0; lane < LANES; lane++)
+        push_marker(lane);
     drain();
     push_hit(slow_lane, pick_entry(slow_lane));
     push_hit(slow_lane, pick_entry(slow_lane));
     for (int lane = 0; lane < LANES; lane++)
       if (lane != slow_lane)
-        for (int e = 0; e < 30; e++)
+        for (int e = 0; e < 20; e++)
           push_marker(lane);
-    wait_cycles(300);
+    while (board.lead_now() < LEAD_LIMIT && waited < 300) begin
+      @(edge_done);
+      waited++;
+    end
+    wait_cycles(30);
     if (board.lead_now() != LEAD_LIMIT)
-      fail($sformatf("with lane %0d stalled the others lead by %0d markers, the limit is %0d",
-                     slow_lane, board.lead_now(), LEAD_LIMIT));
+      fail($sformatf("with lane %0d stalled after tag %0d the others lead by %0d markers, the limit is %0d",
+                     slow_lane, last_tag, board.lead_now(), LEAD_LIMIT));
     push_marker(slow_lane);
   endtask
 
@@ -1331,14 +1341,14 @@ module hdn_tb;
     end
 
     // lanes apart by the lead limit when the reset comes
-    lead_limit_case(5);
+    lead_limit_case(5, test_random.below(32));
     core_reset(4);
     push_events(20, 0, 6);
     drain(8000);
 
     // lanes at eight different positions when the reset comes
-    for (int round = 0; round < 6; round++)
-      skewed_reset_case(test_random.below(LANES), test_random.range(3, 15));
+    for (int round = 0; round < 12; round++)
+      skewed_reset_case(test_random.below(LANES), test_random.range(2, 15));
 
     // accesses offered while the core is in reset wait for it to end
     for (int offset = 0; offset < 6; offset++) begin
@@ -1478,9 +1488,10 @@ module hdn_tb;
     end
   endtask
 
-  // Cases from the protocol review: a reset in mid-event with lanes at
-  // different points, the rest of an interrupted event, lanes 15 apart, and
-  // a two-output hit with one output full.
+  // Cases of the design review and the protocol models' counterexamples: a
+  // reset in mid-event with lanes at different points, the rest of an
+  // interrupted event, lanes 15 apart, a stalled lane at repeated resets, a
+  // slow lane still discarding, and a two-output hit with one output full.
   task automatic test_model_cases();
     start_clean();
     load_random_tables(8);
@@ -1517,7 +1528,7 @@ module hdn_tb;
     drain(4000);
 
     // lanes 15 apart at a reset, the lead limit counting at the lane port
-    lead_limit_case(2);
+    lead_limit_case(2, test_random.below(32));
     core_reset(4);
     push_events(20, 0, 4);
     drain(8000);
