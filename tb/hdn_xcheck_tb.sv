@@ -111,9 +111,11 @@ module hdn_xcheck_tb;
   );
 
   // CONTROL OUTPUTS
-  localparam int OUTPUTS = 8;
+  // scan_out is left out: each chain ends on a data flop with no reset, and
+  // its value is test data that only shift mode reads.
+  localparam int OUTPUTS = 7;
   string output_name [OUTPUTS] = '{"hit_ready", "eng_valid", "s_axi_awready", "s_axi_wready",
-                                   "s_axi_arready", "s_axi_bvalid", "s_axi_rvalid", "scan_out"};
+                                   "s_axi_arready", "s_axi_bvalid", "s_axi_rvalid"};
   int errors = 0;
   int checks = 0;
   int unknown_count [OUTPUTS] = '{default: 0};
@@ -140,7 +142,6 @@ module hdn_xcheck_tb;
     check_known(4, 64'(s_axi_arready));
     check_known(5, 64'(s_axi_bvalid));
     check_known(6, 64'(s_axi_rvalid));
-    check_known(7, 64'(scan_out));
   endtask
 
   // Transfers are counted so that a run that moved nothing shows as such.
