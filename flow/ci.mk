@@ -13,14 +13,14 @@ topci_MACRO_LEFS = build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 build/topci/synth/synth.v: $(topci_MACRO_LIBS) $(topci_MACRO_LEFS)
 
 CI_OUT := build/ci
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-early ci-checks
 ci: ci-function ci-flow quadrant-eqcheck ci-checks ci-early
 
 ci-function:
 	signoff run signoff/hdn_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
-	signoff run signoff/hdn_quadrant.toml --only lock,design,bench --out $(CI_OUT)/quadrant_function
+	signoff run signoff/hdn_quadrant.toml --only $(CI_FUNCTION) --out $(CI_OUT)/quadrant_function
 
 ci-checks: check-layout-fails check-flow-fails
 
