@@ -519,17 +519,32 @@ both clocks at 40 ns).
 Floorplan
 =========
 
-The sizes below are first-cut values in um. The partition height is resized
-from the first synthesis.
+The sizes below are in um, as built with the 560 x 693.68 partition. The die
+height follows from the partition row, the feed band and the SRAM rows below
+them.
 
 Die and notch
 -------------
 
-The die bounding box is 2,400 x 2,520. The link receiver block takes the
-south-west notch, x below 600 and y below 840, which is a quarter of the
+The die bounding box is 2,400 x 2,760. The link receiver block takes the
+south-west notch, x below 600 and y below 920, which is a quarter of the
 width and a third of the height. The die is the notched polygon with corners
-(600, 0), (2400, 0), (2400, 2520), (0, 2520), (0, 840) and (600, 840). The
-floorplan is initialized with that polygon as the die area.
+(600, 0), (2400, 0), (2400, 2760), (0, 2760), (0, 920) and (600, 920). The
+floorplan is initialized with that polygon as the die area, and the core lies
+10 inside it.
+
+The height is built up from the south edge:
+
+* the four SRAM rows end at 1,884.5 (see below),
+* the feed band takes the next 138.5, up to the partition row at 2,023,
+* the partition row is 693.68 high, up to 2,716.68,
+* a band of 33.32 above it holds the engine ports' buffers, up to the core's
+  top at 2,750, and the core lies 10 inside the die.
+
+The partition row's bottom is the core top less the port band of 30 and the
+partition height, rounded down to the 3.4 pitch of met5, which leaves the band
+its 138.5. We chose 2,760 because it keeps the band as wide as in the first
+layout (about 140) and divides by three, so the notch ends at 920.
 
 Partition row
 -------------
@@ -554,21 +569,22 @@ one pin order serves every position.
      - x
      - y
    * - ``u_quadrant_0``
-     - 20 to 580
-     - 2,060 to 2,510
+     - 10.12 to 570.12
+     - 2,023.0 to 2,716.68
    * - ``u_quadrant_1``
-     - 610 to 1,170
-     - 2,060 to 2,510
+     - 599.84 to 1,159.84
+     - 2,023.0 to 2,716.68
    * - ``u_quadrant_2``
-     - 1,200 to 1,760
-     - 2,060 to 2,510
+     - 1,189.56 to 1,749.56
+     - 2,023.0 to 2,716.68
    * - ``u_quadrant_3``
-     - 1,790 to 2,350
-     - 2,060 to 2,510
+     - 1,779.28 to 2,339.28
+     - 2,023.0 to 2,716.68
 
-The channels between partitions are 30 wide, the specification's limit. The
-margins are 20 at the west edge, 50 at the east edge and 10 to the north
-edge. Engine pins sit on the partition's north edge in port order, on met2
+The origins lie on the 0.92 pitch of met4, so the channels between partitions
+are 29.72 wide, within the specification's limit of 30. The row starts at the
+core's west edge, which leaves 60.72 at the east edge for the clock and reset
+pins' buffers. Engine pins sit on the partition's north edge in port order, on met2
 and met4, and each top-level engine pin lies directly above its partition
 pin. The lane pins sit on the partition's south edge.
 
@@ -621,8 +637,8 @@ The street (x from 1,363.1 to 1,563) holds, row by row, the lookup stages and
 the level-1 node of the row's lane pair. Port-1 read data leaves each SRAM's
 north edge and runs along the channel above its row into the street.
 
-The feed band (y from 1,890 to 2,050) lies across the north end of the street
-and below the partition row. It holds the four level-2 nodes and the eight
+The feed band (y from 1,884.5 to 2,023) lies across the north end of the
+street and below the partition row. It holds the four level-2 nodes and the eight
 feed stages. The street then carries only the level-1 outputs north, eight
 outputs of 49 nets (28 hit bits, 18 bound bits, valid, end of event and
 ready), 392 nets in all. Its met2 (0.46 pitch) and met4 (0.92 pitch) give
@@ -637,17 +653,29 @@ north edge and lanes 4 to 7 on its east edge. Each lane pair reaches the
 street through the channel above its own row, so no channel carries more
 than one pair.
 
-* Lanes 4 and 5 are captured in the 80 wide strip between the notch's east
-  edge and the west SRAM column and run through channel 0/1.
-* Lanes 6 and 7 are captured at the notch's inner corner and run through
-  channel 1/2.
-* Lanes 0 and 1 are captured in the west arm above the notch and run through
-  channel 2/3.
-* Lanes 2 and 3 are captured in the west arm and run along the feed band.
+* Lanes 4 and 5 are captured beside their pins, in the 80 wide strip between
+  the notch's east edge and the west SRAM column and in the first 250 of
+  channel 0/1, through which they run.
+* Lanes 6 and 7 are captured in the same way beside their pins and in the
+  first 250 of channel 1/2, next to the notch's inner corner.
+* Lanes 0 to 3 are captured in the west arm right above their pins. Lanes 0
+  and 1 run through channel 2/3, and lanes 2 and 3 along the feed band.
+* The alignment sits at the notch's inner corner, above the lane 0 stage, since
+  its tag mask and start go to all eight lanes.
 
-The west arm (x below 680, y from 840 to the feed band) holds only the lane
-input stages of lanes 0 to 3. Its remaining area is the cost of the notch's
-proportions against 683 wide SRAMs, and we leave it free for later changes.
+Placement guides, found by instance name, hold each lane stage and the
+alignment in its box. Each lane 4 to 7 stage takes only 50 of the strip's
+height, because the strip must also carry the alignment wires to lanes 4 and
+5 and the write bus to the bottom edge of the row-0 SRAM, which can be reached
+only from the strip or from the street. The lane pins stand 0.28 (met2) or
+0.4 (met3) inside the notch's edges, since the router counts the notch as an
+obstruction.
+
+The west arm (x below 680, y from 920 to the feed band) holds only the lane
+input stages of lanes 0 to 3 and the alignment. The rest of it has soft
+blockages, because the placer otherwise fills it with the street's and band's
+logic. Its remaining area is the cost of the notch's proportions against 683
+wide SRAMs, and we leave it free for later changes.
 
 AXI strip
 ---------
@@ -683,7 +711,7 @@ standard-cell areas, and only met5 runs over the SRAMs and the partitions.
 Over an SRAM the met5 straps meet its met4 supply stripes. Over a partition
 they meet the partition's met4 straps, which are its supply pins. The top is
 fed at the ends of its met5 straps on the east and west edges, where the chip
-grid joins, and not over every strap. South of y = 840 the straps begin at
+grid joins, and not over every strap. South of y = 920 the straps begin at
 the notch's east edge.
 
 The static drop limit of 3% per rail is shared out between the levels,

@@ -113,11 +113,12 @@ set strip_right [expr {$west_column - $halo}]
 
 # LANES 4 TO 7
 # Each input stage stays beside its own pins, so its hit data never leaves the notch's east edge. The two
-# lanes of a pair enter side by side around the channel that takes them to the street, and each stage has a
-# box in the strip and one in the channel's mouth, from its edge to the channel's middle. The strip alone
-# is too narrow for both the stages and the alignment wires that pass them on the way to lanes 4 and 5.
-set stage_height 100.0
-set mouth_right [expr {$west_column + 120.0}]
+# lanes of a pair enter side by side around the channel that takes them to the street. Each stage has a short
+# box in the strip and a long one in the channel's mouth, from its edge to the channel's middle. The strip
+# keeps its height free for the wires that must pass it: the write bus to the bottom edge of the row-0 SRAM,
+# which can only be reached from the strip or the street, and the alignment wires to lanes 4 and 5.
+set stage_height 50.0
+set mouth_right [expr {$west_column + 250.0}]
 set arm_bottom [expr {$notch_y + 10.0}]
 foreach {lower upper} {4 5 6 7} {
     lassign [pin_span "hit_\[rv\]*\\\[$lower\\\]" y] lower_low lower_high
@@ -149,8 +150,7 @@ foreach lane {0 1 2 3} {
     lassign [pin_span "hit_ready\\\[$lane\\\]" x] last
     set left [expr {min($first, $last) - 5.0}]
     set right [expr {max($first, $last) + 5.0}]
-    guide lane_$lane [list "gen_lane\[$lane\].u_lane_in."] \
-        [list [list $left $arm_bottom $right [expr {$arm_bottom + $stage_height}]]]
+    guide lane_$lane [list "gen_lane\[$lane\].u_lane_in."] [list [list $left $arm_bottom $right [expr {$arm_bottom + 100.0}]]]
 }
 
 # ALIGNMENT
