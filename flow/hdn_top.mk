@@ -100,3 +100,124 @@ doc/img/hdn_top_placed.png: build/top/place/3_place.def flow/scripts/top_image.t
 # EARLY SIGN-OFF
 top-early: build/top/place/3_place.def
 	signoff run signoff/hdn_top.toml --early $< --out build/top/early
+
+# CLOCK TREE
+.PHONY: top-cts
+top-cts: $(TOP_RESULTS)/4_cts.odb build/top/cts/timing.txt
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/scripts/top_clock_trunk.tcl flow/scripts/top_post_cts.tcl
+	$(TOP_FLOW) do-cts
+
+build/top/cts/timing.txt: $(TOP_RESULTS)/4_cts.odb $(wildcard constraints/hdn_top/*.sdc)
+	mkdir -p $(@D)
+	DB=$< TREE=1 SDC=constraints/hdn_top/func.sdc SLOW_LIBS="$(SLOW_LIB) $(top_MACRO_LIBS)" \
+	  FAST_LIBS="$(FAST_LIB) $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib" \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/top_timing.tcl > $(@D)/timing.log 2>&1 \
+	  || { tail -20 $(@D)/timing.log; exit 1; }
+	cat $@
+
+# ROUTING
+# Global route with antenna repair, judged before detailed routing, then detailed route and filler cells.
+.PHONY: top-grt top-route
+top-grt: $(TOP_RESULTS)/5_1_grt.odb build/top/grt/timing.txt
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_antennas.tcl
+	$(TOP_FLOW) do-5_1_grt
+
+build/top/grt/timing.txt: $(TOP_RESULTS)/5_1_grt.odb $(wildcard constraints/hdn_top/*.sdc)
+	mkdir -p $(@D)
+	DB=$< TREE=1 PARASITICS=global_routing SDC=constraints/hdn_top/func.sdc SLOW_LIBS="$(SLOW_LIB) $(top_MACRO_LIBS)" \
+	  FAST_LIBS="$(FAST_LIB) $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib" \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/top_timing.tcl > $(@D)/timing.log 2>&1 \
+	  || { tail -20 $(@D)/timing.log; exit 1; }
+	cat $@
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_eco.tcl flow/scripts/top_clock_sizing.tcl
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING
+# Metal fill, the final database, DEF and netlist, then the GDS merged with the SRAMs' and partitions' layout,
+# with the top's pin shapes also on the drawing datatype.
+TOP_FINAL := build/top/final
+.PHONY: top-final
+top-final: $(TOP_FINAL)/hdn_top.def $(TOP_FINAL)/hdn_top.gds
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(QUADRANT_VIEWS)/hdn_quadrant.gds
+	$(TOP_FLOW) do-gds
+
+$(TOP_FINAL)/hdn_top.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.v $(@D)/hdn_top.v
+
+$(TOP_FINAL)/hdn_top.gds: $(TOP_RESULTS)/6_final.gds flow/scripts/gds_pins.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/scripts/gds_pins.py $< $@ hdn_top
+
+# HAND-OFF VIEWS
+# Abstract, GDS, final netlist, constraints, and a timing view and SPEF for each corner, each corner in a
+# session of its own.
+TOP_HANDOFF := build/top/handoff
+RCX_RULES_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+top_slow_LIBS = $(SLOW_LIB) $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
+top_typical_LIBS = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(TOP_VIEWS)/$(SRAM_NAME).lib \
+  $(QUADRANT_VIEWS)/hdn_quadrant_typical.lib
+top_fast_LIBS = $(FAST_LIB) $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib
+top_slow_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+top_typical_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+top_fast_RULES := $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+TOP_DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/hdn_top/config.mk)
+
+.PHONY: top-handoff
+top-handoff: $(foreach corner,slow typical fast,$(TOP_HANDOFF)/hdn_top_$(corner).lib) $(TOP_HANDOFF)/hdn_top.lef \
+  $(TOP_HANDOFF)/hdn_top.gds $(TOP_HANDOFF)/hdn_top.v
+
+$(TOP_HANDOFF)/hdn_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/top_views.tcl constraints/hdn_top/view.sdc \
+  constraints/hdn_top/hdn_top.sdc
+	mkdir -p $(@D)
+	DB=$< CORNER=$* LIBS="$(top_$*_LIBS)" RULES=$(top_$*_RULES) SDC=constraints/hdn_top/view.sdc VIEWS=$(@D) \
+	  $(PNR_RUN) flow/scripts/top_views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+# The abstract keeps the notch free of obstructions and gives the L outline on the OVERLAP layer, so the link
+# receiver block can sit in the notch at chip assembly.
+$(TOP_HANDOFF)/hdn_top.lef: $(TOP_HANDOFF)/hdn_top_slow.lib flow/scripts/top_abstract.tcl
+	tclsh flow/scripts/top_abstract.tcl $(@D)/hdn_top_raw.lef $@ $(TOP_DIE_AREA)
+
+$(TOP_HANDOFF)/hdn_top.gds: $(TOP_FINAL)/hdn_top.gds
+	cp $< $@
+
+$(TOP_HANDOFF)/hdn_top.v: $(TOP_FINAL)/hdn_top.def
+	cp $(TOP_FINAL)/hdn_top.v $@
+
+# ROUTED TIMING
+# Each mode at each corner on the extracted parasitics of the views step.
+TOP_CHECKS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+TOP_CHECK_DIR := build/top/checks
+top_check_mode = $(firstword $(subst _, ,$*))
+top_check_corner = $(lastword $(subst _, ,$*))
+
+.PHONY: top-routed-timing
+top-routed-timing: $(foreach check,$(TOP_CHECKS),$(TOP_CHECK_DIR)/timing_$(check).txt)
+	cat $^
+
+$(TOP_CHECK_DIR)/timing_%.txt: $(foreach corner,slow typical fast,$(TOP_HANDOFF)/hdn_top_$(corner).lib) \
+  flow/scripts/top_routed_timing.tcl
+	mkdir -p $(@D)
+	DB=$(TOP_RESULTS)/6_final.odb LIBS="$(top_$(top_check_corner)_LIBS)" \
+	  SPEF=$(TOP_HANDOFF)/hdn_top_$(top_check_corner).spef SDC=constraints/hdn_top/$(top_check_mode).sdc \
+	  MODE=$(top_check_mode) CORNER=$(top_check_corner) REPORT=$@ \
+	  $(PNR_RUN) flow/scripts/top_routed_timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+
+# SIGN-OFF SETTINGS
+# The static drop run is fed at both ends of every met5 strap, read from the routed layout.
+signoff/hdn_top_power.toml: $(TOP_RESULTS)/6_final.odb flow/scripts/top_power_sources.tcl
+	DB=$< $(PNR_RUN) flow/scripts/top_power_sources.tcl > build/top/power_sources.log 2>&1 \
+	  || { tail -20 build/top/power_sources.log; exit 1; }
+	{ echo "# Generated by flow/scripts/top_power_sources.tcl from the routed top. Do not edit."; \
+	  echo "# Feed points at both ends of every met5 strap, where the chip grid joins at the east and west edges."; \
+	  echo "[power]"; grep '^sources\.' build/top/power_sources.log; } > $@

@@ -17,6 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# The clock slew limit binds at the slow corner, where 0.23 ns keeps the typical corner under 150 ps. It is
+# the partition's limit too.
+set clock_slew_limit 0.23
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -28,7 +33,7 @@ source constraints/hdn_top/sram_derate.sdc
 
 # MODE
 # The layout flow leaves scan_en free, so that shift paths get hold repair too.
-if {$sdc_mode eq "func"} {
+if {$sdc_mode in {func view}} {
   # Functional mode: flops take D and clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "shift"} {
@@ -37,7 +42,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# A timing view for chip integration is written without drivers, because the model would count the clock
+# driver into every arc and the chip drives the pins with its own cells.
+if {$sdc_mode ne "view"} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # The SRAM view limits address and mask slews to 0.04 ns, which no cell meets at the slow corner. The flow reads
@@ -96,8 +105,10 @@ foreach reset {rst_n s_axi_aresetn} {
 }
 
 # The raw s_axi_aresetn also gates s_axi_bvalid and s_axi_rvalid, so that both are low for as long as the pin
-# is low, as AXI4 requires. This pin-to-pin path has no clock. Its bound includes the valids' output delay.
-set_max_delay 16.3 -ignore_clock_latency -from [get_ports s_axi_aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+# is low, as AXI4 requires. This pin-to-pin path has no clock. Its bound includes the valids' output delay, so
+# it leaves the same 5 ns inside the block as the synchronizer inputs get.
+set_max_delay [expr {$axi_budget + 5.0}] -ignore_clock_latency \
+  -from [get_ports s_axi_aresetn] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
 
 # SCAN
 # Chains 0 to 19 shift on clk and chain 20 on s_axi_aclk.

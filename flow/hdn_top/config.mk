@@ -45,11 +45,35 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = flow/scripts/tie_padding.tcl
+# Repairs keep half of every slew limit in hand, because the antenna diodes added after global routing load
+# the long nets again, and with less margin they broke the slew limit at the slow corner.
+export SLEW_MARGIN = 50
+
+# CLOCK TREE
+# The trunk and its taps are placed by script, and the tree builder works below the taps. After the tree the
+# SRAMs' clocks join the register trees, the taps are balanced, and the constraints are read again, so that
+# port budgets count from the tree's mean arrival, before timing is repaired.
+export PRE_CTS_TCL = flow/scripts/top_clock_trunk.tcl
+export POST_CTS_TCL = flow/scripts/top_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = constraints/hdn_top/flow.sdc
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_antennas.tcl
+# The last slew misses are mended by an ECO on the routed design, before filler cells.
+export POST_DETAIL_ROUTE_TCL = flow/scripts/top_eco.tcl
+
+# FINISHING
+# The GDS takes the SRAMs' layout from the kit and the partition's from its views.
+export USE_FILL = 1
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(QUADRANT_VIEWS)/hdn_quadrant.gds
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

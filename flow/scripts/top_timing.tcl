@@ -6,9 +6,14 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
+set ::clock_tree_built [expr {[info exists ::env(TREE)] && $::env(TREE)}]
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 set report [open $::env(REPORT) w]
