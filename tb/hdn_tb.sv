@@ -1126,6 +1126,12 @@ module hdn_tb;
       lead_limit_case((4 + 3 * tag) % LANES, tag);
       drain(8000);
     end
+
+    // each lane in turn walks through all 32 tags as the slowest
+    for (int lane = 0; lane < LANES; lane++) begin
+      lead_limit_walk(lane);
+      drain(8000);
+    end
   endtask
 
   // Lane stalls inside an event, just after its marker with the given tag,
@@ -1156,6 +1162,34 @@ module hdn_tb;
     push_marker(slow_lane);
   endtask
 
+  // The slow lane sends one marker at a time and the others must follow it
+  // exactly 15 markers ahead. Its tag takes all 32 values, so every bit of its
+  // copy in the lead-limit tag mask has to stop the others once.
+  task automatic lead_limit_walk(int slow_lane);
+    int waited;
+    set_ready(100);
+    even_up();
+    drain();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != slow_lane)
+        for (int e = 0; e < LEAD_LIMIT + 33; e++)
+          push_marker(lane);
+    for (int step = 0; step < 32; step++) begin
+      waited = 0;
+      while (board.lead_now() < LEAD_LIMIT && waited < 300) begin
+        @(edge_done);
+        waited++;
+      end
+      wait_cycles(10);
+      if (board.lead_now() != LEAD_LIMIT)
+        fail($sformatf("with lane %0d at tag %0d the others lead by %0d markers, the limit is %0d",
+                       slow_lane, (next_tag[slow_lane] - 1) & 31, board.lead_now(), LEAD_LIMIT));
+      push_marker(slow_lane);
+      while (lane_queue[slow_lane].size() > 0)
+        @(edge_done);
+    end
+  endtask
+
   // One lane stalls inside an event while each other lane runs its own number
   // of empty events ahead, then a core reset: alignment must pick the newest
   // of eight different positions.
@@ -1177,29 +1211,44 @@ module hdn_tb;
     drain(4000);
   endtask
 
-  // One lane back to back must be accepted in every cycle.
+  // One lane back to back must be accepted in every cycle, first on the
+  // lane's own entries, then with every hit sent to all 64 ports. A whole-grid
+  // hit passes every FIFO of its lane's tree, so a FIFO that takes one entry
+  // every second cycle anywhere in that tree slows the burst.
   task automatic test_single_lane();
+    int whole_grid[LANES];
     start_clean();
     load_random_tables(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      whole_grid[lane] = fresh_index(lane);
+      write_entry(lane, whole_grid[lane], span_word(0, 31, 0, 31));
+    end
     set_ready(100);
     align_lanes();
     drain();
-    for (int lane = 0; lane < LANES; lane++) begin
-      burst_lane = lane;
-      burst_first = -1;
-      burst_count = 0;
-      burst_watch = 1'b1;
-      for (int i = 0; i < 100; i++)
-        push_hit(lane, pick_entry(lane));
-      while (lane_queue[lane].size() > 0)
-        @(edge_done);
-      wait_cycles(20);
-      burst_watch = 1'b0;
-      if (burst_count != 100 || burst_last - burst_first + 1 != burst_count)
-        fail($sformatf("lane %0d took %0d hits in %0d cycles, expected one per cycle",
-                       lane, burst_count, burst_last - burst_first + 1));
-    end
+    for (int lane = 0; lane < LANES; lane++)
+      lane_burst(lane, -1);
     drain();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_burst(lane, whole_grid[lane]);
+    drain();
+  endtask
+
+  // 100 hits on one lane, on the given entry or on random ones of the lane
+  task automatic lane_burst(int lane, int index);
+    burst_lane = lane;
+    burst_first = -1;
+    burst_count = 0;
+    burst_watch = 1'b1;
+    for (int i = 0; i < 100; i++)
+      push_hit(lane, index < 0 ? pick_entry(lane) : index);
+    while (lane_queue[lane].size() > 0)
+      @(edge_done);
+    wait_cycles(20);
+    burst_watch = 1'b0;
+    if (burst_count != 100 || burst_last - burst_first + 1 != burst_count)
+      fail($sformatf("lane %0d took %0d hits in %0d cycles, expected one per cycle",
+                     lane, burst_count, burst_last - burst_first + 1));
   endtask
 
   // Table writes in mid-traffic and during engine stalls, counters, clear,
