@@ -56,7 +56,17 @@ module hdn_fifo
     assign entries[e] = entry_q;
   end
 
-  assign head_data = entries[read_ptr];
+  // HEAD SELECT
+  // At a depth that is no power of two the pointer has codes that no entry
+  // owns, so the select names only real entries and never reads unknown.
+  always_comb begin
+    head_data = entries[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_ptr == PTR_W'(e)) begin
+        head_data = entries[e];
+      end
+    end
+  end
 
   // POINTERS AND COUNT
   always_ff @(posedge clk) begin
