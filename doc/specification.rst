@@ -654,10 +654,10 @@ street through the channel above its own row, so no channel carries more
 than one pair.
 
 * Lanes 4 and 5 are captured beside their pins, in the 80 wide strip between
-  the notch's east edge and the west SRAM column and in the first 250 of
+  the notch's east edge and the west SRAM column and in the first 140 of
   channel 0/1, through which they run.
 * Lanes 6 and 7 are captured in the same way beside their pins and in the
-  first 250 of channel 1/2, next to the notch's inner corner.
+  first 140 of channel 1/2, next to the notch's inner corner.
 * Lanes 0 to 3 are captured in the west arm right above their pins. Lanes 0
   and 1 run through channel 2/3, and lanes 2 and 3 along the feed band.
 * The alignment sits at the notch's inner corner, above the lane 0 stage, since

@@ -23,7 +23,7 @@ proc trunk_buffer {name master x y input} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend ::clock_trunk_cells $name
@@ -69,12 +69,17 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 set strip_x [expr {($notch_x + 10.0 + $west_column - 5.0) / 2.0}]
 
 # SINK GROUPS
-# Every sink of clk goes to the tap of its area: the feed band, the north and south halves of the lookup
-# street, the lane stages (the notch strip, the channel mouths up to 260 um east of the west column and the
-# west arm) and the AXI strip. The
-# SRAMs' clock pins are taken off the net here and hang on the register trees once they stand.
+# Every sink of clk goes to a tap of its area: the feed band, the north and south halves of the lookup street,
+# the lane stages (the notch strip, the channel mouths up to 150 um east of the west column and the west arm)
+# and the AXI strip. The clock gates of an area have a tap of their own, which the post-tree step runs earlier
+# than the free-running registers by the delay through the gates and their trees. The SRAMs' clock pins are
+# taken off the net here and hang on the register trees once they stand.
 set clock_net [[$block findBTerm clk] getNet]
-set groups [dict create band {} street_north {} street_south {} lanes {} axi {}]
+set groups [dict create]
+foreach area {band street_north street_south lanes axi} {
+    dict set groups $area {}
+    dict set groups ${area}_gates {}
+}
 set ::sram_clock_pins {}
 set partition_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -94,12 +99,15 @@ foreach iterm [$clock_net getITerms] {
         set group band
     } elseif {$x >= $east_column_right} {
         set group axi
-    } elseif {$x < $west_column + 260.0} {
+    } elseif {$x < $west_column + 150.0} {
         set group lanes
     } elseif {$y >= $channel_12} {
         set group street_north
     } else {
         set group street_south
+    }
+    if {[string match *sdlclkp* $master]} {
+        append group _gates
     }
     dict lappend groups $group $iterm
 }
@@ -181,12 +189,15 @@ foreach {group points} $branches {
     set head [trunk_buffer clock_${group}_head sky130_fd_sc_hd__clkbuf_16 [expr {$street_x + $offset}] $hub_y $hub]
     set input [trunk_run clock_${group} $head [lreplace $points 0 0 [list [expr {$street_x + $offset}] $hub_y]] 0]
     lassign [lindex $points end] x y
-    set tap [trunk_buffer clock_tap_$group sky130_fd_sc_hd__clkbuf_16 $x $y $input]
-    foreach iterm [dict get $groups $group] {
-        $iterm connect $tap
+    foreach tap_group [list $group ${group}_gates] {
+        if {![llength [dict get $groups $tap_group]]} continue
+        set tap [trunk_buffer clock_tap_$tap_group sky130_fd_sc_hd__clkbuf_16 $x $y $input]
+        foreach iterm [dict get $groups $tap_group] {
+            $iterm connect $tap
+        }
+        dict set ::clock_taps $tap_group [list clock_tap_$tap_group register]
+        utl::info FLW 931 "clock tap $tap_group: [llength [dict get $groups $tap_group]] sinks at [format {%.1f %.1f} $x $y]"
     }
-    dict set ::clock_taps $group [list clock_tap_$group register]
-    utl::info FLW 931 "clock tap $group: [llength [dict get $groups $group]] sinks at [format {%.1f %.1f} $x $y]"
 }
 
 # AXI CLOCK
@@ -213,7 +224,7 @@ global_connect
 set tree_nets {}
 foreach {name tap} $::clock_taps {
     if {[lindex $tap 1] ne "partition"} {
-        lappend tree_nets [lindex $tap 0]
+        lappend tree_nets [lindex $tap 0]_net
     }
 }
 foreach inst [$block getInsts] {

@@ -26,10 +26,66 @@ foreach inst [[ord::get_db_block] getInsts] {
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {[get_property $pin slew_max] <= $bound} continue
         set box [$inst getBBox]
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
             -location [list [expr {[$box xMax] / 1000.0 + 2.0}] [expr {[$box yMin] / 1000.0}]] \
             -buffer_name clock_eco_$buffered -net_name clock_eco_net_$buffered
+        $inst setDoNotTouch $touch
         incr buffered
+    }
+}
+
+# MACRO PINS
+# An SRAM's read data pins may drive 27.56 fF, and a routed net along the channel to the street took up to
+# 40 fF. Every read data net longer than 100 um gets a buffer at the pin. The nets into the partitions that
+# run over a millimetre from the east edge (scan, reset, scan enable) broke the partition pins' antenna limits
+# at sign-off, whose checker counts the partition's own metal that the router's checker leaves out, so they
+# get a buffer at the partition pin.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set pin_buffers 0
+proc pin_buffer {iterm index} {
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isOutputSignal]} {
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+            -buffer_name macro_pin_buffer_$index -net_name macro_pin_net_$index
+    } else {
+        insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+            -buffer_name macro_pin_buffer_$index -net_name macro_pin_net_$index
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        set length [expr {[[$net getWire] getLength] / double($dbu)}]
+        set name [[$iterm getMTerm] getName]
+        if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [string match dout1* $name] && $length > 100.0} {
+            pin_buffer $iterm [incr pin_buffers]
+        } elseif {$master eq "hdn_quadrant" && [$iterm isInputSignal] && $length > 1000.0} {
+            pin_buffer $iterm [incr pin_buffers]
+        }
+    }
+}
+
+# A partition's scan inputs run up to 47 um2 of its own metal before their first gate, so even a short top
+# wire broke their antenna limit at sign-off. Each gets a diode beside the pin.
+set diodes 0
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "hdn_quadrant"} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master scan_diode_[incr diodes]]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 8 * $dbu}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
     }
 }
 
@@ -39,6 +95,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # wires are estimates.
 repair_timing -hold -hold_margin 0.02
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05
 
 detailed_placement
 foreach inst $resized {
@@ -51,11 +108,11 @@ foreach inst $resized {
 }
 global_route -end_incremental
 detailed_route
-utl::info FLW 951 "ECO: [llength $resized] clock cells sized up, $buffered clock drivers buffered"
+utl::info FLW 951 "ECO: [llength $resized] clock cells sized up, $buffered clock drivers buffered, $pin_buffers macro pins buffered, $diodes diodes"
 
 # ANTENNAS
-if {[check_antennas]} {
-    repair_antennas
+# The repair keeps 15% of each ratio in hand. With half in hand its loads took one long net to 3.6 ns of slew.
+if {[repair_antennas -ratio_margin 15]} {
     detailed_route
 }
 check_placement -verbose

@@ -93,7 +93,7 @@ dict for {lane row} $lane_row {
 # Keep logic out of the channels between SRAM rows, which carry the read data, the write bus and one lane pair
 # each. Repair buffers may still go there. The west mouths of channels 0/1 and 1/2 stay open for the input
 # stages of lanes 4 to 7, which enter beside them.
-set mouth 250.0
+set mouth 140.0
 foreach left $column_x {
     for {set row 0} {$row < 3} {incr row} {
         set bottom [expr {$row_y0 + $row * $row_pitch + $sram_height + $halo}]

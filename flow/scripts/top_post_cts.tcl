@@ -16,8 +16,8 @@ proc centre {inst} {
 # buffer at the pin, since a leaf may be several hundred um away from the SRAM's edge.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![regexp {clkbuf|clkinv} [[$inst getMaster] getName]]} continue
-    if {[string match clock_* [$inst getName]] || [string match axi_clock_* [$inst getName]]} continue
+    # Cells of the trees below the taps, whatever buffer or inverter the tree builder chose.
+    if {![string match clkbuf_* [$inst getName]]} continue
     set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
     if {$output eq "NULL"} continue
     set registers 0
@@ -101,7 +101,12 @@ utl::info FLW 942 "partition insertion delay [format %.3f $partition_insertion] 
 proc tap_registers {tap} {
     set block [ord::get_db_block]
     set found {}
-    set nets [list [[[$block findInst $tap] findITerm X] getNet]]
+    set inst [$block findInst $tap]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    set nets [list [$output getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
@@ -128,13 +133,46 @@ proc tap_registers {tap} {
     return $sample
 }
 
+# Each clock gate counts as a tap of its own, in place of the gate taps, because the gated trees differ in
+# depth by up to 1.5 ns: a gate's registers can lie in two groups up to 700 um apart, one by the SRAM data
+# that they take and one by the lane stage.
+set gate_taps {}
+foreach {name tap} $::clock_taps {
+    if {![string match *_gates $name]} continue
+    set nets [list [[[$block findInst [lindex $tap 0]] findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+                dict set gate_taps [$inst getName] [list [$inst getName] gate]
+            } elseif {[string match clkbuf_* [$inst getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
+    }
+    set ::clock_taps [dict remove $::clock_taps $name]
+}
+set ::clock_taps [dict merge $::clock_taps $gate_taps]
+utl::info FLW 947 "[dict size $gate_taps] clock gates balanced as taps of their own"
+
 set samples {}
 foreach {name tap} $::clock_taps {
     lassign $tap cell kind
     if {$kind eq "partition"} {
         dict set samples $name [list "$name/clk"]
     } else {
-        dict set samples $name [tap_registers $cell]
+        set registers [tap_registers $cell]
+        if {![llength $registers]} {
+            utl::warn FLW 948 "$name clocks no register and is left out of the balance"
+            set ::clock_taps [dict remove $::clock_taps $name]
+            continue
+        }
+        dict set samples $name $registers
     }
 }
 
@@ -169,6 +207,9 @@ proc insert_delay {target cell} {
     set block [ord::get_db_block]
     set inst [$block findInst $target]
     set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
     set net [$input getNet]
     set count [llength [lsearch -all $::clock_trunk_cells clock_delay_*]]
     set name clock_delay_$count
@@ -177,7 +218,7 @@ proc insert_delay {target cell} {
     $delay setLocation [expr {[$box xMin] - 3000 * (1 + $count % 4)}] [$box yMin]
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$delay findITerm X] connect $output
     $inst setDoNotTouch 0
@@ -252,9 +293,6 @@ dict for {name time} $arrivals {
 puts $report "trunk cells: [llength $::clock_trunk_cells]"
 close $report
 detailed_placement
-foreach name $::clock_trunk_cells {
-    [$block findInst $name] setPlacementStatus FIRM
-}
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival at the registers, which is known only once the tree
@@ -277,4 +315,7 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 detailed_placement
+foreach name $::clock_trunk_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
 check_placement -verbose

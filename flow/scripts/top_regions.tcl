@@ -114,11 +114,12 @@ set strip_right [expr {$west_column - $halo}]
 # LANES 4 TO 7
 # Each input stage stays beside its own pins, so its hit data never leaves the notch's east edge. The two
 # lanes of a pair enter side by side around the channel that takes them to the street. Each stage has a short
-# box in the strip and a long one in the channel's mouth, from its edge to the channel's middle. The strip
+# box in the strip and a long one in the channel's mouth, from its edge to the channel's middle, ending before
+# the SRAM's read data pins, which need room for their buffers. The strip
 # keeps its height free for the wires that must pass it: the write bus to the bottom edge of the row-0 SRAM,
 # which can only be reached from the strip or the street, and the alignment wires to lanes 4 and 5.
 set stage_height 50.0
-set mouth_right [expr {$west_column + 250.0}]
+set mouth_right [expr {$west_column + 140.0}]
 set arm_bottom [expr {$notch_y + 10.0}]
 foreach {lower upper} {4 5 6 7} {
     lassign [pin_span "hit_\[rv\]*\\\[$lower\\\]" y] lower_low lower_high
