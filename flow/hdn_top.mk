@@ -238,3 +238,18 @@ top-abstract-check: $(TOP_HANDOFF)/hdn_top.lef
 
 check-abstract-fails: $(TOP_HANDOFF)/hdn_top.lef
 	! tclsh flow/scripts/check_abstract.tcl $(TOP_HANDOFF)/hdn_top_raw.lef $(TOP_DIE_AREA)
+
+# CLOCK SLEW
+# The constraints limit the slew on clock paths. The routed timing reports list every pin over a limit at each
+# mode and corner, and this fails where a pin of the clock network is over the clock limit.
+TOP_CLOCK_SLEW := $(shell sed -n 's/^set clock_slew_limit //p' constraints/hdn_top/hdn_top.sdc)
+
+.PHONY: top-clock-slew
+top-clock-slew: $(foreach check,$(TOP_CHECKS),$(TOP_CHECK_DIR)/timing_$(check).txt)
+	@for check in $(TOP_CHECKS); do \
+	  awk -v limit=$(TOP_CLOCK_SLEW) -v check=$$check '/^max slew/ { slew = 1 } /^max capacitance/ { slew = 0 } \
+	    slew && $$2 == limit && /VIOLATED/ { over++; if ($$3 > worst) { worst = $$3; pin = $$1 } } \
+	    END { printf "CLOCK SLEW %-14s %3d pins over %s ns%s\n", check, over, limit, over ? ", worst " worst " at " pin : "" }' \
+	    $(TOP_CHECK_DIR)/timing_$${check}_electrical.txt; \
+	done | tee $(TOP_CHECK_DIR)/clock_slew.txt
+	@! grep -q 'pins over.*worst' $(TOP_CHECK_DIR)/clock_slew.txt

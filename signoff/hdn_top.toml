@@ -1,11 +1,12 @@
-include = "signoff/hdn_top.limits.toml"
+include = ["signoff/hdn_top.limits.toml", "signoff/hdn_top_power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/top/synth/synth.v"
-def = "build/top/place/3_place.def"
+def = "build/top/final/hdn_top.def"
+gds = "build/top/final/hdn_top.gds"
 
 [[mode]]
 name = "func"
@@ -15,15 +16,18 @@ sdc = ["constraints/hdn_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/hdn_top/shift.sdc"]
 
+# The layout reads run-time copies of both abstracts: the SRAM's with antenna gate areas on its inputs, the
+# partition's without the met5 obstruction over a block that has no met5.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "hdn_quadrant"
-lef = "build/quadrant/views/hdn_quadrant.lef"
+lef = "build/top/views/hdn_quadrant.lef"
 gds = "build/quadrant/views/hdn_quadrant.gds"
 lib = { slow = "build/quadrant/views/hdn_quadrant_slow.lib", typical = "build/quadrant/views/hdn_quadrant_typical.lib", fast = "build/quadrant/views/hdn_quadrant_fast.lib" }
+report = "build/quadrant/so_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
