@@ -35,6 +35,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is 32 bits wide and address bits 1:0 are ignored, as the register map states"
+
 [[timing.macro_pin]]
 name = ["gen_lane*.u_table.u_sram/addr0*", "gen_lane*.u_table.u_sram/addr1*", "gen_lane*.u_table.u_sram/wmask0*"]
 reason = "the SRAM view sets a 0.04 ns transition limit on these pins that no standard cell meets at the slow corner; the constraints hold them to 0.75 ns"

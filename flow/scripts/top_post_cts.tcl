@@ -26,8 +26,10 @@ foreach inst [$block getInsts] {
             incr registers
         }
     }
-    # Only a leaf of a free-running tree will do, since a gated leaf would stop the SRAM's clock.
-    if {$registers && [string match *clock_tap_* [$output getName]]} {
+    # Only a leaf of a free-running clk tree will do: a gated leaf would stop the SRAM's clock, and the AXI
+    # clock's tree is another clock.
+    set root [$output getName]
+    if {$registers && [string match *clock_tap_* $root] && ![string match *axi_clock* $root]} {
         lappend leaves [concat [centre $inst] [list $output]]
     }
 }
