@@ -5,7 +5,7 @@ Bromyard-HDN design review
 The plan was reviewed twice before design work, by reviewers who had only
 the requirements and the plan and worked concrete cases through it. Every
 finding below is fixed in the Bromyard-HDN specification or stated there as
-a limit of the claim. Coverage that has not run yet is marked planned.
+a limit of the claim. Each covering run is marked with its outcome, and coverage that has not run yet is marked planned. Testbench and model results are those of the commit that declares them in the run records.
 
 Testbench runs are named by their ``+test`` argument, flow runs by their
 stage, and the protocol models by their file.
@@ -31,7 +31,7 @@ First review
      - The lookup counts the current cycle's pop in its credit, so two
        entries sustain one hit per cycle. The path stays in one street row.
      - ``+test=single_lane``, ``+test=workload``,
-       ``model/hdn_node_cycle.m`` (planned)
+       ``model/hdn_node_cycle.m`` (passed; lane_rate 8.0)
    * - R2
      - A hit waiting in its lane buffer behind stalled engines is looked up
        after a write to its table word has completed, and reads the new word
@@ -39,7 +39,7 @@ First review
      - serious
      - The promise now holds only after the B handshake. Hits accepted
        before it may read either word.
-     - ``+test=axi``, ``+test=backpressure`` (planned)
+     - ``+test=axi``, ``+test=backpressure`` (passed)
    * - R3
      - Lanes 0 and 1 send 3 and 5 hits per event into one level-1 node.
        Lane 0 waits at every marker, the total falls to 6.67 per cycle and
@@ -48,7 +48,7 @@ First review
      - None in the design. An event runs at the pace of its longest lane.
        The rate is claimed for equal event lengths and the latency for an
        empty network, and the specification says so.
-     - ``+test=workload``, ``+test=latency``, ``+test=unequal`` (planned)
+     - ``+test=workload``, ``+test=latency``, ``+test=unequal`` (passed; latency 10 cycles)
    * - R4
      - A core reset in mid-event leaves one lane a marker ahead of its
        partner, and the node pairs markers of different events from then on
@@ -56,7 +56,7 @@ First review
      - serious
      - Nodes merge only markers with equal tags and drop the older marker of
        an unequal pair. The lane alignment of S1 completes the fix.
-     - ``model/hdn_messages.m``, ``+test=reset_core`` (planned)
+     - ``model/hdn_messages.m``, ``+test=reset_core`` (passed)
    * - R5
      - The top and the partitions left reset at different edges, so
        ``eng_valid`` could be high in reset. An asynchronous AXI clear could
@@ -66,7 +66,7 @@ First review
      - Synchronous assertion and release in both domains, plain-flop
        synchronizers, and one last pipeline stage for every core register.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``,
-       scan shift simulation (planned)
+       scan shift simulation of the partition (passed; the top's chains are not yet simulated)
    * - R6
      - An outline sized from the area before the scan swap ends at 68 to 71%
        placed utilization, and a square of that area is too narrow for 496
@@ -74,12 +74,12 @@ First review
      - serious
      - Width 560 um from the pin pitch, height from the area after scan
        swap, taps, tree and repair, for 50% placed.
-     - partition global placement (planned)
+     - partition placement and routing (47.1% placed, 49.2% final)
    * - R7
      - A 120 um lookup street gave 390 vertical tracks to 474 nets at row 2.
      - serious
      - Level-2 nodes move to the feed band and the street widens to 200 um.
-     - top global route (planned)
+     - top global route (no overflow)
    * - R8
      - With 60 um channels the SRAM north edges sat 1.84 to 3.16 um above
        the 6.9 um grid, in the range that overflowed, and drifted 0.44 um a
@@ -87,13 +87,13 @@ First review
      - serious
      - Rows at a 483 um pitch from y = 18.96 put every north edge 0.8 um
        above the grid.
-     - top global placement, top global route (planned)
+     - top global placement, top global route (the floorplan script stops unless every north edge is 0.8 um above the grid; no overflow at global route)
    * - R9
      - All four south lanes crossed one channel, about 190 nets against
        about 140 usable tracks.
      - serious
      - Each lane pair runs through the channel above its own row.
-     - top global route (planned)
+     - top global route (no overflow)
 
 
 Second review
@@ -118,7 +118,7 @@ Second review
        ahead of another) and by aligning every lane on the newest first
        marker after each core reset before any traffic enters.
      - ``model/hdn_messages.m``, ``+test=reset_core``, ``+test=random``,
-       ``+test=model_cases`` (planned)
+       ``+test=model_cases`` (passed)
    * - S2
      - The planned abstract of ``hdn_top`` was a rectangle with the notch
        blocked on every layer, so the link receiver block cannot be placed
@@ -127,14 +127,14 @@ Second review
      - Settled for the abstract. The LEF of ``hdn_top`` leaves the notch
        free of obstructions and marks the L-shaped outline on the OVERLAP
        layer.
-     - hand-off views (planned, not yet built)
+     - abstract check of the top's LEF with a receiver placed in the notch (passed; fails on an abstract that blocks the notch)
    * - S3
      - A core reset during an accepted AXI write clears the core side of the
        handshake, so the write is lost or its response never comes.
      - serious
      - Fixed by keeping the accepted access. It is performed after the core
        leaves reset and gets exactly one response.
-     - ``+test=reset_core``, ``+test=reset_both``, ``+test=axi`` (planned)
+     - ``+test=reset_core``, ``+test=reset_both``, ``+test=axi`` (passed)
    * - S4
      - At a core reset lane 0 still owes a hit and the marker of event 5.
        After the reset it sends them, and the event-5 hit is forwarded while
@@ -143,7 +143,7 @@ Second review
      - Fixed by the alignment, which discards hits as well as markers of
        every event up to the target before they enter the network.
      - ``+test=reset_core``, ``+test=model_cases``,
-       ``model/hdn_messages.m`` (planned)
+       ``model/hdn_messages.m`` (passed)
    * - S5
      - The lookup read was timed on the typical-only SRAM view with a 10%
        derate, while the standard cells are about 2.2 times slower at the
@@ -153,7 +153,7 @@ Second review
      - Fixed by derating the SRAM at the slow corner by the measured
        typical-to-slow ratio of the standard cells. Its figures stay
        estimates.
-     - flat timing and top timing at the slow corner (planned)
+     - top sign-off timing at the slow corner with the derate (passed, estimate) and the flat timing script
    * - S6
      - The top's limits give power only to the SRAMs, so the top's drop run
        could see nearly unloaded met5 straps over the partition row while
@@ -162,7 +162,7 @@ Second review
      - Handled by the sign-off's rule for a hardened block, which adds each
        copy's power from its own run to the top's drop run, and by feeding
        the top only at its met5 strap ends on the east and west edges.
-     - top IR drop (planned, not yet run)
+     - top sign-off drop with each partition's own power and the strap-end sources (passed), and the stacked drop script
 
 Review of the alignment change
 ==============================
@@ -187,7 +187,7 @@ Every finding was taken into the specification.
      - serious
      - No lane passes traffic until every lane has reached the target, and
        then every lane starts at the same edge.
-     - ``+test=reset_core``, ``model/hdn_messages.m`` (planned)
+     - ``+test=reset_core``, ``model/hdn_messages.m`` (passed)
    * - A2
      - The lead limit counted markers passed into the network, while the
        two-entry lane buffer accepts two more. Lanes 0 to 3 accept 16 more
@@ -195,7 +195,7 @@ Every finding was taken into the specification.
      - serious
      - The limit is taken from markers accepted at the lane port, and the
        ready flop is computed from the next-state tags.
-     - ``+test=reset_core``, ``+test=backpressure`` (planned)
+     - ``+test=reset_core``, ``+test=backpressure`` (passed)
    * - A3
      - A sender that skips one tag left the marker counts one apart for
        good. After 15 such skips the rate fell to 0.6 per lane, and from 17
@@ -203,21 +203,21 @@ Every finding was taken into the specification.
      - minor
      - The limit compares the tags of the last accepted markers, which
        recover with the node drop rule.
-     - ``+test=random`` (planned)
+     - none: the bench keeps tags in sequence, so a skipped tag is not tested
    * - A4
      - At the minimum AXI reset length the synchronizer kept ``s_axi_bvalid``
        and ``s_axi_rvalid`` high for the whole assertion of
        ``s_axi_aresetn``, which AXI4 forbids.
      - minor
      - Both outputs are gated by the ``s_axi_aresetn`` pin.
-     - ``+test=reset_axi`` (planned)
+     - ``+test=reset_axi`` (passed)
    * - A5
      - ``hit_ready`` was still high in the cycle ending at the first reset
        edge, so a hit could be accepted there and lost uncounted.
      - minor
      - ``hit_ready`` takes reset one pipeline stage early and is low at that
        edge.
-     - ``+test=reset_core`` (planned)
+     - ``+test=reset_core`` (passed)
    * - A6
      - The pop-to-issue path runs from the level-2 FIFO state in the feed
        band to the lane buffer at the notch, about 2.2 to 2.5 mm, where the
@@ -225,4 +225,4 @@ Every finding was taken into the specification.
      - minor
      - No change to the design. The path is budgeted in the specification
        and read at placement.
-     - top global placement (planned)
+     - top placement and routed timing (met)
