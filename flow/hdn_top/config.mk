@@ -68,8 +68,9 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_antennas.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_eco.tcl
 
 # FINISHING
-# The GDS takes the SRAMs' layout from the kit and the partition's from its views.
-export USE_FILL = 1
+# The GDS takes the SRAMs' layout from the kit and the partition's from its views. Metal fill is left out: the
+# platform's fill rules write layers that the kit's GDS map lacks, so the GDS lost the fill and sign-off's LVS
+# found the database's fill shapes missing from it.
 export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
   $(QUADRANT_VIEWS)/hdn_quadrant.gds
 export PWR_NETS_VOLTAGES = VPWR 1.8
