@@ -73,8 +73,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# A partition's scan inputs run up to 47 um2 of its own metal before their first gate, so even a short top
-# wire broke their antenna limit at sign-off, with one diode still by 9%. Each gets two diodes beside the pin.
+# A partition's scan inputs run up to 75 um2 of side area of its own met3 before their first gate, which alone
+# breaks the met3 side-area limit at the top. Each diode beside the pin raised the limit by about 5%, so each
+# pin gets four.
 set diodes 0
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -82,7 +83,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
         set box [$iterm getBBox]
-        foreach offset {8 11} {
+        foreach offset {8 11 14 17} {
             set diode [odb::dbInst_create [ord::get_db_block] $diode_master scan_diode_[incr diodes]]
             $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - $offset * $dbu}]
             $diode setPlacementStatus PLACED
