@@ -17,3 +17,4 @@ top_place_2,44dcb87,hdn_top,place,0.418,0.000,0.049,68,,,,2400 x 2760 um die; la
 top_cts_1,44dcb87,hdn_top,cts,0.149,0.000,0.004,,,,,designed trunk with a tap per area and per clock gate; taps balanced to the partitions' 2.15 ns insertion delay; placement parasitics
 top_grt_1,44dcb87,hdn_top,grt,0.734,0.000,0.119,0,,,,597 gcell edges over their adjusted capacity by 786 tracks and none without a free track
 top_route_1,44dcb87,hdn_top,route,0.791,0.000,0.026,0,0,367140,32651,extracted; worst over func and shift at three corners; ECO on the routed design; 7 clock pins 0.25 to 0.31 ns against the 0.23 ns limit at ss; flat skew about 0.64 ns
+top_signoff_1,af94d55,hdn_top,signoff,1.030,0.000,0.036,0,0,372556,33027,sign-off PASS (30 checks) after four whole runs; slacks are sign-off's worst over modes and corners; clock_skew_ns 0.814 at the top's own registers; IR drop 0.34%; no metal fill

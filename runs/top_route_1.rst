@@ -31,11 +31,11 @@ needs:
   apart, by the SRAM data and by the lane stage. Sign-off's port skew at ss
   was 0.94 ns against 0.5.
 * With a tap of its own for the gates of each area, port skew passed sign-off.
-* With every gate balanced as a tap of its own, the top's registers span 7.11
-  to 7.75 ns at ss, and the partitions' registers, from their pins at 5.15 to
-  5.25 ns and their own 2.04 to 2.26 ns of tree, fall inside that range. The
-  flat skew across both levels is therefore about 0.64 ns, within the
-  specification's 0.8 ns and over our target of 0.4 ns.
+* With every gate balanced as a tap of its own, the top's registers span 6.95
+  to 7.66 ns at ss in the final layout, and the partitions' registers, from
+  their pins at 5.01 to 5.16 ns and their own 2.03 to 2.26 ns of tree, fall
+  inside that range. The flat skew across both levels is therefore about
+  0.71 ns, within the specification's 0.8 ns and over our target of 0.4 ns.
 
 Routing
 -------
@@ -77,12 +77,12 @@ Timing with parasitics extracted by the views step, worst over each mode:
 =======  ==========  ==========  ==========  ==========
 mode     corner      setup WNS   TNS         hold WNS
 =======  ==========  ==========  ==========  ==========
-func     ss          +0.791      0.000       +0.174
-func     tt          +3.216      0.000       +0.089
-func     ff          +3.893      0.000       +0.026
-shift    ss          +2.808      0.000       +0.174
-shift    tt          +3.849      0.000       +0.089
-shift    ff          +4.259      0.000       +0.026
+func     ss          +0.873      0.000       +0.461
+func     tt          +3.232      0.000       +0.126
+func     ff          +3.893      0.000       +0.022
+shift    ss          +3.007      0.000       +0.461
+shift    tt          +3.933      0.000       +0.126
+shift    ff          +4.303      0.000       +0.022
 =======  ==========  ==========  ==========  ==========
 
 Along the flow, in ``func`` at ss (setup and hold) and at ff (hold):
@@ -93,16 +93,20 @@ stage              setup ss   hold ss    hold ff
 placement (ideal)  +0.418     +0.289     +0.049
 clock tree         +0.149     +0.255     +0.004
 global route       +0.734     +0.511     +0.119
-routed, extracted  +0.791     +0.174     +0.026
+routed, extracted  +0.873     +0.461     +0.022
 =================  =========  =========  =========
 
-The layout holds 32,651 standard cells (4,529 flops, 84 clock gates) and 12
-macros, 367,140 um2 with taps, and 226,000 vias. Detailed routing and the ECO
-end with no DRC marker.
+The final layout, after the fixes that sign-off asked for (the SRAMs' port-0
+clocks on ``clk`` leaves only, no metal fill, four diodes at each partition
+scan input), holds 33,027 standard cells (4,529 flops, 84 clock gates) and 12
+macros, 372,556 um2 with taps. Detailed routing and the ECO end with no DRC
+marker, and global routing with no edge short of a free track.
 
-Seven clock pins (delay cells in front of clock gates and one gated branch of
-the level-1 node 0) stay between 0.25 and 0.31 ns at ss, over the
-constraints' 0.23 ns. No data pin breaks a limit in our own check.
+Four clock pins (delay cells in front of the lane 4 and 7 clock gates) stay
+at up to 0.31 ns at ss, over the constraints' 0.23 ns. No data pin breaks a
+limit in our own check. The top's registers arrive between 6.95 and 7.66 ns
+at ss, and the partitions' between about 7.04 and 7.42 ns, so the flat skew
+is about 0.71 ns.
 
 Not checked
 -----------
