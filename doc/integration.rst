@@ -42,8 +42,11 @@ Floorplan at the chip
 =====================
 
 * The notch (a quarter of the width, a third of the height) is free for the
-  link receiver block. Every hit lane pin lies on the notch's two inner
+  link receiver block. Every hit lane pin lies along the notch's two inner
   edges: lanes 0 to 3 on its north edge and lanes 4 to 7 on its east edge.
+  Each pin stands just inside the die (0.28 um on met2, 0.4 um on met3), so
+  that the block's own wiring keeps its spacing to the notch, and the
+  receiver's wires reach the pin across that gap.
 * The 64 engine ports leave along the north edge in port order, west to
   east, with the 31 signals of one port together. The engine array must be
   placed in the same order. The order is the Morton order of the tiles given
