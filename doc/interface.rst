@@ -633,9 +633,13 @@ where c4 to c2 are the bits of c (col[4:2]) and r4 to r2 the bits of r
      - 63
      - ``u_quadrant_3`` port 15
 
-The 31 signals of port t (``eng_valid[t]``, ``eng_eoe[t]``,
-``eng_data[28t+27:28t]`` and ``eng_ready[t]``) stand together on the north
-edge, in the same order inside every group, and the groups rise in t from
-west to east. Each top pin lies directly above its partition pin. This is the
-order that is given to the engine team at RTL freeze. RTL freeze has not yet
-been declared.
+The 31 signals of port t stand together on the north edge, and the groups
+rise in t from west to east. Inside every group the pins run from west to
+east in this order: ``eng_valid[t]``, ``eng_eoe[t]``, ``eng_data[28t]`` up to
+``eng_data[28t+27]``, then ``eng_ready[t]``. They alternate between met2 and
+met4 at about 1.1 um pitch, and each top pin lies directly above its
+partition pin.
+
+This is the order given to the engine team at RTL freeze, which was declared
+at commit 55527df. The project's own pin-order check holds the top's final
+layout to it.

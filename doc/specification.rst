@@ -876,30 +876,59 @@ partition's registers.
 Planned size
 ============
 
-We plan 15,000 cells per level. A count from the unit list gives about 7,000
-per partition and 8,000 at the top before taps and repair buffers, so the
-first synthesis corrects the plan. The limits set ``cells`` to 30,000,
-because synthesis settings alone move the count by half and the size check
-allows 1.5 times the setting. ``NODE_FIFO_DEPTH`` is 2 as planned, and 3 is
-allowed once the first synthesis gives the area. It takes one value for every
-node.
+We planned 15,000 cells per level, from which the limits set ``cells`` to
+30,000 because synthesis settings alone move the count by half and the size
+check allows 1.5 times the setting. The first synthesis of the partition gave
+7,448 cells at ``NODE_FIFO_DEPTH`` = 2 and 10,333 at 3. Depth 3 comes nearer
+the plan, and it adds one entry of burst tolerance to every node, so we set
+it to 3 for every node. The corrected planned size is about 10,300 cells per
+partition and 12,700 at the top, before taps, tree and repair.
 
-.. list-table:: Size after the first synthesis
+.. list-table:: Size
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - item
      - planned
-     - measured
-   * - ``hdn_quadrant`` cells
+     - depth 2
+     - depth 3 (chosen)
+   * - ``hdn_quadrant`` cells after synthesis
      - 15,000
-     - to be measured
-   * - ``hdn_top`` cells
+     - 7,448
+     - 10,333 (10,308 after the FIFO head change)
+   * - ``hdn_quadrant`` flops
+     -
+     - 3,516
+     - 4,790
+   * - ``hdn_top`` cells after synthesis, partitions and SRAMs as macros
      - 15,000
-     - to be measured
-   * - ``NODE_FIFO_DEPTH``
-     - 2
-     - to be measured
+     - 9,940
+     - 12,651
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 55527df, the last change to ``rtl/``. From then on
+every RTL change needs a reason from a report, a review or a failing test.
+The engine-port order published in the Bromyard-HDN interface specification
+is the one given to the engine team at this freeze.
+
+.. list-table:: Outlines at freeze
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - level
+     - outline (um)
+     - die area (um2)
+   * - ``hdn_quadrant``
+     - 560 x 693.68 rectangle
+     - 388,460
+   * - ``hdn_top``
+     - 2,400 x 2,760 with the 600 x 920 notch cut out
+     - 6,624,000
+
+These areas are meant to join the specification's limits as
+``die_area_um2`` goals.
 
 
 Protocol models
