@@ -925,7 +925,8 @@ is the one given to the engine team at this freeze.
      - 388,460
    * - ``hdn_top``
      - 2,400 x 2,760 with the 600 x 920 notch cut out
-     - 6,624,000
+     - 6,624,000 as sign-off measures it (the bounding box); the polygon
+       covers 6,072,000
 
 These areas are meant to join the specification's limits as
 ``die_area_um2`` goals.
