@@ -118,4 +118,90 @@ utl::info FLW 951 "ECO: [llength $resized] clock cells sized up, $buffered clock
 if {[repair_antennas -ratio_margin 15]} {
     detailed_route
 }
+# CLOCK SLEW AFTER ROUTING
+# The reroute above lengthens some clock wires behind the delay lines, so a few delay cells that passed the
+# estimate drive their next stage over the limit once routed (0.34 ns at ss on clkbuf_1 and clkdlybuf4s15_2
+# delay cells). Each round extracts the routed wires, sizes those drivers up, and routes their nets again. A
+# delay cell at its largest size becomes a clkbuf_4, which is shorter, so its branch gets earlier. These
+# branches end at the top's latest registers, so no delay is put back.
+set rounds 0
+while {$rounds < 3} {
+    extract_parasitics -ext_model_file $rules -for_timing
+    set sized [size_clock_cells $bound]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clock_delay_* [$inst getName]]
+            || ![regexp {^sky130_fd_sc_hd__clkdlybuf4s[0-9]+_2$} $master]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $bound} {
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst setPlacementStatus PLACED
+            replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_4
+            $inst setDoNotTouch $touch
+            lappend sized $inst
+        }
+    }
+
+    # A net over the bound whose driver can grow no further is routed again, since the incremental route
+    # above has taken such a net 700 um out of its way on met5.
+    set rerouted {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $sized $inst] >= 0} continue
+        set name [$inst getName]
+        if {![string match clock_* $name] && ![string match clkbuf_* $name]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+                if {[get_property $pin slew_max] > $bound} {
+                    lappend rerouted $net
+                    break
+                }
+            }
+        }
+    }
+    if {![llength $sized] && ![llength $rerouted]} break
+    incr rounds
+
+    global_route -start_incremental
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $sized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route
+    utl::info FLW 952 "Clock slew round $rounds: [llength $sized] clock cells sized up, [llength $rerouted] clock nets routed again"
+}
 check_placement -verbose
