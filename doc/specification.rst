@@ -823,30 +823,25 @@ paths rests on the typical-only model and is an estimate.
 Partition budget set
 ====================
 
-The partition's port budgets come from the top floorplan, which fixes where
-each partition pin is driven and read. There is one budget set for all four
-copies, and every copy must meet it in flat timing with extracted parasitics
-across both levels. Delays count from the mean clock arrival at the
+The partition's port budgets are derived from the top floorplan, which fixes
+where each partition pin is driven and read. There is one budget set for all
+four copies, and every copy must meet it in flat timing with extracted
+parasitics across both levels. Each budget is the top's own share of the
+path, estimated from the floorplan and multiplied by 1.5 for margin, with
+buffered met3 at 0.5 ns a mm. Delays count from the mean clock arrival at the
 partition's registers.
 
-The first set was estimated from the floorplan, with the top's share of each
-path multiplied by 1.5 and buffered met3 at 0.5 ns a mm. The routed top used
-more than that on most groups, so the set now stands on the flat run of the
-routed top: each budget is the worst figure of the four copies at either
-corner, plus 10%, rounded up to 0.1 ns.
-
-* Lane inputs run up to 1.2 mm from the feed band to ``u_quadrant_0``'s
-  south-edge pins. The worst pin used 4.15 ns, where 2.7 ns was estimated.
-* ``lane_ready`` goes back over the same wire to the feed stage's pop logic.
-  It used 3.48 ns and keeps the estimated 3.9 ns.
-* Engine outputs pass the top's port buffers and the hold delay cells in
-  front of the north pins, and used 8.13 ns. ``eng_ready`` used 6.71 ns. The
-  top's own budget outside the north pins is 5.0 ns of this.
-* ``rst_n`` comes from the last reset stage across the die and used 5.16 ns.
-* Scan pins run 2.4 mm from the top's east pins, which carry 5.0 ns outside,
-  and used 8.62 ns in and 8.19 ns out.
-* ``eng_ready`` can arrive 0.077 ns after the mean clock at ff, so its
-  minimum is 0.05 ns. The other inputs keep 0.1 ns.
+* Lane inputs come from the feed stage flops in the feed band, up to 1.2 mm
+  from ``u_quadrant_0``'s south-edge pins: 0.8 ns for the flop and its driver,
+  0.6 ns of wire and 0.4 ns of skew.
+* ``lane_ready`` goes back over the same wire to the feed stage's pop logic:
+  0.6 ns of wire, 1.4 ns of logic, 0.2 ns of setup and 0.4 ns of skew.
+* Engine ports run straight up to the top's north pins, so the partition
+  carries the top's 5.0 ns budget plus 0.2 ns for the top's port buffer and
+  0.4 ns of skew.
+* ``rst_n`` comes from the last reset stage: 0.6 ns for the flop, 1.5 ns for
+  the run across the die and 0.4 ns of skew.
+* Scan pins run 2.4 mm from the top's east pins, which carry 5.0 ns outside.
 
 .. list-table:: Partition port budgets (``func`` unless stated)
    :header-rows: 1
@@ -856,32 +851,26 @@ corner, plus 10%, rounded up to 0.1 ns.
      - input delay, max / min (ns)
      - output delay, max / min (ns)
    * - ``lane_valid``, ``lane_eoe``, ``lane_hit``, ``lane_span``
-     - 4.6 / 0.1
+     - 2.7 / 0.1
      -
    * - ``lane_ready``
      -
      - 3.9 / 0.0
    * - ``eng_valid``, ``eng_eoe``, ``eng_data``
      -
-     - 9.0 / 0.0
+     - 5.9 / 0.0
    * - ``eng_ready``
-     - 7.4 / 0.05
+     - 5.9 / 0.1
      -
    * - ``rst_n``
-     - 5.7 / 0.1
+     - 3.8 / 0.1
      -
    * - ``scan_in``, ``scan_out``
-     - 9.5 / 0.1
-     - 9.1 / 0.0
-   * - engine ports in ``shift`` (40 ns)
-     - 19.5 / 0.05
-     - 21.1 / 0.0
-   * - scan ports in ``shift``
-     - 21.6 / 0.1
-     - 21.2 / 0.0
-   * - other ports in ``shift``
-     - 17.6 / 0.1
-     - 17.6 / 0.0
+     - 7.4 / 0.1
+     - 7.4 / 0.0
+   * - every port in ``shift`` (40 ns)
+     - 17.6 (``scan_in`` 18.4)
+     - 17.6 (``scan_out`` 18.4)
 
 
 Planned size

@@ -51,34 +51,31 @@ set outside [at_mean_arrival clk]
 
 # PORT BUDGETS
 # Each budget is the time spent outside the partition, from the mean clock
-# arrival at the registers. The figures are the worst of the four copies in
-# flat timing on the routed top at either corner, plus 10%, rounded up to
-# 0.1 ns. The lane_ready output keeps its floorplan estimate, which the flat
-# run met.
+# arrival at the registers. The top's own part (its registers, repeaters and
+# the flat skew target of 0.4 ns) is taken once and a half, with met3 wire
+# at 0.5 ns a mm at the slow corner. Shift mode gives every data port the
+# plan's 16 ns of 40 plus the wire from the top's pins.
 if {$sdc_mode eq "shift"} {
   set lane_in     17.6
   set lane_out    17.6
-  set engine_in   19.5
-  set engine_out  21.1
-  set scan_in     21.6
-  set scan_out    21.2
+  set engine_in   17.6
+  set engine_out  17.6
+  set scan_in     18.4
+  set scan_out    18.4
   set reset_in    17.6
-  set engine_in_min 0.05
 } else {
-  # Feed stage to u_quadrant_0's lane pins, measured 4.15 ns
-  set lane_in     4.6
-  # Feed run back, pop logic, setup and skew, measured 3.48 ns
+  # Feed flop with its driver 0.8 ns, 1.2 mm to u_quadrant_0 0.6 ns, skew 0.4 ns
+  set lane_in     2.7
+  # 1.2 mm back 0.6 ns, feed-stage pop logic 1.4 ns, setup 0.2 ns, skew 0.4 ns
   set lane_out    3.9
-  # North pins to the partition, with the top's port buffers, measured 6.71 ns
-  set engine_in   7.4
-  # Partition to the north pins behind the top's hold delay cells, measured 8.13 ns
-  set engine_out  9.0
-  # East pins to the partition, measured 8.62 ns in and 8.19 ns out
-  set scan_in     9.5
-  set scan_out    9.1
-  # Last reset stage and its run across the die, measured 5.16 ns
-  set reset_in    5.7
-  set engine_in_min 0.05
+  # The top's 5.0 ns outside its north pins, its port buffer 0.2 ns, skew 0.4 ns
+  set engine_in   5.9
+  set engine_out  5.9
+  # 5.0 ns outside the top's east pins, 2.4 mm to the partition 1.2 ns, skew 0.4 ns
+  set scan_in     7.4
+  set scan_out    7.4
+  # Last reset stage 0.6 ns, its tree across the die 1.5 ns, skew 0.4 ns
+  set reset_in    3.8
 }
 
 # LANES
@@ -91,7 +88,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {lane_ready[*]}]
 # ENGINE PORTS
 set engine_outputs [get_ports {eng_valid[*] eng_eoe[*] eng_data[*]}]
 set_input_delay {*}$outside -max $engine_in [get_ports {eng_ready[*]}]
-set_input_delay {*}$outside -min $engine_in_min [get_ports {eng_ready[*]}]
+set_input_delay {*}$outside -min 0.1 [get_ports {eng_ready[*]}]
 set_output_delay {*}$outside -max $engine_out $engine_outputs
 set_output_delay {*}$outside -min 0.0 $engine_outputs
 

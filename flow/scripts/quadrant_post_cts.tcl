@@ -61,22 +61,14 @@ for {set round 0} {$round < 4} {incr round} {
 # The top's trunk leads the partition's clock pin by a fixed insertion
 # delay, while the tree builder's own figure moves by about 0.3 ns from one
 # placement to the next. The root is therefore padded with clock buffers
-# until the mean arrival at the registers at ss lies within half a pad
-# buffer of the target, less the 0.05 ns that routing adds. A pad adds
-# about 0.15 ns, so stopping 0.05 ns short left the routed tree 0.11 ns over
-# the target once.
+# until the mean arrival at the registers at ss lies within a third of a
+# buffer of the target, less the 0.05 ns that routing adds.
 set aim [expr {$::env(QUADRANT_INSERTION_NS) - 0.05}]
-set step 0.10
-set previous ""
 for {set pad 0} {$pad < 12} {incr pad} {
   set arrival [mean_clock_arrival clk slow]
-  if {$previous ne ""} {
-    set step [expr {$arrival - $previous}]
-  }
-  if {$arrival >= $aim - $step / 2.0} {
+  if {$arrival >= $aim - 0.05} {
     break
   }
-  set previous $arrival
   insert_buffer -net [get_nets -of_objects [get_ports clk]] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
     -buffer_name clock_pad_$pad -net_name clock_pad_net_$pad
   estimate_parasitics -placement
