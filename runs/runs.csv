@@ -18,3 +18,8 @@ top_cts_1,44dcb87,hdn_top,cts,0.149,0.000,0.004,,,,,designed trunk with a tap pe
 top_grt_1,44dcb87,hdn_top,grt,0.734,0.000,0.119,0,,,,597 gcell edges over their adjusted capacity by 786 tracks and none without a free track
 top_route_1,44dcb87,hdn_top,route,0.791,0.000,0.026,0,0,367140,32651,extracted; worst over func and shift at three corners; ECO on the routed design; 7 clock pins 0.25 to 0.31 ns against the 0.23 ns limit at ss; flat skew about 0.64 ns
 top_signoff_1,af94d55,hdn_top,signoff,1.030,0.000,0.036,0,0,372556,33027,sign-off PASS (30 checks) after four whole runs; slacks are sign-off's worst over modes and corners; clock_skew_ns 0.814 at the top's own registers; IR drop 0.34%; no metal fill
+checks_2,12d53e5,both,checks,0.986,0.000,0.036,,,,,own checks on the signed-off layouts of both levels: flat setup and hold met at ss and ff in both modes; budget set missed (engine outputs 8.13 of 5.9 ns and lane_hit 4.15 of 2.7 ns at ss); flat skew 1.545 ns at ss against 0.8; 4 top clock pins up to 0.339 ns against 0.23 at ss; north pins and four-state and scan and partition clock and stacked IR (0.131%) pass
+quadrant_budgets_1,cbb7fc5,hdn_quadrant,signoff,1.272,0.000,0.148,0,0,180800,12273,re-derived budget set (worst copy plus 10%) and whole-buffer root padding; sign-off PASS; taken back in f42768f because the top on it failed sign-off
+top_budgets_1,9cc9e34,hdn_top,route,0.391,0.000,0.048,,0,,,top rebuilt on the re-derived partition views with clock slew rounds after the routed ECO; own slew check 13 pins up to 0.29 ns at ss (17 up to 0.53 ns without the rounds); sign-off failed electrical (antbuf32418/A 1.27 ns) and clocks (port skew 0.846 ns against 0.5); taken back in 67303d4
+quadrant_signoff_2,f42768f,hdn_quadrant,signoff,1.733,0.000,0.129,0,0,177876,,partition rebuilt on the restored budget set; sign-off PASS with the figures of quadrant_route_3; insertion delay 2.255 ns at ss
+top_signoff_2,67303d4,hdn_top,signoff,1.030,0.000,0.036,0,0,372556,33027,top rebuilt on the restored partition views and ECO script; sign-off PASS (30 checks) with the figures of top_signoff_1
