@@ -215,7 +215,8 @@ The partition was rebuilt from commit f42768f and the top from commit
 67303d4 on its views. Both gave the layouts that the checks had read: the
 partition's insertion delay is again 2.255 ns and its sign-off figures are
 those of its earlier run, and the top's DEF places every component as in
-its earlier sign-off run.
+its earlier sign-off run. ``make -k checks`` on these two runs gave every
+figure above again.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,4 @@ Not run
 -------
 
 * ``make signoff`` as a whole.
-* The checks on the layouts rebuilt after the fixes were taken back. Those
-  layouts were rebuilt from the same sources and signed off again whole.
 * ``make checks-fail``, which last ran in run 1.
