@@ -24,7 +24,7 @@ build/%/synth/synth.v: tools/synth.tcl $(RTL_FILES) $$(wildcard constraints/$$($
 # EQUIVALENCE
 # LEVEL-eqcheck proves the last netlist of the level's CI flow, named by
 # LEVEL_CI_DB, equal to the RTL.
-%-eqcheck: build/%/eqcheck/pass ;
+%-eqcheck %-equivalence: build/%/eqcheck/pass ;
 .PRECIOUS: build/%/eqcheck/pass build/%/eqcheck/in/net.v
 
 build/%/eqcheck/in/net.v: $$($$*_CI_DB)
