@@ -16,7 +16,7 @@ CI_OUT := build/ci
 CI_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-early ci-checks
-ci: ci-function ci-flow quadrant-eqcheck ci-checks ci-early
+ci: ci-function ci-flow quadrant-equivalence ci-checks ci-early
 
 ci-function:
 	signoff run signoff/hdn_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function

@@ -9,7 +9,7 @@ quadrant_place_2,c9db2d7,hdn_quadrant,place,1.983,0.000,0.139,,,170405,,outline 
 quadrant_route_1,b2832be,hdn_quadrant,route,1.864,0.000,0.147,0,0,,,own clock check failed: 28 clock pins over 0.23 ns at ss (worst 0.243 ns); extracted timing from the views step
 quadrant_route_2,1924ffa,hdn_quadrant,route,1.854,0.000,0.140,0,0,178120,,sign-off timing and layout: port_buffers failed on scan_out[0] and scan_out[3]; insertion delay moved 0.25 ns on the next placement
 quadrant_route_3,1d7f5ad,hdn_quadrant,signoff,1.843,0.000,0.128,0,0,178319,12387,sign-off PASS (27 checks; record written by --record); no metal fill; insertion delay 2.224 ns at ss against the 2.25 ns target; slacks are sign-off's worst over modes and corners
-quadrant_eqcheck_1,1d7f5ad,hdn_quadrant,eqcheck,,,,,,,,CI equivalence of the globally placed netlist gave no answer at depth 3: out-of-range FIFO head read in the RTL; proved with RTL unknowns as don't-care
+quadrant_equivalence_1,1d7f5ad,hdn_quadrant,equivalence,,,,,,,,CI equivalence of the globally placed netlist gave no answer at depth 3: out-of-range FIFO head read in the RTL; proved with RTL unknowns as don't-care
 top_synth_2,55527df,hdn_top,synth,,,,,,,12663,NODE_FIFO_DEPTH 3 with the new lane stage and alignment; 4529 flops; cells include 4 partitions and 8 SRAMs; no scan
 top_place_2a,a871670,hdn_top,place,-0.206,-0.206,0.050,2842,,,,try with lane and alignment guides only: the street and band logic followed the lanes into the west arm; overflow from a global route of the placed design
 top_place_2c,a871670,hdn_top,place,-5.604,-1511.666,0.170,,,,,try with guides for the street rows and one box per level-2 node: top-level gates and repair buffers landed in the port band and the east margin

@@ -34,7 +34,7 @@ CI job, unknowns as don't-care            proved, 4 s
 Open
 ----
 
-``make quadrant-eqcheck`` and therefore ``make ci`` fail until the head read
+``make quadrant-equivalence`` and therefore ``make ci`` fail until the head read
 is kept in range, for example by a head mux that gives entry 0 for any
 pointer past the last entry. That change belongs to the RTL, and the item
 stands in ``signoff/pending`` until then.
