@@ -31,10 +31,11 @@ CI job with reset held 2 cycles           no answer, 11 min
 CI job, unknowns as don't-care            proved, 4 s
 ========================================  ==================
 
-Open
-----
+Fix
+---
 
-``make quadrant-equivalence`` and therefore ``make ci`` fail until the head read
-is kept in range, for example by a head mux that gives entry 0 for any
-pointer past the last entry. That change belongs to the RTL, and the item
-stands in ``signoff/pending`` until then.
+Commit 55527df selects the FIFO head only among real entries, with entry 0
+for any other pointer code. After it the proof of the CI netlist passed in a
+few seconds with RTL unknowns still free, the pending row was removed, and the
+partition signed off again on the new netlist. ``make ci`` passed in a fresh
+clone afterwards.
