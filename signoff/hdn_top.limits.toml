@@ -77,3 +77,7 @@ min = 7.9
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 6624000
