@@ -25,11 +25,11 @@ signoff-build:
 
 # The partition's own clock and scan checks run here too.
 checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
-  check-xprop check-ir-stack
+  check-xprop check-ir-stack top-scan
 
 # Each check must be seen to fail on a bad input.
 checks-fail: check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails \
-  check-xprop-fails check-ir-stack-fails
+  check-xprop-fails check-ir-stack-fails top-scan-fails
 
 # INPUTS
 # Netlists, layouts and parasitics are the ones that sign-off judged and
