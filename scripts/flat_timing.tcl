@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 set stem $reports/flat_${mode}_$corner
-file delete ${stem}_ports_setup.rpt ${stem}_ports_hold.rpt
+file delete ${stem}_ports_setup.rpt ${stem}_ports_hold.rpt ${stem}_summary.rpt
 
 # WHOLE CHIP
 set setup_wns [worst_slack -max]
@@ -40,6 +40,76 @@ foreach instance $quadrants {
     }
   }
 }
+
+# REPORTS BY PORT GROUP
+# The worst setup and hold path through each port group of each copy, and a
+# summary of the whole chip and of every group. These are reports only, and
+# judge nothing. The summary is written last, so that a session that stops
+# early leaves none.
+proc worst_path {pins delay} {
+  set worst ""
+  foreach path [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+set summary {}
+lappend summary "Flat timing across both levels, mode $mode, corner $corner"
+lappend summary "top: $::env(TOP_NETLIST) with $::env(TOP_SPEF)"
+lappend summary "partition, on each copy: $::env(QUADRANT_NETLIST) with $::env(QUADRANT_SPEF)"
+lappend summary "constraints: $::env(SDC)"
+lappend summary ""
+lappend summary [format "%-8s %10s %10s %10s" check "wns (ns)" "tns (ns)" "failing"]
+lappend summary [format "%-8s %10.3f %10.3f %10d" setup $setup_wns $setup_tns [sta::endpoint_violation_count max]]
+lappend summary [format "%-8s %10.3f %10.3f %10d" hold $hold_wns $hold_tns [sta::endpoint_violation_count min]]
+lappend summary ""
+lappend summary [format "%-14s %-12s %-6s %10s %10s  %s" copy group dir "setup (ns)" "hold (ns)" "worst setup path"]
+
+foreach check {setup hold} {
+  set group_reports($check) [open ${stem}_groups_$check.rpt w]
+}
+foreach instance $quadrants {
+  set groups {}
+  foreach pin [get_pins $instance/*] {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    if {$port ne "clk"} {
+      dict lappend groups [regsub {\[.*} $port ""] $pin
+    }
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set pins [dict get $groups $group]
+    set slacks {}
+    set setup_path "no timed path"
+    foreach {delay check} {max setup min hold} {
+      set path [worst_path $pins $delay]
+      puts $group_reports($check) "\n$instance $group ([llength $pins] pins), worst $check path"
+      if {$path eq ""} {
+        lappend slacks untimed
+        puts $group_reports($check) "no timed path"
+        continue
+      }
+      lappend slacks [format %.3f [get_property $path slack]]
+      if {$check eq "setup"} {
+        set setup_path "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+      }
+      with_output_to_variable text { report_checks -through $pins -path_delay $delay -digits 3 -fields {slew cap} }
+      puts $group_reports($check) $text
+    }
+    lappend summary [format "%-14s %-12s %-6s %10s %10s  %s" $instance $group [get_property [lindex $pins 0] direction] \
+      {*}$slacks $setup_path]
+  }
+}
+foreach check {setup hold} {
+  close $group_reports($check)
+}
+lappend summary "" "Paths: [file tail ${stem}_groups_setup.rpt] and [file tail ${stem}_groups_hold.rpt]"
+set file [open ${stem}_summary.rpt.part w]
+puts $file [join $summary \n]
+close $file
+file rename -force ${stem}_summary.rpt.part ${stem}_summary.rpt
 
 # PARTITION BUDGET SET
 # The partition's constraints are run in a bare interpreter that only
