@@ -352,6 +352,61 @@ west to east, and the lane pins on its south edge. The four copies are one
 netlist in R0, so this order serves every position.
 
 
+Pins of hdn_quadrant
+====================
+
+The partition's pins are listed in the table at the end of this section,
+which is generated from the partition's abstract. Positions are pin centres
+in um from the partition's south-west corner. The figures below come from the
+abstract and the top's layout of the sign-off runs recorded at commit
+fa3a40b, read by the project's partition pin check (``make
+check-partition-pins``), which passed on them.
+
+* The 496 engine pins stand on the north edge from x = 7.59 to 552.46, port
+  0 first, with each port's 31 pins together in the order given in the
+  section on engine-port order. They alternate between met2 and met4 at about
+  1.1 um, each on the nearest track of its layer.
+* The lane pins stand on the south edge, lane 0 from x = 227.01 to 277.61
+  and lane 1 from 282.21 to 332.81, on alternating met2 and met4. ``clk``
+  (met4, x = 279.22), ``rst_n`` and ``scan_en`` stand between the two lanes.
+* Each scan chain has its two ends side by side on the south edge, at about
+  x = 70, 210, 350 and 490 for chains 0 to 3.
+* The supply pins are the partition's met4 straps, 14 of ``VGND`` and 13 of
+  ``VPWR``, 40 um apart.
+
+One order serves all four copies for these reasons:
+
+* Every copy is placed in R0 with its origin at x = 10.12 + 589.72q and
+  y = 2,023, as the Bromyard-HDN specification gives under Partition row.
+  Each pin therefore lies at the same offset from its copy's origin, and the
+  pin check finds the pin shapes of all four copies in the top's layout equal
+  to the abstract's. A mirrored copy would reverse its port order.
+* The top places each engine pin straight above its partition pin, at the
+  die's north edge, on the same layer and with the same width. Inside a copy
+  p rises from west to east, and the copies follow one another in q from west
+  to east without overlapping (44.85 um lie between the last engine pin of
+  one copy and the first of the next), so the top's engine pins rise in
+  t = 16q + p from west to east.
+* The origins lie on the 0.92 um met4 pitch, which is twice the met2 pitch,
+  so the pins of every copy fall on the top's routing tracks.
+* The lane pins face the feed band (y = 1,884.5 to 2,023), which runs under
+  the whole partition row. Feed stage f drives quadrant lane f mod 2 of
+  ``u_quadrant_(f/2)``, as the specification's table of level 2 to the
+  partitions gives. A feed reaches the middle of its copy's south edge from
+  the band, whichever side it comes from, so the order inside the lane group
+  does not depend on the copy.
+
+Note that the signed-off top does not keep every feed stage in the band. The
+pin check measured the cells of the lane-0 feeds (0, 2, 4 and 6) in the band,
+but the centres of the lane-1 feeds (1, 3, 5 and 7) in the lookup street at
+y = 1,440 to 1,538, so that their runs to the lane pins reach 1.6 mm for
+``u_quadrant_0``. That copy's lane-1 inputs are the ones that miss the
+partition budget set in flat timing. The pin order is the same for both
+lanes, so the cause lies in the feed placement, not in the order.
+
+.. include:: partition_pins.rst
+
+
 Lane handshake
 ==============
 
