@@ -12,8 +12,12 @@ specification.
 Hand-off views
 ==============
 
-``make`` builds every view from the repository and the installed tools. The
-views are never committed.
+``make handoff``, which ``make`` runs too, builds every view of both levels
+from the repository and the installed tools, and collects them in
+``build/handoff/hdn_top`` and ``build/handoff/hdn_quadrant`` with a list of
+their checksums (``SHA256SUMS``). The views are never committed. The
+partition's views are needed only to read the top with its partitions as
+blocks, for example in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -22,21 +26,33 @@ views are never committed.
    * - view
      - contents
    * - GDS
-     - the top merged with the four partition copies and the eight SRAMs,
-       pin shapes on the drawing and the pin datatype
+     - the top merged with the eight SRAMs and four instances of the
+       partition's cell, and the partition alone, with pin shapes on the
+       drawing and the pin datatype
    * - LEF abstract
      - the L-shaped outline, pins, and obstructions inside the die polygon
-       only; the notch carries no obstruction on any layer
+       only, so that the notch carries no obstruction on any layer; the
+       partition's abstract is the one that the top is built on
    * - Liberty
-     - ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a
-       session of its own
+     - ``_slow`` (ss_100C_1v60), ``_typical`` (tt_025C_1v80) and ``_fast``
+       (ff_n40C_1v95), each written in a session of its own
    * - netlist
-     - the final netlist of each level, the partition as a module of its own
+     - the final netlist of each level, with its scan chains and without
+       physical-only cells (taps, fill, decaps and antenna diodes); the top
+       holds the partitions as four instances of the ``hdn_quadrant`` macro
    * - SPEF
-     - each level per corner; the partition's is read with ``-path
-       u_quadrant_N`` for each copy
+     - each level at the same three corners; the partition's is read with
+       ``-path u_quadrant_N`` for each copy
    * - SDC
-     - the sign-off constraints of each mode, ``func`` and ``shift``
+     - ``func`` and ``shift``, the sign-off constraints of each mode, and
+       ``view``, the constraints that the timing views were written with
+       (no drivers and no source latency), each written from the final
+       database at the slow corner with every variable resolved
+
+The port delays in every SDC count from the clock arrival at one register
+inside the block (``-reference_pin``), so that they follow the mean clock
+arrival at the registers. They therefore read only with the level's netlist,
+not with its timing view alone.
 
 Floorplan at the chip
 =====================
