@@ -1,6 +1,7 @@
 # usage: tclsh check_abstract.tcl ABSTRACT.lef X1 Y1 X2 Y2 ... (the die polygon in um)
 # A receiver block the size of the notch is put into the notch, and no shape of the abstract may overlap
-# it. The OVERLAP rectangles must cover exactly the die polygon's area.
+# it. The OVERLAP rectangles must cover exactly the die polygon's area. Pin shapes within 2 um of a notch edge
+# must touch it, so that the receiver's wires meet them at the boundary.
 set points [lassign $argv lef]
 set xs [lmap {x y} $points { set x }]
 set ys [lmap {x y} $points { set y }]
@@ -30,7 +31,13 @@ set layer ""
 set overlap 0.0
 set hits 0
 set shapes 0
+set pin ""
+set touching 0
+set standing_off 0
+set worst_gap 0.0
 while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin]} continue
+    if {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} { set pin "" }
     if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
     if {![regexp {^\s*RECT\s+(?:MASK \d+ )?([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> x1 y1 x2 y2]} continue
     incr shapes
@@ -43,6 +50,20 @@ while {[gets $channel line] >= 0} {
         if {$hits < 5} { puts "  $layer RECT $x1 $y1 $x2 $y2 overlaps the receiver" }
         incr hits
     }
+
+    # PINS ON THE NOTCH EDGES
+    if {$pin eq ""} continue
+    set gap ""
+    if {$x1 >= $r1 && $x2 <= $r2 && $y1 >= $s2 && $y1 - $s2 < 2.0} { set gap [expr {$y1 - $s2}] }
+    if {$y1 >= $s1 && $y2 <= $s2 && $x1 >= $r2 && $x1 - $r2 < 2.0} { set gap [expr {$x1 - $r2}] }
+    if {$gap eq ""} continue
+    if {$gap < 0.0005} {
+        incr touching
+    } else {
+        if {$standing_off < 5} { puts "  pin $pin $layer RECT $x1 $y1 $x2 $y2 stands [format %.3f $gap] um off the notch edge" }
+        incr standing_off
+        set worst_gap [expr {max($worst_gap, $gap)}]
+    }
 }
 close $channel
 
@@ -51,4 +72,7 @@ if {$shapes == 0} { puts "ABSTRACT shapes     FAIL  no rectangles read from $lef
 puts [format "ABSTRACT notch      %s  %d shapes over a receiver at %s" [expr {$hits ? "FAIL" : "pass"}] $hits $receiver]
 puts [format "ABSTRACT overlap    %s  %.1f um2 on OVERLAP for a die of %.1f um2" \
     [expr {abs($overlap - $area) > 0.01 ? "FAIL" : "pass"}] $overlap $area]
-exit [expr {$hits > 0 || abs($overlap - $area) > 0.01}]
+set pins_failed [expr {$standing_off > 0 || $touching == 0}]
+puts [format "ABSTRACT notch pins %s  %d pin shapes touch the notch edges, %d stand off by up to %.3f um" \
+    [expr {$pins_failed ? "FAIL" : "pass"}] $touching $standing_off $worst_gap]
+exit [expr {$hits > 0 || abs($overlap - $area) > 0.01 || $pins_failed}]

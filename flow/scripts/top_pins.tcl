@@ -44,14 +44,29 @@ proc place_row {names layer edge fixed start step} {
     }
 }
 
-# HIT LANES
-# The router counts the notch as a wide obstruction, so a pin that touches a notch edge shorts to it. The lane
-# pins stand inside the notch's edges by their layer's spacing to wide metal (0.28 um on met2, 0.4 on met3).
-set tech [ord::get_db_tech]
-set wide [expr {10 * $dbu}]
-set notch_gap_met2 [expr {double([[$tech findLayer met2] getSpacing $wide $wide]) / $dbu}]
-set notch_gap_met3 [expr {double([[$tech findLayer met3] getSpacing $wide $wide]) / $dbu}]
+# NOTCH OBSTRUCTIONS
+# The floorplan closes the notch with an obstruction on every layer, flush with its edges, and the router counts
+# it as wide metal of no net, which a pin on a notch edge would short to. Each routing layer's obstruction is
+# drawn back from the two inner edges by that layer's spacing to wide metal. Pins and wires can then reach an
+# edge but never cross it.
+set notch_left [expr {round($notch_x * $dbu)}]
+set notch_bottom [expr {round($notch_y * $dbu)}]
+set drawn_back {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {[$obstruction getInstance] ne "NULL" || [$layer getRoutingLevel] == 0} continue
+    if {[$box xMax] != $notch_left || [$box yMax] != $notch_bottom} continue
+    set width [expr {min([$box getDX], [$box getDY])}]
+    set gap [$layer getSpacing $width [expr {max([$box getDX], [$box getDY])}]]
+    set corners [list [$box xMin] [$box yMin] [expr {$notch_left - $gap}] [expr {$notch_bottom - $gap}]]
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer {*}$corners
+    lappend drawn_back "[$layer getName] [expr {double($gap) / $dbu}]"
+}
+puts "notch obstructions drawn back (layer, um): [join $drawn_back {, }]"
 
+# HIT LANES
 # Lanes 0 to 3 leave the notch's north edge into the west arm, with lane 0 next to the corner, and lanes 2 and 3
 # farther west because they run up to the feed band. Lanes 6 and 7 enter the east edge at the corner and take
 # channel 1/2, and lanes 4 and 5 enter level with channel 0/1.
@@ -59,12 +74,12 @@ set lane_step 1.84
 set lane_length [expr {31 * $lane_step}]
 foreach lane {0 1 2 3} {
     set start [expr {$notch_x - 10.0 - $lane * ($lane_length + 10.0) - $lane_length}]
-    place_row [lane_pins $lane] met2 horizontal [expr {$notch_y + $notch_gap_met2 + 0.5}] $start $lane_step
+    place_row [lane_pins $lane] met2 horizontal [expr {$notch_y + 0.5}] $start $lane_step
 }
 set east_step 2.04
 set east_length [expr {31 * $east_step}]
 foreach lane {7 6} top [list [expr {$notch_y - 10.0}] [expr {$notch_y - 20.0 - $east_length}]] {
-    place_row [lane_pins $lane] met3 vertical [expr {$notch_x + $notch_gap_met3 + 0.5}] $top [expr {-$east_step}]
+    place_row [lane_pins $lane] met3 vertical [expr {$notch_x + 0.5}] $top [expr {-$east_step}]
 }
 set row_edges {}
 foreach inst [$block getInsts] {
@@ -75,7 +90,7 @@ foreach inst [$block getInsts] {
 lassign [lsort -unique -integer -index 0 $row_edges] row0 row1
 set channel_middle [expr {([lindex $row0 1] + [lindex $row1 0]) / 2.0 / $dbu}]
 foreach lane {5 4} top [list [expr {$channel_middle + $east_length + 5.0}] [expr {$channel_middle - 5.0}]] {
-    place_row [lane_pins $lane] met3 vertical [expr {$notch_x + $notch_gap_met3 + 0.5}] $top [expr {-$east_step}]
+    place_row [lane_pins $lane] met3 vertical [expr {$notch_x + 0.5}] $top [expr {-$east_step}]
 }
 
 # ENGINE PORTS
