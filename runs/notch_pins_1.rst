@@ -74,7 +74,7 @@ Runs
   check were run on the fix's final database. The recipes of
   ``top-abstract-check`` and ``check-abstract-fails`` were run by hand,
   because through make their prerequisites would rebuild the top in its
-  shared build folder.
+  main build folder, where other work was running.
 * The fix's GDS was written and merged, and its pin shapes were measured.
 
 .. list-table:: Lane pin shapes against the notch edges (248 shapes)
@@ -166,7 +166,7 @@ from the pin itself adds 0.014 ns in both.
 Not run or unchecked
 --------------------
 
-* The top was not rebuilt in its shared build folder, and sign-off was not
+* The top was not rebuilt in its main build folder, and sign-off was not
   run on the new layout. The top's floorplan there is now out of date, and
   its hand-off views keep the old pins until the top is rebuilt.
 * Hold from our timing script misses at both corners on all three layouts,
