@@ -64,9 +64,9 @@ flat_session = MODE=$(2) CORNER=$(3) SDC=$(4) LEFS="$(CHECK_LEFS)" \
   TOP_SPEF=$(TOP_PARASITICS)/$(3).spef QUADRANT_SPEF=$(QUADRANT_PARASITICS)/$(3).spef \
   BUDGET_SDC=constraints/hdn_quadrant/hdn_quadrant.sdc SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
   REPORT_DIR=$(CHECKS_DIR)/reports \
-  $(PNR_RUN) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log 2>&1; status=$$?; \
+  $(PNR_RUN) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log 2>&1; session=$$?; \
   grep -E '^(FLAT|SKEW|SLEW) ' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log || tail -5 $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log; \
-  test $$status -eq 0 && grep -qE '^(FLAT|SKEW|SLEW) .* PASS$$' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log
+  test $$session -eq 0 && grep -qE '^(FLAT|SKEW|SLEW) .* PASS$$' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log
 
 .PHONY: check-flat-timing check-clock-skew check-clock-slew check-north-pins check-ir-stack
 
@@ -96,8 +96,8 @@ check-clock-slew:
 
 # Engine pins along the north edge of the top's final layout.
 north_session = DEF=$(1) LEFS="$(CHECK_LEFS) $(TOP_VIEWS)/hdn_quadrant.lef" \
-  $(PNR_RUN) scripts/north_pins.tcl > $(2) 2>&1; status=$$?; \
-  grep '^NORTH' $(2) || tail -5 $(2); test $$status -eq 0 && grep -q '^NORTH PASS' $(2)
+  $(PNR_RUN) scripts/north_pins.tcl > $(2) 2>&1; session=$$?; \
+  grep '^NORTH' $(2) || tail -5 $(2); test $$session -eq 0 && grep -q '^NORTH PASS' $(2)
 
 check-north-pins:
 	@mkdir -p $(CHECKS_DIR)
