@@ -417,21 +417,66 @@ with a four-phase request and done handshake. A crossing path in either
 direction is timed over one ``clk`` period of 12.5 ns, which is its worst
 case. In shift mode both clocks run at 40 ns.
 
-The top clock is a designed structure, not the stock tree.
+The top clock is a designed structure, not the stock tree. Its insertion
+delay is set by the run from the ``clk`` pin on the east edge to the clock
+pin of ``u_quadrant_0`` at the west end, 2.1 mm, and by the partition's own
+tree behind that pin. Everything else is brought to that arrival.
 
-* A trunk from the ``clk`` pin gives one tap to each partition's clock pin,
-  the feed band, each half of the lookup street, the lane input stages and
-  the AXI strip.
-* Partition taps lead the others by the partition's own insertion delay,
-  read from its timing view.
-* The SRAMs' ``clk0`` and ``clk1`` are driven from the nearest free-running
-  ``clk`` leaf, each by a run of its own, not by a separate macro tree.
-* The ``s_axi_aclk`` tree in the AXI strip is built to the insertion delay of
-  the strip's ``clk`` tap, because the crossing paths assume aligned edges.
+* A root buffer at the ``clk`` pin drives a run to a centre buffer at the
+  north end of the lookup street. Five runs leave the centre, each through a
+  head buffer of its own: the partition spine west and east under the
+  partitions, the street run down the lookup street, the lane run west along
+  the band and down the notch strip, and the AXI run east and down the AXI
+  strip.
+* Runs are repeated with ``clkbuf_16`` every 400 um. At ss_100C_1v60 the
+  ``clkbuf_16`` output slew grows by about 1.4 ns a pF, while a mm of met3 has
+  157 ohm against 215 fF, so the driver sets both delay and slew. A 400 um
+  step loads a repeater with about 0.094 pF, which gives about 0.17 ns of slew
+  against the 0.23 ns limit and about 0.85 ns a mm. The lane run shares the
+  70 um strip beside the notch with the lane wiring, where its routed segments
+  came out half again as long as drawn, so it is repeated every 300 um.
+* Every sink of ``clk`` belongs to an area: the band under each partition,
+  each row of the street, the west arm (lanes 0 to 3), the notch corner
+  (lanes 6 and 7), the row-0 channel mouth (lanes 4 and 5) and the AXI strip.
+  In the two lane areas below the arm, the strip beside the notch and the
+  channel east of it are areas of their own, so that no tree net runs round
+  an SRAM corner.
+  Each area has one tap for its registers and one for its clock gates, at the
+  centre of its sinks. Each partition clock pin and each SRAM clock pin
+  (``clk0`` and ``clk1`` of every SRAM, 16 in all) has a tap of its own beside
+  it. A tap within 30 um of its run takes the run's net there, and a tap
+  further off is fed by a branch buffer on the run, so no run drives a stub.
+* A clock gate whose registers span more than 250 um is copied beside each
+  group of them, with the same enable and test enable. The registers of one
+  FIFO entry sit beside the data that they take, which can be the lane stage
+  in the west arm and the street 700 um away, and one gated tree over both
+  groups ran twelve levels deep.
+* The tree builder works only below the register taps and the clock gates.
+* After the tree, at ss_100C_1v60, every tap is brought to the latest
+  arrival before any delay was added: the mean over each tap's registers,
+  each gate's registers, each partition's registers (its pin plus the mean
+  insertion delay of its slow timing view) and each SRAM clock pin. Delay
+  cells go first in front of a run's head for the delay that every tap behind
+  it lacks, then in front of an area's gate tap, then in front of each tap or
+  gate. Each delay cell sits beside the pin that it drives, so no delay cell
+  drives a long wire. The taps are balanced again after the tree cells are
+  sized for slew, and once more in the ECO on the routed design, on extracted
+  parasitics, because routing and the ECO's clock buffers moved single taps by
+  up to 0.6 ns.
+* The ``s_axi_aclk`` tree in the AXI strip is built to the arrival of the
+  strip's ``clk`` tap, because the crossing paths assume aligned edges.
 
-The skew target is 0.4 ns across both levels, against the specification's
-limit of 0.8 ns. The project's flat timing script measures it at every
-corner.
+The SRAMs are clocked at the registers' arrival like any other sink. The
+lookup register launches the address at the rising edge at that arrival,
+``clk1`` takes it at the same arrival within the skew, and read data follows
+the falling edge at ``clk1``'s arrival. The level-1 FIFO registers capture it
+at the next rising edge at their own arrival, so the read has half a period
+less the skew between the SRAM pin and the FIFO registers. The table write
+through ``clk0`` is timed the same way over a whole period.
+
+The skew target is 0.4 ns across both levels and every SRAM clock pin,
+against the specification's limit of 0.8 ns. The project's flat timing
+script measures it at every corner.
 
 The partition's own tree is built to a fixed insertion delay, so that the
 top's trunk can lead the partition taps by a known figure.

@@ -61,7 +61,10 @@ export TOP_SDC = constraints/hdn_top/flow.sdc
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
-export MIN_CLK_ROUTING_LAYER = met3
+# Clock nets may use met2, because in the 70 um strip between the notch and the west SRAM column met3 and met4
+# are taken by the lane wiring and the straps, and a gated tree net there limited to met3 ran 2.1 mm round the
+# SRAM corner for a 236 um connection.
+export MIN_CLK_ROUTING_LAYER = met2
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_antennas.tcl
 # The last slew misses are mended by an ECO on the routed design, before filler cells.

@@ -13,6 +13,11 @@ proc centre {inst} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # A clock buffer of the trunk, placed at x y and driven by input. Its output net is returned. The trunk is
 # kept from resizing and from the tree builder, which only builds below the taps.
 proc trunk_buffer {name master x y input} {
@@ -30,7 +35,39 @@ proc trunk_buffer {name master x y input} {
     return $output
 }
 
+# A run of repeaters from input along the points given, the first of which is where input is driven. No leg
+# runs longer than the repeater step without a repeater. The run ends in a repeater at its last point unless
+# end is 0, where the caller puts a buffer of its own.
+proc trunk_run {name input points {end 1}} {
+    set net $input
+    set count 0
+    set legs [expr {[llength $points] - 1}]
+    for {set leg 1} {$leg <= $legs} {incr leg} {
+        lassign [lindex $points $leg-1] x0 y0
+        lassign [lindex $points $leg] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set steps [expr {max(1, int(ceil($length / $::repeater_step)))}]
+        set last [expr {$leg == $legs && !$end ? $steps - 1 : $steps}]
+        for {set step 1} {$step <= $last} {incr step} {
+            set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+            set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+            set net [trunk_buffer ${name}_[incr count] sky130_fd_sc_hd__clkbuf_16 $x $y $net]
+        }
+    }
+    return $net
+}
+
+# REPEATER STEP
+# At the slow corner a clkbuf_16 is a weak driver: its output slew grows by about 1.4 ns a pF, while a mm of
+# met3 has only 157 ohm against 215 fF, so the driver and not the wire sets both delay and slew. A 400 um run
+# and the next repeater load it with about 0.094 pF, which gives about 0.17 ns of slew against the
+# constraints' 0.23 ns and about 0.34 ns a stage, 0.85 ns a mm. Longer steps would save little delay and break
+# the slew limit once routing adds its detours.
+set ::repeater_step 400.0
+
 # FLOORPLAN FIGURES
+# The flow sources this script inside a procedure, so the figures that sink_area reads are global.
+global row_tops west_column east_column_right partition_edges notch_y row_bottoms
 set srams {}
 set partitions {}
 foreach inst [$block getInsts] {
@@ -50,14 +87,12 @@ set east_column_right [tcl::mathfunc::max {*}[lmap box $sram_boxes { lindex $box
 set row_bottoms [lsort -real -unique [lmap box $sram_boxes { lindex $box 1 }]]
 set row_tops [lsort -real -unique [lmap box $sram_boxes { lindex $box 3 }]]
 set partition_bottom [tcl::mathfunc::min {*}[lmap inst $partitions { microns [[$inst getBBox] yMin] }]]
+set partition_edges [lsort -real [lmap inst $partitions { microns [[$inst getBBox] xMin] }]]
 set core [$block getCoreArea]
 set core_right [microns [$core xMax]]
 set street_x [expr {($west_column_right + $east_column) / 2.0}]
 set axi_x [expr {($east_column_right + $core_right) / 2.0}]
-set band_y [expr {([lindex $row_tops end] + $partition_bottom) / 2.0}]
-set channels [lmap top [lrange $row_tops 0 end-1] bottom [lrange $row_bottoms 1 end] { expr {($top + $bottom) / 2.0} }]
-lassign $channels channel_01 channel_12 channel_23
-set notch_y 0.0
+set row_middles [lmap bottom $row_bottoms top $row_tops { expr {($bottom + $top) / 2.0} }]
 foreach point [[$block getDieAreaPolygon] getPoints] {
     set y [microns [expr {[llength $point] == 2 ? [lindex $point 1] : [$point getY]}]]
     set x [microns [expr {[llength $point] == 2 ? [lindex $point 0] : [$point getX]}]]
@@ -67,136 +102,306 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
     }
 }
 set strip_x [expr {($notch_x + 10.0 + $west_column - 5.0) / 2.0}]
+set spine_y [expr {$partition_bottom - 12.0}]
 
-# SINK GROUPS
-# Every sink of clk goes to a tap of its area: the feed band, the north and south halves of the lookup street,
-# the lane stages (the notch strip, the channel mouths up to 150 um east of the west column and the west arm)
-# and the AXI strip. The clock gates of an area have a tap of their own, which the post-tree step runs earlier
-# than the free-running registers by the delay through the gates and their trees. The SRAMs' clock pins are
-# taken off the net here and hang on the register trees once they stand.
-set clock_net [[$block findBTerm clk] getNet]
-set groups [dict create]
-foreach area {band street_north street_south lanes axi} {
-    dict set groups $area {}
-    dict set groups ${area}_gates {}
+# SINK AREAS
+# Every sink of clk is given to the area that holds it, and each area gets a tap at the centre of its sinks.
+# The band is cut under each partition, the street row by row, and the lane stages into the west arm (lanes 0
+# to 3), the notch corner (lanes 6 and 7) and the channel mouth of row 0 (lanes 4 and 5).
+proc sink_area {x y} {
+    global row_tops west_column east_column_right partition_edges notch_y row_bottoms
+    if {$y >= [lindex $row_tops end]} {
+        set column 0
+        foreach edge [lrange $partition_edges 1 end] {
+            if {$x >= $edge - 15.0} { incr column }
+        }
+        return band_$column
+    }
+    if {$x >= $east_column_right} {
+        return axi
+    }
+    if {$x < $west_column + 150.0} {
+        if {$y >= $notch_y + 10.0} { return lanes_arm }
+        # The strip beside the notch and the channel east of it are separate areas, so that no tree net runs
+        # round the SRAM corner between them.
+        set side [expr {$x < $west_column ? "_strip" : ""}]
+        if {$y >= [lindex $row_bottoms 1] + 150.0} { return lanes_corner$side }
+        return lanes_mouth$side
+    }
+    set row 0
+    foreach bottom [lrange $row_bottoms 1 end] {
+        if {$y >= $bottom - 33.0} { incr row }
+    }
+    return street_$row
 }
-set ::sram_clock_pins {}
+
+set clock_net [[$block findBTerm clk] getNet]
+set registers [dict create]
+set gates [dict create]
+set sram_pins {}
 set partition_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-        lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-        $iterm disconnect
-        continue
-    }
-    if {$master eq "hdn_quadrant"} {
+        lappend sram_pins $iterm
+    } elseif {$master eq "hdn_quadrant"} {
         lappend partition_pins $iterm
-        continue
-    }
-    lassign [centre $inst] x y
-    if {$y >= [lindex $row_tops end]} {
-        set group band
-    } elseif {$x >= $east_column_right} {
-        set group axi
-    } elseif {$x < $west_column + 150.0} {
-        set group lanes
-    } elseif {$y >= $channel_12} {
-        set group street_north
+    } elseif {[string match *sdlclkp* $master]} {
+        dict lappend gates [sink_area {*}[centre $inst]] $iterm
     } else {
-        set group street_south
+        dict lappend registers [sink_area {*}[centre $inst]] $iterm
     }
-    if {[string match *sdlclkp* $master]} {
-        append group _gates
-    }
-    dict lappend groups $group $iterm
 }
+
+# GATE CLONES
+# A clock gate whose registers lie in groups far apart gets a copy beside each group, with the same enable and
+# test enable, so that no gated tree spans more than about 250 um. The registers of one FIFO entry are placed
+# beside the data that they take, which can be the lane stage in the west arm and the street 700 um away, and
+# one tree over both groups ran twelve levels deep.
+set clone_span 250.0
+set clone_count 0
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+
+proc split_sinks {sinks groups} {
+    # k-means on the sink positions, seeded along the longer side of their bounding box
+    set points [lmap iterm $sinks { centre [$iterm getInst] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set order [lsort -real -indices [expr {$wide ? $xs : $ys}]]
+    set seeds {}
+    for {set group 0} {$group < $groups} {incr group} {
+        lappend seeds [lindex $points [lindex $order [expr {int(($group + 0.5) * [llength $order] / $groups)}]]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $groups {}]
+        foreach point $points iterm $sinks {
+            set best 0
+            set distance 1e12
+            for {set group 0} {$group < $groups} {incr group} {
+                lassign [lindex $seeds $group] sx sy
+                set length [expr {abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy)}]
+                if {$length < $distance} {
+                    set distance $length
+                    set best $group
+                }
+            }
+            lset members $best [concat [lindex $members $best] [list $iterm]]
+        }
+        set seeds [lmap group $members seed $seeds {
+            if {![llength $group]} { set seed } else {
+                set sx 0.0; set sy 0.0
+                foreach iterm $group { lassign [centre [$iterm getInst]] x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
+                list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            }
+        }]
+    }
+    return [lmap group $members seed $seeds { if {[llength $group]} { list $seed $group } else continue }]
+}
+
+foreach {area iterms} $gates {
+    foreach iterm $iterms {
+        set gate [$iterm getInst]
+        set sinks [gate_sinks $gate]
+        if {[llength $sinks] < 2} continue
+        set xs [lmap sink $sinks { lindex [centre [$sink getInst]] 0 }]
+        set ys [lmap sink $sinks { lindex [centre [$sink getInst]] 1 }]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $clone_span} continue
+        set groups [split_sinks $sinks [expr {int(ceil($span / $clone_span))}]]
+        # The original gate keeps the first group, and moves to it.
+        lassign [lindex $groups 0] seed
+        $gate setLocation [expr {round([lindex $seed 0] * $dbu)}] [expr {round([lindex $seed 1] * $dbu)}]
+        dict lappend gates_moved [sink_area {*}$seed] $iterm
+        foreach entry [lrange $groups 1 end] {
+            lassign $entry seed members
+            set name [$gate getName]_copy[incr clone_count]
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set gated [odb::dbNet_create $block ${name}_gclk]
+            $gated setSigType CLOCK
+            [$copy findITerm GCLK] connect $gated
+            foreach sink $members {
+                $sink disconnect
+                $sink connect $gated
+            }
+            $copy setLocation [expr {round([lindex $seed 0] * $dbu)}] [expr {round([lindex $seed 1] * $dbu)}]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm CLK] connect $clock_net
+            dict lappend gates_moved [sink_area {*}$seed] [$copy findITerm CLK]
+        }
+        set gates [dict set gates $area [lsearch -all -inline -not -exact [dict get $gates $area] $iterm]]
+    }
+}
+if {[info exists gates_moved]} {
+    foreach {area iterms} $gates_moved {
+        dict lappend gates $area {*}$iterms
+    }
+}
+utl::info FLW 933 "clock gate copies: $clone_count"
 
 # TRUNK
-# The root sits at the clk pin. One branch runs west along the band past each partition's clock pin, with a tap
-# under every pin, and the other to a hub at the street's north end, which feeds the five register taps. Every
-# run has a repeater at least every 250 um, which keeps the clock slew under its limit at the slow corner. The
-# post-tree step delays the register branch until the partitions lead by their own insertion delay.
+# The root sits at the clk pin and drives a centre buffer at the north end of the street. From there the
+# partition spine runs west and east under the partitions, and register runs go down the street, west along
+# the band and down the notch strip, and east to the AXI strip and down it. Every run has a repeater at least
+# every 400 um. Taps stand at the centre of each area's sinks, fed from the nearest point of a run, and every
+# SRAM clock pin has a tap of its own beside it. The post-tree step delays the early taps until every tap's
+# registers arrive together and the partitions' registers with them.
 set ::clock_trunk_cells {}
 set ::clock_taps {}
-set repeater_step 250.0
-
-# A run of repeaters from input along the points given, the first of which is where input is driven. The run
-# has a repeater at least every 250 um, and at its last point too unless end is 0, where the caller puts a tap.
-proc trunk_run {name input points {end 1}} {
-    set net $input
-    set count 0
-    set legs [expr {[llength $points] - 1}]
-    for {set leg 1} {$leg <= $legs} {incr leg} {
-        lassign [lindex $points $leg-1] x0 y0
-        lassign [lindex $points $leg] x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        set steps [expr {max(1, int(ceil($length / $::repeater_step)))}]
-        set last [expr {$leg == $legs && !$end ? $steps - 1 : $steps}]
-        for {set step 1} {$step <= $last} {incr step} {
-            set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
-            set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
-            set net [trunk_buffer ${name}_[incr count] sky130_fd_sc_hd__clkbuf_16 $x $y $net]
-        }
-    }
-    return $net
-}
-set ::repeater_step $repeater_step
+set ::clock_heads {}
 
 set clock_pin_y [microns [[[$block findBTerm clk] getBBox] yMin]]
 set root [trunk_buffer clock_root sky130_fd_sc_hd__clkbuf_16 [expr {$core_right - 8.0}] $clock_pin_y $clock_net]
-foreach iterm [concat $partition_pins {*}[dict values $groups]] {
+foreach iterm [concat $partition_pins $sram_pins {*}[dict values $registers] {*}[dict values $gates]] {
     $iterm disconnect
 }
+set centre_input [trunk_run clock_feed $root [list [list [expr {$core_right - 8.0}] $clock_pin_y] [list $street_x $spine_y]] 0]
+set centre [trunk_buffer clock_centre sky130_fd_sc_hd__clkbuf_16 $street_x $spine_y $centre_input]
 
-# Partition branch
-set pins [lsort -real -decreasing -index 0 [lmap iterm $partition_pins {
-    set box [$iterm getBBox]
-    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm [[$iterm getInst] getName] }]]
-set spine_y [expr {$partition_bottom - 12.0}]
-set spine $root
-set previous [list [expr {$core_right - 8.0}] $clock_pin_y]
-foreach entry $pins {
-    lassign $entry x iterm name
-    set spine [trunk_run clock_spine_$name $spine [list $previous [list $x $spine_y]]]
-    set previous [list $x $spine_y]
-    set tap [trunk_buffer clock_tap_$name sky130_fd_sc_hd__clkbuf_8 $x [expr {$partition_bottom - 5.0}] $spine]
-    $iterm connect $tap
-    dict set ::clock_taps $name [list clock_tap_$name partition]
-}
-set ::clock_partition_head clock_spine_[lindex $pins 0 2]_1
+# Runs from the centre: name, points. Each starts at a head buffer beside the centre.
+set runs [list \
+    spine_west [list [list $street_x $spine_y] [list [expr {[lindex $partition_edges 0] + 200.0}] $spine_y]] \
+    spine_east [list [list $street_x $spine_y] [list [expr {[lindex $partition_edges end] + 360.0}] $spine_y]] \
+    street [list [list $street_x $spine_y] [list $street_x [lindex $row_middles 0]]] \
+    lanes [list [list $street_x $spine_y] [list $strip_x $spine_y] [list $strip_x [expr {[lindex $row_bottoms 0] + 40.0}]]] \
+    axi [list [list $street_x $spine_y] [list $axi_x $spine_y] [list $axi_x [expr {[lindex $row_bottoms 0] + 40.0}]]]]
 
-# Register branch
-set hub_y [expr {$band_y - 25.0}]
-set hub_input [trunk_run clock_feed $root [list [list [expr {$core_right - 8.0}] $clock_pin_y] [list $street_x $hub_y]] 0]
-set hub [trunk_buffer clock_hub sky130_fd_sc_hd__clkbuf_16 $street_x $hub_y $hub_input]
-set axi_y 0.0
-foreach iterm [dict get $groups axi] {
-    set axi_y [expr {$axi_y + [lindex [centre [$iterm getInst]] 1]}]
+# Tap positions: name, kind, x, y, sinks. The run that feeds a tap is the one that passes nearest.
+set taps {}
+foreach iterm $partition_pins {
+    lassign [pin_centre $iterm] x y
+    lappend taps [list clock_tap_[[$iterm getInst] getName] partition $x [expr {$partition_bottom - 5.0}] [list $iterm]]
 }
-set axi_y [expr {$axi_y / max(1, [llength [dict get $groups axi]])}]
-set branches [list \
-    band [list [list $street_x $hub_y] [list $street_x [expr {$band_y + 5.0}]]] \
-    street_north [list [list $street_x $hub_y] [list $street_x $channel_23]] \
-    street_south [list [list $street_x $hub_y] [list $street_x $channel_01]] \
-    lanes [list [list $street_x $hub_y] [list $strip_x $hub_y] [list $strip_x [expr {$notch_y + 15.0}]]] \
-    axi [list [list $street_x $hub_y] [list $axi_x $hub_y] [list $axi_x $axi_y]]]
-# Each branch starts at a buffer of its own beside the hub, so the hub drives five short stubs and not five
-# long runs.
+foreach {kind groups} [list register $registers gates $gates] {
+    foreach {area iterms} $groups {
+        if {![llength $iterms]} continue
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $iterms {
+            lassign [centre [$iterm getInst]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set name clock_tap_$area[expr {$kind eq "gates" ? "_gates" : ""}]
+        lappend taps [list $name $kind [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}] $iterms]
+    }
+}
+foreach iterm $sram_pins {
+    lassign [pin_centre $iterm] x y
+    regexp {gen_lane\\?\[([0-9])\\?\]} [[$iterm getInst] getName] -> lane
+    set pin [[$iterm getMTerm] getName]
+    # Beside the pin, 6 um off the macro's edge
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x <= [microns [$box xMin]] + 1.0 ? $x - 6.0 : ($x >= [microns [$box xMax]] - 1.0 ? $x + 6.0 : $x)}]
+    set y [expr {$y >= [microns [$box yMax]] - 1.0 ? $y + 6.0 : ($y <= [microns [$box yMin]] + 1.0 ? $y - 6.0 : $y)}]
+    lappend taps [list clock_tap_sram_${lane}_$pin sram $x $y [list $iterm]]
+}
+
+# Nearest point of a polyline to x y, and the distance along the polyline to it.
+proc nearest_on_run {points x y} {
+    set best {}
+    set distance 1e12
+    set walked 0.0
+    for {set leg 1} {$leg < [llength $points]} {incr leg} {
+        lassign [lindex $points $leg-1] x0 y0
+        lassign [lindex $points $leg] x1 y1
+        set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+        set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+        set length [expr {abs($px - $x) + abs($py - $y)}]
+        if {$length < $distance - 1e-6} {
+            set distance $length
+            set best [list $px $py [expr {$walked + abs($px - $x0) + abs($py - $y0)}] $length]
+        }
+        set walked [expr {$walked + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $best
+}
+
+# Each tap goes to the run whose nearest point lies closest. A partition tap and a band tap belong to the
+# spine on their side of the centre.
+set branches [dict create]
+foreach tap $taps {
+    lassign $tap name kind x y
+    set best ""
+    set distance 1e12
+    foreach {run points} $runs {
+        if {[string match spine_* $run] != ($kind eq "partition" || [string match clock_tap_band_* $name])} continue
+        set near [nearest_on_run $points $x $y]
+        if {[lindex $near 3] < $distance} {
+            set distance [lindex $near 3]
+            set best $run
+            set found $near
+        }
+    }
+    dict lappend branches $best [concat $tap [list $found]]
+}
+
+# Each run: a head buffer beside the centre, then a repeater every step along the polyline, as far as its last
+# tap. A tap within 30 um of the run takes its input from the run's net there. A tap further off gets a branch
+# buffer on the run, which drives only the stub to the tap, so the run's own nets carry no stub wire. Taps
+# within 20 um along the run share a branch buffer.
+proc point_at {points along} {
+    set walked 0.0
+    for {set leg 1} {$leg < [llength $points]} {incr leg} {
+        lassign [lindex $points $leg-1] x0 y0
+        lassign [lindex $points $leg] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked + $length >= $along - 1e-6 || $leg == [llength $points] - 1} {
+            set part [expr {$length > 0 ? min(1.0, ($along - $walked) / $length) : 0.0}]
+            return [list [expr {$x0 + ($x1 - $x0) * $part}] [expr {$y0 + ($y1 - $y0) * $part}]]
+        }
+        set walked [expr {$walked + $length}]
+    }
+}
+
 set offset 0.0
-foreach {group points} $branches {
+foreach {run points} $runs {
+    if {![dict exists $branches $run]} continue
     set offset [expr {$offset + 6.0}]
-    set head [trunk_buffer clock_${group}_head sky130_fd_sc_hd__clkbuf_16 [expr {$street_x + $offset}] $hub_y $hub]
-    set input [trunk_run clock_${group} $head [lreplace $points 0 0 [list [expr {$street_x + $offset}] $hub_y]] 0]
-    lassign [lindex $points end] x y
-    foreach tap_group [list $group ${group}_gates] {
-        if {![llength [dict get $groups $tap_group]]} continue
-        set tap [trunk_buffer clock_tap_$tap_group sky130_fd_sc_hd__clkbuf_16 $x $y $input]
-        foreach iterm [dict get $groups $tap_group] {
+    set head_x [expr {$street_x + ($run eq "spine_west" || $run eq "lanes" ? -$offset : $offset)}]
+    set head [trunk_buffer clock_${run}_head sky130_fd_sc_hd__clkbuf_16 $head_x [expr {$spine_y - 8.0}] $centre]
+    dict set ::clock_heads clock_${run}_head {}
+    set stops [lsort -real -index {end 2} [dict get $branches $run]]
+    set last_along [lindex [lindex $stops end] end 2]
+    # The lane run shares the 70 um strip beside the notch with the lane wiring, where its routed segments came
+    # out half again as long as drawn and reached 0.26 ns of slew, so it is repeated every 300 um.
+    set step [expr {$run eq "lanes" ? 300.0 : $::repeater_step}]
+    set segments [list $head]
+    for {set count 1} {$count * $step < $last_along} {incr count} {
+        lassign [point_at $points [expr {$count * $step}]] x y
+        lappend segments [trunk_buffer clock_${run}_$count sky130_fd_sc_hd__clkbuf_16 $x $y [lindex $segments end]]
+    }
+    set branch_along -1e12
+    set branch_count 0
+    foreach stop $stops {
+        lassign $stop name kind x y iterms near
+        lassign $near px py along distance
+        set net [lindex $segments [expr {int($along / $step)}]]
+        if {$distance > 30.0} {
+            if {$along > $branch_along + 20.0} {
+                set branch [trunk_buffer clock_${run}_branch_[incr branch_count] sky130_fd_sc_hd__clkbuf_16 $px $py $net]
+                set branch_along $along
+            }
+            set net [trunk_run ${name}_stub $branch [list [list $px $py] [list $x $y]] 0]
+        }
+        set master [expr {$kind eq "sram" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16"}]
+        set tap [trunk_buffer $name $master $x $y $net]
+        foreach iterm $iterms {
             $iterm connect $tap
         }
-        dict set ::clock_taps $tap_group [list clock_tap_$tap_group register]
-        utl::info FLW 931 "clock tap $tap_group: [llength [dict get $groups $tap_group]] sinks at [format {%.1f %.1f} $x $y]"
+        dict set ::clock_taps [string range $name 10 end] [list $name $kind clock_${run}_head]
+        utl::info FLW 931 [format "clock tap %s (%s): %d sinks at %.1f %.1f, from %s at %.0f um" \
+            $name $kind [llength $iterms] $x $y $run $along]
     }
 }
 
@@ -205,6 +410,11 @@ foreach {group points} $branches {
 # tap of the strip, because the crossing paths assume aligned edges.
 set axi_clock [[$block findBTerm s_axi_aclk] getNet]
 set axi_sinks [$axi_clock getITerms]
+set axi_y 0.0
+foreach iterm $axi_sinks {
+    set axi_y [expr {$axi_y + [lindex [centre [$iterm getInst]] 1]}]
+}
+set axi_y [expr {$axi_y / max(1, [llength $axi_sinks])}]
 set axi_pin_y [microns [[[$block findBTerm s_axi_aclk] getBBox] yMin]]
 set axi_root [trunk_buffer axi_clock_root sky130_fd_sc_hd__clkbuf_8 [expr {$core_right - 8.0}] $axi_pin_y $axi_clock]
 foreach iterm $axi_sinks {
@@ -216,14 +426,14 @@ set axi_tap [trunk_buffer axi_clock_tap sky130_fd_sc_hd__clkbuf_8 [expr {$axi_x 
 foreach iterm $axi_sinks {
     $iterm connect $axi_tap
 }
-dict set ::clock_taps axi_clock [list axi_clock_tap axi]
+dict set ::clock_taps axi_clock [list axi_clock_tap axi axi_clock_root]
 global_connect
 
 # TREES
 # The tree builder works on the register taps and on every gated clock below them.
 set tree_nets {}
 foreach {name tap} $::clock_taps {
-    if {[lindex $tap 1] ne "partition"} {
+    if {[lindex $tap 1] in {register gates axi}} {
         lappend tree_nets [lindex $tap 0]_net
     }
 }
@@ -243,4 +453,4 @@ foreach name $::clock_trunk_cells {
 # the router's detours round the notch corner took the gated trees of lanes 6 and 7 to 0.8 ns. For the same
 # reason the tree nets take no wider spacing: with it, one such net went 2.4 mm round a 0.3 mm gap.
 set ::env(CTS_ARGS) "-clk_nets {$tree_nets} -repair_clock_nets -max_skew 0.15 -max_slew 0.14 -distance_between_buffers 150 -apply_ndr none"
-utl::info FLW 932 "clock trunk: [llength $::clock_trunk_cells] cells, trees on [llength $tree_nets] nets"
+utl::info FLW 932 "clock trunk: [llength $::clock_trunk_cells] cells, [dict size $::clock_taps] taps, trees on [llength $tree_nets] nets"

@@ -36,6 +36,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# CLOCK BALANCE
+# Routing and the buffers above move the taps' arrivals by up to half a ns, which the balance after the tree
+# could not see, so the taps are balanced once more on the extracted parasitics. The new delay cells stand
+# beside the pins that they drive and are routed with the rest of the ECO.
+source flow/scripts/top_clock_balance.tcl
+set ::delay_prefix clock_delay_eco_
+set ::delay_count 0
+set_propagated_clock [all_clocks]
+set corner [lindex [lmap scene [sta::scenes] { $scene name }] 0]
+balance_clock $corner [partition_insertion] 1 {} 0.1
+utl::info FLW 952 "ECO: $::delay_count delay cells added to the clock taps"
+
 # MACRO PINS
 # An SRAM's read data pins may drive 27.56 fF, and a routed net along the channel to the street took up to
 # 40 fF. Every read data net longer than 100 um gets a buffer at the pin. The nets into the partitions that
