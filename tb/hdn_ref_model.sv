@@ -116,7 +116,7 @@ package hdn_ref_model_pkg;
     int unsigned id;
     int lane;
     bit [27:0] word;
-    int event_index;
+    int lane_marker;
     int key;
     bit [63:0] choices[$];
     bit [63:0] seen;
@@ -150,8 +150,8 @@ package hdn_ref_model_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("hit %0d (lane %0d, word %07h, event %0d, accepted at cycle %0d)",
-                       id, lane, word, event_index, accept_cycle);
+      return $sformatf("hit %0d (lane %0d, word %07h, before marker %0d of its lane, accepted at cycle %0d)",
+                       id, lane, word, lane_marker, accept_cycle);
     endfunction
   endclass
 
@@ -185,7 +185,7 @@ package hdn_ref_model_pkg;
     lane_phase_e phase[LANES];
     int position[LANES];
     int target;
-    int events[LANES];
+    int events[LANES];                  // tag of the last marker, counted on from the target
     transfer_t held[LANES][$];
     int aligned_lanes;
     longint accepted_hits[LANES];
@@ -193,19 +193,40 @@ package hdn_ref_model_pkg;
     longint discarded[LANES];
     int worst_lead;
 
+    // events
+    // A marker's key is 32 times its tag, counted on from the target without
+    // wrapping, plus the number of markers before it on its lane with that
+    // tag. A 2x2 node merges two markers of one tag and drops the older of
+    // two different ones, so every port sees the keys that all eight lanes
+    // sent, in order, and a hit joins the first of them at or after the next
+    // marker of its own lane.
+    int lane_keys[LANES][$];
+    int key_cursor[LANES];
+    int event_keys[$];
+
+    // lead limit, from the tags before the transfers of this edge
+    bit [LANES-1:0] lead_held;
+    bit [LANES-1:0] lead_moved;
+    bit lead_sixteen[LANES][LANES];
+    bit lead_made[LANES][LANES];
+
     // counters
     longint clear_low[LANES];
     longint clear_high[LANES];
+    bit [31:0] counter_offset[LANES];
     bit counters_known;
 
     // ports
     int port_event[PORTS];
     hdn_hit expected[PORTS][LANES][$];
+    hdn_hit unplaced[PORTS][$];
     int unsigned last_arrival[PORTS][LANES];
+    int last_port_tag[PORTS];
     hdn_hit live[int unsigned];
     hdn_hit recent[int][$];
     longint delivered_hits;
     longint delivered_markers;
+    longint tag_wraps;
     int worst_latency;
 
     function new();
@@ -217,9 +238,11 @@ package hdn_ref_model_pkg;
         accepted_markers[lane] = 0;
         clear_low[lane] = 0;
         clear_high[lane] = 0;
+        counter_offset[lane] = 0;
       end
       delivered_hits = 0;
       delivered_markers = 0;
+      tag_wraps = 0;
       worst_latency = 0;
       restart();
     endfunction
@@ -238,12 +261,23 @@ package hdn_ref_model_pkg;
         position[lane] = -1;
         events[lane] = 0;
         held[lane].delete();
+        lane_keys[lane] = {0};
+        key_cursor[lane] = 0;
+        for (int other = 0; other < LANES; other++) begin
+          lead_sixteen[lane][other] = 1'b0;
+          lead_made[lane][other] = 1'b0;
+        end
       end
+      event_keys = {0};
+      lead_held = '0;
+      lead_moved = '0;
       target = -1;
       aligned_lanes = 0;
       worst_lead = 0;
       for (int port = 0; port < PORTS; port++) begin
         port_event[port] = 1;
+        last_port_tag[port] = -1;
+        unplaced[port].delete();
         for (int lane = 0; lane < LANES; lane++) begin
           expected[port][lane].delete();
           last_arrival[port][lane] = 0;
@@ -258,6 +292,7 @@ package hdn_ref_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         clear_low[lane] = accepted_hits[lane];
         clear_high[lane] = accepted_hits[lane];
+        counter_offset[lane] = 0;
       end
     endfunction
 
@@ -320,8 +355,10 @@ package hdn_ref_model_pkg;
               extend(recent[write.key][i], reach(write.words[j]));
       end
       if (write.clear)
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < LANES; lane++) begin
           clear_low[lane] = accepted_hits[lane];
+          counter_offset[lane] = 0;
+        end
       pending.push_back(write);
     endfunction
 
@@ -367,6 +404,13 @@ package hdn_ref_model_pkg;
       return accepted_hits[lane];
     endfunction
 
+    // The counter holds value from now on, plus the hits accepted later.
+    function void load_counter(int lane, bit [31:0] value);
+      clear_low[lane] = accepted_hits[lane];
+      clear_high[lane] = accepted_hits[lane];
+      counter_offset[lane] = value;
+    endfunction
+
     // LANE TRANSFERS
 
     function int lead_now();
@@ -381,6 +425,24 @@ package hdn_ref_model_pkg;
       return high - low;
     endfunction
 
+    // Lane i holds hit_ready low while its tag is 15 ahead of some lane's,
+    // or 16 ahead where lane i's own marker made the distance. Called once an
+    // edge, before its transfers.
+    function void lead_edge();
+      lead_held = '0;
+      for (int i = 0; i < LANES; i++)
+        for (int j = 0; j < LANES; j++)
+          if (i != j) begin
+            int distance = (events[i] - events[j]) & 31;
+            if (distance == 16 && !lead_sixteen[i][j])
+              lead_made[i][j] = lead_moved[i];
+            lead_sixteen[i][j] = distance == 16;
+            if (distance == 15 || (distance == 16 && lead_made[i][j]))
+              lead_held[i] = 1'b1;
+          end
+      lead_moved = '0;
+    endfunction
+
     function bit all_passing();
       for (int lane = 0; lane < LANES; lane++)
         if (phase[lane] != LANE_PASS)
@@ -390,6 +452,9 @@ package hdn_ref_model_pkg;
 
     function void lane_accept(int lane, bit eoe, bit [27:0] data);
       transfer_t transfer;
+      if (lead_held[lane] && all_passing())
+        fail($sformatf("lane %0d accepted a transfer while the lead limit holds it (tags %0d ahead of the slowest lane)",
+                       lane, events[lane] - slowest()));
       if (eoe)
         accepted_markers[lane]++;
       else
@@ -450,18 +515,70 @@ package hdn_ref_model_pkg;
         return;
       end
       if (transfer.eoe) begin
-        events[lane]++;
-        if (int'(transfer.data[4:0]) != ((target + events[lane]) & 31))
-          fail($sformatf("lane %0d sent tag %0d for event %0d: the bench skipped a tag",
-                         lane, transfer.data[4:0], events[lane]));
+        int step = (int'(transfer.data[4:0]) - target - events[lane]) & 31;
+        if (step > LEAD_LIMIT) begin
+          fail($sformatf("lane %0d sent tag %0d after tag %0d: the bench sent an older tag",
+                         lane, transfer.data[4:0], (target + events[lane]) & 31));
+          return;
+        end
+        events[lane] += step;
+        if (step > 0)
+          lead_moved[lane] = 1'b1;
+        add_marker(lane);
         if (lead_now() > worst_lead)
           worst_lead = lead_now();
-        if (lead_now() > LEAD_LIMIT)
-          fail($sformatf("lane %0d accepted a marker %0d events ahead of the slowest lane (limit %0d)",
-                         lane, lead_now(), LEAD_LIMIT));
+        if (lead_now() > LEAD_LIMIT + 1)
+          fail($sformatf("lane %0d accepted a marker %0d tags ahead of the slowest lane, beyond the %0d that one skipped tag can reach",
+                         lane, lead_now(), LEAD_LIMIT + 1));
       end
       else
         add_hit(lane, transfer);
+    endfunction
+
+    // A repeated tag gets the next key above the lane's last one.
+    function void add_marker(int lane);
+      int key = events[lane] * 32;
+      if (lane_keys[lane][$] >= key)
+        key = lane_keys[lane][$] + 1;
+      lane_keys[lane].push_back(key);
+      find_events();
+    endfunction
+
+    // Extend the list of events by every key that all lanes have sent.
+    function void find_events();
+      int candidate;
+      bit raised;
+      forever begin
+        candidate = event_keys[$] + 1;
+        do begin
+          raised = 1'b0;
+          for (int lane = 0; lane < LANES; lane++) begin
+            while (key_cursor[lane] < lane_keys[lane].size() &&
+                   lane_keys[lane][key_cursor[lane]] < candidate)
+              key_cursor[lane]++;
+            if (key_cursor[lane] == lane_keys[lane].size())
+              return;
+            if (lane_keys[lane][key_cursor[lane]] > candidate) begin
+              candidate = lane_keys[lane][key_cursor[lane]];
+              raised = 1'b1;
+            end
+          end
+        end while (raised);
+        event_keys.push_back(candidate);
+      end
+    endfunction
+
+    // The hit belongs to event index or to an earlier one.
+    function bit closed_by(hdn_hit hit, int index);
+      if (index < 0 || index >= event_keys.size())
+        return 1'b0;
+      if (hit.lane_marker >= lane_keys[hit.lane].size())
+        return 1'b0;
+      return lane_keys[hit.lane][hit.lane_marker] <= event_keys[index];
+    endfunction
+
+    function int event_tag(int index);
+      return (target + event_keys[index] / 32) & 31;
     endfunction
 
     function void add_hit(int lane, transfer_t transfer);
@@ -471,7 +588,7 @@ package hdn_ref_model_pkg;
       hit.id = next_id++;
       hit.lane = lane;
       hit.word = transfer.data;
-      hit.event_index = events[lane] + 1;
+      hit.lane_marker = lane_keys[lane].size();
       hit.key = key_of(lane, int'(table_index(transfer.data)));
       hit.accept_cycle = transfer.cycle;
       hit.seen = '0;
@@ -511,7 +628,7 @@ package hdn_ref_model_pkg;
       if (!recent.exists(key))
         return;
       foreach (recent[key][i])
-        if (recent[key][i].event_index >= oldest)
+        if (!closed_by(recent[key][i], oldest - 1))
           kept.push_back(recent[key][i]);
       recent[key] = kept;
     endfunction
@@ -528,7 +645,7 @@ package hdn_ref_model_pkg;
         return;
       for (int port = 0; port < PORTS; port++)
         if (ports[port] && !hit.seen[port] &&
-            (port_event[port] > hit.event_index || last_arrival[port][hit.lane] > hit.id))
+            (closed_by(hit, port_event[port] - 1) || last_arrival[port][hit.lane] > hit.id))
           return;
       hit.choices.push_back(ports);
       for (int port = 0; port < PORTS; port++)
@@ -565,14 +682,18 @@ package hdn_ref_model_pkg;
         port_hit(port, data);
     endfunction
 
+    // Until every lane has sent the open event's marker, a hit may belong to
+    // it or to a later event. The marker settles which.
     function void port_hit(int port, bit [27:0] word);
       int found_lane = -1;
       int found_at = -1;
+      int open_event = port_event[port];
+      bit known = open_event < event_keys.size();
       hdn_hit hit;
       for (int lane = 0; lane < LANES && found_lane < 0; lane++)
         for (int i = 0; i < expected[port][lane].size(); i++) begin
           hit = expected[port][lane][i];
-          if (hit.event_index != port_event[port])
+          if (known && !closed_by(hit, open_event))
             break;
           if (hit.word == word) begin
             found_lane = lane;
@@ -581,11 +702,14 @@ package hdn_ref_model_pkg;
           end
         end
       if (found_lane < 0) begin
-        fail($sformatf("port %0d: unexpected hit %07h while event %0d (tag %0d) is open%s",
-                       port, word, port_event[port], (target + port_event[port]) & 31,
+        fail($sformatf("port %0d: unexpected hit %07h while event %0d%s is open%s",
+                       port, word, open_event,
+                       known ? $sformatf(" (tag %0d)", event_tag(open_event)) : "",
                        later_match(port, word)));
         return;
       end
+      if (!known)
+        unplaced[port].push_back(hit);
 
       // Hits of the same lane ahead of it have passed this port by.
       for (int i = 0; i < found_at; i++)
@@ -612,32 +736,42 @@ package hdn_ref_model_pkg;
       for (int lane = 0; lane < LANES; lane++)
         foreach (expected[port][lane][i])
           if (expected[port][lane][i].word == word)
-            return $sformatf(", it belongs to event %0d, ahead of its marker",
-                             expected[port][lane][i].event_index);
+            return $sformatf(", it is %s, which belongs to a later event",
+                             expected[port][lane][i].describe());
       return "";
     endfunction
 
     function void port_marker(int port, bit [27:0] data);
       int open_event = port_event[port];
-      int tag = (target + open_event) & 31;
+      int tag;
       if (target < 0) begin
         fail($sformatf("port %0d: marker %0d before the lanes aligned", port, data[4:0]));
         return;
       end
       if (data[27:5] != 0)
         fail($sformatf("port %0d: marker carries %07h, bits 27:5 must be zero", port, data));
+      if (open_event >= event_keys.size()) begin
+        fail($sformatf("port %0d: marker %0d before every lane sent the marker of event %0d",
+                       port, data[4:0], open_event));
+        return;
+      end
+      tag = event_tag(open_event);
       if (int'(data[4:0]) != tag) begin
         fail($sformatf("port %0d: marker tag %0d where event %0d (tag %0d) is open",
                        port, data[4:0], open_event, tag));
         return;
       end
+      foreach (unplaced[port][i])
+        if (!closed_by(unplaced[port][i], open_event))
+          fail($sformatf("port %0d: %s arrived before marker %0d but belongs to a later event",
+                         port, unplaced[port][i].describe(), tag));
+      unplaced[port].delete();
       for (int lane = 0; lane < LANES; lane++)
-        if (events[lane] < open_event)
-          fail($sformatf("port %0d: marker %0d before lane %0d sent it", port, tag, lane));
-      for (int lane = 0; lane < LANES; lane++)
-        while (expected[port][lane].size() > 0 &&
-               expected[port][lane][0].event_index == open_event)
+        while (expected[port][lane].size() > 0 && closed_by(expected[port][lane][0], open_event))
           pass_by(expected[port][lane].pop_front(), port, $sformatf("marker %0d came first", tag));
+      if (tag < last_port_tag[port])
+        tag_wraps++;
+      last_port_tag[port] = tag;
       port_event[port]++;
       delivered_markers++;
     endfunction
@@ -645,6 +779,10 @@ package hdn_ref_model_pkg;
     // END OF A RUN
 
     function int closed_events();
+      return event_keys.size() - 1;
+    endfunction
+
+    function int slowest();
       int low = events[0];
       for (int lane = 1; lane < LANES; lane++)
         if (events[lane] < low)

@@ -185,6 +185,14 @@ module hdn_tb;
   // alignment: lanes that reached the target wait, then all start together
   bit all_started = 1'b1;
 
+  // COUNTER LOADS
+  // No pin loads a hit counter. The bench top hdn_counter_wrap_tb sets
+  // counter_loader and writes counter_load_value into the counters at the
+  // sample point where counter_load is raised.
+  bit        counter_loader = 1'b0;
+  bit [31:0] counter_load_value[LANES];
+  event      counter_load;
+
   // outputs straight from flops, as seen at the falling edge
   logic [7:0]    fall_hit_ready;
   logic [63:0]   fall_eng_valid;
@@ -294,6 +302,7 @@ module hdn_tb;
       axi_requests_seen();
 
     // lane transfers
+    board.lead_edge();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_taken[lane] = hit_valid[lane] && hit_ready[lane] === 1'b1;
       if (lane_taken[lane] && core_judged) begin
@@ -607,10 +616,13 @@ module hdn_tb;
     end
   endfunction
 
+  // A loaded counter reads its load value plus the hits since, modulo 2^32.
   function automatic void check_read(bit [15:0] address, bit [1:0] response, bit [31:0] data);
     int lane = int'(address[4:2]);
     longint low = read_low;
     longint high = board.count_now(lane) - read_clear_low;
+    bit [31:0] offset = board.counter_offset[lane];
+    bit [31:0] counted = data - offset;
     case (area_of(address))
       AREA_COUNTER: begin
         if (response !== 2'b00)
@@ -618,9 +630,9 @@ module hdn_tb;
         else if (board.counters_known) begin
           if (core_resets != read_resets)
             low = 0;
-          if (longint'(data) < low || longint'(data) > high)
-            fail($sformatf("counter of lane %0d reads %0d, expected %0d to %0d",
-                           lane, data, low, high));
+          if (longint'(counted) < low || longint'(counted) > high)
+            fail($sformatf("counter of lane %0d reads %08h, expected %08h to %08h",
+                           lane, data, offset + 32'(low), offset + 32'(high)));
           counter_reads_checked++;
         end
       end
@@ -652,8 +664,9 @@ module hdn_tb;
     board.final_check();
     if (aw_taken || w_taken || read_open)
       fail("an accepted AXI access was never answered");
-    $display("hit lanes: %0d transfers, ports: %0d transfers, %0d hits and %0d markers checked",
-             lane_transfers, port_transfers, board.delivered_hits, board.delivered_markers);
+    $display("hit lanes: %0d transfers, ports: %0d transfers, %0d hits and %0d markers checked, %0d tag wraps",
+             lane_transfers, port_transfers, board.delivered_hits, board.delivered_markers,
+             board.tag_wraps);
     $display("AXI: %0d writes and %0d reads answered, %0d counter values checked",
              writes_answered, reads_answered, counter_reads_checked);
     $display("resets: %0d core reset edges, %0d AXI reset edges, %0d cycles",
@@ -892,6 +905,42 @@ module hdn_tb;
       push_marker(lane);
   endfunction
 
+  // Close the open events, then send empty events until every lane's last
+  // marker carries last_tag.
+  function automatic void markers_up_to(int last_tag);
+    even_up();
+    while (((next_tag[0] - 1) & 31) != last_tag)
+      for (int lane = 0; lane < LANES; lane++)
+        push_marker(lane);
+  endfunction
+
+  // The lane's next marker comes count tags late.
+  function automatic void skip_tags(int lane, int count);
+    next_tag[lane] += count;
+  endfunction
+
+  // The lane sends its last marker again.
+  function automatic void repeat_marker(int lane);
+    next_tag[lane]--;
+    push_marker(lane);
+  endfunction
+
+  // Load the hit counters through the bench top, with every lane quiet.
+  task automatic load_counters(bit [31:0] values[LANES]);
+    if (!counter_loader) begin
+      fail("counters cannot be loaded: run this test with the bench top hdn_counter_wrap_tb");
+      return;
+    end
+    wait_cycles(4);
+    if (!lanes_empty() || hit_valid != 0)
+      fail("bench: counters loaded while lane transfers go on");
+    counter_load_value = values;
+    -> counter_load;
+    for (int lane = 0; lane < LANES; lane++)
+      board.load_counter(lane, values[lane]);
+    wait_cycles(1);
+  endtask
+
   // TABLES
 
   function automatic bit [31:0] random_span(int col_low, int col_high, int row_low, int row_high);
@@ -1107,7 +1156,8 @@ module hdn_tb;
     drain(6000);
   endtask
 
-  // Unequal event lengths, then the lead limit with one lane stalled.
+  // Unequal event lengths, the lead limit with one lane stalled, then
+  // senders that skip or repeat a tag.
   task automatic test_unequal();
     start_clean();
     load_random_tables(10);
@@ -1132,6 +1182,9 @@ module hdn_tb;
       lead_limit_walk(lane);
       drain(8000);
     end
+
+    skip_tag_cases();
+    repeat_tag_cases();
   endtask
 
   // Lane stalls inside an event, just after its marker with the given tag,
@@ -1188,6 +1241,168 @@ module hdn_tb;
       while (lane_queue[slow_lane].size() > 0)
         @(edge_done);
     end
+  endtask
+
+  // SKIPPED AND REPEATED TAGS
+
+  // Lanes that skip: one lane on either input of its level-1 node, several
+  // tags, a level-1 pair, a whole quadrant lane, across the wrap, with
+  // engine and lane stalls, and at the lead limit. The lanes are then back
+  // in step: events reach every port whole, and the others stop exactly 15
+  // tags ahead of a lane that skipped.
+  task automatic skip_tag_cases();
+    int tag;
+    int skipped;
+    set_ready(100);
+    skip_case(8'b0000_1000, 5, 1);
+    skip_case(8'b0001_0000, 12, 1);
+    skip_case(8'b0100_0000, 20, 4);
+    skip_case(8'b0000_0011, 25, 1);
+    skip_case(8'b1111_0000, 2, 2);
+    skip_case(8'b1000_0000, 31, 1);
+    set_ready(70);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_gap[lane] = 10 * lane;
+    tag = test_random.below(32);
+    skipped = test_random.range(1, 3);
+    skip_case(8'b0010_0100, tag, skipped);
+    set_gaps(0);
+    skip_at_limit_case(1, 6, test_random.below(32));
+    drain(8000);
+    skip_at_limit_case(5, 2, test_random.below(32));
+    drain(8000);
+    lead_limit_case(3, test_random.below(32));
+    drain(8000);
+    lead_limit_case(6, test_random.below(32));
+    drain(8000);
+  endtask
+
+  // Lanes that send a marker twice: one lane on either input, a level-1
+  // pair, a whole quadrant lane, every lane, across the wrap, with stalls,
+  // and the slowest lane while the others wait at the lead limit.
+  task automatic repeat_tag_cases();
+    bit [LANES-1:0] repeaters;
+    int tag;
+    set_ready(100);
+    repeat_case(8'b0010_0000, 6);
+    repeat_case(8'b0000_0100, 13);
+    repeat_case(8'b1100_0000, 21);
+    repeat_case(8'b0000_1111, 27);
+    repeat_case(8'b1111_1111, 9);
+    repeat_case(8'b0000_0010, 31);
+    set_ready(70);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_gap[lane] = 10 * (LANES - 1 - lane);
+    repeaters = 8'(test_random.range(1, 254));
+    tag = test_random.below(32);
+    repeat_case(repeaters, tag);
+    set_gaps(0);
+    repeat_at_limit_case(2, test_random.below(32));
+    repeat_at_limit_case(7, test_random.below(32));
+    lead_limit_case(5, test_random.below(32));
+    drain(8000);
+  endtask
+
+  // The skipping lanes go from marker last_tag straight to last_tag +
+  // skipped + 1, with hits before it, while the others send every tag. No
+  // port sees a skipped tag, and the hits of the skipped events come in the
+  // next event that every lane closes. The lanes start in step, because the
+  // lead limit keeps only one skipped tag from opening the window.
+  task automatic skip_case(bit [LANES-1:0] skippers, int last_tag, int skipped);
+    markers_up_to(last_tag);
+    drain();
+    for (int lane = 0; lane < LANES; lane++)
+      if (skippers[lane]) begin
+        for (int i = 0; i < 3; i++)
+          push_hit(lane, pick_entry(lane));
+        skip_tags(lane, skipped);
+        push_marker(lane);
+      end
+      else
+        for (int e = 0; e <= skipped; e++)
+          push_event(lane, test_random.range(1, 4));
+    push_events(3, 0, 4);
+    drain(6000);
+  endtask
+
+  // The slow lane stalls after last_tag while the others send empty events.
+  // The skipper goes from 14 ahead to 16 ahead: it takes that marker, then
+  // waits, while the others stop 15 ahead. The slow lane is not held by the
+  // distance of 16, which it did not make, and all resume when it moves on.
+  task automatic skip_at_limit_case(int slow_lane, int skipper, int last_tag);
+    int waited = 0;
+    int others = 0;
+    set_ready(100);
+    markers_up_to(last_tag);
+    drain();
+    push_hit(slow_lane, pick_entry(slow_lane));
+    push_hit(slow_lane, pick_entry(slow_lane));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != slow_lane)
+        for (int e = 0; e < 20; e++) begin
+          if (lane == skipper && e == LEAD_LIMIT - 1)
+            skip_tags(lane, 1);
+          push_marker(lane);
+        end
+    while (board.events[skipper] - board.events[slow_lane] < LEAD_LIMIT + 1 && waited < 400) begin
+      @(edge_done);
+      waited++;
+    end
+    wait_cycles(30);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != skipper && board.events[lane] - board.events[slow_lane] > others)
+        others = board.events[lane] - board.events[slow_lane];
+    if (board.events[skipper] - board.events[slow_lane] != LEAD_LIMIT + 1 || others != LEAD_LIMIT)
+      fail($sformatf("lane %0d skipped a tag with lane %0d stalled after tag %0d: it leads by %0d tags and the others by %0d, expected %0d and %0d",
+                     skipper, slow_lane, last_tag, board.events[skipper] - board.events[slow_lane],
+                     others, LEAD_LIMIT + 1, LEAD_LIMIT));
+    push_marker(slow_lane);
+  endtask
+
+  // The repeating lanes send the marker of tag twice, with hits between.
+  // Every port sees tag once, or twice when every lane repeats it, and the
+  // hits between the two markers come in the next event.
+  task automatic repeat_case(bit [LANES-1:0] repeaters, int tag);
+    markers_up_to((tag - 1) & 31);
+    for (int lane = 0; lane < LANES; lane++)
+      push_event(lane, test_random.range(1, 4));
+    for (int lane = 0; lane < LANES; lane++)
+      if (repeaters[lane]) begin
+        for (int i = 0; i < 3; i++)
+          push_hit(lane, pick_entry(lane));
+        repeat_marker(lane);
+      end
+    push_events(3, 0, 4);
+    drain(6000);
+  endtask
+
+  // The others wait 15 tags ahead of the slow lane, which then repeats its
+  // last marker. The distance stays 15, so they keep waiting until its next
+  // tag.
+  task automatic repeat_at_limit_case(int slow_lane, int last_tag);
+    int waited = 0;
+    set_ready(100);
+    markers_up_to(last_tag);
+    drain();
+    push_hit(slow_lane, pick_entry(slow_lane));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != slow_lane)
+        for (int e = 0; e < 20; e++)
+          push_marker(lane);
+    while (board.lead_now() < LEAD_LIMIT && waited < 300) begin
+      @(edge_done);
+      waited++;
+    end
+    wait_cycles(30);
+    repeat_marker(slow_lane);
+    wait_cycles(60);
+    if (lane_queue[slow_lane].size() > 0)
+      fail($sformatf("lane %0d did not take its repeated marker %0d", slow_lane, last_tag));
+    if (board.lead_now() != LEAD_LIMIT)
+      fail($sformatf("lane %0d repeated tag %0d while the others waited: they lead by %0d tags, expected %0d",
+                     slow_lane, last_tag, board.lead_now(), LEAD_LIMIT));
+    push_marker(slow_lane);
+    drain(8000);
   endtask
 
   // One lane stalls inside an event while each other lane runs its own number
@@ -1646,6 +1861,86 @@ module hdn_tb;
     port_stalled = '0;
   endtask
 
+  task automatic test_skip_tag();
+    start_clean();
+    load_random_tables(8);
+    set_ready(100);
+    align_lanes();
+    drain();
+    skip_tag_cases();
+    push_events(10, 0, 6);
+    drain(6000);
+  endtask
+
+  task automatic test_repeat_tag();
+    start_clean();
+    load_random_tables(8);
+    set_ready(100);
+    align_lanes();
+    drain();
+    repeat_tag_cases();
+    push_events(10, 0, 6);
+    drain(6000);
+  endtask
+
+  // Counters loaded just below the wrap: exact reads, then every counter
+  // across the wrap by its own count, reads in traffic across it, a carry
+  // into bit 31 and a clear. Then 40 events, so every port's tags wrap.
+  task automatic test_counter_wrap();
+    bit [31:0] values[LANES];
+    int wraps;
+    start_clean();
+    load_random_tables(6);
+    set_ready(100);
+    align_lanes();
+    drain();
+
+    // lane n starts 3n below the top, so lane 0 wraps at its first hit
+    for (int lane = 0; lane < LANES; lane++)
+      values[lane] = 32'hFFFF_FFFF - 32'(3 * lane);
+    load_counters(values);
+    read_counters();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < 3 * lane; i++)
+        push_hit(lane, pick_entry(lane));
+    drain();
+    read_counters();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i <= lane; i++)
+        push_hit(lane, pick_entry(lane));
+    drain();
+    read_counters();
+
+    // reads while the counters cross the wrap
+    for (int lane = 0; lane < LANES; lane++)
+      values[lane] = 32'hFFFF_FFF8 + 32'(lane % 4);
+    load_counters(values);
+    push_events(8, 1, 5);
+    for (int i = 0; i < 4; i++)
+      read_counters();
+    drain(6000);
+    read_counters();
+
+    // carry into bit 31, then a clear
+    for (int lane = 0; lane < LANES; lane++)
+      values[lane] = 32'h7FFF_FFFF - 32'(lane);
+    load_counters(values);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < lane + 3; i++)
+        push_hit(lane, pick_entry(lane));
+    drain();
+    read_counters();
+    clear_counters();
+    read_counters();
+
+    wraps = board.tag_wraps;
+    push_events(40, 0, 2);
+    drain(6000);
+    if (board.tag_wraps < wraps + PORTS)
+      fail($sformatf("40 events gave %0d tag wraps at the ports, expected at least %0d",
+                     board.tag_wraps - wraps, PORTS));
+  endtask
+
   // Random mix of everything, from the seed. Every draw is made before the
   // fork, so the two branches cannot change the order of draws.
   task automatic test_random_mix();
@@ -1730,6 +2025,9 @@ module hdn_tb;
       "reset_both":   test_reset_both();
       "model_cases":  test_model_cases();
       "random":       test_random_mix();
+      "skip_tag":     test_skip_tag();
+      "repeat_tag":   test_repeat_tag();
+      "counter_wrap": test_counter_wrap();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(5);
