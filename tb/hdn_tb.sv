@@ -1611,8 +1611,11 @@ module hdn_tb;
     drain(8000);
 
     // lanes at eight different positions when the reset comes
-    for (int round = 0; round < 12; round++)
-      skewed_reset_case(test_random.below(LANES), test_random.range(2, 15));
+    for (int round = 0; round < 12; round++) begin
+      int slow_lane = test_random.below(LANES);
+      int lead = test_random.range(2, 15);
+      skewed_reset_case(slow_lane, lead);
+    end
 
     // accesses offered while the core is in reset wait for it to end
     for (int offset = 0; offset < 6; offset++) begin
