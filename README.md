@@ -63,8 +63,12 @@ figure.
   the slow corner, although setup and hold themselves are met flat. A set
   re-derived from the flat figures signed off in the partition but broke the
   top's port skew, and was taken back.
-- Not tested: senders that skip or repeat a tag, counter wrap, and the top's
-  scan chains in simulation (the partition's four chains are flushed).
+- Senders that skip or repeat a tag are tested by `+test=skip_tag` and
+  `+test=repeat_tag` (both also inside `+test=unequal`), and the hit counters
+  across their 32-bit wrap by `+test=counter_wrap`, which needs the bench top
+  `tests/cases/hdn_counter_wrap_tb.sv` to load the counters and so runs outside
+  sign-off. Not tested: the top's scan chains in simulation (the partition's
+  four chains are flushed).
 - The lane pins stand 0.28 to 0.4 um inside the notch edges, and the sky130
   technology LEF has no OVERLAP layer, so tools that read it skip the
   abstract's outline shapes.
