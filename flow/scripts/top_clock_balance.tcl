@@ -173,14 +173,14 @@ proc tap_arrivals {samples corner insertion} {
 }
 
 # DELAY CELLS
-# Delays as measured in place at the slow corner behind the tree's slews. The smallest step is a clkbuf_4
-# and not a clkbuf_2, because legalization in the lane areas moved some delay cells up to 170 um from the pin
-# that they drive, which a clkbuf_2 drives at 0.29 ns of slew and a clkbuf_4 at about 0.18 ns.
+# Delays as measured in place at the slow corner behind the tree's slews. The smallest step is a clkbuf_8
+# and not a clkbuf_2, because legalization in the lane areas moved some delay cells up to 260 um from the pin
+# that they drive, which a clkbuf_2 drives at 0.29 ns of slew and a clkbuf_8 at about 0.1 ns.
 set ::delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 0.92
     sky130_fd_sc_hd__clkdlybuf4s25_2 0.51
     sky130_fd_sc_hd__clkdlybuf4s15_2 0.40
-    sky130_fd_sc_hd__clkbuf_4 0.24
+    sky130_fd_sc_hd__clkbuf_8 0.24
 }
 
 # A delay cell in front of the clock input of target, placed beside it, so that it drives only a short wire.

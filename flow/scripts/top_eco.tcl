@@ -25,14 +25,32 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {[get_property $pin slew_max] <= $bound} continue
-        set box [$inst getBBox]
+        # The loads are split in two along the longer side of their spread, and each half gets a buffer at its
+        # centre, because one buffer for all of them still drove the leaf inverters' input load over the limit.
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                set box [[$load getInst] getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
+                    [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+            }
+        }
+        set xs [lmap load $loads { lindex $load 0 }]
+        set ys [lmap load $loads { lindex $load 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -real -index $axis $loads]
+        set half [expr {max(1, [llength $loads] / 2)}]
         set touch [$inst isDoNotTouch]
         $inst setDoNotTouch 0
-        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-            -location [list [expr {[$box xMax] / 1000.0 + 2.0}] [expr {[$box yMin] / 1000.0}]] \
-            -buffer_name clock_eco_$buffered -net_name clock_eco_net_$buffered
+        foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+            if {![llength $group]} continue
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+            insert_buffer -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                -location [list $x $y] -buffer_name clock_eco_$buffered -net_name clock_eco_net_$buffered
+            incr buffered
+        }
         $inst setDoNotTouch $touch
-        incr buffered
     }
 }
 
@@ -125,9 +143,64 @@ global_route -end_incremental
 detailed_route
 utl::info FLW 951 "ECO: [llength $resized] clock cells sized up, $buffered clock drivers buffered, $pin_buffers macro pins buffered, $diodes diodes"
 
+# SLEW ON THE ROUTED WIRES
+# Legalization can put a repair or hold buffer in the crowded port band or the notch strip, where the router
+# then takes a 14 um connection 300 um round, far over the slew limit. The routed design is extracted again and
+# any net over a limit is repaired and routed once more.
+extract_parasitics -ext_model_file $rules -for_timing
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route
+
 # ANTENNAS
 # The repair keeps 15% of each ratio in hand. With half in hand its loads took one long net to 3.6 ns of slew.
-if {[repair_antennas -ratio_margin 15]} {
+# Each reroute can lay a long net onto met5 again, so the repair runs up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas -ratio_margin 15]} break
     detailed_route
+}
+
+# A net that crosses an SRAM on met5 into one of its pins has no row beside the pin for a diode. Such a pin
+# gets a buffer at its edge, which leaves only a short net into the SRAM, and the nets are routed again.
+set report $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $report
+set channel [open $report]
+set nets [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
+close $channel
+set macro_pins {}
+set rerouted {}
+foreach {line name} $nets {
+    set net [[ord::get_db_block] findNet $name]
+    set into_block 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+            set into_block 1
+        }
+    }
+    if {!$into_block} {
+        lappend rerouted $net
+    }
+}
+# A net between cells in rows that the repair still leaves over a limit had detoured through the crowded
+# notch strip, 1.7 mm for a 0.35 mm connection, so its wires are removed and it is routed afresh.
+if {[llength $macro_pins] || [llength $rerouted]} {
+    global_route -start_incremental
+    foreach iterm $macro_pins {
+        pin_buffer $iterm [incr pin_buffers]
+    }
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+    repair_antennas -ratio_margin 15
+    detailed_route
+    utl::info FLW 953 "ECO: [llength $macro_pins] macro pins buffered and [llength $rerouted] nets routed afresh against antenna violations"
 }
 check_placement -verbose
