@@ -784,6 +784,12 @@ drop run counts the partitions' power as well as its own.
 Budgets
 =======
 
+Every port delay at the top counts from the mean clock arrival at the top's
+registers, not from the edge at the ``clk`` pin, so the insertion delay of
+about 5.5 ns at ss_100C_1v60 does not enter the budgets. The chip clocks the
+engine array and the link receivers to that same arrival, which the
+integration notes give for each corner.
+
 .. list-table:: Timing budgets
    :header-rows: 1
    :widths: 25 75
@@ -868,54 +874,99 @@ paths rests on the typical-only model and is an estimate.
 Partition budget set
 ====================
 
-The partition's port budgets are derived from the top floorplan, which fixes
-where each partition pin is driven and read. There is one budget set for all
-four copies, and every copy must meet it in flat timing with extracted
-parasitics across both levels. Each budget is the top's own share of the
-path, estimated from the floorplan and multiplied by 1.5 for margin, with
-buffered met3 at 0.5 ns a mm. Delays count from the mean clock arrival at the
-partition's registers.
+The partition's port budgets are derived from the top floorplan and the clock
+plan. There is one budget set for all four copies, and every copy must meet
+it in flat timing with extracted parasitics across both levels, in ``func``
+and ``shift``, at ss_100C_1v60 and ff_n40C_1v95. Each budget is the time
+spent outside the partition, counted from the mean clock arrival at the
+partition's registers (midway between early and late), and it is built from
+the terms below.
 
-* Lane inputs come from the feed stage flops in the feed band, up to 1.2 mm
-  from ``u_quadrant_0``'s south-edge pins: 0.8 ns for the flop and its driver,
-  0.6 ns of wire and 0.4 ns of skew.
-* ``lane_ready`` goes back over the same wire to the feed stage's pop logic:
-  0.6 ns of wire, 1.4 ns of logic, 0.2 ns of setup and 0.4 ns of skew.
-* Engine ports run straight up to the top's north pins, so the partition
-  carries the top's 5.0 ns budget plus 0.2 ns for the top's port buffer and
-  0.4 ns of skew.
-* ``rst_n`` comes from the last reset stage: 0.6 ns for the flop, 1.5 ns for
-  the run across the die and 0.4 ns of skew.
-* Scan pins run 2.4 mm from the top's east pins, which carry 5.0 ns outside.
-
-.. list-table:: Partition port budgets (``func`` unless stated)
+.. list-table:: Budget terms at the slow corner
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 15 55
+
+   * - term
+     - value
+     - source
+   * - clock
+     - 0.6 ns
+     - the 0.4 ns skew target, and 5% OCV on the 4.3 ns of clock path that a
+       top register and a partition register do not share (from the centre
+       buffer on)
+   * - top register
+     - 0.7 ns
+     - clock to output of ``sdfxtp_1`` with a repair buffer
+   * - top port buffer
+     - 0.4 ns
+     - the input or output buffer at the top's pin
+   * - buffered run
+     - 1.8 ns a mm
+     - the top's signal runs as repair leaves them, ``buf_2`` and ``buf_4``
+       on met1 and met2 in the crowded channels, read on the routed feed runs
+   * - reset tree
+     - 2.6 ns a mm
+     - ``rst_n`` shares its last stage with the top's 4,500 registers, so
+       it reaches a partition through the fanout tree that repair builds,
+       about 17 inverters and buffers over 2.4 mm on the routed top
+   * - hold delay
+     - 1.2 ns
+     - the engine ports' hold at the fast corner needs about 0.3 ns of delay
+       at the top (skew and OCV against 0.25 ns of clock to output), which
+       costs about four times that at the slow corner in the delay cells
+       that hold repair uses
+
+The distances come from the floorplan. Each partition takes the feed stage
+of one lane from the band below it and the other from the street, where the
+placer keeps it beside its level-2 node, up to 1.6 mm from the partition's
+south pins. A guide that held both feeds in the band overflowed global
+routing in the notch strip, so the placement is taken as it is. ``rst_n``
+comes from the last reset stage at the east edge, and the scan pins from the
+top's east pins, up to 2.4 mm from ``u_quadrant_0``. The engine ports run
+43 um straight up to the top's north pins.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 24 19 19 38
 
    * - ports
-     - input delay, max / min (ns)
-     - output delay, max / min (ns)
-   * - ``lane_valid``, ``lane_eoe``, ``lane_hit``, ``lane_span``
-     - 2.7 / 0.1
-     -
-   * - ``lane_ready``
-     -
-     - 3.9 / 0.0
-   * - ``eng_valid``, ``eng_eoe``, ``eng_data``
-     -
-     - 5.9 / 0.0
-   * - ``eng_ready``
-     - 5.9 / 0.1
-     -
-   * - ``rst_n``
-     - 3.8 / 0.1
-     -
-   * - ``scan_in``, ``scan_out``
-     - 7.4 / 0.1
-     - 7.4 / 0.0
-   * - every port in ``shift`` (40 ns)
-     - 17.6 (``scan_in`` 18.4)
-     - 17.6 (``scan_out`` 18.4)
+     - ``func`` max / min (ns)
+     - ``shift`` max / min (ns)
+     - derivation of the ``func`` maximum
+   * - ``lane_valid``, ``lane_eoe``, ``lane_hit``, ``lane_span`` (in)
+     - 4.3 / -0.1
+     - 17.6 / -0.1
+     - clock 0.6, feed register 0.7, 1.6 mm 2.9
+   * - ``lane_ready`` (out)
+     - 4.5 / 0.0
+     - 17.6 / 0.0
+     - clock 0.6, 1.6 mm back 2.9, pop logic and ready 0.8, setup 0.2
+   * - ``eng_valid``, ``eng_eoe``, ``eng_data`` (out)
+     - 7.2 / 0.0
+     - 18.2 / 0.0
+     - port 5.0, clock 0.6, port buffer 0.4, hold delay 1.2
+   * - ``eng_ready`` (in)
+     - 7.2 / -0.1
+     - 18.2 / -0.1
+     - port 5.0, clock 0.6, port buffer 0.4, hold delay 1.2
+   * - ``rst_n`` (in)
+     - 7.5 / -0.1
+     - 17.6 / -0.1
+     - clock 0.6, last reset stage 0.7, 2.4 mm of reset tree 6.2
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 10.3 / -0.1 and 10.3 / 0.0
+     - 21.3 / -0.1 and 21.3 / 0.0
+     - port 5.0, clock 0.6, port buffer 0.4, 2.4 mm 4.3
+
+In ``shift`` the ports that reach the top's pins take the top's 16 ns of
+40 ns plus the same shares, and the internal ports keep 17.6 ns, which is more
+than they need. Each minimum input delay is the fast corner's clock to output
+(0.25 ns) less its skew (0.25 ns) and OCV (0.1 ns), so a copy must hold its
+own hold margin on every input. Outputs keep a minimum of 0.0 ns.
+
+The same figures stand in the partition's constraints and in its sign-off
+configuration, and the project's flat timing check reads them from the
+constraints.
 
 
 Planned size

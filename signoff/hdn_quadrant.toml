@@ -28,7 +28,7 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.1, 3.8]
+input_ns = [-0.1, 5.6]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"
@@ -36,8 +36,8 @@ against = "mean"
 [[timing.port]]
 name = "eng_*"
 modes = ["func"]
-input_ns = [0.1, 5.9]
-output_ns = [0.0, 5.9]
+input_ns = [-0.1, 7.2]
+output_ns = [0.0, 7.2]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"
@@ -45,8 +45,8 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.1, 7.4]
-output_ns = [0.0, 7.4]
+input_ns = [-0.1, 10.3]
+output_ns = [0.0, 10.3]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"
@@ -54,8 +54,17 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.1, 18.4]
-output_ns = [0.0, 18.4]
+input_ns = [-0.1, 21.3]
+output_ns = [0.0, 21.3]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "eng_*"
+modes = ["shift"]
+input_ns = [-0.1, 18.2]
+output_ns = [0.0, 18.2]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"
@@ -63,7 +72,7 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.1, 17.6]
+input_ns = [-0.1, 17.6]
 output_ns = [0.0, 17.6]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
@@ -72,8 +81,8 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.1, 2.7]
-output_ns = [0.0, 3.9]
+input_ns = [-0.1, 4.3]
+output_ns = [0.0, 4.5]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"

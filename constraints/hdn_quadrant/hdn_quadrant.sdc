@@ -51,57 +51,63 @@ set outside [at_mean_arrival clk]
 
 # PORT BUDGETS
 # Each budget is the time spent outside the partition, from the mean clock
-# arrival at the registers. The top's own part (its registers, repeaters and
-# the flat skew target of 0.4 ns) is taken once and a half, with met3 wire
-# at 0.5 ns a mm at the slow corner. Shift mode gives every data port the
-# plan's 16 ns of 40 plus the wire from the top's pins.
+# arrival at its registers, derived in the specification's partition budget
+# set: 0.6 ns of clock (the 0.4 ns skew target and 5% OCV on the 4.3 ns that
+# the top's and the partition's clock paths do not share), 0.7 ns for a top
+# register's clock to output, 1.8 ns a mm for the top's buffered runs at the
+# slow corner, and for the engine ports 1.2 ns of hold delay that the top adds
+# at the slow corner to meet hold at the fast one. Shift mode adds the same
+# shares to the top's 16 ns of 40. Minimum input delays are the fast corner's
+# clock to output less its skew and OCV.
 if {$sdc_mode eq "shift"} {
   set lane_in     17.6
   set lane_out    17.6
-  set engine_in   17.6
-  set engine_out  17.6
-  set scan_in     18.4
-  set scan_out    18.4
+  set engine_in   18.2
+  set engine_out  18.2
+  set scan_in     21.3
+  set scan_out    21.3
   set reset_in    17.6
 } else {
-  # Feed flop with its driver 0.8 ns, 1.2 mm to u_quadrant_0 0.6 ns, skew 0.4 ns
-  set lane_in     2.7
-  # 1.2 mm back 0.6 ns, feed-stage pop logic 1.4 ns, setup 0.2 ns, skew 0.4 ns
-  set lane_out    3.9
-  # The top's 5.0 ns outside its north pins, its port buffer 0.2 ns, skew 0.4 ns
-  set engine_in   5.9
-  set engine_out  5.9
-  # 5.0 ns outside the top's east pins, 2.4 mm to the partition 1.2 ns, skew 0.4 ns
-  set scan_in     7.4
-  set scan_out    7.4
-  # Last reset stage 0.6 ns, its tree across the die 1.5 ns, skew 0.4 ns
-  set reset_in    3.8
+  # Clock 0.6, feed register 0.7, up to 1.6 mm from the street 2.9
+  set lane_in     4.3
+  # Clock 0.6, 1.6 mm back 2.9, pop logic and ready 0.8, setup 0.2
+  set lane_out    4.5
+  # Port 5.0, clock 0.6, port buffer 0.4, hold delay 1.2
+  set engine_in   7.2
+  set engine_out  7.2
+  # Port 5.0, clock 0.6, port buffer 0.4, 2.4 mm from the east pins 4.3
+  set scan_in     10.3
+  set scan_out    10.3
+  # Clock 0.6, last reset stage 0.7, 2.4 mm across the die 4.3
+  set reset_in    5.6
 }
+# Fast corner: clock to output 0.25 ns less skew 0.25 ns and OCV 0.1 ns
+set input_min -0.1
 
 # LANES
 set lane_inputs [get_ports {lane_valid[*] lane_eoe[*] lane_hit[*] lane_span[*]}]
 set_input_delay {*}$outside -max $lane_in $lane_inputs
-set_input_delay {*}$outside -min 0.1 $lane_inputs
+set_input_delay {*}$outside -min $input_min $lane_inputs
 set_output_delay {*}$outside -max $lane_out [get_ports {lane_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {lane_ready[*]}]
 
 # ENGINE PORTS
 set engine_outputs [get_ports {eng_valid[*] eng_eoe[*] eng_data[*]}]
 set_input_delay {*}$outside -max $engine_in [get_ports {eng_ready[*]}]
-set_input_delay {*}$outside -min 0.1 [get_ports {eng_ready[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {eng_ready[*]}]
 set_output_delay {*}$outside -max $engine_out $engine_outputs
 set_output_delay {*}$outside -min 0.0 $engine_outputs
 
 # RESET
 set_input_delay {*}$outside -max $reset_in [get_ports rst_n]
-set_input_delay {*}$outside -min 0.1 [get_ports rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports rst_n]
 
 # SCAN
 set_input_delay {*}$outside -max $scan_in [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.1 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$outside -max $scan_in [get_ports scan_en]
-  set_input_delay {*}$outside -min 0.1 [get_ports scan_en]
+  set_input_delay {*}$outside -min $input_min [get_ports scan_en]
 }
