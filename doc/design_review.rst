@@ -203,7 +203,7 @@ Every finding was taken into the specification.
      - minor
      - The limit compares the tags of the last accepted markers, which
        recover with the node drop rule.
-     - none: the bench keeps tags in sequence, so a skipped tag is not tested
+     - ``+test=skipped_tag`` (planned)
    * - A4
      - At the minimum AXI reset length the synchronizer kept ``s_axi_bvalid``
        and ``s_axi_rvalid`` high for the whole assertion of
@@ -226,3 +226,62 @@ Every finding was taken into the specification.
      - No change to the design. The path is budgeted in the specification
        and read at placement.
      - top placement and routed timing (met)
+
+
+Review of the top clock distribution
+====================================
+
+The top's clock was redesigned after the first routed runs, because its
+insertion delay of about 7 ns at ss made the skew, the OCV terms and the port
+timing scale with it. One reviewer who had only the requirements and the new
+specification worked cases through the new clocking section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - K1
+     - Taps padded with delay cells are balanced at ss only. A delay cell
+       whose slow-to-typical ratio is 2.2 against the buffers' 1.77 leaves a
+       tap with 2.8 ns of padding 0.31 ns early at tt, so skew balanced to
+       0.4 ns at ss would reach 0.71 ns at tt. The AXI clock's padding puts
+       its edge 0.16 ns ahead of the strip's ``clk`` at ff.
+     - moderate
+     - No change of cell family. The kit's tables give the delay cells an
+       ss/ff ratio of 2.67 to 2.84 against 2.55 to 2.71 for ``clkbuf_16`` and
+       ``clkbuf_4``, so they track the trunk within a few percent. Skew is
+       measured at all three corners with the SRAM pins counted, and the
+       crossings' hold is timed at ff by sign-off.
+     - flat clock skew at ss, tt and ff; sign-off slack at ff
+   * - K2
+     - The partition budgets count from the register arrival, while the
+       reviewer read the top's 5.0 ns port budgets as counted from the edge at
+       the ``clk`` pin, 4.2 ns earlier, which would leave a copy that meets
+       its budget 3.5 ns short in flat timing.
+     - moderate
+     - The top's port delays count from the mean register arrival as well
+       (sign-off's convention), and the specification now states that
+       reference in its budget table.
+     - flat timing against the budget set
+   * - K3
+     - The minimum input budgets of 0.1 ns subtracted no skew. A feed register
+       0.14 mm below its pins delivers 0.32 ns after its tap at ff, so a tap
+       0.4 ns early misses the budget by 0.18 ns.
+     - moderate
+     - Each minimum input delay is now the fast corner's clock to output less
+       its skew and OCV, -0.1 ns, so each copy holds its own margin.
+     - flat timing at ff against the budget set
+   * - K4
+     - The SRAM read window of 4.89 ns left out the skew between ``clk1`` and
+       the level-1 FIFO registers, and OCV on the clock paths that the two
+       taps do not share, 0.14 ns each way on a row-3 tap.
+     - minor
+     - The specification now times the read against the register arrival
+       with propagated clocks, and the lookup read slack is read from the
+       routed top with both terms in it.
+     - top routed timing at ss (lookup read paths)
