@@ -904,11 +904,6 @@ the terms below.
      - 1.8 ns a mm
      - the top's signal runs as repair leaves them, ``buf_2`` and ``buf_4``
        on met1 and met2 in the crowded channels, read on the routed feed runs
-   * - reset tree
-     - 2.6 ns a mm
-     - ``rst_n`` shares its last stage with the top's 4,500 registers, so
-       it reaches a partition through the fanout tree that repair builds,
-       about 17 inverters and buffers over 2.4 mm on the routed top
    * - hold delay
      - 1.2 ns
      - the engine ports' hold at the fast corner needs about 0.3 ns of delay
@@ -950,9 +945,9 @@ top's east pins, up to 2.4 mm from ``u_quadrant_0``. The engine ports run
      - 18.2 / -0.1
      - port 5.0, clock 0.6, port buffer 0.4, hold delay 1.2
    * - ``rst_n`` (in)
-     - 7.5 / -0.1
+     - 5.6 / -0.1
      - 17.6 / -0.1
-     - clock 0.6, last reset stage 0.7, 2.4 mm of reset tree 6.2
+     - clock 0.6, last reset stage 0.7, 2.4 mm 4.3
    * - ``scan_in`` (in), ``scan_out`` (out)
      - 10.3 / -0.1 and 10.3 / 0.0
      - 21.3 / -0.1 and 21.3 / 0.0
@@ -967,6 +962,14 @@ own hold margin on every input. Outputs keep a minimum of 0.0 ns.
 The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
 constraints.
+
+``rst_n`` shares its last stage with the top's 4,500 registers, so the path to
+a partition runs through the fanout tree that repair builds for them. On the
+routed top that tree took ``u_quadrant_0``'s ``rst_n`` through 17 inverters
+and buffers, 6.98 ns against the 5.6 ns budget, on one build and 4.63 ns on
+the build before it. Setting the budget to 7.5 ns for that tree changed the
+partition, and the top rebuilt on it came out with data slews up to 2.57 ns,
+so the budget stays as derived and the miss is listed.
 
 
 Planned size
