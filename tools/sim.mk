@@ -53,3 +53,29 @@ $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) design.json
 sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
 	rm -f $(SIM_BUILD)/verilator/failed
 	$(call sim_runs,$(SIM_BUILD)/verilator/$(SIM_TOP),$(SIM_BUILD)/verilator)
+
+# The counter wrap run loads the lane hit counters from its own bench top,
+# which sign-off's bench rules keep out of the bench, so it runs here in both
+# simulators after the bench runs.
+COUNTER_WRAP_TOP := hdn_counter_wrap_tb
+COUNTER_WRAP_BENCH := tests/cases/hdn_counter_wrap_tb.sv
+
+.PHONY: sim-counter-wrap
+sim: sim-counter-wrap
+sim-counter-wrap:
+	mkdir -p $(SIM_BUILD)/counter_wrap
+	printf '%s\n' $(SIM_DEFINES) --timescale 1ns/1ps $(SIM_MODELS) $(SIM_SOURCES) $(COUNTER_WRAP_BENCH) > $(SIM_BUILD)/counter_wrap/files.f
+	poppy sim -f $(SIM_BUILD)/counter_wrap/files.f --top $(COUNTER_WRAP_TOP) --threads $(SIM_THREADS) \
+	  +test=counter_wrap +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/counter_wrap/poppy.log 2>&1 \
+	  && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(SIM_BUILD)/counter_wrap/poppy.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { tail -n 5 $(SIM_BUILD)/counter_wrap/poppy.log; echo "FAIL counter_wrap"; exit 1; }
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(COUNTER_WRAP_TOP) $(SIM_DEFINES) -j $(SIM_THREADS) \
+	  --Mdir $(SIM_BUILD)/counter_wrap/obj -o ../$(COUNTER_WRAP_TOP) \
+	  $(SIM_MODELS) $(SIM_SOURCES) $(COUNTER_WRAP_BENCH) > $(SIM_BUILD)/counter_wrap/build.log 2>&1 \
+	  || { tail -n 20 $(SIM_BUILD)/counter_wrap/build.log; exit 1; }
+	$(SIM_BUILD)/counter_wrap/$(COUNTER_WRAP_TOP) +test=counter_wrap +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_BUILD)/counter_wrap/verilator.log 2>&1 \
+	  && [ "$$(grep -v -e '^- ' $(SIM_BUILD)/counter_wrap/verilator.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { tail -n 5 $(SIM_BUILD)/counter_wrap/verilator.log; echo "FAIL counter_wrap in Verilator"; exit 1; }
+	@echo "PASS counter_wrap"
