@@ -1,5 +1,6 @@
 # CI
-# The landing checks: sign-off's functional groups at both levels, the
+# The landing checks: sign-off's functional groups at both levels, coverage
+# included since RTL freeze, the
 # partition's flow through global placement with its own checks, the
 # equivalence proof of that netlist, and early sign-off of both levels. The
 # top is judged early on a netlist whose partitions are black boxes, because
@@ -13,7 +14,7 @@ topci_MACRO_LEFS = build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 build/topci/synth/synth.v: $(topci_MACRO_LIBS) $(topci_MACRO_LEFS)
 
 CI_OUT := build/ci
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-checks
 ci: ci-function ci-flow quadrant-equivalence ci-checks ci-early

@@ -28,7 +28,7 @@ checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew ch
   check-xprop check-ir-stack top-scan
 
 # Each check must be seen to fail on a bad input.
-checks-fail: check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails \
+checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails \
   check-xprop-fails check-ir-stack-fails top-scan-fails
 
 # INPUTS
