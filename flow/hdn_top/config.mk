@@ -35,7 +35,7 @@ export POST_TAPCELL_TCL = flow/scripts/top_regions.tcl
 # SCAN
 # Flops are swapped for scan flops after the floorplan and stitched by location after global placement.
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_global_place.tcl
 
 # POWER GRID
 export PDN_TCL = flow/scripts/top_pdn.tcl
