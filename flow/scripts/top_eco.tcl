@@ -25,8 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {[get_property $pin slew_max] <= $bound} continue
-        # The loads are split in two along the longer side of their spread, and each half gets a buffer at its
-        # centre, because one buffer for all of them still drove the leaf inverters' input load over the limit.
+        # The loads are split in two along the longer side of their spread, and each half gets a buffer beside
+        # the driver, because one buffer for all of them still drove the leaf inverters' input load over the
+        # limit, and buffers at the halves' centres left the driver a long wire to them.
         set loads {}
         foreach load [[$iterm getNet] getITerms] {
             if {![$load isOutputSignal]} {
@@ -42,10 +43,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         set half [expr {max(1, [llength $loads] / 2)}]
         set touch [$inst isDoNotTouch]
         $inst setDoNotTouch 0
+        set box [$inst getBBox]
+        set y [expr {[$box yMin] / 1000.0}]
+        set x [expr {[$box xMax] / 1000.0}]
         foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
             if {![llength $group]} continue
-            set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+            set x [expr {$x + 3.0}]
             insert_buffer -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
                 -location [list $x $y] -buffer_name clock_eco_$buffered -net_name clock_eco_net_$buffered
             incr buffered
