@@ -66,7 +66,7 @@ First review
      - Synchronous assertion and release in both domains, plain-flop
        synchronizers, and one last pipeline stage for every core register.
      - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``,
-       scan shift simulation of the partition (passed; the top's chains are not yet simulated)
+       scan shift simulation of the partition and of the top's 21 chains through the flat netlist (passed)
    * - R6
      - An outline sized from the area before the scan swap ends at 68 to 71%
        placed utilization, and a square of that area is too narrow for 496

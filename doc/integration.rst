@@ -59,14 +59,103 @@ Floorplan at the chip
 
 * The notch (a quarter of the width, a third of the height) is free for the
   link receiver block. Every hit lane pin lies along the notch's two inner
-  edges: lanes 0 to 3 on its north edge and lanes 4 to 7 on its east edge.
-  Each pin stands just inside the die (0.28 um on met2, 0.4 um on met3), so
-  that the block's own wiring keeps its spacing to the notch, and the
-  receiver's wires reach the pin across that gap.
-* The 64 engine ports leave along the north edge in port order, west to
-  east, with the 31 signals of one port together. The engine array must be
-  placed in the same order. The order is the Morton order of the tiles given
-  in the interface specification.
+  edges, lanes 0 to 3 on its north edge and lanes 4 to 7 on its east edge,
+  and each pin shape touches the edge, so the receiver's router meets it at
+  the boundary. The block keeps its own wiring off the notch by each layer's
+  spacing to wide metal, so the receiver must keep its own spacing to the
+  notch edges.
+* The 64 engine ports leave along the north edge in port order, port 0 at
+  the west end and port 63 at the east end, with the 31 signals of one port
+  together. Port t serves the 4x4-cell tile at tile column c and tile row r
+  of the 32x32 parameter grid, where t = {c[2], r[2], c[1], r[1], c[0], r[0]}
+  in bits. The engine array must be placed in the same order. This is the
+  order published at RTL freeze.
+
+  .. list-table:: Port serving each tile (tile row 7 at the top)
+     :header-rows: 1
+     :stub-columns: 1
+
+     * - row \\ column
+       - 0
+       - 1
+       - 2
+       - 3
+       - 4
+       - 5
+       - 6
+       - 7
+     * - 7
+       - 21
+       - 23
+       - 29
+       - 31
+       - 53
+       - 55
+       - 61
+       - 63
+     * - 6
+       - 20
+       - 22
+       - 28
+       - 30
+       - 52
+       - 54
+       - 60
+       - 62
+     * - 5
+       - 17
+       - 19
+       - 25
+       - 27
+       - 49
+       - 51
+       - 57
+       - 59
+     * - 4
+       - 16
+       - 18
+       - 24
+       - 26
+       - 48
+       - 50
+       - 56
+       - 58
+     * - 3
+       - 5
+       - 7
+       - 13
+       - 15
+       - 37
+       - 39
+       - 45
+       - 47
+     * - 2
+       - 4
+       - 6
+       - 12
+       - 14
+       - 36
+       - 38
+       - 44
+       - 46
+     * - 1
+       - 1
+       - 3
+       - 9
+       - 11
+       - 33
+       - 35
+       - 41
+       - 43
+     * - 0
+       - 0
+       - 2
+       - 8
+       - 10
+       - 32
+       - 34
+       - 40
+       - 42
 * AXI4-Lite, both clocks, both resets and the scan pins enter on the east
   edge.
 * The block routes signals on met1 to met5. Its supply straps are met4 and
@@ -79,8 +168,36 @@ Clocks and resets
   rising edges aligned at the pins. The two clocks are timed together, so
   the chip's clock tree must keep that alignment within the skew that the
   block's constraints assume.
-* Both resets are synchronized inside the block. ``rst_n`` must be low for
-  at least 4 ``clk`` cycles and ``s_axi_aresetn`` for at least 2
+* Every port delay counts from the mean clock arrival at the block's
+  registers, so the engine array and the link receivers are clocked to that
+  arrival, not to the edge at the ``clk`` pin. The arrival below is the
+  range over every register of both levels and every SRAM clock pin, flat
+  and extracted, on the release layout.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - corner
+       - register and SRAM clock arrival (ns)
+       - about the mean (ns)
+     * - ss_100C_1v60
+       - 5.85 to 6.32
+       - 6.1
+     * - tt_025C_1v80
+       - 3.20 to 3.49
+       - 3.35
+     * - ff_n40C_1v95
+       - 2.13 to 2.33
+       - 2.2
+
+* Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
+  and 4.4 ns output delay on ``hit_ready``, engine ports 5.0 ns output delay
+  and 5.0 ns input delay on ``eng_ready``, AXI4-Lite 11.3 ns in and out
+  against 25 ns, other ports 5.0 ns in ``func`` and 16 ns of 40 ns in
+  ``shift``, each at most and with a minimum of 0.0 ns.
+* Both resets are synchronized inside the block, and they may be asserted
+  and released in any order, each alone or both together. ``rst_n`` must be
+  low for at least 4 ``clk`` cycles and ``s_axi_aresetn`` for at least 2
   ``s_axi_aclk`` cycles.
 * The AXI master must hold its valids low while ``s_axi_aresetn`` is low,
   as AXI4 requires.
@@ -94,7 +211,10 @@ Start-up and use
   lanes, and no traffic flows until every lane has sent a marker. A link
   receiver should send a lone marker on every lane after each core reset.
 * Senders keep their event tags in sequence, each marker one more than the
-  last, modulo 32.
+  last, modulo 32. One skipped or repeated tag is tolerated and the lanes
+  come back in step, but a lane that skips three or more tags while it is
+  already 12 or 13 events ahead of another lane can reach 17 ahead, and the
+  network then stops.
 * A core reset must not be repeated before every lane has sent a marker
   since the last one. The block cannot detect a breach of this rule, and
   the lanes may then stay stopped until a reset that follows the rule.
@@ -107,3 +227,49 @@ through partition copy ``u_quadrant_q``, ``scan_in[19:16]`` through the
 top's ``clk`` flops and ``scan_in[20]`` through its ``s_axi_aclk`` flops.
 Shift runs at 40 ns on both clocks with ``scan_en`` high. No chain mixes
 clocks, so both clocks must run during shift.
+
+
+Power
+=====
+
+``VPWR`` and ``VGND`` run on met4 straps up the block and met5 straps across
+it. The chip grid joins the met5 straps at their east and west ends, and the
+block's static drop was computed with its sources only there. The figures
+below are from the sign-off runs of the release layout. The 3% drop
+limit per rail is shared as 2.0% for the top and 1.0% for the partition,
+because their drops add. Every SRAM is counted at 8 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power on the sustained workload, whole block
+     - 127.1 mW at tt_025C_1v80
+     - sign-off power of the top, with each partition copy's own run
+   * - power of one partition copy
+     - 5.93 mW
+     - sign-off power of the partition
+   * - static drop of the top
+     - 0.34% on VPWR, 0.33% on VGND, against 2.0%
+     - sign-off IR of the top
+   * - stacked drop at each partition's supply pins
+     - at most 0.025%, against 3%
+     - the project's stacked drop check
+
+Left to the chip
+================
+
+* Metal fill. The flow's fill rules write layers that the kit's GDS layer
+  map lacks, so fill drawn by the flow would be lost from the GDS, and
+  density was not checked at either level. The chip fills the block with the
+  rest of the die.
+* The L-shaped outline in the LEF abstract stands on the OVERLAP layer, which
+  the sky130 technology LEF does not define, so tools that read it skip
+  those shapes. The chip must take the outline from the abstract's notch,
+  which carries no obstruction, or from the GDS.
+* The SRAM timing figures rest on the kit's typical-only view, derated to the
+  slow and fast corners by the standard cells' delay ratios. The lookup read
+  path, the one that binds, had 2.11 ns of slack at ss on the routed top.
+  These are estimates.

@@ -865,10 +865,13 @@ figures.
 
 Derated, read data arrives about 1.0 ns after the falling edge. With 0.375 ns
 of setup uncertainty, about 4.9 ns remain for the wire along the channel and
-the write into the level-1 FIFO. At the first placement of the top the lookup
-read paths had 2.8 ns of slack with this derate, so a ratio of 2.2, which some
-single cells reach, would still leave about 2.5 ns. Every figure on these
-paths rests on the typical-only model and is an estimate.
+the write into the level-1 FIFO, less the skew between ``clk1`` and the FIFO
+registers and the OCV on the clock paths that they do not share. On the
+routed top with propagated clocks, which counts both, the worst lookup read
+(``gen_lane[0]`` into its level-1 FIFO) has 2.11 ns of slack at ss, so a
+ratio of 2.2, which some single cells reach, would still leave about 1.8 ns.
+Every figure on these paths rests on the typical-only model and is an
+estimate.
 
 
 Partition budget set
@@ -963,13 +966,13 @@ The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
 constraints.
 
-``rst_n`` shares its last stage with the top's 4,500 registers, so the path to
-a partition runs through the fanout tree that repair builds for them. On the
-routed top that tree took ``u_quadrant_0``'s ``rst_n`` through 17 inverters
-and buffers, 6.98 ns against the 5.6 ns budget, on one build and 4.63 ns on
-the build before it. Setting the budget to 7.5 ns for that tree changed the
-partition, and the top rebuilt on it came out with data slews up to 2.57 ns,
-so the budget stays as derived and the miss is listed.
+``rst_n`` shares its last stage with the top's 4,500 registers. Left to
+repair, the partition pins hung at the far end of the fanout tree that it
+builds for the registers, 17 inverters and buffers and 6.98 ns to
+``u_quadrant_0``. The top therefore gives the four pins a run of their own
+from the stage, up the street and along the band with a ``buf_16`` every
+500 um, which repair does not touch. The pins then take ``rst_n`` at most
+4.32 ns after the partitions' mean clock arrival at ss in ``func``.
 
 
 Planned size
