@@ -23,3 +23,11 @@ quadrant_budgets_1,cbb7fc5,hdn_quadrant,signoff,1.272,0.000,0.148,0,0,180800,122
 top_budgets_1,9cc9e34,hdn_top,route,0.391,0.000,0.048,,0,,,top rebuilt on the re-derived partition views with clock slew rounds after the routed ECO; own slew check 13 pins up to 0.29 ns at ss (17 up to 0.53 ns without the rounds); sign-off failed electrical (antbuf32418/A 1.27 ns) and clocks (port skew 0.846 ns against 0.5); taken back in 67303d4
 quadrant_signoff_2,f42768f,hdn_quadrant,signoff,1.733,0.000,0.129,0,0,177876,,partition rebuilt on the restored budget set; sign-off PASS with the figures of quadrant_route_3; insertion delay 2.255 ns at ss
 top_signoff_2,67303d4,hdn_top,signoff,1.030,0.000,0.036,0,0,372556,33027,top rebuilt on the restored partition views and ECO script; sign-off PASS (30 checks) with the figures of top_signoff_1
+top_clock_1,06b8a06,hdn_top,route,0.665,0.000,0.049,0,0,,,new clock trunk (400 um repeaters; area taps; SRAM pin taps; gate copies; balance after sizing and in the routed ECO); flat skew 0.574 ns at ss (tt 0.328; ff 0.236); 2 clock pins at 0.26 ns; views' extraction
+top_feed_guides_1,06b8a06,hdn_top,grt,,,,,,,,try with feed stages held in the band under their partitions (and the level-2 nodes below them): wire length 2.56 to 4.15 m and global route overflowed in the notch strip; taken back
+quadrant_budgets_2,de67e57,hdn_quadrant,route,0.166,0.000,0.128,0,0,,,partition rebuilt on the budget set derived from the floorplan and the clock plan; views' extraction
+top_budgets_2,4e7fc9a,hdn_top,route,0.683,0.000,0.085,0,0,,,top on the derived budget set: flat timing passes every group but rst_n at u_quadrant_0 (6.98 ns of 5.6 through the reset fanout tree); flat skew 0.528 ns at ss; every clock pin within 0.23 ns
+top_rstn_budget_1,4e7fc9a,hdn_top,route,0.301,0.000,0.032,0,0,,,try with the rst_n budget raised to 7.5 ns for the reset tree: the changed partition gave a top with data slews up to 2.57 ns and flat skew 0.737 ns; taken back
+top_reset_run_1,cd25cd5,hdn_top,route,0.497,0.000,0.085,0,0,,,own reset run to the partitions' rst_n: flat timing passes every group of the budget set in func and shift at ss and ff; flat skew 0.471 ns at ss (tt 0.295; ff 0.201); clock slew at most 0.220 ns at ss
+quadrant_signoff_3,de67e57,hdn_quadrant,signoff,0.156,0.000,0.138,0,0,181090,10171,SIGNOFF PASS (28 checks) on the derived budget set; record written by --record
+top_signoff_3,cd25cd5,hdn_top,signoff,0.634,0.000,0.038,0,0,295055,12740,27 checks pass; routing fails on spacing to the notch outline at the lane pins (tool item); lvs and levels failed because the partition's GDS was rewritten after its own run; power 127 mW; record written by --record
