@@ -27,7 +27,7 @@ name = "hdn_quadrant"
 lef = "build/top/views/hdn_quadrant.lef"
 gds = "build/quadrant/views/hdn_quadrant.gds"
 lib = { slow = "build/quadrant/views/hdn_quadrant_slow.lib", typical = "build/quadrant/views/hdn_quadrant_typical.lib", fast = "build/quadrant/views/hdn_quadrant_fast.lib" }
-report = "build/quadrant/so_full/report.json"
+report = "build/signoff/hdn_quadrant/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
