@@ -140,7 +140,8 @@ $reader eval {
         -min { set sides min }
         -max { set sides max }
         default {
-          if {[string index $word 0] ne "-"} {
+          # A negative delay is a value, not an option
+          if {[string index $word 0] ne "-" || [string is double -strict $word]} {
             lappend positional $word
           }
         }
