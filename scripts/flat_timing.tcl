@@ -173,6 +173,13 @@ if {![llength $budgets] || ![dict exists $uncertainty setup] || ![dict exists $u
   verdict budgets 1 "no port delays or clock uncertainty read from $::env(BUDGET_SDC)"
   finish
 }
+foreach entry $budgets {
+  lassign $entry direction side value patterns
+  if {![string is double -strict $value] || ![llength $patterns]} {
+    verdict budgets 1 "a $direction $side delay of $::env(BUDGET_SDC) was not read as a value and ports: $entry"
+    finish
+  }
+}
 
 # The later of the two arrivals or required times, or the earlier, leaving
 # out an edge that no path times.
