@@ -23,7 +23,7 @@ hdn_top,exceptions,5
 hdn_top,hold_slack_ns,0.038012
 hdn_top,max_delays_ns,42.3
 hdn_top,period_ns,12.5
-hdn_top,power_mw,127.075
+hdn_top,power_mw,150.808
 hdn_top,setup_slack_ns,0.63387
 hdn_top,synth_cells,12740
 hdn_top,timed_endpoints,24222
