@@ -246,7 +246,7 @@ because their drops add. Every SRAM is counted at 8 mW.
      - value
      - source
    * - power on the sustained workload, whole block
-     - 127.1 mW at tt_025C_1v80
+     - 150.8 mW at tt_025C_1v80
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW
