@@ -966,6 +966,53 @@ The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
 constraints.
 
+The release run (``runs/release_1.rst``) measured every copy against the set
+in flat timing, on sign-off's extracted parasitics of both levels. Maximums
+are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
+
+.. list-table:: Flat figures of each copy in the release run
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - ports
+     - budget
+     - used by ``u_quadrant_0`` to ``_3``
+     - minimum: budget, used at ff, used at ss
+   * - lane inputs
+     - 4.3
+     - 3.21, 2.63, 1.92, 2.32
+     - -0.1; 0.16, 0.06, 0.03, 0.03; 0.54, 0.23, 0.20, 0.25
+   * - ``lane_ready``
+     - 4.5
+     - 3.63, 3.24, 2.83, 2.82
+     - output, met
+   * - engine outputs
+     - 7.2
+     - 6.74, 6.39, 6.77, 7.07
+     - output, met
+   * - ``eng_ready``
+     - 7.2
+     - 5.71, 5.66, 5.66, 5.61
+     - -0.1; -0.04, -0.05, -0.04, -0.07; **-0.06, -0.12, -0.11, -0.17**
+   * - ``rst_n``
+     - 5.6
+     - 3.58, 3.40, 4.01, 4.42
+     - -0.1; 0.92, 0.86, 1.08, 1.22; 2.63, 2.40, 2.96, 3.37
+   * - ``scan_in``
+     - 10.3
+     - 8.02, 7.34, 6.71, 6.58
+     - -0.1; 0.41, 0.35, 0.12, 0.06; 1.14, 0.99, 0.33, 0.19
+   * - ``scan_out``
+     - 10.3
+     - 6.93, 6.75, 6.66, 7.45
+     - output, met
+
+Every maximum is met by every copy, in ``shift`` too. The ``eng_ready``
+minimum is missed at ss by three copies, by up to 0.07 ns. That pin is driven
+from the top's port, whose minimum is 0.0 ns from the top's mean arrival, so
+at ss the OCV on the 6 ns insertion brings it before the partition's mean.
+Flat hold itself is met at ss (+0.43 ns) and ff (+0.075 ns).
+
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to
 repair, the partition pins hung at the far end of the fanout tree that it
 builds for the registers, 17 inverters and buffers and 6.98 ns to

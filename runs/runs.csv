@@ -31,3 +31,6 @@ top_rstn_budget_1,4e7fc9a,hdn_top,route,0.301,0.000,0.032,0,0,,,try with the rst
 top_reset_run_1,cd25cd5,hdn_top,route,0.497,0.000,0.085,0,0,,,own reset run to the partitions' rst_n: flat timing passes every group of the budget set in func and shift at ss and ff; flat skew 0.471 ns at ss (tt 0.295; ff 0.201); clock slew at most 0.220 ns at ss
 quadrant_signoff_3,de67e57,hdn_quadrant,signoff,0.156,0.000,0.138,0,0,181090,10171,SIGNOFF PASS (28 checks) on the derived budget set; record written by --record
 top_signoff_3,cd25cd5,hdn_top,signoff,0.634,0.000,0.038,0,0,295055,12740,27 checks pass; routing fails on spacing to the notch outline at the lane pins (tool item); lvs and levels failed because the partition's GDS was rewritten after its own run; power 127 mW; record written by --record
+release_try_1,c82d2ec,both,signoff,,,,,,,,clean make signoff: partition SIGNOFF PASS; top failed power, IR, DRC, LVS and levels because its configuration read the partition report from a hand-run folder; fixed in 782be5a
+release_try_2,782be5a,both,signoff,0.634,0.000,0.038,0,0,295055,12740,clean make signoff: partition PASS; top failed record (power recorded at 127.1 mW from a run on a stale partition report; measured 150.8 mW) and routing (tool item); own checks pass but the flat check did not read negative minimum budgets
+release_1,dad09dc,both,signoff,0.634,0.000,0.038,0,0,295055,12740,release run from a clean checkout: hdn_quadrant SIGNOFF PASS (setup +0.156 ns; hold +0.138 ns); hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); own checks pass but the eng_ready minimum at ss (-0.169 of -0.1 ns); flat skew 0.529 ns at ss; power 150.8 mW

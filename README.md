@@ -12,79 +12,115 @@ and the engine ports.
 
 ![hdn_top layout](doc/img/hdn_top_layout.png)
 
-The notch in the south-west corner is left free for the link receiver block.
-The four partitions stand in one row along the north edge, under the engine
-pins, and the SRAMs stand in two columns on either side of the lookup street.
+The notch in the south-west corner is left free for the link receiver block,
+and the hit lane pins stand on its two inner edges. The four partitions stand
+in one row along the north edge, under the engine pins, and the SRAMs stand in
+two columns on either side of the lookup street.
+
+## Status
+
+Release 1.0 comes from the clean `make signoff` run at commit `dad09dc`
+(`runs/release_1.rst`). The block is **not signed off**:
+
+- `hdn_quadrant` gives SIGNOFF PASS.
+- `hdn_top` gives SIGNOFF OPEN. Every check passes except routing, which
+  fails only on a fault of the sign-off command: it reads the notched outline
+  as metal and holds the lane pins that touch the notch edges to wide-metal
+  spacing from it. The item stands in `signoff/pending` as a `tool:` row. The
+  router's own check of the same layout, with the notch obstruction drawn
+  back by each layer's spacing, finds no violation, and sign-off's DRC of the
+  GDS passes.
+- Of the project's own checks, all pass but one group of the flat timing
+  check: the `eng_ready` minimum of the partition budget set is missed at ss
+  by three copies (worst -0.169 ns against -0.1 ns).
 
 ## Targets and results
 
-Figures come from the last whole sign-off run of each level, on the RTL
-frozen at commit `55527df`, recorded in `runs/signoff.csv` at commit
-`fa3a40b`, and from the project's own checks on the same layouts
-(`runs/checks_2.rst`). SRAM figures rest on a
+Figures come from the release run at commit `dad09dc`: sign-off's
+whole run of each level (recorded in `runs/signoff.csv`) and the project's
+own checks on the same layouts (`make checks`). SRAM figures rest on a
 typical-only timing model with derates and are estimates.
 
 | target | limit | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 30 checks | `signoff run` whole, `runs/signoff.csv` |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 29 pass, routing open (tool) | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +1.733 ns | +1.030 ns | sign-off slack |
-| hold slack, ss and ff | 0 or more | +0.129 ns | +0.036 ns | sign-off slack |
-| flat timing across both levels | setup and hold met | setup +0.986 ns, hold +0.036 ns | | `make checks`, flat timing |
-| partition budget set in flat timing | every copy within it | **missed** (engine outputs 8.13 ns of 5.9) | | `make checks`, flat timing |
-| core clock skew across both levels | 0.8 ns (0.4 ns aimed) | **1.545 ns at ss** | | `make checks`, clock skew |
-| clock pin slew at ss | 0.23 ns (constraints) | 0.210 ns | **0.339 ns, 4 pins** | `make checks`, clock slew |
-| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.34%; stacked 0.13% | sign-off ir, stacked drop check |
-| partition utilization | 50% | 49.1% | | sign-off placement |
+| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.634 ns | sign-off slack |
+| hold slack, ss and ff | 0 or more | +0.138 ns | +0.038 ns | sign-off slack |
+| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.536 ns (ss), hold +0.075 ns (ff) | | `make checks`, flat timing |
+| partition budget set in flat timing | every copy within it | **eng_ready minimum missed at ss** by three copies (worst -0.169 of -0.1 ns); every other group met | | `make checks`, flat timing |
+| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.529 ns at ss, 0.363 ns at tt, 0.230 ns at ff | | `make checks`, clock skew |
+| clock slew at every clock pin, flat | 0.23 ns | at most 0.225 ns at ss, 0.144 ns at tt, 0.109 ns at ff | | `make checks`, clock slew |
+| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.35%; stacked at most 0.025% | sign-off ir, stacked drop check |
+| partition utilization | 50% | 50.0% | | sign-off placement |
+| outline | 388,461 / 6,624,000 um2 | 388,461 um2 | 6,624,000 um2 | sign-off goals |
 | channels between partitions | 30 um or less | | 29.72 um | floorplan |
-| cells after synthesis | 45,000 (1.5 x 30,000) | 10,308 | 12,651 | sign-off size |
-| DRC, LVS, antennas, routing | clean | clean | clean | sign-off decks and layout |
+| cells after synthesis | 45,000 (1.5 x 30,000) | 10,171 | 12,740 | sign-off size |
+| DRC, LVS, antennas | clean | clean | clean | sign-off decks and layout |
+| routing rules | clean | clean | **22 spacing items at the notch edges** (tool) | sign-off routing |
 | north-edge engine-port order | published order | | in order, 1,984 pins | `make checks`, pin order |
+| partition pins, four copies | identical, under the engine pins | | pass | `make checks`, partition pins |
+| scan chains shifted | every chain | 4 chains | 21 chains, 23,689 flops | `make checks`, scan runs |
 | control outputs known after reset | never unknown | pass | pass | `make checks`, four-state run |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100% | 100% | sign-off coverage |
-| power, workload | | 5.84 mW | 149 mW, partitions included | sign-off power |
+| power, sustained workload | | 5.93 mW | 150.8 mW, partitions included | sign-off power |
 
 ## Open items
 
-Both levels give SIGNOFF PASS, but the block is **not signed off**: four of
-the project's own checks still fail, and `make signoff` has not yet been run
-whole from a clean checkout. Each miss stands in `signoff/pending` with its
-figure.
-
-- Flat core clock skew is 1.545 ns at ss against 0.8 ns. The registers of both
-  levels span 0.757 ns; the excess comes from the port-0 clocks of three
-  SRAMs, which hang on leaves up to 673 um away.
-- Four clock pins of the top's trunk reach 0.339 ns at ss against the
-  constraints' 0.23 ns limit. A sizing round after routing reduced but did not
-  clear them and was taken back.
-- The partition budget set is missed in flat timing, on every port group at
-  the slow corner, although setup and hold themselves are met flat. A set
-  re-derived from the flat figures signed off in the partition but broke the
-  top's port skew, and was taken back.
-- Senders that skip or repeat a tag are tested by `+test=skip_tag` and
-  `+test=repeat_tag` (both also inside `+test=unequal`), and the hit counters
-  across their 32-bit wrap by `+test=counter_wrap`, which needs the bench top
-  `tests/cases/hdn_counter_wrap_tb.sv` to load the counters and so runs outside
-  sign-off. Not tested: the top's scan chains in simulation (the partition's
-  four chains are flushed).
-- The lane pins stand 0.28 to 0.4 um inside the notch edges, and the sky130
-  technology LEF has no OVERLAP layer, so tools that read it skip the
-  abstract's outline shapes.
+- Sign-off's routing check fails on spacing to the notch outline at the lane
+  pins (a `tool:` row, see above). The pins are kept on the notch edges,
+  because the receiver block's router meets them there.
+- The `eng_ready` minimum of the budget set is missed at ss by
+  `u_quadrant_1` to `_3` (worst -0.169 ns against -0.1 ns). It is met at ff, and flat hold
+  itself is met at both corners. A budget derived for the port's own minimum
+  (-0.4 ns) changed the partition, and the top rebuilt on it came out with
+  slews up to 2.97 ns, so it was taken back.
+- The top's routed result moves far with small changes of its inputs: a
+  partition with a different hold budget on one port gave a top with data
+  slews up to 2.97 ns and a flat setup miss. Each release must therefore be
+  judged on its own run.
+- Flat skew is 0.53 ns at ss, inside the 0.8 ns limit but over the 0.4 ns
+  aim. The partition's root is still padded to a fixed 2.25 ns target.
+- One feed stage of each partition sits in the street beside its level-2
+  node, up to 1.6 mm from the partition's pins, and the budget set is
+  derived for that. Guides that kept it in the band overflowed global
+  routing in the notch strip.
+- `+test=random +seed=2` fails in the bench ("network did not drain"): after a
+  reset inside the run only one lane sent a marker, a stimulus case that the
+  bench does not handle. Sign-off runs seed 7, which passes.
+- The counter wrap run (`make sim-counter-wrap`) loads the counters from a
+  bench top of its own, so it runs outside sign-off's bench.
 - Metal fill is left out of both levels, because the flow's fill layers are
   missing from the kit's GDS layer map, so density is not checked.
+- The sky130 technology LEF has no OVERLAP layer, so tools that read it skip
+  the abstract's outline shapes.
 - RTL freeze was declared at commit `55527df`.
+
+## Release 1.0
+
+Release 1.0 holds the RTL at its freeze, both levels' layouts as `make`
+rebuilds them from the committed scripts, and the views that chip
+integration takes. `make handoff` collects them in `build/handoff/hdn_top`
+and `build/handoff/hdn_quadrant` with a checksum list: GDS, LEF abstract,
+Liberty and SPEF at ss, tt and ff, the final netlist with scan and without
+physical-only cells, and the constraints of `func`, `shift` and the timing
+views. The release run is `runs/release_1.rst`, at commit `dad09dc`.
+The integration notes give the clock arrival that the engine array balances
+to, the port budgets, resets, power and what is left to the chip.
 
 ## Build and test
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench and mutant groups at both levels, the partition's flow through global placement with its own checks, the equivalence proof of that netlist, and early sign-off of both levels |
-| `make` | every result of the partition and its views, from the committed files |
+| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, mutant and coverage groups at both levels, the partition's flow through global placement with its own checks, the equivalence proof of that netlist, and early sign-off of both levels |
+| `make` | every result of both levels, their views, checks, pictures and the hand-off views, from the committed files |
 | `make signoff` | both levels rebuilt to GDS, partition first, the sign-off command on each, then the project's own checks across the hierarchy |
-| `make top-handoff` | the top's hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make sim`, `make sim-verilator` | the twelve testbench runs in the project's simulator and in Verilator |
+| `make handoff` | the hand-off views of both levels |
+| `make checks`, `make checks-fail` | the project's own checks on the signed-off layouts, and the same checks on bad inputs, where each must fail |
+| `make flat-reports` | the flat timing reports by mode, corner and port group |
+| `make sim`, `make sim-verilator` | the testbench runs in the project's simulator and in Verilator; `make sim` also runs the counter wrap case |
 | `make model` | the Murphi models of the marker protocol (needs the Debian package rumur; not run in CI) |
 
 `build/` holds every result and is never committed; a link to a cache folder
@@ -100,7 +136,7 @@ their versions and the step each one runs are listed in
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): the design, its floorplan, clocking, budgets, protocol models and RTL freeze.
-- [doc/interface.rst](doc/interface.rst): ports, handshakes, register map, resets and the engine-port order.
+- [doc/interface.rst](doc/interface.rst): ports, handshakes, register map, resets, the engine-port order and the partition's pins.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them.
 - [runs/](runs/): the table of runs (`runs.csv`), a record of each run that decided something, and the sign-off figures (`signoff.csv`).
