@@ -203,7 +203,7 @@ Every finding was taken into the specification.
      - minor
      - The limit compares the tags of the last accepted markers, which
        recover with the node drop rule.
-     - ``+test=skipped_tag`` (planned)
+     - ``+test=skip_tag`` and ``+test=repeat_tag`` (passed)
    * - A4
      - At the minimum AXI reset length the synchronizer kept ``s_axi_bvalid``
        and ``s_axi_rvalid`` high for the whole assertion of
@@ -257,7 +257,8 @@ specification worked cases through the new clocking section.
        ``clkbuf_4``, so they track the trunk within a few percent. Skew is
        measured at all three corners with the SRAM pins counted, and the
        crossings' hold is timed at ff by sign-off.
-     - flat clock skew at ss, tt and ff; sign-off slack at ff
+     - flat clock skew at ss, tt and ff (passed: 0.529, 0.363 and
+       0.230 ns in the release run); sign-off slack at ff (passed)
    * - K2
      - The partition budgets count from the register arrival, while the
        reviewer read the top's 5.0 ns port budgets as counted from the edge at
@@ -267,7 +268,8 @@ specification worked cases through the new clocking section.
      - The top's port delays count from the mean register arrival as well
        (sign-off's convention), and the specification now states that
        reference in its budget table.
-     - flat timing against the budget set
+     - flat timing against the budget set (every maximum met by every copy
+       in the release run)
    * - K3
      - The minimum input budgets of 0.1 ns subtracted no skew. A feed register
        0.14 mm below its pins delivers 0.32 ns after its tap at ff, so a tap
@@ -275,7 +277,8 @@ specification worked cases through the new clocking section.
      - moderate
      - Each minimum input delay is now the fast corner's clock to output less
        its skew and OCV, -0.1 ns, so each copy holds its own margin.
-     - flat timing at ff against the budget set
+     - flat timing against the budget set (met at ff; the ``eng_ready``
+       minimum is missed at ss by up to 0.07 ns, listed)
    * - K4
      - The SRAM read window of 4.89 ns left out the skew between ``clk1`` and
        the level-1 FIFO registers, and OCV on the clock paths that the two
@@ -284,4 +287,5 @@ specification worked cases through the new clocking section.
      - The specification now times the read against the register arrival
        with propagated clocks, and the lookup read slack is read from the
        routed top with both terms in it.
-     - top routed timing at ss (lookup read paths)
+     - top routed timing at ss (passed: 2.11 ns of slack on the lookup
+       read, an estimate)
