@@ -43,7 +43,7 @@ typical-only timing model with derates and are estimates.
 
 | target | limit | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 29 pass, routing open (tool) | `signoff run` whole |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 30 checks pass, routing open (tool) | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
 | setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.634 ns | sign-off slack |
