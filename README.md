@@ -76,7 +76,9 @@ typical-only timing model with derates and are estimates.
   `u_quadrant_1` to `_3` (worst -0.169 ns against -0.1 ns). It is met at ff, and flat hold
   itself is met at both corners. A budget derived for the port's own minimum
   (-0.4 ns) changed the partition, and the top rebuilt on it came out with
-  slews up to 2.97 ns, so it was taken back.
+  slews up to 2.97 ns, so it was taken back. Delay cells at the top's 64
+  `eng_ready` pins met the whole set on a trial build after the release, but
+  left five clock pins at 0.24 ns (`runs/eng_ready_1.rst`).
 - The top's routed result moves far with small changes of its inputs: a
   partition with a different hold budget on one port gave a top with data
   slews up to 2.97 ns and a flat setup miss. Each release must therefore be
