@@ -262,6 +262,32 @@ set ::clock_heads {}
 
 set clock_pin_y [microns [[[$block findBTerm clk] getBBox] yMin]]
 set root [trunk_buffer clock_root sky130_fd_sc_hd__clkbuf_16 [expr {$core_right - 8.0}] $clock_pin_y $clock_net]
+
+# The root is fixed on the row beside the clk pin, and the cells there make way for it. Left to legalization
+# it moved 135 um into the AXI strip, and the pin's driver then took that wire to 0.24 ns of slew at ss.
+set root_inst [$block findInst clock_root]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= round($clock_pin_y * $dbu) && [$box yMax] > round($clock_pin_y * $dbu)} {
+        set site [[$row getSite] getWidth]
+        set width [[$root_inst getMaster] getWidth]
+        # The row's fixed cells (taps), which the root must fit between with a site of room on each side
+        set fixed {}
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$inst getPlacementStatus] in {FIXED LOCKED FIRM} && [$other yMin] == [$box yMin] && [$other xMin] > [$box xMax] - 200 * $dbu} {
+                lappend fixed [list [$other xMin] [$other xMax]]
+            }
+        }
+        set root_x [expr {[$box xMin] + ([$box xMax] - $width - 2 * $site - [$box xMin]) / $site * $site}]
+        while {[llength [lmap span $fixed { if {[lindex $span 0] < $root_x + $width + $site && [lindex $span 1] > $root_x - $site} { set span } else continue }]]} {
+            set root_x [expr {$root_x - $site}]
+        }
+        $root_inst setOrient [$row getOrient]
+        $root_inst setLocation $root_x [$box yMin]
+        $root_inst setPlacementStatus FIRM
+    }
+}
 foreach iterm [concat $partition_pins $sram_pins {*}[dict values $registers] {*}[dict values $gates]] {
     $iterm disconnect
 }

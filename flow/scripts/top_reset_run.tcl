@@ -48,8 +48,9 @@ foreach inst [$block getInsts] {
         lappend pins [list [reset_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [reset_microns [$box yMin]] $iterm]
     }
 }
-# Timing-driven placement may already have put buffers on the net, so the run starts where the net leaves
-# the last stage or the last inverter before the pins, whichever is nearer them.
+# Timing-driven placement may already have built part of the fanout tree, so the run starts at the last
+# stage's own output, past every buffer and inverter of that tree. The pins carry the stage's output, so the
+# tree's inverters come in pairs and the run needs none.
 set reset_net [[lindex $pins 0 2] getNet]
 for {set depth 0} {$depth < 40} {incr depth} {
     set stage ""
@@ -59,7 +60,8 @@ for {set depth 0} {$depth < 40} {incr depth} {
         }
     }
     if {$stage eq ""} { error "the partitions' rst_n has no driver" }
-    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$stage getMaster] getName]]} break
+    set stage_master [[$stage getMaster] getName]
+    if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $stage_master]} break
     set reset_net [[$stage findITerm A] getNet]
 }
 set box [$stage getBBox]
@@ -91,7 +93,11 @@ foreach side {west east} {
 }
 foreach inst $::reset_run_cells {
     set_dont_touch $inst
-    set_dont_touch [[$inst findITerm X] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set_dont_touch [$iterm getNet]
+        }
+    }
 }
 global_connect
 utl::info FLW 961 "reset run: [llength $::reset_run_cells] buffers from [$stage getName] to [llength $pins] partition pins"
