@@ -257,8 +257,8 @@ specification worked cases through the new clocking section.
        ``clkbuf_4``, so they track the trunk within a few percent. Skew is
        measured at all three corners with the SRAM pins counted, and the
        crossings' hold is timed at ff by sign-off.
-     - flat clock skew at ss, tt and ff (passed: 0.529, 0.363 and
-       0.230 ns in the release run); sign-off slack at ff (passed)
+     - flat clock skew at ss, tt and ff (passed: 0.520, 0.350 and
+       0.260 ns in the release run); sign-off slack at ff (passed)
    * - K2
      - The partition budgets count from the register arrival, while the
        reviewer read the top's 5.0 ns port budgets as counted from the edge at
@@ -277,8 +277,8 @@ specification worked cases through the new clocking section.
      - moderate
      - Each minimum input delay is now the fast corner's clock to output less
        its skew and OCV, -0.1 ns, so each copy holds its own margin.
-     - flat timing against the budget set (met at ff; the ``eng_ready``
-       minimum is missed at ss by up to 0.07 ns, listed)
+     - flat timing against the budget set (passed at ss and ff in the
+       release run, with a delay cell at each ``eng_ready`` pin of the top)
    * - K4
      - The SRAM read window of 4.89 ns left out the skew between ``clk1`` and
        the level-1 FIFO registers, and OCV on the clock paths that the two

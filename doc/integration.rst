@@ -181,13 +181,13 @@ Clocks and resets
        - register and SRAM clock arrival (ns)
        - about the mean (ns)
      * - ss_100C_1v60
-       - 5.85 to 6.32
-       - 6.1
+       - 5.71 to 6.23
+       - 5.95
      * - tt_025C_1v80
-       - 3.20 to 3.49
-       - 3.35
+       - 3.14 to 3.49
+       - 3.3
      * - ff_n40C_1v95
-       - 2.13 to 2.33
+       - 2.09 to 2.35
        - 2.2
 
 * Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
@@ -246,16 +246,16 @@ because their drops add. Every SRAM is counted at 8 mW.
      - value
      - source
    * - power on the sustained workload, whole block
-     - 150.8 mW at tt_025C_1v80
+     - 151.5 mW at tt_025C_1v80
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW
      - sign-off power of the partition
    * - static drop of the top
-     - 0.34% on VPWR, 0.33% on VGND, against 2.0%
+     - 0.35% on VPWR, 0.33% on VGND, against 2.0%
      - sign-off IR of the top
    * - stacked drop at each partition's supply pins
-     - at most 0.025%, against 3%
+     - at most 0.134%, against 3%
      - the project's stacked drop check
 
 Left to the chip

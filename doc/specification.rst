@@ -980,38 +980,40 @@ are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
      - minimum: budget, used at ff, used at ss
    * - lane inputs
      - 4.3
-     - 3.21, 2.63, 1.92, 2.32
-     - -0.1; 0.16, 0.06, 0.03, 0.03; 0.54, 0.23, 0.20, 0.25
+     - 3.45, 2.71, 1.83, 2.58
+     - -0.1; 0.15, 0.08, -0.03, 0.14; 0.52, 0.29, 0.06, 0.54
    * - ``lane_ready``
      - 4.5
-     - 3.63, 3.24, 2.83, 2.82
+     - 3.67, 3.34, 2.77, 2.64
      - output, met
    * - engine outputs
      - 7.2
-     - 6.74, 6.39, 6.77, 7.07
+     - 6.96, 6.66, 6.82, 6.71
      - output, met
    * - ``eng_ready``
      - 7.2
-     - 5.71, 5.66, 5.66, 5.61
-     - -0.1; -0.04, -0.05, -0.04, -0.07; **-0.06, -0.12, -0.11, -0.17**
+     - 5.92, 6.08, 5.88, 6.04
+     - -0.1; 0.04, 0.11, 0.03, 0.08; 0.16, 0.32, 0.12, 0.28
    * - ``rst_n``
      - 5.6
-     - 3.58, 3.40, 4.01, 4.42
-     - -0.1; 0.92, 0.86, 1.08, 1.22; 2.63, 2.40, 2.96, 3.37
+     - 3.82, 3.50, 2.65, 2.98
+     - -0.1; 1.05, 0.94, 0.64, 0.76; 2.86, 2.54, 1.76, 2.12
    * - ``scan_in``
      - 10.3
-     - 8.02, 7.34, 6.71, 6.58
-     - -0.1; 0.41, 0.35, 0.12, 0.06; 1.14, 0.99, 0.33, 0.19
+     - 7.99, 7.28, 7.25, 6.70
+     - -0.1; 0.30, 0.34, 0.11, 0.11; 0.82, 0.93, 0.30, 0.36
    * - ``scan_out``
      - 10.3
-     - 6.93, 6.75, 6.66, 7.45
+     - 7.17, 6.92, 6.53, 6.68
      - output, met
 
-Every maximum is met by every copy, in ``shift`` too. The ``eng_ready``
-minimum is missed at ss by three copies, by up to 0.07 ns. That pin is driven
-from the top's port, whose minimum is 0.0 ns from the top's mean arrival, so
-at ss the OCV on the 6 ns insertion brings it before the partition's mean.
-Flat hold itself is met at ss (+0.43 ns) and ff (+0.075 ns).
+Every maximum and minimum is met by every copy, in ``shift`` too. The
+``eng_ready`` pin is driven from the top's port, whose minimum is 0.0 ns from
+the top's mean arrival, so at ss the OCV on the 6 ns insertion brought it
+before the partition's mean, up to 0.07 ns past the budget. The top therefore
+puts a delay cell (``clkdlybuf4s15_1``, about 0.35 ns at ss) beside each
+partition's ``eng_ready`` pins, which costs nothing against the 1.1 ns left of
+the maximum. Flat hold itself is met at ss (+0.36 ns) and ff (+0.049 ns).
 
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to
 repair, the partition pins hung at the far end of the fanout tree that it

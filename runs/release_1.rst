@@ -1,10 +1,11 @@
 Release run 1.0
 ===============
 
-``make signoff`` from a clean checkout: a fresh clone of commit ``dad09dc``
+``make signoff`` from a clean checkout: a fresh clone of commit ``69708f8``
 with ``build/`` linked to an empty folder, on four threads. It rebuilt the
 partition and the top from synthesis to GDS, ran the sign-off command on
-each level, then the project's own checks. It took 27.5 minutes. The same
+each level, then the project's own checks, and exited 0. It took
+27 minutes. The same
 clone then ran ``make checks-fail``, ``make handoff``, ``make flat-reports``,
 ``make top-abstract-check`` and ``check-abstract-fails``.
 
@@ -15,9 +16,9 @@ Verdicts::
 
 The top's one open check is routing, on the pending list as a ``tool:`` row::
 
-    OPEN  routing      5 of 9 items passed, 378 s
-            fail rules/Metal_Spacing/met1: 2 ... hit_eoe[0] and obstruction: ...
-            fail rules/Metal_Spacing/met3: 17 ... hit_data[116] and obstruction: ...
+    OPEN  routing      5 of 7 items passed
+            fail rules/Metal_Spacing/met1: 2 ... and obstruction: ...
+            fail rules/Metal_Spacing/met3: 15 ... and obstruction: ...
 
 The check reads the notched outline as an obstruction on every layer and
 holds the lane pins that touch the notch edges, and wiring within a wide-metal
@@ -34,13 +35,13 @@ no violation on the same layout, and sign-off's DRC deck passes on the GDS.
      - ``hdn_top``
    * - setup slack, worst over modes and corners
      - +0.156 ns
-     - +0.634 ns
+     - +0.744 ns
    * - hold slack, worst over modes and corners
      - +0.138 ns
-     - +0.038 ns
+     - +0.037 ns
    * - port skew at ss
      - 0.105 ns of 0.3
-     - 0.385 ns of 0.5 (``clk``), 0.652 ns of 0.75 (``s_axi_aclk``)
+     - 0.271 ns of 0.5 (``clk``), 0.585 ns of 0.75 (``s_axi_aclk``)
    * - utilization
      - 50.0%
      -
@@ -49,10 +50,10 @@ no violation on the same layout, and sign-off's DRC deck passes on the GDS.
      - 12,740
    * - power, workload at tt
      - 5.93 mW
-     - 150.8 mW, partitions included
+     - 151.5 mW, partitions included
    * - static drop
      - 0.005%
-     - 0.349% VPWR, 0.331% VGND
+     - 0.350% VPWR, 0.333% VGND
    * - mutants, all and control
      - 29 of 30, 20 of 20
      - 27 of 30, 19 of 20
@@ -74,14 +75,12 @@ Own checks, ``make -k checks`` in the same run:
    * - top scan, 21 chains through the flat netlist
      - pass, 23,689 flops
    * - flat timing, func and shift, ss and ff
-     - setup and hold pass everywhere (func ss +0.536 / +0.428 ns, ff hold
-       +0.075 ns); **fail** on the ``eng_ready`` minimum at ss (three
-       copies, worst -0.169 ns against -0.1 ns); every other group of the
-       budget set is met by every copy
+     - pass: setup and hold everywhere (func ss +0.730 / +0.357 ns, ff hold
+       +0.049 ns), and every group of the budget set met by every copy
    * - flat clock skew, SRAM pins counted
-     - pass: 0.529 ns at ss, 0.363 ns at tt, 0.230 ns at ff
+     - pass: 0.520 ns at ss, 0.350 ns at tt, 0.260 ns at ff
    * - flat clock slew, every clock pin
-     - pass: at most 0.225 ns at ss, 0.144 ns at tt, 0.109 ns at ff
+     - pass: at most 0.214 ns at ss, 0.137 ns at tt, 0.104 ns at ff
    * - north-edge order
      - pass, 1,984 pins in the published order
    * - partition pins of the four copies
@@ -89,7 +88,7 @@ Own checks, ``make -k checks`` in the same run:
    * - four-state control outputs
      - pass on the RTL and on the flat netlist
    * - stacked static drop
-     - pass, at most 0.025% of 3%
+     - pass, at most 0.134% of 3%
 
 ``make checks-fail`` then saw every check fail on its bad input (a moved pin,
 a tap cell in a netlist, a cut chain at each level, a tight clock for flat
@@ -99,14 +98,16 @@ both levels without rebuilding anything, and the abstract check passed on the
 release abstract (248 lane pin shapes touch the notch edges) and failed on
 the unclipped one, as it must.
 
-A first clean run at commit ``c82d2ec`` failed at the top: its sign-off
+Three clean runs came before this one. At ``c82d2ec`` the top's sign-off
 configuration read the partition's report from a folder that only hand-run
-sign-off wrote, so power, IR, DRC, LVS and levels could not run. The path
-was changed to the one that ``make signoff`` writes. A second run at
-``782be5a`` passed every sign-off check but routing and record (power was
-recorded at 127.1 mW from a run that had read the stale partition report,
-and measured 150.8 mW), and its flat timing check did not read negative
-minimum budgets. Both were fixed before this run.
+sign-off wrote, so power, IR, DRC, LVS and levels could not run. At
+``782be5a`` every sign-off check passed but routing and record (power had
+been recorded at 127.1 mW from a run on a stale partition report, and
+measured 150.8 mW), and the flat check did not read negative minimum
+budgets. At ``dad09dc`` the corrected flat check found the ``eng_ready``
+minimum missed at ss by three copies (worst -0.169 ns against -0.1 ns),
+which the delay cells at the top's ``eng_ready`` pins and the fixed clock
+root then closed (``runs/eng_ready_1.rst``).
 
 Not run in this release run: ``make model`` (outside CI by design), the
 typical corner in flat timing, and metal fill, so density was not checked.

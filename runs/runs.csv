@@ -33,5 +33,6 @@ quadrant_signoff_3,de67e57,hdn_quadrant,signoff,0.156,0.000,0.138,0,0,181090,101
 top_signoff_3,cd25cd5,hdn_top,signoff,0.634,0.000,0.038,0,0,295055,12740,27 checks pass; routing fails on spacing to the notch outline at the lane pins (tool item); lvs and levels failed because the partition's GDS was rewritten after its own run; power 127 mW; record written by --record
 release_try_1,c82d2ec,both,signoff,,,,,,,,clean make signoff: partition SIGNOFF PASS; top failed power, IR, DRC, LVS and levels because its configuration read the partition report from a hand-run folder; fixed in 782be5a
 release_try_2,782be5a,both,signoff,0.634,0.000,0.038,0,0,295055,12740,clean make signoff: partition PASS; top failed record (power recorded at 127.1 mW from a run on a stale partition report; measured 150.8 mW) and routing (tool item); own checks pass but the flat check did not read negative minimum budgets
-release_1,dad09dc,both,signoff,0.634,0.000,0.038,0,0,295055,12740,release run from a clean checkout: hdn_quadrant SIGNOFF PASS (setup +0.156 ns; hold +0.138 ns); hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); own checks pass but the eng_ready minimum at ss (-0.169 of -0.1 ns); flat skew 0.529 ns at ss; power 150.8 mW
+release_try_3,dad09dc,both,signoff,0.634,0.000,0.038,0,0,295055,12740,release run from a clean checkout: hdn_quadrant SIGNOFF PASS (setup +0.156 ns; hold +0.138 ns); hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); own checks pass but the eng_ready minimum at ss (-0.169 of -0.1 ns); flat skew 0.529 ns at ss; power 150.8 mW
 eng_ready_try_1,dad09dc,hdn_top,route,0.475,0.000,0.385,0,0,,,after the release: delay cells at the 64 eng_ready pins and the reset run from the last stage itself; every budget group met in every copy; flat skew 0.462 ns at ss; 5 clock pins at 0.24 ns at ss (clk port with the root 135 um away); not taken into the release
+release_final,69708f8,both,signoff,0.744,0.000,0.037,0,0,297175,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); every own check passes with the whole budget set met; flat skew 0.520 ns at ss; power 151.5 mW

@@ -19,7 +19,7 @@ two columns on either side of the lookup street.
 
 ## Status
 
-Release 1.0 comes from the clean `make signoff` run at commit `dad09dc`
+Release 1.0 comes from the clean `make signoff` run at commit `69708f8`
 (`runs/release_1.rst`). The block is **not signed off**:
 
 - `hdn_quadrant` gives SIGNOFF PASS.
@@ -30,13 +30,13 @@ Release 1.0 comes from the clean `make signoff` run at commit `dad09dc`
   router's own check of the same layout, with the notch obstruction drawn
   back by each layer's spacing, finds no violation, and sign-off's DRC of the
   GDS passes.
-- Of the project's own checks, all pass but one group of the flat timing
-  check: the `eng_ready` minimum of the partition budget set is missed at ss
-  by three copies (worst -0.169 ns against -0.1 ns).
+- Every one of the project's own checks passes: flat timing with the whole
+  partition budget set in every copy, clock skew and slew, scan, pin order,
+  partition pins, four-state outputs and stacked drop.
 
 ## Targets and results
 
-Figures come from the release run at commit `dad09dc`: sign-off's
+Figures come from the release run at commit `69708f8`: sign-off's
 whole run of each level (recorded in `runs/signoff.csv`) and the project's
 own checks on the same layouts (`make checks`). SRAM figures rest on a
 typical-only timing model with derates and are estimates.
@@ -46,44 +46,41 @@ typical-only timing model with derates and are estimates.
 | sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 30 checks pass, routing open (tool) | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.634 ns | sign-off slack |
-| hold slack, ss and ff | 0 or more | +0.138 ns | +0.038 ns | sign-off slack |
-| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.536 ns (ss), hold +0.075 ns (ff) | | `make checks`, flat timing |
-| partition budget set in flat timing | every copy within it | **eng_ready minimum missed at ss** by three copies (worst -0.169 of -0.1 ns); every other group met | | `make checks`, flat timing |
-| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.529 ns at ss, 0.363 ns at tt, 0.230 ns at ff | | `make checks`, clock skew |
-| clock slew at every clock pin, flat | 0.23 ns | at most 0.225 ns at ss, 0.144 ns at tt, 0.109 ns at ff | | `make checks`, clock slew |
-| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.35%; stacked at most 0.025% | sign-off ir, stacked drop check |
+| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.744 ns | sign-off slack |
+| hold slack, ss and ff | 0 or more | +0.138 ns | +0.037 ns | sign-off slack |
+| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.730 ns (ss), hold +0.049 ns (ff) | | `make checks`, flat timing |
+| partition budget set in flat timing | every copy within it | every group met by every copy, func and shift, ss and ff | | `make checks`, flat timing |
+| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.520 ns at ss, 0.350 ns at tt, 0.260 ns at ff | | `make checks`, clock skew |
+| clock slew at every clock pin, flat | 0.23 ns | at most 0.214 ns at ss, 0.137 ns at tt, 0.104 ns at ff | | `make checks`, clock slew |
+| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.35%; stacked at most 0.134% | sign-off ir, stacked drop check |
 | partition utilization | 50% | 50.0% | | sign-off placement |
 | outline | 388,461 / 6,624,000 um2 | 388,461 um2 | 6,624,000 um2 | sign-off goals |
 | channels between partitions | 30 um or less | | 29.72 um | floorplan |
 | cells after synthesis | 45,000 (1.5 x 30,000) | 10,171 | 12,740 | sign-off size |
 | DRC, LVS, antennas | clean | clean | clean | sign-off decks and layout |
-| routing rules | clean | clean | **22 spacing items at the notch edges** (tool) | sign-off routing |
+| routing rules | clean | clean | **17 spacing items at the notch edges** (tool) | sign-off routing |
 | north-edge engine-port order | published order | | in order, 1,984 pins | `make checks`, pin order |
 | partition pins, four copies | identical, under the engine pins | | pass | `make checks`, partition pins |
 | scan chains shifted | every chain | 4 chains | 21 chains, 23,689 flops | `make checks`, scan runs |
 | control outputs known after reset | never unknown | pass | pass | `make checks`, four-state run |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100% | 100% | sign-off coverage |
-| power, sustained workload | | 5.93 mW | 150.8 mW, partitions included | sign-off power |
+| power, sustained workload | | 5.93 mW | 151.5 mW, partitions included | sign-off power |
 
 ## Open items
 
 - Sign-off's routing check fails on spacing to the notch outline at the lane
   pins (a `tool:` row, see above). The pins are kept on the notch edges,
   because the receiver block's router meets them there.
-- The `eng_ready` minimum of the budget set is missed at ss by
-  `u_quadrant_1` to `_3` (worst -0.169 ns against -0.1 ns). It is met at ff, and flat hold
-  itself is met at both corners. A budget derived for the port's own minimum
-  (-0.4 ns) changed the partition, and the top rebuilt on it came out with
-  slews up to 2.97 ns, so it was taken back. Delay cells at the top's 64
-  `eng_ready` pins met the whole set on a trial build after the release, but
-  left five clock pins at 0.24 ns (`runs/eng_ready_1.rst`).
+- The `eng_ready` minimum of the budget set is met with a delay cell at
+  each of the top's 64 `eng_ready` pins, after a budget derived for the
+  port's own minimum changed the partition and broke the top
+  (`runs/eng_ready_1.rst`).
 - The top's routed result moves far with small changes of its inputs: a
   partition with a different hold budget on one port gave a top with data
   slews up to 2.97 ns and a flat setup miss. Each release must therefore be
   judged on its own run.
-- Flat skew is 0.53 ns at ss, inside the 0.8 ns limit but over the 0.4 ns
+- Flat skew is 0.52 ns at ss, inside the 0.8 ns limit but over the 0.4 ns
   aim. The partition's root is still padded to a fixed 2.25 ns target.
 - One feed stage of each partition sits in the street beside its level-2
   node, up to 1.6 mm from the partition's pins, and the budget set is
@@ -108,7 +105,7 @@ integration takes. `make handoff` collects them in `build/handoff/hdn_top`
 and `build/handoff/hdn_quadrant` with a checksum list: GDS, LEF abstract,
 Liberty and SPEF at ss, tt and ff, the final netlist with scan and without
 physical-only cells, and the constraints of `func`, `shift` and the timing
-views. The release run is `runs/release_1.rst`, at commit `dad09dc`.
+views. The release run is `runs/release_1.rst`, at commit `69708f8`.
 The integration notes give the clock arrival that the engine array balances
 to, the port budgets, resets, power and what is left to the chip.
 
