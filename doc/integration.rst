@@ -61,9 +61,10 @@ Floorplan at the chip
   link receiver block. Every hit lane pin lies along the notch's two inner
   edges, lanes 0 to 3 on its north edge and lanes 4 to 7 on its east edge,
   and each pin shape touches the edge, so the receiver's router meets it at
-  the boundary. The block keeps its own wiring off the notch by each layer's
-  spacing to wide metal, so the receiver must keep its own spacing to the
-  notch edges.
+  the boundary. Apart from the pin shapes, the block's metal stays at least
+  each layer's spacing to wide metal from the notch edges (0.28 um on met1
+  and met2, 0.4 um on met3 and met4), so the receiver can bring its own metal
+  up to the edges between the pins.
 * The 64 engine ports leave along the north edge in port order, port 0 at
   the west end and port 63 at the east end, with the 31 signals of one port
   together. Port t serves the 4x4-cell tile at tile column c and tile row r

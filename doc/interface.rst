@@ -247,9 +247,9 @@ Before the chains are stitched in the layout flow, the RTL ties
    * - group
      - edge
    * - lanes 0 to 3
-     - the notch's north edge (y = 840, x below 600)
+     - the notch's north edge (y = 920, x below 600)
    * - lanes 4 to 7
-     - the notch's east edge (x = 600, y below 840)
+     - the notch's east edge (x = 600, y below 920)
    * - engine ports
      - north edge, in the order of the section on engine-port order
    * - AXI4-Lite, clocks, resets and scan

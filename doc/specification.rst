@@ -712,9 +712,15 @@ Placement guides, found by instance name, hold each lane stage and the
 alignment in its box. Each lane 4 to 7 stage takes only 50 of the strip's
 height, because the strip must also carry the alignment wires to lanes 4 and
 5 and the write bus to the bottom edge of the row-0 SRAM, which can be reached
-only from the strip or from the street. The lane pins stand 0.28 (met2) or
-0.4 (met3) inside the notch's edges, since the router counts the notch as an
-obstruction.
+only from the strip or from the street.
+
+Each lane pin shape touches its notch edge. All other metal, the pins' own
+wiring included, stays at least each layer's spacing to wide metal from the
+notch (0.28 on met1 and met2, 0.4 on met3 and met4), because the receiver
+block may bring wide metal up to the edge. The router reports a pin that
+touches the notch obstruction as a short, so the lane pins are cut back from
+the edge by that spacing for detailed routing, with the obstruction flush with
+the edges, and are given their full length once the routed ECO is done.
 
 The west arm (x below 680, y from 920 to the feed band) holds only the lane
 input stages of lanes 0 to 3 and the alignment. The rest of it has soft

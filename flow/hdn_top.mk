@@ -134,7 +134,8 @@ build/top/grt/timing.txt: $(TOP_RESULTS)/5_1_grt.odb $(wildcard constraints/hdn_
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_eco.tcl flow/scripts/top_clock_sizing.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scripts/top_eco.tcl flow/scripts/top_clock_sizing.tcl \
+  flow/scripts/top_notch.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISHING

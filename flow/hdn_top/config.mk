@@ -67,6 +67,8 @@ export MAX_ROUTING_LAYER = met5
 export MIN_CLK_ROUTING_LAYER = met2
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tie_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_antennas.tcl
+# The lane pins are cut back from the notch edges while the router works, and given back after the ECO.
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/top_notch.tcl
 # The last slew misses are mended by an ECO on the routed design, before filler cells.
 export POST_DETAIL_ROUTE_TCL = flow/scripts/top_eco.tcl
 

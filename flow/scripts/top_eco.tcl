@@ -207,3 +207,7 @@ if {[llength $macro_pins] || [llength $rerouted]} {
     utl::info FLW 953 "ECO: [llength $macro_pins] macro pins buffered and [llength $rerouted] nets routed afresh against antenna violations"
 }
 check_placement -verbose
+
+# LANE PINS
+# Routing is done, so the lane pins reach the notch edges again.
+notch_pins_restore
