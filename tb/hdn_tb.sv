@@ -763,6 +763,10 @@ module hdn_tb;
 
   task automatic drain(int limit = 3000);
     int waited = 0;
+    // The model restarts its lanes four edges after the pin falls, so the
+    // lanes that still owe an alignment marker are only known once a core
+    // reset in progress has ended.
+    wait_core_settled();
     even_up();
     for (int lane = 0; lane < LANES; lane++)
       if (board.phase[lane] == LANE_FIRST && lane_queue[lane].size() == 0) begin
@@ -867,6 +871,12 @@ module hdn_tb;
       @(edge_done);
     while (!core_judged || !axi_judged || core_history[4:0] != 5'b11111 ||
            axi_history[2:0] != 3'b111);
+  endtask
+
+  // Return once no core reset is requested, on the pin or in its four stages.
+  task automatic wait_core_settled();
+    while (core_low_left > 0 || !rst_n || core_history[4:0] != 5'b11111)
+      @(edge_done);
   endtask
 
   // Return after the sample of edge R+4, the first normal edge of the core.

@@ -86,9 +86,13 @@ typical-only timing model with derates and are estimates.
   node, up to 1.6 mm from the partition's pins, and the budget set is
   derived for that. Guides that kept it in the band overflowed global
   routing in the notch strip.
-- `+test=random +seed=2` fails in the bench ("network did not drain"): after a
-  reset inside the run only one lane sent a marker, a stimulus case that the
-  bench does not handle. Sign-off runs seed 7, which passes.
+- `+test=random` passes for seeds 1 to 20 in the simulator and in Verilator.
+  Seed 2 failed ("network did not drain") until the bench's drain was fixed.
+  Its last core reset came after seven lanes had sent all of their traffic,
+  and the drain chose the lanes that still owed an alignment marker four edges
+  before the reset reached the core, so it sent none. The drain now waits for
+  the reset to end first. After that reset the run only realigns the lanes and
+  sends no hits. Sign-off runs seed 7.
 - The counter wrap run (`make sim-counter-wrap`) loads the counters from a
   bench top of its own, so it runs outside sign-off's bench.
 - Metal fill is left out of both levels, because the flow's fill layers are
