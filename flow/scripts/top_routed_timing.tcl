@@ -18,3 +18,8 @@ set base [file rootname $::env(REPORT)]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > ${base}_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > ${base}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${base}_electrical.txt
+
+# LOOKUP READS
+# The SRAM read data leaves after the falling edge on a typical-only model, so these slacks are estimates.
+report_checks -path_delay max -through [get_pins gen_lane*.u_table.u_sram/dout1*] -group_path_count 8 -digits 3 \
+  > ${base}_lookup.txt
