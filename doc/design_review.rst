@@ -257,8 +257,8 @@ specification worked cases through the new clocking section.
        ``clkbuf_4``, so they track the trunk within a few percent. Skew is
        measured at all three corners with the SRAM pins counted, and the
        crossings' hold is timed at ff by sign-off.
-     - flat clock skew at ss, tt and ff (passed: 0.520, 0.350 and
-       0.260 ns in the release run); sign-off slack at ff (passed)
+     - flat clock skew at ss, tt and ff (passed: 0.519, 0.326 and
+       0.244 ns in the release run); sign-off slack at ff (passed)
    * - K2
      - The partition budgets count from the register arrival, while the
        reviewer read the top's 5.0 ns port budgets as counted from the edge at
@@ -287,5 +287,5 @@ specification worked cases through the new clocking section.
      - The specification now times the read against the register arrival
        with propagated clocks, and the lookup read slack is read from the
        routed top with both terms in it.
-     - top routed timing at ss (passed: 2.11 ns of slack on the lookup
-       read, an estimate)
+     - top routed timing at ss (passed: 2.13 ns of slack on the lookup
+       read in the release run, an estimate)

@@ -183,12 +183,12 @@ Clocks and resets
        - about the mean (ns)
      * - ss_100C_1v60
        - 5.71 to 6.23
-       - 5.95
+       - 5.9
      * - tt_025C_1v80
-       - 3.14 to 3.49
+       - 3.16 to 3.49
        - 3.3
      * - ff_n40C_1v95
-       - 2.09 to 2.35
+       - 2.10 to 2.35
        - 2.2
 
 * Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
@@ -247,7 +247,7 @@ because their drops add. Every SRAM is counted at 8 mW.
      - value
      - source
    * - power on the sustained workload, whole block
-     - 151.5 mW at tt_025C_1v80
+     - 151.4 mW at tt_025C_1v80
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW

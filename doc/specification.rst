@@ -874,7 +874,8 @@ of setup uncertainty, about 4.9 ns remain for the wire along the channel and
 the write into the level-1 FIFO, less the skew between ``clk1`` and the FIFO
 registers and the OCV on the clock paths that they do not share. On the
 routed top with propagated clocks, which counts both, the worst lookup read
-(``gen_lane[0]`` into its level-1 FIFO) has 2.11 ns of slack at ss, so a
+(``gen_lane[1]`` into its level-1 FIFO) has 2.13 ns of slack at ss in the
+release 1.1 layout (``make top-routed-timing``, lookup report), so a
 ratio of 2.2, which some single cells reach, would still leave about 1.8 ns.
 Every figure on these paths rests on the typical-only model and is an
 estimate.
@@ -972,7 +973,7 @@ The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
 constraints.
 
-The release run (``runs/release_1.rst``) measured every copy against the set
+The release run of release 1.1 measured every copy against the set
 in flat timing, on sign-off's extracted parasitics of both levels. Maximums
 are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
 
@@ -986,15 +987,15 @@ are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
      - minimum: budget, used at ff, used at ss
    * - lane inputs
      - 4.3
-     - 3.45, 2.71, 1.83, 2.58
-     - -0.1; 0.15, 0.08, -0.03, 0.14; 0.52, 0.29, 0.06, 0.54
+     - 3.62, 2.72, 1.85, 2.60
+     - -0.1; 0.15, 0.08, -0.03, 0.14; 0.54, 0.28, 0.06, 0.55
    * - ``lane_ready``
      - 4.5
-     - 3.67, 3.34, 2.77, 2.64
+     - 3.46, 3.31, 2.77, 2.65
      - output, met
    * - engine outputs
      - 7.2
-     - 6.96, 6.66, 6.82, 6.71
+     - 6.85, 6.66, 6.82, 6.70
      - output, met
    * - ``eng_ready``
      - 7.2
@@ -1002,15 +1003,15 @@ are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
      - -0.1; 0.04, 0.11, 0.03, 0.08; 0.16, 0.32, 0.12, 0.28
    * - ``rst_n``
      - 5.6
-     - 3.82, 3.50, 2.65, 2.98
-     - -0.1; 1.05, 0.94, 0.64, 0.76; 2.86, 2.54, 1.76, 2.12
+     - 3.87, 3.54, 2.68, 3.00
+     - -0.1; 1.07, 0.96, 0.65, 0.77; 2.89, 2.57, 1.79, 2.14
    * - ``scan_in``
      - 10.3
-     - 7.99, 7.28, 7.25, 6.70
-     - -0.1; 0.30, 0.34, 0.11, 0.11; 0.82, 0.93, 0.30, 0.36
+     - 7.96, 7.32, 7.26, 6.70
+     - -0.1; 0.30, 0.34, 0.11, 0.11; 0.81, 0.92, 0.30, 0.37
    * - ``scan_out``
      - 10.3
-     - 7.17, 6.92, 6.53, 6.68
+     - 7.20, 6.91, 6.51, 6.67
      - output, met
 
 Every maximum and minimum is met by every copy, in ``shift`` too. The
@@ -1019,7 +1020,7 @@ the top's mean arrival, so at ss the OCV on the 6 ns insertion brought it
 before the partition's mean, up to 0.07 ns past the budget. The top therefore
 puts a delay cell (``clkdlybuf4s15_1``, about 0.35 ns at ss) beside each
 partition's ``eng_ready`` pins, which costs nothing against the 1.1 ns left of
-the maximum. Flat hold itself is met at ss (+0.36 ns) and ff (+0.049 ns).
+the maximum. Flat hold itself is met at ss (+0.46 ns) and ff (+0.098 ns).
 
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to
 repair, the partition pins hung at the far end of the fanout tree that it
@@ -1027,7 +1028,7 @@ builds for the registers, 17 inverters and buffers and 6.98 ns to
 ``u_quadrant_0``. The top therefore gives the four pins a run of their own
 from the stage, up the street and along the band with a ``buf_16`` every
 500 um, which repair does not touch. The pins then take ``rst_n`` at most
-4.32 ns after the partitions' mean clock arrival at ss in ``func``.
+3.87 ns after the partitions' mean clock arrival at ss in ``func``.
 
 
 Planned size

@@ -36,3 +36,5 @@ release_try_2,782be5a,both,signoff,0.634,0.000,0.038,0,0,295055,12740,clean make
 release_try_3,dad09dc,both,signoff,0.634,0.000,0.038,0,0,295055,12740,release run from a clean checkout: hdn_quadrant SIGNOFF PASS (setup +0.156 ns; hold +0.138 ns); hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); own checks pass but the eng_ready minimum at ss (-0.169 of -0.1 ns); flat skew 0.529 ns at ss; power 150.8 mW
 eng_ready_try_1,dad09dc,hdn_top,route,0.475,0.000,0.385,0,0,,,after the release: delay cells at the 64 eng_ready pins and the reset run from the last stage itself; every budget group met in every copy; flat skew 0.462 ns at ss; 5 clock pins at 0.24 ns at ss (clk port with the root 135 um away); not taken into the release
 release_final,69708f8,both,signoff,0.744,0.000,0.037,0,0,297175,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); every own check passes with the whole budget set met; flat skew 0.520 ns at ss; power 151.5 mW
+notch_route_1,92d9205,hdn_top,route,0.729,0.000,0.098,0,0,296831,12740,routing check at the notch edges: notch obstruction flush and lane pins cut back by wide-metal spacing for detailed routing then given their full length; sign-off routing 17 spacing items before and 0 after; placement clock tree and global route unchanged
+release_1_1,bc0ecb4,both,signoff,0.729,0.000,0.098,0,0,296831,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF PASS (31 checks); every own check passes with the whole budget set met; flat skew 0.519 ns at ss; power 151.4 mW

@@ -12,6 +12,8 @@ and the engine ports.
 
 ![hdn_top layout](doc/img/hdn_top_layout.png)
 
+The picture is drawn from the GDS of the release run at commit `bc0ecb4`.
+
 The notch in the south-west corner is left free for the link receiver block,
 and the hit lane pins stand on its two inner edges. The four partitions stand
 in one row along the north edge, under the engine pins, and the SRAMs stand in
@@ -19,38 +21,30 @@ two columns on either side of the lookup street.
 
 ## Status
 
-Release 1.0 comes from the clean `make signoff` run at commit `69708f8`
-(`runs/release_1.rst`). The block is **not signed off**:
-
-- `hdn_quadrant` gives SIGNOFF PASS.
-- `hdn_top` gives SIGNOFF OPEN. Every check passes except routing, which
-  fails only on a fault of the sign-off command: it reads the notched outline
-  as metal and holds the lane pins that touch the notch edges to wide-metal
-  spacing from it. The item stands in `signoff/pending` as a `tool:` row. The
-  router's own check of the same layout, with the notch obstruction drawn
-  back by each layer's spacing, finds no violation, and sign-off's DRC of the
-  GDS passes.
-- Every one of the project's own checks passes: flat timing with the whole
-  partition budget set in every copy, clock skew and slew, scan, pin order,
-  partition pins, four-state outputs and stacked drop.
+Both levels are signed off. The clean `make signoff` run at commit
+`bc0ecb4` (`runs/release_2.rst`) gives SIGNOFF PASS for `hdn_quadrant` and
+for `hdn_top`, and every one of the project's own checks passes: flat timing
+with the whole partition budget set in every copy, clock skew and slew, scan,
+pin order, partition pins, four-state outputs and stacked drop. Release 1.1
+comes from that run.
 
 ## Targets and results
 
-Figures come from the release run at commit `69708f8`: sign-off's
+Figures come from the release run at commit `bc0ecb4`: sign-off's
 whole run of each level (recorded in `runs/signoff.csv`) and the project's
 own checks on the same layouts (`make checks`). SRAM figures rest on a
 typical-only timing model with derates and are estimates.
 
 | target | limit | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 30 checks pass, routing open (tool) | `signoff run` whole |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.744 ns | sign-off slack |
-| hold slack, ss and ff | 0 or more | +0.138 ns | +0.037 ns | sign-off slack |
-| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.730 ns (ss), hold +0.049 ns (ff) | | `make checks`, flat timing |
+| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.729 ns | sign-off slack |
+| hold slack, ss and ff | 0 or more | +0.138 ns | +0.098 ns | sign-off slack |
+| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.719 ns (ss), hold +0.098 ns (ff) | | `make checks`, flat timing |
 | partition budget set in flat timing | every copy within it | every group met by every copy, func and shift, ss and ff | | `make checks`, flat timing |
-| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.520 ns at ss, 0.350 ns at tt, 0.260 ns at ff | | `make checks`, clock skew |
+| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.519 ns at ss, 0.326 ns at tt, 0.244 ns at ff | | `make checks`, clock skew |
 | clock slew at every clock pin, flat | 0.23 ns | at most 0.214 ns at ss, 0.137 ns at tt, 0.104 ns at ff | | `make checks`, clock slew |
 | static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.35%; stacked at most 0.134% | sign-off ir, stacked drop check |
 | partition utilization | 50% | 50.0% | | sign-off placement |
@@ -58,20 +52,17 @@ typical-only timing model with derates and are estimates.
 | channels between partitions | 30 um or less | | 29.72 um | floorplan |
 | cells after synthesis | 45,000 (1.5 x 30,000) | 10,171 | 12,740 | sign-off size |
 | DRC, LVS, antennas | clean | clean | clean | sign-off decks and layout |
-| routing rules | clean | clean | **17 spacing items at the notch edges** (tool) | sign-off routing |
+| routing rules | clean | clean | clean | sign-off routing |
 | north-edge engine-port order | published order | | in order, 1,984 pins | `make checks`, pin order |
 | partition pins, four copies | identical, under the engine pins | | pass | `make checks`, partition pins |
 | scan chains shifted | every chain | 4 chains | 21 chains, 23,689 flops | `make checks`, scan runs |
 | control outputs known after reset | never unknown | pass | pass | `make checks`, four-state run |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100% | 100% | sign-off coverage |
-| power, sustained workload | | 5.93 mW | 151.5 mW, partitions included | sign-off power |
+| power, sustained workload | | 5.93 mW | 151.4 mW, partitions included | sign-off power |
 
-## Open items
+## Open items and known weaknesses
 
-- Sign-off's routing check fails on spacing to the notch outline at the lane
-  pins (a `tool:` row, see above). The pins are kept on the notch edges,
-  because the receiver block's router meets them there.
 - The `eng_ready` minimum of the budget set is met with a delay cell at
   each of the top's 64 `eng_ready` pins, after a budget derived for the
   port's own minimum changed the partition and broke the top
@@ -101,17 +92,20 @@ typical-only timing model with derates and are estimates.
   the abstract's outline shapes.
 - RTL freeze was declared at commit `55527df`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds the RTL at its freeze, both levels' layouts as `make`
+Release 1.1 holds the RTL at its freeze, both levels' layouts as `make`
 rebuilds them from the committed scripts, and the views that chip
 integration takes. `make handoff` collects them in `build/handoff/hdn_top`
 and `build/handoff/hdn_quadrant` with a checksum list: GDS, LEF abstract,
 Liberty and SPEF at ss, tt and ff, the final netlist with scan and without
 physical-only cells, and the constraints of `func`, `shift` and the timing
-views. The release run is `runs/release_1.rst`, at commit `69708f8`.
-The integration notes give the clock arrival that the engine array balances
-to, the port budgets, resets, power and what is left to the chip.
+views. The release run is `runs/release_2.rst`, at commit `bc0ecb4`.
+Release 1.0 (`runs/release_1.rst`, commit `69708f8`) differed only in the
+top's detailed routing at the notch edges, where sign-off's routing check
+found 17 wires too close to the notch. The integration notes give the clock
+arrival that the engine array balances to, the port budgets, resets, power
+and what is left to the chip.
 
 ## Build and test
 
