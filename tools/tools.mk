@@ -3,6 +3,11 @@ SYNTH_EXE   := gatesyn
 EQCHECK_EXE := eqcheck
 export OPENROAD_EXE := $(shell command -v laypnr)
 
+# The router's hold repair pads ends that meet the margin narrowly, against crosstalk and variation that
+# sign-off does not count; at the top that took about 2,800 cells. The layout scripts pass these options to
+# every hold repair that they run, so that only ends that miss the margin are repaired.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Layout scripts outside the flow run in the same program at the same thread count.
 PNR_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
