@@ -121,7 +121,7 @@ build/top/cts/timing.txt: $(TOP_RESULTS)/4_cts.odb $(wildcard constraints/hdn_to
 .PHONY: top-grt top-route
 top-grt: $(TOP_RESULTS)/5_1_grt.odb build/top/grt/timing.txt
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_antennas.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_global_route.tcl
 	$(TOP_FLOW) do-5_1_grt
 
 build/top/grt/timing.txt: $(TOP_RESULTS)/5_1_grt.odb $(wildcard constraints/hdn_top/*.sdc)

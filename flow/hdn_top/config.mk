@@ -17,7 +17,9 @@ export ADDITIONAL_LIBS = $(TOP_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SLOW_LIB) $(ADDITIONAL_LIBS) $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
 export FAST_LIB_FILES = $(FAST_LIB) $(ADDITIONAL_LIBS) $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib
-export HOLD_SLACK_MARGIN = 0.15
+# Repair before routing keeps 0.05 ns of hold in hand for the change from its estimated wires to the routed
+# ones; the routed ECO then repairs what still misses on extracted parasitics.
+export HOLD_SLACK_MARGIN = 0.05
 
 # FLOORPLAN
 # The die is 2,400 x 2,760 um less the notch below x = 600 and y = 920, and the core lies 10 um inside it.
@@ -45,9 +47,10 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = flow/scripts/tie_padding.tcl
-# Repairs keep half of every slew limit in hand, because the antenna diodes added after global routing load
-# the long nets again, and with less margin they broke the slew limit at the slow corner.
-export SLEW_MARGIN = 50
+# Repairs keep a fifth of every slew limit in hand. On the routed top the extracted slews of the nets over
+# 0.3 ns came out at 1.00 times the global-route estimate on the median, 1.18 at the 99th percentile and 1.33
+# at most. The few nets beyond the margin, some behind antenna diodes, are repaired by the routed ECO.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The trunk and its taps are placed by script, and the tree builder works below the taps. After the tree the
@@ -66,7 +69,9 @@ export MAX_ROUTING_LAYER = met5
 # SRAM corner for a 236 um connection.
 export MIN_CLK_ROUTING_LAYER = met2
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/tie_padding.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_antennas.tcl
+# Repairs after global routing run in the hook, with the hold options of the tools' make include.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_global_route.tcl
 # The lane pins are cut back from the notch edges while the router works, and given back after the ECO.
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/top_notch.tcl
 # The last slew misses are mended by an ECO on the routed design, before filler cells.

@@ -1,6 +1,6 @@
 # Balancing of the top's clock taps, used after the tree and again in the ECO on the routed design. The taps
 # are found by name: clock_tap_AREA and clock_tap_AREA_gates for the registers and clock gates of an area,
-# clock_tap_u_quadrant_N for a partition, clock_tap_sram_N_PIN for an SRAM clock pin, and axi_clock_tap.
+# clock_tap_u_quadrant_N for a partition, and axi_clock_tap.
 
 # ARRIVALS
 # The mean clock arrival at a sample of registers of each tap, at the slow corner, midway between early and
@@ -79,15 +79,15 @@ proc head_of {inst} {
 }
 
 # TAPS
-# ::clock_taps holds name -> {cell kind head parent}. A gate tap is replaced by its gates, each a tap of its
-# own whose parent is the gate tap, because the gated trees differ in depth from one gate to the next.
+# ::clock_taps holds name -> {cell kind head}. The gates behind a gate tap are balanced by the tree builder,
+# which builds the gated trees first and then the gate tap's tree against the time behind each gate.
 proc find_taps {} {
     set block [ord::get_db_block]
     set ::clock_taps [dict create]
     foreach inst [$block getInsts] {
         set cell [$inst getName]
         if {$cell eq "axi_clock_tap"} {
-            dict set ::clock_taps axi_clock [list $cell axi axi_clock_root {}]
+            dict set ::clock_taps axi_clock [list $cell axi axi_clock_root]
             continue
         }
         if {![string match clock_tap_* $cell] || [string match *_stub* $cell]} continue
@@ -95,34 +95,14 @@ proc find_taps {} {
         set kind register
         if {[string match u_quadrant_* $name]} {
             set kind partition
-        } elseif {[string match sram_* $name]} {
-            set kind sram
         } elseif {[string match *_gates $name]} {
             set kind gates
         }
-        set head [head_of $inst]
-        if {$kind ne "gates"} {
-            dict set ::clock_taps $name [list $cell $kind $head {}]
-            continue
-        }
-        set nets [list [[clock_output $inst] getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set load [$iterm getInst]
-                if {[string match *sdlclkp* [[$load getMaster] getName]]} {
-                    dict set ::clock_taps [$load getName] [list [$load getName] gate $head $cell]
-                } elseif {[[$iterm getMTerm] getName] eq "A" && [[clock_output $load] getNet] ne "NULL"} {
-                    lappend nets [[clock_output $load] getNet]
-                }
-            }
-        }
+        dict set ::clock_taps $name [list $cell $kind [head_of $inst]]
     }
 }
 
-# Sinks of a tap: the partition pin, the SRAM pin, or registers below the tap found through the clock nets,
+# Sinks of a tap: the partition pin, or the registers below the tap found through the clock nets and gates,
 # sampled to at most 150 a tap.
 proc tap_sinks {cell kind} {
     set inst [[ord::get_db_block] findInst $cell]
@@ -136,8 +116,8 @@ proc tap_sinks {cell kind} {
             set load [$iterm getInst]
             set master [[$load getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {$kind in {partition sram}} {
-                if {$master eq "hdn_quadrant" || [string match *sram* $master]} {
+            if {$kind eq "partition"} {
+                if {$master eq "hdn_quadrant"} {
                     lappend found "[$load getName]/$pin"
                 }
             } elseif {[string match *sdfxtp* $master] && $pin eq "CLK"} {
@@ -229,10 +209,9 @@ proc fill_delay {target needed {nearest 0}} {
 }
 
 # BALANCE
-# Every tap's registers, each partition's registers and each SRAM clock pin are brought to the target, by
-# default the latest of them. Delay cells go in front of a run's head for the delay that every tap behind it
-# lacks, then in front of a gate tap for what all of its gates still lack, then in front of each tap or gate,
-# until each is within the tolerance. The AXI clock's registers are brought to the strip's clk registers.
+# Every tap's registers and each partition's registers are brought to the target, the latest of them. Delay
+# cells go in front of a run's head for the delay that every tap behind it lacks, and then in front of each
+# tap, until each is within the tolerance. The AXI clock's registers are brought to the strip's clk registers.
 # Cells are chosen by their measured delay and never for more than is lacking at a shared point, so no tap
 # overtakes the target by more than half the smallest cell. Later rounds only make up what the delays fell
 # short by, so a tap that overshoots does not raise the target for every other tap. measure is a command that
@@ -250,7 +229,7 @@ proc balance_clock {corner insertion rounds measure tolerance} {
         }
         dict set samples $name $registers
     }
-    utl::info FLW 947 "[dict size $::clock_taps] clock taps and gates balanced"
+    utl::info FLW 947 "[dict size $::clock_taps] clock taps balanced"
     for {set round 0} {$round < $rounds} {incr round} {
         eval $measure
         set arrivals [tap_arrivals $samples $corner $insertion]
@@ -261,27 +240,17 @@ proc balance_clock {corner insertion rounds measure tolerance} {
         }
         set lacking [dict map {name time} $clock_arrivals { expr {max(0.0, $latest - $time)} }]
         set head_gap [dict create]
-        set parent_gap [dict create]
         dict for {name gap} $lacking {
-            lassign [dict get $::clock_taps $name] cell kind head parent
+            set head [lindex [dict get $::clock_taps $name] 2]
             dict set head_gap $head [expr {[dict exists $head_gap $head] ? min([dict get $head_gap $head], $gap) : $gap}]
         }
         dict for {head gap} $head_gap {
             dict set head_gap $head [fill_delay $head $gap]
         }
+        set added [tcl::mathop::+ 0.0 {*}[dict values $head_gap]]
         dict for {name gap} $lacking {
-            lassign [dict get $::clock_taps $name] cell kind head parent
-            if {$kind ne "gate"} continue
+            lassign [dict get $::clock_taps $name] cell kind head
             set rest [expr {$gap - [dict get $head_gap $head]}]
-            dict set parent_gap $parent [expr {[dict exists $parent_gap $parent] ? min([dict get $parent_gap $parent], $rest) : $rest}]
-        }
-        dict for {parent gap} $parent_gap {
-            dict set parent_gap $parent [fill_delay $parent $gap]
-        }
-        set added [tcl::mathop::+ 0.0 {*}[dict values $head_gap] {*}[dict values $parent_gap]]
-        dict for {name gap} $lacking {
-            lassign [dict get $::clock_taps $name] cell kind head parent
-            set rest [expr {$gap - [dict get $head_gap $head] - ($kind eq "gate" ? [dict get $parent_gap $parent] : 0.0)}]
             if {$rest > $tolerance} {
                 set added [expr {$added + [fill_delay $cell $rest 1]}]
             }

@@ -107,7 +107,9 @@ set spine_y [expr {$partition_bottom - 12.0}]
 # SINK AREAS
 # Every sink of clk is given to the area that holds it, and each area gets a tap at the centre of its sinks.
 # The band is cut under each partition, the street row by row, and the lane stages into the west arm (lanes 0
-# to 3), the notch corner (lanes 6 and 7) and the channel mouth of row 0 (lanes 4 and 5).
+# to 3), the notch corner (lanes 6 and 7) and the channel mouth of row 0 (lanes 4 and 5). An SRAM clock pin
+# joins the register tap of the area where the pin lies, so its tree balances it with those registers; a tap
+# of its own needed up to 3.3 ns of delay cells in front of it.
 proc sink_area {x y} {
     global row_tops west_column east_column_right partition_edges notch_y row_bottoms
     if {$y >= [lindex $row_tops end]} {
@@ -138,13 +140,12 @@ proc sink_area {x y} {
 set clock_net [[$block findBTerm clk] getNet]
 set registers [dict create]
 set gates [dict create]
-set sram_pins {}
 set partition_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {$master eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-        lappend sram_pins $iterm
+        dict lappend registers [sink_area {*}[pin_centre $iterm]] $iterm
     } elseif {$master eq "hdn_quadrant"} {
         lappend partition_pins $iterm
     } elseif {[string match *sdlclkp* $master]} {
@@ -253,9 +254,9 @@ utl::info FLW 933 "clock gate copies: $clone_count"
 # The root sits at the clk pin and drives a centre buffer at the north end of the street. From there the
 # partition spine runs west and east under the partitions, and register runs go down the street, west along
 # the band and down the notch strip, and east to the AXI strip and down it. Every run has a repeater at least
-# every 400 um. Taps stand at the centre of each area's sinks, fed from the nearest point of a run, and every
-# SRAM clock pin has a tap of its own beside it. The post-tree step delays the early taps until every tap's
-# registers arrive together and the partitions' registers with them.
+# every 400 um. Taps stand at the centre of each area's sinks, fed from the nearest point of a run. The
+# post-tree step delays the early taps until every tap's registers arrive together and the partitions'
+# registers with them.
 set ::clock_trunk_cells {}
 set ::clock_taps {}
 set ::clock_heads {}
@@ -288,7 +289,7 @@ foreach row [$block getRows] {
         $root_inst setPlacementStatus FIRM
     }
 }
-foreach iterm [concat $partition_pins $sram_pins {*}[dict values $registers] {*}[dict values $gates]] {
+foreach iterm [concat $partition_pins {*}[dict values $registers] {*}[dict values $gates]] {
     $iterm disconnect
 }
 set centre_input [trunk_run clock_feed $root [list [list [expr {$core_right - 8.0}] $clock_pin_y] [list $street_x $spine_y]] 0]
@@ -314,7 +315,7 @@ foreach {kind groups} [list register $registers gates $gates] {
         set sx 0.0
         set sy 0.0
         foreach iterm $iterms {
-            lassign [centre [$iterm getInst]] x y
+            lassign [pin_centre $iterm] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
         }
@@ -322,17 +323,6 @@ foreach {kind groups} [list register $registers gates $gates] {
         lappend taps [list $name $kind [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}] $iterms]
     }
 }
-foreach iterm $sram_pins {
-    lassign [pin_centre $iterm] x y
-    regexp {gen_lane\\?\[([0-9])\\?\]} [[$iterm getInst] getName] -> lane
-    set pin [[$iterm getMTerm] getName]
-    # Beside the pin, 6 um off the macro's edge
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x <= [microns [$box xMin]] + 1.0 ? $x - 6.0 : ($x >= [microns [$box xMax]] - 1.0 ? $x + 6.0 : $x)}]
-    set y [expr {$y >= [microns [$box yMax]] - 1.0 ? $y + 6.0 : ($y <= [microns [$box yMin]] + 1.0 ? $y - 6.0 : $y)}]
-    lappend taps [list clock_tap_sram_${lane}_$pin sram $x $y [list $iterm]]
-}
-
 # Nearest point of a polyline to x y, and the distance along the polyline to it.
 proc nearest_on_run {points x y} {
     set best {}
@@ -420,8 +410,7 @@ foreach {run points} $runs {
             }
             set net [trunk_run ${name}_stub $branch [list [list $px $py] [list $x $y]] 0]
         }
-        set master [expr {$kind eq "sram" ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16"}]
-        set tap [trunk_buffer $name $master $x $y $net]
+        set tap [trunk_buffer $name sky130_fd_sc_hd__clkbuf_16 $x $y $net]
         foreach iterm $iterms {
             $iterm connect $tap
         }
@@ -456,27 +445,39 @@ dict set ::clock_taps axi_clock [list axi_clock_tap axi axi_clock_root]
 global_connect
 
 # TREES
-# The tree builder works on the register taps and on every gated clock below them.
+# The tree builder works below the taps. It builds every gated clock first, with buffers only, and then the
+# register and gate taps' trees, which it balances against the time behind each gate. Built in one pass, the
+# gated registers of one gate tap arrived up to 0.8 ns apart, and each gate needed delay cells of its own. The
+# gated trees take no inverters, because the flow copies every inverter next to each register that it drives.
 set tree_nets {}
 foreach {name tap} $::clock_taps {
     if {[lindex $tap 1] in {register gates axi}} {
         lappend tree_nets [lindex $tap 0]_net
     }
 }
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated ne "NULL"} {
-            lappend tree_nets [$gated getName]
+            lappend gated_nets [$gated getName]
         }
     }
 }
 foreach name $::clock_trunk_cells {
     set_dont_touch [$block findInst $name]
 }
-# The trees aim at 0.14 ns at the register pins: with the default aim, four fifths of the 0.23 ns limit, the
-# extracted slews at the slow corner came out at 0.26 ns on the median. No tree wire runs over 150 um, since
-# the router's detours round the notch corner took the gated trees of lanes 6 and 7 to 0.8 ns. For the same
-# reason the tree nets take no wider spacing: with it, one such net went 2.4 mm round a 0.3 mm gap.
-set ::env(CTS_ARGS) "-clk_nets {$tree_nets} -repair_clock_nets -max_skew 0.15 -max_slew 0.14 -distance_between_buffers 150 -apply_ndr none"
+# The gated trees aim at 0.14 ns at the register pins: with the default aim, four fifths of the 0.23 ns
+# limit, the extracted slews at the slow corner came out at 0.26 ns on the median. The taps' trees end at
+# gates, tree cells and the registers near the tap, and aim at 0.17 ns, which came out at 0.20 ns at most
+# once routed and saved about 90 tree cells. No tree wire runs over 150 um, since the router's detours round
+# the notch corner took the gated trees of lanes 6 and 7 to 0.8 ns. For the same reason the tree nets take no
+# wider spacing: with it, one such net went 2.4 mm round a 0.3 mm gap.
+set tree_args "-repair_clock_nets -max_skew 0.15 -distance_between_buffers 150 -apply_ndr none"
+# Buffers above size 8 are barred from both passes and freed again after the tree: the gated trees had come
+# out with 286 buf_16 and 240 buf_12 cells for about 40 registers a gate.
+set ::large_buffers {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__bufbuf_16}
+set_dont_use $::large_buffers
+clock_tree_synthesis -clk_nets $gated_nets -no_inverters -max_slew 0.14 {*}$tree_args
+set ::env(CTS_ARGS) "-clk_nets {$tree_nets} -max_slew 0.17 $tree_args"
 utl::info FLW 932 "clock trunk: [llength $::clock_trunk_cells] cells, [dict size $::clock_taps] taps, trees on [llength $tree_nets] nets"

@@ -127,9 +127,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # HOLD, SLEW AND LOAD
 # Hold is repaired only where it fails: with a margin of 0.1 ns this step added 963 delay cells, whose long
-# wires broke the slew limit. The repair of limits keeps a fifth of each in hand, since its parasitics of new
-# wires are estimates.
-repair_timing -hold -hold_margin 0.02
+# wires broke the slew limit. It is timed on parasitics extracted with the fast corner's rules, which sign-off
+# uses at ff_n40C_1v95, where hold binds, and keeps 0.04 ns in hand: with 0.02 ns, sign-off's own extraction
+# left a scan path at +0.019 ns. The repair of limits keeps a fifth of each in hand, since its parasitics of
+# new wires are estimates.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
+    -for_timing
+repair_timing -hold -hold_margin 0.04 {*}$::env(HOLD_REPAIR_ARGS)
+extract_parasitics -ext_model_file $rules -for_timing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 

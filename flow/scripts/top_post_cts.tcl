@@ -14,6 +14,7 @@ proc centre {inst} {
 # At the slow corner on placement parasitics. The mean insertion delay of the partition's slow timing view is
 # added to each partition pin.
 set ::clock_tree_built 1
+unset_dont_use $::large_buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set corner [lindex [lmap scene [sta::scenes] { $scene name }] 0]
@@ -32,7 +33,7 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # CLOCK SLEW MARGIN
 # Routing added up to half again to the estimated slews, most behind the clock gates of the lane stages,
