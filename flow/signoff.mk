@@ -28,7 +28,7 @@ checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew ch
   check-xprop check-ir-stack top-scan
 
 # Each check must be seen to fail on a bad input.
-checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails \
+checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-north-pins-fails \
   check-xprop-fails check-ir-stack-fails top-scan-fails
 
 # INPUTS
@@ -52,6 +52,8 @@ TIMING_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # The specification's limits across both levels
 CLOCK_SKEW_LIMIT_NS := 0.8
+# The top's own target for delay cells on its clock networks
+CLOCK_DELAY_CELL_LIMIT := 150
 IR_DROP_LIMIT_PCT := 3.0
 
 # FLAT SESSIONS
@@ -63,6 +65,7 @@ flat_session = MODE=$(2) CORNER=$(3) SDC=$(4) LEFS="$(CHECK_LEFS)" \
   TOP_NETLIST=$(TOP_NETLIST) QUADRANT_NETLIST=$(QUADRANT_NETLIST) \
   TOP_SPEF=$(TOP_PARASITICS)/$(3).spef QUADRANT_SPEF=$(QUADRANT_PARASITICS)/$(3).spef \
   BUDGET_SDC=constraints/hdn_quadrant/hdn_quadrant.sdc SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
+  DELAY_CELL_LIMIT=$(CLOCK_DELAY_CELL_LIMIT) \
   REPORT_DIR=$(CHECKS_DIR)/reports \
   $(PNR_RUN) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log 2>&1; session=$$?; \
   grep -E '^(FLAT|SKEW|SLEW) ' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log || tail -5 $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log; \
@@ -109,7 +112,7 @@ check-ir-stack:
 	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT)
 
 # FAILURES ON BAD INPUTS
-.PHONY: check-flat-timing-fails check-clock-skew-fails check-clock-slew-fails check-north-pins-fails check-ir-stack-fails
+.PHONY: check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-north-pins-fails check-ir-stack-fails
 
 check-flat-timing-fails: tests/cases/flat_timing_tight.sdc
 	@mkdir -p $(CHECKS_DIR)
@@ -120,6 +123,14 @@ check-clock-skew-fails: tests/cases/clock_skew_slow_quadrant.sdc
 	@mkdir -p $(CHECKS_DIR)
 	@if $(call flat_session,clock_skew,func,ss_100C_1v60,$<,_bad); then echo "FAIL the slow partition passed"; exit 1; fi
 	grep -q '^SKEW func  ss_100C_1v60 skew  *FAIL' $(CHECKS_DIR)/clock_skew_func_ss_100C_1v60_bad.log
+
+# The release layout's count against a limit of 10
+check-clock-delay-cells-fails: CLOCK_DELAY_CELL_LIMIT := 10
+check-clock-delay-cells-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call flat_session,clock_skew,func,ss_100C_1v60,constraints/hdn_top/func.sdc,_delay_bad); then \
+	  echo "FAIL the low delay cell limit passed"; exit 1; fi
+	grep -q '^SKEW func  ss_100C_1v60 delay_cells  *FAIL' $(CHECKS_DIR)/clock_skew_func_ss_100C_1v60_delay_bad.log
 
 check-clock-slew-fails: tests/cases/clock_slew_tight_flat.sdc
 	@mkdir -p $(CHECKS_DIR)

@@ -53,3 +53,18 @@ reason = "the SRAM view sets a 0.04 ns transition limit on these pins that no st
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 reason = "raw reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+# Power and area targets of the top, below the limits: the workload's power, the placed standard-cell area, and
+# the power of the top's own cells, which is the total less the SRAMs (Liberty and allowance) and the partitions.
+[[goal]]
+figure = "power_mw"
+max = 146.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 270000.0
+
+[[goal]]
+figure = "top_cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 22.7
