@@ -2,10 +2,13 @@
 # Routing leaves a few clock pins behind the lane stages' gates over the clock slew limit at the slow corner,
 # and a few long nets near the notch over the slew limit. The constraints are read again for the clock slew
 # limit and the port budgets, and the design is timed on parasitics extracted with the slow corner's rules.
+# The constraints are read after each extraction, because the register that the port budgets count from is
+# the one nearest the mean arrival on the parasitics at hand, and sign-off picks it on its own extraction.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(TOP_SDC)
 global_route -start_incremental
 
 # CLOCK CELLS
@@ -128,13 +131,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 # HOLD, SLEW AND LOAD
 # Hold is repaired only where it fails: with a margin of 0.1 ns this step added 963 delay cells, whose long
 # wires broke the slew limit. It is timed on parasitics extracted with the fast corner's rules, which sign-off
-# uses at ff_n40C_1v95, where hold binds, and keeps 0.04 ns in hand: with 0.02 ns, sign-off's own extraction
-# left a scan path at +0.019 ns. The repair of limits keeps a fifth of each in hand, since its parasitics of
-# new wires are estimates.
+# uses at ff_n40C_1v95, where hold binds, and keeps 0.08 ns in hand. With 0.04 ns, sign-off's own extraction
+# and its own pick of the register that the port budgets count from left a lane input 0.014 ns short, and
+# 0.08 ns costs about 50 cells. The repair of limits keeps a fifth of each in hand, since its parasitics of new
+# wires are estimates.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
     -for_timing
-repair_timing -hold -hold_margin 0.04 {*}$::env(HOLD_REPAIR_ARGS)
+read_sdc $::env(TOP_SDC)
+repair_timing -hold -hold_margin 0.08 {*}$::env(HOLD_REPAIR_ARGS)
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(TOP_SDC)
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 
