@@ -289,3 +289,59 @@ specification worked cases through the new clocking section.
        routed top with both terms in it.
      - top routed timing at ss (passed: 2.13 ns of slack on the lookup
        read in the release run, an estimate)
+
+
+Review of the top's power and area recovery
+===========================================
+
+The top's clock balance and its repair settings were changed to cut the
+delay cells, hold cells and slew buffers that release 1.1 carried (see the
+specification's clocking section and the run record hdn_top power and area,
+run 1). One reviewer who had only the requirements and the changed
+specification worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - On the trial layouts the top's register and SRAM clock pins spread
+       over 0.44 ns at ss before any partition register is counted, so the
+       0.4 ns skew aim is missed, and the balance, which now works on whole
+       taps, cannot move a single gate or SRAM pin. The clock term of the
+       budget set grows to about 0.68 ns.
+     - moderate
+     - No change. The 0.4 ns aim was already missed in release 1.1 (0.519 ns
+       at ss); the limit is 0.8 ns. The budget set is kept and measured: every
+       copy must meet every group in flat timing. A trim of single gates in
+       the routed ECO stays possible within the delay-cell target.
+     - flat clock skew at ss, tt and ff, and flat timing against the budget
+       set (release run of release 1.2)
+   * - T2
+     - The SRAM view limits the address and write-mask slews to 0.04 ns,
+       which no cell meets at ss, and a slew repair with a 20% margin aims
+       at 0.032 ns on these 176 pins.
+     - serious
+     - No change needed. The flow reads a copy of the SRAM view without that
+       limit, the constraints hold the pins to 0.75 ns, and sign-off's
+       configuration names the pins with the reason. The reviewer had only
+       the specification's sections on clocking, budgets and floorplan.
+     - sign-off electrical check (passed; 176 macro pins held to the
+       constraints' limit)
+   * - T3
+     - A 20% slew margin does not cover a net whose routed length is 1.5
+       times its drawn length, as in the notch strip: a ``buf_2`` net left at
+       80% of its limit reaches 119%.
+     - moderate
+     - Slew is repaired again on the global routes and twice in the routed
+       ECO on extracted parasitics, the second time with no margin. On a
+       trial top the extracted slews of the nets over 0.3 ns came out at 1.18
+       times the global-route estimate at the 99th percentile and 1.33 at
+       most.
+     - sign-off electrical check, and the flat clock slew check at every
+       clock pin (release run of release 1.2)

@@ -442,27 +442,31 @@ tree behind that pin. Everything else is brought to that arrival.
   channel east of it are areas of their own, so that no tree net runs round
   an SRAM corner.
   Each area has one tap for its registers and one for its clock gates, at the
-  centre of its sinks. Each partition clock pin and each SRAM clock pin
-  (``clk0`` and ``clk1`` of every SRAM, 16 in all) has a tap of its own beside
-  it. A tap within 30 um of its run takes the run's net there, and a tap
-  further off is fed by a branch buffer on the run, so no run drives a stub.
+  centre of its sinks. Each SRAM clock pin (``clk0`` and ``clk1`` of every
+  SRAM, 16 in all) is a sink of the register tap of the area where it lies,
+  and each partition clock pin has a tap of its own beside it. A tap within
+  30 um of its run takes the run's net there, and a tap further off is fed by
+  a branch buffer on the run, so no run drives a stub.
 * A clock gate whose registers span more than 250 um is copied beside each
   group of them, with the same enable and test enable. The registers of one
   FIFO entry sit beside the data that they take, which can be the lane stage
   in the west arm and the street 700 um away, and one gated tree over both
   groups ran twelve levels deep.
-* The tree builder works only below the register taps and the clock gates.
+* The tree builder works only below the taps. It builds every gated clock
+  first, from buffers alone, and then the tree of each tap, which it
+  balances against the time behind each gate. The gated registers of a gate
+  tap then arrive together without a delay cell at any gate.
 * After the tree, at ss_100C_1v60, every tap is brought to the latest
   arrival before any delay was added: the mean over each tap's registers,
-  each gate's registers, each partition's registers (its pin plus the mean
-  insertion delay of its slow timing view) and each SRAM clock pin. Delay
-  cells go first in front of a run's head for the delay that every tap behind
-  it lacks, then in front of an area's gate tap, then in front of each tap or
-  gate. Each delay cell sits beside the pin that it drives, so no delay cell
-  drives a long wire. The taps are balanced again after the tree cells are
-  sized for slew, and once more in the ECO on the routed design, on extracted
-  parasitics, because routing and the ECO's clock buffers moved single taps by
-  up to 0.6 ns.
+  through the gates for a gate tap, and over each partition's registers (its
+  pin plus the mean insertion delay of its slow timing view). Delay cells go
+  first in front of a run's head for the delay that every tap behind it
+  lacks, and then in front of each tap. Each delay cell sits beside the pin
+  that it drives, so no delay cell drives a long wire. The taps are balanced
+  again after the tree cells are sized for slew, and once more in the ECO on
+  the routed design, on extracted parasitics, because routing and the ECO's
+  clock buffers moved single taps by up to 0.6 ns. The ECO balances the
+  taps before it repairs hold.
 * The ``s_axi_aclk`` tree in the AXI strip is built to the arrival of the
   strip's ``clk`` tap, because the crossing paths assume aligned edges.
 
@@ -478,8 +482,15 @@ The skew target is 0.4 ns across both levels and every SRAM clock pin,
 against the specification's limit of 0.8 ns. The project's flat timing
 script measures it at every corner.
 
+The latest arrival before balancing is set by the gated trees of the lane
+stages, at the far end of the lane run: 5.25 to 5.52 ns at ss_100C_1v60 on
+placement parasitics, against 4.12 to 4.88 ns for the partitions and 2.24
+to 4.79 ns for the other taps. Every other tap is delayed to that arrival.
+
 The partition's own tree is built to a fixed insertion delay, so that the
-top's trunk can lead the partition taps by a known figure.
+top's trunk can lead the partition taps by a known figure. Its padding does
+not raise the top's arrival, since the partitions are not the latest sinks.
+Without it the top would add the same delay at the partition taps.
 
 * The target is 2.25 ns, the mean clock arrival at the partition's registers
   at ss_100C_1v60, routed and extracted, with a tolerance of 0.1 ns. The
@@ -777,8 +788,9 @@ because their drops add.
      - run
    * - ``hdn_top``
      - 2.0%
-     - top grid, with the power of the top's cells, the SRAMs (8 mW each)
-       and the four partitions
+     - top grid, with the power of the top's cells, the SRAMs (their
+       Liberty power on the workload plus 8 mW each) and the four
+       partitions
    * - ``hdn_quadrant``
      - 1.0%
      - partition grid from its met4 pins
@@ -916,10 +928,13 @@ the terms below.
        on met1 and met2 in the crowded channels, read on the routed feed runs
    * - hold delay
      - 1.2 ns
-     - the engine ports' hold at the fast corner needs about 0.3 ns of delay
-       at the top (skew and OCV against 0.25 ns of clock to output), which
-       costs about four times that at the slow corner in the delay cells
-       that hold repair uses
+     - the engine outputs' hold at ff. 5% OCV on the 2.2 ns insertion
+       leaves an output about 0.1 ns against about 0.1 ns of clock to
+       output, so hold repair puts a delay cell on about half of them. On
+       the release 1.2 layout the port buffer and hold delay together take
+       0.2 to 0.91 ns at ss, inside the 1.6 ns that this term and the port
+       buffer's give. The set is kept as it stands, since tightening it
+       would change the partition for no gain at the top
 
 The distances come from the floorplan. Each partition takes the feed stage
 of one lane from the band below it and the other from the street, where the

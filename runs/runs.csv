@@ -38,3 +38,6 @@ eng_ready_try_1,dad09dc,hdn_top,route,0.475,0.000,0.385,0,0,,,after the release:
 release_final,69708f8,both,signoff,0.744,0.000,0.037,0,0,297175,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF OPEN (routing; tool item at the notch pins); every own check passes with the whole budget set met; flat skew 0.520 ns at ss; power 151.5 mW
 notch_route_1,92d9205,hdn_top,route,0.729,0.000,0.098,0,0,296831,12740,routing check at the notch edges: notch obstruction flush and lane pins cut back by wide-metal spacing for detailed routing then given their full length; sign-off routing 17 spacing items before and 0 after; placement clock tree and global route unchanged
 release_1_1,bc0ecb4,both,signoff,0.729,0.000,0.098,0,0,296831,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF PASS (31 checks); every own check passes with the whole budget set met; flat skew 0.519 ns at ss; power 151.4 mW
+top_power_x3,dd2e0db,hdn_top,route,,,,,,288083,,trial before the commit: gated trees built first without inverters and SRAM clock pins on register taps; 102 clock delay cells (772 before); 1307 hold cells; span of clock arrival 0.60 ns at ss
+top_power_x12,dd2e0db,hdn_top,signoff,0.637,0.000,0.019,0,0,252670,12740,trial before the commit: hold repaired only where the 0.05 ns margin is missed; slew margin 20%; no output port buffers; sign-off failed its port buffer item (800 outputs) and the own-cell power goal (23.03 mW); output buffers restored
+top_power_final,dd2e0db,hdn_top,route,,,,,,251400,,trial before the commit with the committed settings: tree buffers above size 8 barred; 91 clock delay cells; 209 hold cells; sign-off power alone 121.91 mW without the partitions (top's own cells 22.37 mW)

@@ -15,16 +15,17 @@ hdn_quadrant,timed_endpoints,20376
 hdn_quadrant,wire_length_um,587733
 hdn_top,bench_lane_rate,8
 hdn_top,bench_latency_cycles,10
-hdn_top,cell_area_um2,296831
+hdn_top,cell_area_um2,252067
 hdn_top,core_area_um2,6.51776e+06
 hdn_top,die_area_um2,6.624e+06
-hdn_top,excepted_endpoints,24
+hdn_top,excepted_endpoints,20
 hdn_top,exceptions,5
-hdn_top,hold_slack_ns,0.098356
+hdn_top,hold_slack_ns,0.015467
 hdn_top,max_delays_ns,42.3
 hdn_top,period_ns,12.5
-hdn_top,power_mw,151.401
-hdn_top,setup_slack_ns,0.72861
+hdn_top,power_mw,145.648
+hdn_top,setup_slack_ns,0.408678
 hdn_top,synth_cells,12740
-hdn_top,timed_endpoints,24224
-hdn_top,wire_length_um,2.16369e+06
+hdn_top,timed_endpoints,24226
+hdn_top,top_cells_power_mw,22.3678
+hdn_top,wire_length_um,2.11519e+06
