@@ -257,8 +257,9 @@ specification worked cases through the new clocking section.
        ``clkbuf_4``, so they track the trunk within a few percent. Skew is
        measured at all three corners with the SRAM pins counted, and the
        crossings' hold is timed at ff by sign-off.
-     - flat clock skew at ss, tt and ff (passed: 0.519, 0.326 and
-       0.244 ns in the release run); sign-off slack at ff (passed)
+     - flat clock skew at ss, tt and ff (passed: 0.544, 0.322 and
+       0.206 ns in the release run of release 1.2); sign-off slack at ff
+       (passed)
    * - K2
      - The partition budgets count from the register arrival, while the
        reviewer read the top's 5.0 ns port budgets as counted from the edge at
@@ -287,8 +288,8 @@ specification worked cases through the new clocking section.
      - The specification now times the read against the register arrival
        with propagated clocks, and the lookup read slack is read from the
        routed top with both terms in it.
-     - top routed timing at ss (passed: 2.13 ns of slack on the lookup
-       read in the release run, an estimate)
+     - top routed timing at ss (passed: 2.18 ns of slack on the lookup
+       read in the release run of release 1.2, an estimate)
 
 
 Review of the top's power and area recovery
@@ -298,7 +299,11 @@ The top's clock balance and its repair settings were changed to cut the
 delay cells, hold cells and slew buffers that release 1.1 carried (see the
 specification's clocking section and the run record hdn_top power and area,
 run 1). One reviewer who had only the requirements and the changed
-specification worked cases through it.
+specification worked cases through it. The reviewer could not settle on
+paper whether the lower hold margins hold across both levels at ff, which
+the release run of release 1.2 then showed (sign-off hold +0.015 ns at the
+top, flat hold +0.029 ns), and asked when the routed ECO balances the taps:
+before it repairs hold, as the specification now states.
 
 .. list-table::
    :header-rows: 1
@@ -320,8 +325,9 @@ specification worked cases through it.
        at ss); the limit is 0.8 ns. The budget set is kept and measured: every
        copy must meet every group in flat timing. A trim of single gates in
        the routed ECO stays possible within the delay-cell target.
-     - flat clock skew at ss, tt and ff, and flat timing against the budget
-       set (release run of release 1.2)
+     - flat clock skew at ss, tt and ff (passed: 0.544 ns at ss, aim still
+       missed), and flat timing against the budget set (passed: every group
+       in every copy) in the release run of release 1.2
    * - T2
      - The SRAM view limits the address and write-mask slews to 0.04 ns,
        which no cell meets at ss, and a slew repair with a 20% margin aims
@@ -343,5 +349,6 @@ specification worked cases through it.
        trial top the extracted slews of the nets over 0.3 ns came out at 1.18
        times the global-route estimate at the 99th percentile and 1.33 at
        most.
-     - sign-off electrical check, and the flat clock slew check at every
-       clock pin (release run of release 1.2)
+     - sign-off electrical check (passed), and the flat clock slew check at
+       every clock pin (passed: at most 0.214 ns at ss) in the release run of
+       release 1.2

@@ -182,14 +182,14 @@ Clocks and resets
        - register and SRAM clock arrival (ns)
        - about the mean (ns)
      * - ss_100C_1v60
-       - 5.71 to 6.23
-       - 5.9
+       - 5.25 to 5.80
+       - 5.4
      * - tt_025C_1v80
-       - 3.16 to 3.49
-       - 3.3
+       - 2.92 to 3.25
+       - 3.0
      * - ff_n40C_1v95
-       - 2.10 to 2.35
-       - 2.2
+       - 1.95 to 2.15
+       - 2.0
 
 * Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
   and 4.4 ns output delay on ``hit_ready``, engine ports 5.0 ns output delay
@@ -238,7 +238,10 @@ it. The chip grid joins the met5 straps at their east and west ends, and the
 block's static drop was computed with its sources only there. The figures
 below are from the sign-off runs of the release layout. The 3% drop
 limit per rail is shared as 2.0% for the top and 1.0% for the partition,
-because their drops add. Every SRAM is counted at 8 mW.
+because their drops add. Sign-off counts each SRAM at its Liberty power on
+the workload plus an allowance of 8 mW, so the block's figure is made of the
+top's own cells (22.37 mW), the SRAMs' Liberty power (35.55 mW), the SRAM
+allowance (8 x 8 mW) and the four partitions (4 x 5.93 mW).
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +250,16 @@ because their drops add. Every SRAM is counted at 8 mW.
      - value
      - source
    * - power on the sustained workload, whole block
-     - 151.4 mW at tt_025C_1v80
+     - 145.6 mW at tt_025C_1v80 (151.4 mW in release 1.1)
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW
      - sign-off power of the partition
    * - static drop of the top
-     - 0.35% on VPWR, 0.33% on VGND, against 2.0%
+     - 0.34% on VPWR, 0.33% on VGND, against 2.0%
      - sign-off IR of the top
    * - stacked drop at each partition's supply pins
-     - at most 0.134%, against 3%
+     - at most 0.129%, against 3%
      - the project's stacked drop check
 
 Left to the chip

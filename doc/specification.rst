@@ -886,8 +886,8 @@ of setup uncertainty, about 4.9 ns remain for the wire along the channel and
 the write into the level-1 FIFO, less the skew between ``clk1`` and the FIFO
 registers and the OCV on the clock paths that they do not share. On the
 routed top with propagated clocks, which counts both, the worst lookup read
-(``gen_lane[1]`` into its level-1 FIFO) has 2.13 ns of slack at ss in the
-release 1.1 layout (``make top-routed-timing``, lookup report), so a
+(``gen_lane[3]`` into its level-1 FIFO) has 2.18 ns of slack at ss in the
+release 1.2 layout (``make top-routed-timing``, lookup report), so a
 ratio of 2.2, which some single cells reach, would still leave about 1.8 ns.
 Every figure on these paths rests on the typical-only model and is an
 estimate.
@@ -988,7 +988,7 @@ The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
 constraints.
 
-The release run of release 1.1 measured every copy against the set
+The release run of release 1.2 measured every copy against the set
 in flat timing, on sign-off's extracted parasitics of both levels. Maximums
 are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
 
@@ -1002,40 +1002,40 @@ are at ss in ``func``, minimums of inputs at ff and at ss, all in ns.
      - minimum: budget, used at ff, used at ss
    * - lane inputs
      - 4.3
-     - 3.62, 2.72, 1.85, 2.60
-     - -0.1; 0.15, 0.08, -0.03, 0.14; 0.54, 0.28, 0.06, 0.55
+     - 2.79, 2.10, 2.13, 2.22
+     - -0.1; 0.12, 0.08, 0.13, 0.19; 0.47, 0.33, 0.43, 0.59
    * - ``lane_ready``
      - 4.5
-     - 3.46, 3.31, 2.77, 2.65
+     - 3.17, 2.89, 2.48, 2.61
      - output, met
    * - engine outputs
      - 7.2
-     - 6.85, 6.66, 6.82, 6.70
+     - 5.60, 5.59, 5.98, 5.49
      - output, met
    * - ``eng_ready``
      - 7.2
-     - 5.92, 6.08, 5.88, 6.04
-     - -0.1; 0.04, 0.11, 0.03, 0.08; 0.16, 0.32, 0.12, 0.28
+     - 5.90, 5.93, 6.03, 5.96
+     - -0.1; 0.04, 0.07, 0.11, 0.08; 0.20, 0.22, 0.32, 0.25
    * - ``rst_n``
      - 5.6
-     - 3.87, 3.54, 2.68, 3.00
-     - -0.1; 1.07, 0.96, 0.65, 0.77; 2.89, 2.57, 1.79, 2.14
+     - 3.72, 3.27, 2.74, 2.85
+     - -0.1; 1.02, 0.87, 0.69, 0.74; 2.76, 2.31, 1.85, 1.99
    * - ``scan_in``
      - 10.3
-     - 7.96, 7.32, 7.26, 6.70
-     - -0.1; 0.30, 0.34, 0.11, 0.11; 0.81, 0.92, 0.30, 0.37
+     - 7.07, 6.64, 6.88, 6.44
+     - -0.1; 0.30, 0.22, 0.25, 0.10; 0.86, 0.59, 0.72, 0.32
    * - ``scan_out``
      - 10.3
-     - 7.20, 6.91, 6.51, 6.67
+     - 6.67, 6.73, 6.20, 5.68
      - output, met
 
 Every maximum and minimum is met by every copy, in ``shift`` too. The
 ``eng_ready`` pin is driven from the top's port, whose minimum is 0.0 ns from
-the top's mean arrival, so at ss the OCV on the 6 ns insertion brought it
+the top's mean arrival, so at ss the OCV on the 5.4 to 6 ns insertion brought it
 before the partition's mean, up to 0.07 ns past the budget. The top therefore
 puts a delay cell (``clkdlybuf4s15_1``, about 0.35 ns at ss) beside each
-partition's ``eng_ready`` pins, which costs nothing against the 1.1 ns left of
-the maximum. Flat hold itself is met at ss (+0.46 ns) and ff (+0.098 ns).
+partition's ``eng_ready`` pins, which costs nothing against the 1.2 ns left of
+the maximum. Flat hold itself is met at ss (+0.28 ns) and ff (+0.029 ns).
 
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to
 repair, the partition pins hung at the far end of the fanout tree that it
@@ -1043,7 +1043,7 @@ builds for the registers, 17 inverters and buffers and 6.98 ns to
 ``u_quadrant_0``. The top therefore gives the four pins a run of their own
 from the stage, up the street and along the band with a ``buf_16`` every
 500 um, which repair does not touch. The pins then take ``rst_n`` at most
-3.87 ns after the partitions' mean clock arrival at ss in ``func``.
+3.72 ns after the partitions' mean clock arrival at ss in ``func`` (release 1.2).
 
 
 Planned size

@@ -41,3 +41,4 @@ release_1_1,bc0ecb4,both,signoff,0.729,0.000,0.098,0,0,296831,12740,release run 
 top_power_x3,dd2e0db,hdn_top,route,,,,,,288083,,trial before the commit: gated trees built first without inverters and SRAM clock pins on register taps; 102 clock delay cells (772 before); 1307 hold cells; span of clock arrival 0.60 ns at ss
 top_power_x12,dd2e0db,hdn_top,signoff,0.637,0.000,0.019,0,0,252670,12740,trial before the commit: hold repaired only where the 0.05 ns margin is missed; slew margin 20%; no output port buffers; sign-off failed its port buffer item (800 outputs) and the own-cell power goal (23.03 mW); output buffers restored
 top_power_final,dd2e0db,hdn_top,route,,,,,,251400,,trial before the commit with the committed settings: tree buffers above size 8 barred; 91 clock delay cells; 209 hold cells; sign-off power alone 121.91 mW without the partitions (top's own cells 22.37 mW)
+release_1_2,235c2c8,both,signoff,0.409,0.000,0.015,0,0,252067,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF PASS (31 checks; goals power 145.6 mW, top cells 22.37 mW, cell area 252067 um2); every own check passes; 91 clock delay cells; flat skew 0.544 ns at ss

@@ -12,7 +12,7 @@ and the engine ports.
 
 ![hdn_top layout](doc/img/hdn_top_layout.png)
 
-The picture is drawn from the GDS of the release run at commit `bc0ecb4`.
+The picture is drawn from the GDS of the release run at commit `235c2c8`.
 
 The notch in the south-west corner is left free for the link receiver block,
 and the hit lane pins stand on its two inner edges. The four partitions stand
@@ -22,31 +22,35 @@ two columns on either side of the lookup street.
 ## Status
 
 Both levels are signed off. The clean `make signoff` run at commit
-`bc0ecb4` (`runs/release_2.rst`) gives SIGNOFF PASS for `hdn_quadrant` and
+`235c2c8` (`runs/release_3.rst`) gives SIGNOFF PASS for `hdn_quadrant` and
 for `hdn_top`, and every one of the project's own checks passes: flat timing
-with the whole partition budget set in every copy, clock skew and slew, scan,
-pin order, partition pins, four-state outputs and stacked drop. Release 1.1
-comes from that run.
+with the whole partition budget set in every copy, clock skew, slew and delay
+cells, scan, pin order, partition pins, four-state outputs and stacked drop.
+Release 1.2 comes from that run. It meets the top's power and area targets,
+which release 1.1 (`runs/release_2.rst`, commit `bc0ecb4`) missed.
 
 ## Targets and results
 
-Figures come from the release run at commit `bc0ecb4`: sign-off's
-whole run of each level (recorded in `runs/signoff.csv`) and the project's
-own checks on the same layouts (`make checks`). SRAM figures rest on a
-typical-only timing model with derates and are estimates.
+Figures come from the release run of release 1.2 at commit `235c2c8`:
+sign-off's whole run of each level (recorded in `runs/signoff.csv`) and the
+project's own checks on the same layouts (`make checks`). The top's figures of
+release 1.1 (commit `bc0ecb4`) stand in brackets where they differ; the
+partition is the same in both. SRAM figures rest on a typical-only timing
+model with derates and are estimates.
 
 | target | limit | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.729 ns | sign-off slack |
-| hold slack, ss and ff | 0 or more | +0.138 ns | +0.098 ns | sign-off slack |
-| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.719 ns (ss), hold +0.098 ns (ff) | | `make checks`, flat timing |
+| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.409 ns (+0.729) | sign-off slack |
+| hold slack, ss and ff | 0 or more | +0.138 ns | +0.015 ns (+0.098) | sign-off slack |
+| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.413 ns (ss), hold +0.029 ns (ff); (+0.719, +0.098) | | `make checks`, flat timing |
 | partition budget set in flat timing | every copy within it | every group met by every copy, func and shift, ss and ff | | `make checks`, flat timing |
-| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.519 ns at ss, 0.326 ns at tt, 0.244 ns at ff | | `make checks`, clock skew |
+| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.544 ns at ss, 0.322 ns at tt, 0.206 ns at ff (0.519, 0.326, 0.244) | | `make checks`, clock skew |
+| clock delay cells on the top's clock networks | 150 or fewer | | 91 (772) | `make checks`, clock skew |
 | clock slew at every clock pin, flat | 0.23 ns | at most 0.214 ns at ss, 0.137 ns at tt, 0.104 ns at ff | | `make checks`, clock slew |
-| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.35%; stacked at most 0.134% | sign-off ir, stacked drop check |
+| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.34%; stacked at most 0.129% | sign-off ir, stacked drop check |
 | partition utilization | 50% | 50.0% | | sign-off placement |
 | outline | 388,461 / 6,624,000 um2 | 388,461 um2 | 6,624,000 um2 | sign-off goals |
 | channels between partitions | 30 um or less | | 29.72 um | floorplan |
@@ -59,7 +63,9 @@ typical-only timing model with derates and are estimates.
 | control outputs known after reset | never unknown | pass | pass | `make checks`, four-state run |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 100% | 100% | sign-off coverage |
-| power, sustained workload | | 5.93 mW | 151.4 mW, partitions included | sign-off power |
+| power, sustained workload | 146 mW (goal) | 5.93 mW | 145.6 mW (151.4), partitions included | sign-off power and goals |
+| power of the top's own cells | 22.7 mW (goal) | | 22.37 mW (28.1) | sign-off goals |
+| standard-cell area of the top | 270,000 um2 (goal) | | 252,067 um2 (296,831) | sign-off goals |
 
 ## Open items and known weaknesses
 
@@ -67,12 +73,19 @@ typical-only timing model with derates and are estimates.
   each of the top's 64 `eng_ready` pins, after a budget derived for the
   port's own minimum changed the partition and broke the top
   (`runs/eng_ready_1.rst`).
-- The top's routed result moves far with small changes of its inputs: a
-  partition with a different hold budget on one port gave a top with data
-  slews up to 2.97 ns and a flat setup miss. Each release must therefore be
-  judged on its own run.
-- Flat skew is 0.52 ns at ss, inside the 0.8 ns limit but over the 0.4 ns
-  aim. The partition's root is still padded to a fixed 2.25 ns target.
+- The top's hold slack is +0.015 ns at ff, at the lane 4 inputs, whose
+  registers arrive about 0.25 ns after the register that the port budgets
+  count from. The routed ECO repairs hold to 0.08 ns on its own extraction,
+  which sign-off's extraction and choice of that register still undercut.
+- The engine outputs' hold at ff has almost no slack of its own, so from one
+  build to the next between none and about 740 of the 1,984 output port
+  buffers become delay cells (up to 7,400 um2 and 0.1 mW). Data slews stayed
+  at 0.60 ns or less in every trial (`runs/top_power_1.rst`).
+- Flat skew is 0.544 ns at ss, inside the 0.8 ns limit but over the 0.4 ns
+  aim, and the balance no longer trims single gates. The partition's root
+  is still padded to a fixed 2.25 ns target, which does not raise the top's
+  arrival, because the lane stages' gated trees are the latest sinks.
+- The power goal is met by 0.33 mW of 22.7 mW.
 - One feed stage of each partition sits in the street beside its level-2
   node, up to 1.6 mm from the partition's pins, and the budget set is
   derived for that. Guides that kept it in the band overflowed global
@@ -92,20 +105,26 @@ typical-only timing model with derates and are estimates.
   the abstract's outline shapes.
 - RTL freeze was declared at commit `55527df`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds the RTL at its freeze, both levels' layouts as `make`
+Release 1.2 holds the RTL at its freeze, both levels' layouts as `make`
 rebuilds them from the committed scripts, and the views that chip
 integration takes. `make handoff` collects them in `build/handoff/hdn_top`
 and `build/handoff/hdn_quadrant` with a checksum list: GDS, LEF abstract,
 Liberty and SPEF at ss, tt and ff, the final netlist with scan and without
 physical-only cells, and the constraints of `func`, `shift` and the timing
-views. The release run is `runs/release_2.rst`, at commit `bc0ecb4`.
-Release 1.0 (`runs/release_1.rst`, commit `69708f8`) differed only in the
-top's detailed routing at the notch edges, where sign-off's routing check
-found 17 wires too close to the notch. The integration notes give the clock
-arrival that the engine array balances to, the port budgets, resets, power
-and what is left to the chip.
+views. The release run is `runs/release_3.rst`, at commit `235c2c8`.
+
+Against release 1.1 (`runs/release_2.rst`, commit `bc0ecb4`, still rebuilt
+by `make` from that commit), only the top's layout changed. Its clock balance
+now leaves the balancing of clock gates to the tree builder and hangs the
+SRAM clock pins on their areas' register taps, hold is repaired only where it
+is missed, and slew repair keeps a fifth of each limit in hand instead of
+half (`runs/top_power_1.rst`). Delay cells on the clock fell from 772 to 91,
+hold cells from 3,012 to about 250 and slew buffers from 3,071 to about 400;
+the top's cell area fell by 15% and its own power by 20%. The integration
+notes give the new clock arrival that the engine array balances to, the port
+budgets, resets, power and what is left to the chip.
 
 ## Build and test
 
