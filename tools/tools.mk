@@ -13,12 +13,13 @@ PNR_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # SYNTHESIS
 # A level names its top, constraints and macros in flow/LEVEL.mk, as
-# LEVEL_TOP, LEVEL_SDC, LEVEL_MACRO_LIBS, LEVEL_MACRO_LEFS and LEVEL_MACROS.
+# LEVEL_TOP, LEVEL_SDC, LEVEL_MACRO_LIBS, LEVEL_MACRO_LEFS and LEVEL_MACROS,
+# and its sources as LEVEL_RTL where they are not the RTL of rtl/.
 .SECONDEXPANSION:
-build/%/synth/synth.v: tools/synth.tcl $(RTL_FILES) $$(wildcard constraints/$$($$*_TOP)/*.sdc)
+build/%/synth/synth.v: tools/synth.tcl $$(or $$($$*_RTL),$$(RTL_FILES)) $$(wildcard constraints/$$($$*_TOP)/*.sdc)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)/stages
-	SYNTH_TOP=$($*_TOP) SYNTH_SDC=$($*_SDC) SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_TOP=$($*_TOP) SYNTH_SDC=$($*_SDC) SYNTH_RTL="$(or $($*_RTL),$(RTL_FILES))" \
 	SYNTH_MACRO_LIBS="$($*_MACRO_LIBS)" SYNTH_MACRO_LEFS="$($*_MACRO_LEFS)" SYNTH_MACROS="$($*_MACROS)" \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) SYNTH_STAGES=$(@D)/stages SYNTH_THREADS=$(NUM_CORES) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
