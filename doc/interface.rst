@@ -496,14 +496,44 @@ Address bits 1:0 are ignored, so each register occupies four byte addresses.
      - A write with ``s_axi_wstrb[0]`` = 1 and ``s_axi_wdata[0]`` = 1 clears
        all eight counters. Any other write has no effect. Both return OKAY.
        A read returns 0 with OKAY.
+   * - 0x4024
+     - read and write
+     - lane enable, bit n for lane n
+     - Bits 7:0 hold the enables, reset value 0xFF. A write with
+       ``s_axi_wstrb[0]`` = 1 loads bits 7:0 from ``s_axi_wdata[7:0]``. With
+       ``s_axi_wstrb[0]`` = 0 it has no effect. Bits 31:8 read 0 and
+       ignore writes. Writes and reads return OKAY.
    * - any other address
      -
      -
      - Reads and writes have no effect and return SLVERR.
 
 A counter counts every hit accepted at the lane port, including hits that
-the lane discards while it aligns after a core reset and hits with an empty
-span.
+the lane discards while it aligns after a core reset, hits with an empty
+span and hits on a disabled lane.
+
+Lane enable
+-----------
+
+A hit accepted on a disabled lane is treated as a hit whose bounds are
+empty. It reaches no engine port, and its lane's counter counts it. Markers
+on a disabled lane are handled exactly as on an enabled lane, so alignment,
+the markers at every port and the order of events do not change, and a port
+whose tile only disabled lanes reach receives the markers alone.
+``hit_ready`` does not depend on the enables.
+
+Each accepted hit takes its lane's enable at the edge of its lane transfer.
+Let C be the ``clk`` edge that coincides with the ``s_axi_aclk`` edge of the
+later of a write's AW and W handshakes. The register loads the written value
+at C+2, the next ``s_axi_aclk`` edge, which is also the edge at which
+``s_axi_bvalid`` rises.
+
+* A hit accepted at ``clk`` edge C+2 or earlier uses the old enable.
+* A hit accepted at ``clk`` edge C+3 or later uses the new enable.
+
+The edge is the same for every lane. Every hit accepted after the B
+handshake therefore uses the new value. A hit that waits in the lane buffer
+keeps the enable that it was accepted with.
 
 
 Resets
@@ -542,7 +572,7 @@ A core reset alone does the following at the pins.
   two ``s_axi_aclk`` cycles after R+4.
 * The AXI domain keeps running. An access that was accepted before the readys
   fell is kept and answered exactly once (see the table below).
-* The tables keep their contents.
+* The tables and the lane enable register keep their contents.
 
 AXI reset
 ---------
@@ -570,6 +600,9 @@ An AXI reset alone does the following at the pins.
 * A table write or clear that has not reached the core is dropped whole. A
   write reaches SRAM port 0 in one core cycle or not at all, so a table word
   is never written in part.
+* The lane enable register loads 0xFF at the ``s_axi_aclk`` edges from S'+2
+  to R'+1. A hit accepted at the ``clk`` edge after S'+2 or later uses the
+  reset value, and one accepted up to S'+2 uses the value from before.
 * The core domain keeps running. Hits keep flowing, the counters keep
   counting and the tables keep their contents.
 
@@ -607,6 +640,18 @@ Requests that meet
      - The value counts every hit accepted before the AR handshake and none
        accepted after the R handshake. Hits in between may or may not be
        counted.
+   * - a lane enable write and a lane transfer
+     - The transfer uses the old enable at ``clk`` edges up to C+2 and the
+       new one from C+3, where C is the edge of the later of the write's AW
+       and W handshakes (see Lane enable). Hits already in the lane buffer
+       keep the enable that they were accepted with.
+   * - a lane enable write and a read of 0x4024
+     - One access at a time, as for every register. A read served after the
+       write's B handshake returns the new value.
+   * - a lane enable write and an AXI reset
+     - A write whose launch edge C+2 comes before S'+2 takes effect there and
+       is then overwritten with 0xFF. A write not yet launched is dropped.
+       Either way the register holds 0xFF from S'+2 on.
    * - a complete write (AW and W) and AR, pending together while the slave
        is idle
      - The write goes first.

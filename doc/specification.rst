@@ -228,6 +228,8 @@ Lane input stage
 
 Each lane has a two-entry input buffer with a registered ``hit_ready``.
 In normal operation it passes hits and markers to its lookup stage in order.
+Each entry also stores the lane's enable bit as it stood when the entry was
+accepted, so a hit keeps its enable however long it waits.
 
 Lead limit
 ----------
@@ -300,6 +302,13 @@ below.
 
 The lookup does not issue in a cycle in which an AXI write takes port 0 of
 its table, so port 1 never reads a word that port 0 is writing.
+
+A hit whose stored enable bit is 0 is still read and written into the
+level-1 FIFO, but with bit 4 of col_lo set and bit 4 of col_hi cleared. Its
+span is then empty (col_lo of 16 or more against col_hi of 15 or less), and
+the level-1 node pops it without an output, exactly as a hit whose table
+word is empty. Only these two bits change, so the level-1 node, its FIFOs and
+the credit rule see the same traffic as with an enabled lane.
 
 
 Latency
@@ -384,7 +393,10 @@ the trigger needs. The tables keep their contents through every reset and
 are undefined after power-up.
 
 The AXI4-Lite slave (``hdn_axi_regs``) handles one access at a time. It
-writes table words, reads the eight 32-bit lane hit counters and clears them.
+writes table words, reads the eight 32-bit lane hit counters and clears them,
+and holds the lane enable register. The enables are AXI-domain flops, reset
+to 0xFF by the AXI reset only, and reach the lane buffers as timed paths
+between the related clocks, like the counters in the other direction.
 Each counter counts hits (not markers) accepted on its lane, and wraps. The
 register map and the outcome of every access that meets a lookup or a count
 are given in the Bromyard-HDN interface specification.
@@ -1104,6 +1116,83 @@ is the one given to the engine team at this freeze.
 These areas are meant to join the specification's limits as
 ``die_area_um2`` goals.
 
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - change
+     - reason
+     - where
+   * - lane enable register at 0x4024
+     - slow control must switch off a noisy or dead layer while the trigger
+       runs, without 512 table writes per layer
+     - the patch in ``eco/`` on the frozen RTL, applied by ``make`` to a copy;
+       the top's layout is changed by the layout ECO below, the partition not
+       at all
+
+
+Lane enable change
+==================
+
+The lane enable register (see the interface specification's Lane enable) was
+added after release 1.2 as an ECO. The frozen RTL and the flow scripts stay
+as they were, so ``make`` still builds the release 1.2 top. The change is a
+patch on a copy of the RTL and testbench, and the released layout is the
+release 1.2 top's routed database with the change patched in.
+
+RTL
+---
+
+The change adds 32 flops: eight enables in ``hdn_axi_regs`` on
+``s_axi_aclk``, and per lane one bit in each lane buffer entry and one in the
+lookup's flight register, all on ``clk`` and, for the buffer bits, on the
+entries' existing gated clocks. Next-state logic changes in the AXI slave
+(write decode, response, read data bits 7:0) and in bits 4 and 9 of the span
+written into each level-1 FIFO entry. ``hit_ready``, the alignment, the
+markers and the counters are unchanged.
+
+The marker protocol models are not affected. A disabled hit enters the
+level-1 FIFO as a hit with an empty span, which the message model already
+covers with "any output set a hit" (the empty set included), and markers,
+their merge and drop, the credit rule and every ready are unchanged.
+
+Layout ECO
+----------
+
+The base is the release 1.2 top's routed database, as ``make`` builds it
+from this checkout's frozen RTL and scripts. The partition is not rebuilt.
+The ECO runs in stages, each saving a database.
+
+#. Synthesis of the changed RTL with the top's script and constraints.
+#. Patch. The registers that are new, or whose next state differs from the
+   base's (compared by simulation of each register's input cone over the
+   matched register and port names), are taken with the union of their
+   input cones from the new netlist. Clock gates count as registers. The
+   cone cells are created in the database, their leaves joined to the
+   base's nets of the same registers and ports, and each changed register's
+   D pin moved to its new cone. Cells that then drive nothing are removed.
+#. Placement. Each new cell starts at the mean position of the base cells
+   that it connects to, and is legalized with every base cell locked.
+#. Scan. New flops are scan flops. Each is put into the chain of its clock
+   domain right behind the base flop whose clock net it shares, so that a
+   chain grows by the new flops near it and no other link changes.
+#. Clock. A new flop joins the clock net of the nearest base flop on the
+   same clock (for the lane buffer bits, the entry's gated clock), so no tap
+   is added and the other sinks' arrival changes only by one pin's load.
+#. Routing. Only nets whose pins changed or moved lose their wires and are
+   routed again, incrementally.
+#. Repair of antennas, slew and hold where the patched design needs it, on
+   extracted parasitics, then filler cells.
+
+The top's sign-off configuration compares the result with the base in its
+``[frozen]`` table (pins, outline, pin order, placement and clock tree),
+with the new flops as the only exception, and its equivalence and RTL checks
+compare the layout with the changed RTL. The ECO's own targets stand as
+goals in that configuration: no base cell moved, 300 cells added at most,
+1,000 nets rerouted at most, and the goals of release 1.2 kept.
+
+The base holds no spare cells, so the ECO places new cells and cannot be a
+metal-only change.
 
 Protocol models
 ===============
