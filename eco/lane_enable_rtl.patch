@@ -31,7 +31,16 @@ diff -ruN a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
  
    logic              awready_next;
    logic              wready_next;
-@@ -94,9 +97,11 @@
+@@ -86,6 +89,8 @@
+   logic [15:2]       ar_addr_q;
+   logic [31:0]       r_data_q;
+   logic [31:0]       r_data_next;
++  (* keep *)
++  logic [31:0]       counter_word;
+   logic              aw_clk;
+   logic              w_clk;
+   logic              ar_clk;
+@@ -94,9 +99,11 @@
    // DECODE
    logic              write_table;
    logic              write_clear;
@@ -43,7 +52,7 @@ diff -ruN a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
  
    // CORE DOMAIN
    logic              done_q;
-@@ -115,9 +120,11 @@
+@@ -115,9 +122,11 @@
    // ADDRESS DECODE
    assign write_table   = (aw_addr_q[15:14] == 2'b00);
    assign write_clear   = (aw_addr_q == CLEAR_ADDR);
@@ -55,7 +64,7 @@ diff -ruN a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
  
    // ACCESS SEQUENCE
    // A write waits until the core has dropped done for the last request.
-@@ -136,11 +143,11 @@
+@@ -136,11 +145,11 @@
          request_next = 1'b1;
        end else begin
          bvalid_next = 1'b1;
@@ -69,7 +78,7 @@ diff -ruN a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
      end
  
      if (request_q && done_q) begin
-@@ -202,6 +209,17 @@
+@@ -202,6 +211,17 @@
      end
    end
  
@@ -87,23 +96,19 @@ diff -ruN a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
    // HOLDING REGISTERS
    hdn_clock_gate u_aw_gate (
      .clk         (s_axi_aclk),
-@@ -246,7 +264,14 @@
+@@ -246,7 +266,10 @@
  
    // The counter is sampled one AXI cycle after the AR handshake, so every hit
    // accepted before the handshake has reached it.
 -  assign r_data_next = read_counter ? hit_count_q[ar_addr_q[4:2]] : 32'd0;
-+  always_comb begin
-+    r_data_next = 32'd0;
-+    if (read_counter) begin
-+      r_data_next = hit_count_q[ar_addr_q[4:2]];
-+    end else if (read_enable) begin
-+      r_data_next[LANES-1:0] = enable_q;
-+    end
-+  end
++  // The counter word keeps its own net, so that a layout built before the
++  // enable register can take the new read data from its existing multiplexer.
++  assign counter_word = read_counter ? hit_count_q[ar_addr_q[4:2]] : 32'd0;
++  assign r_data_next  = counter_word | {{(32-LANES){1'b0}}, enable_q & {LANES{read_enable}}};
  
    always_ff @(posedge r_clk) begin
      r_data_q <= r_data_next;
-@@ -298,6 +323,8 @@
+@@ -298,6 +321,8 @@
    assign s_axi_bvalid  = bvalid_q & axi_rst_pin_n & axi_rst_n;
    assign s_axi_rvalid  = rvalid_q & axi_rst_pin_n & axi_rst_n;
  
