@@ -59,7 +59,8 @@ proc patch_net {reference} {
 # PLACES
 # Each new cell goes to the median of the points that its pins reach, which keeps the wire length of its nets
 # least: for a base net that it reads, the nearest tap of that net's buffer tree; for a changed register input
-# that it drives, that register; for a new net, the other cells of the net at their current places. Twenty
+# that it drives, that register; for a new net that it reads, its driver, and for one that it drives, its loads,
+# each at its current place. Twenty
 # rounds settle chains of new cells. The median keeps a cell beside most of its pins, so a gate that joins
 # three local signals and sends one result far stays local, and only the one result crosses the die.
 # The layout escapes the brackets of flattened names, and new cells follow it.
@@ -77,6 +78,8 @@ foreach entry $eco_flops {
     regexp {dfxtp_([0-9]+)$} $master -> drive
     dict set cells [layout_name $name] [list sky130_fd_sc_hd__sdfxtp_$drive $connections]
 }
+
+set output_pins {X Y Q Q_N COUT SUM HI LO}
 
 # A base net read by a new cell is taken at the nearest point of its buffer tree, since buffers keep its value.
 proc equivalent_nets {net} {
@@ -118,12 +121,11 @@ proc nearest_net {net x y} {
     return $best
 }
 
-set output_pins {X Y Q Q_N COUT SUM HI LO}
 set members {}
 dict for {name cell} $cells {
     foreach {pin reference} [lindex $cell 1] {
         if {[lindex $reference 0] eq "new"} {
-            dict lappend members [lindex $reference 1] $name
+            dict lappend members [lindex $reference 1] [list $name [expr {[lsearch -exact $output_pins $pin] >= 0}]]
         }
     }
 }
@@ -154,13 +156,16 @@ proc pin_points {name cell place} {
     set here [expr {[dict exists $place $name] ? [dict get $place $name] : ""}]
     foreach {pin reference} [lindex $cell 1] {
         if {[lindex $reference 0] eq "new"} {
+            # A cell that reads a new net sees its driver, and the driver sees all its loads
+            set drives [expr {[lsearch -exact $output_pins $pin] >= 0}]
             set others {}
-            foreach other [dict get $members [lindex $reference 1]] {
-                if {$other ne $name && [dict exists $place $other]} {
+            foreach member [dict get $members [lindex $reference 1]] {
+                lassign $member other other_drives
+                if {$other ne $name && ($drives || $other_drives) && [dict exists $place $other]} {
                     lappend others [dict get $place $other]
                 }
             }
-            if {[dict exists $sink_points [lindex $reference 1]]} {
+            if {$drives && [dict exists $sink_points [lindex $reference 1]]} {
                 lappend others {*}[dict get $sink_points [lindex $reference 1]]
             }
             if {[llength $others]} {
@@ -296,7 +301,8 @@ write_db $out/1_patch.odb
 
 # DEAD LOGIC
 # A gate whose outputs nothing reads any more is removed, with the diodes on its nets, and so on back through its
-# inputs. Registers, clock gates, macros and ports stay.
+# inputs. Registers, clock gates, macros and ports stay. The nets that fed a removed gate keep their wires, whose
+# branch to it now ends in the open, since their other pins are untouched.
 set removed {}
 proc remove_dead {queue} {
     global removed touched
@@ -342,7 +348,6 @@ proc remove_dead {queue} {
         dict unset touched [$net getName]
         odb::dbNet_destroy $net
         lappend queue {*}$inputs
-        foreach input $inputs { dict set touched [$input getName] $input }
     }
 }
 
