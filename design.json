@@ -3,19 +3,19 @@
   "files": [
     "rtl/hdn_pkg.sv",
     "rtl/hdn_align.sv",
-    "build/eco/src/rtl/hdn_axi_regs.sv",
+    "rtl/hdn_axi_regs.sv",
     "rtl/hdn_clock_gate.sv",
     "rtl/hdn_feed.sv",
     "rtl/hdn_fifo.sv",
-    "build/eco/src/rtl/hdn_lane_in.sv",
-    "build/eco/src/rtl/hdn_lookup.sv",
+    "rtl/hdn_lane_in.sv",
+    "rtl/hdn_lookup.sv",
     "rtl/hdn_node.sv",
     "rtl/hdn_port.sv",
     "rtl/hdn_quadrant.sv",
     "rtl/hdn_reset_sync.sv",
     "rtl/hdn_splitter.sv",
     "rtl/hdn_table_ram.sv",
-    "build/eco/src/rtl/hdn_top.sv"
+    "rtl/hdn_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -28,7 +28,7 @@
   ],
   "bench": {
     "top": "hdn_tb",
-    "files": ["build/eco/src/tb/hdn_ref_model.sv", "build/eco/src/tb/hdn_tb.sv"],
+    "files": ["tb/hdn_ref_model.sv", "tb/hdn_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 10,
@@ -49,7 +49,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/src/tb/hdn_ref_model.sv",
+  "model": "tb/hdn_ref_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "hdn_quadrant"],
   "platform": "sky130hd",
   "flow": {"config": "flow/hdn_top/config.mk", "sdc": ["constraints/hdn_top/func.sdc"]},

@@ -535,6 +535,16 @@ The edge is the same for every lane. Every hit accepted after the B
 handshake therefore uses the new value. A hit that waits in the lane buffer
 keeps the enable that it was accepted with.
 
+The register is undefined after power-up until the first AXI reset, so the
+AXI reset must be applied before the first lane transfer.
+
+Because markers of a disabled lane still take part in alignment, in the
+marker merge and in the lead limit, its link must keep sending every marker
+in sequence, as every lane must (see Lane handshake). The enable removes the
+hits of a noisy or dead layer behind a working link. A link that stops
+sending markers, or sends corrupt tags, still stops the network whether its
+lane is enabled or not.
+
 
 Resets
 ======

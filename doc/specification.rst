@@ -475,10 +475,11 @@ tree behind that pin. Everything else is brought to that arrival.
   first in front of a run's head for the delay that every tap behind it
   lacks, and then in front of each tap. Each delay cell sits beside the pin
   that it drives, so no delay cell drives a long wire. The taps are balanced
-  again after the tree cells are sized for slew, and once more in the ECO on
-  the routed design, on extracted parasitics, because routing and the ECO's
-  clock buffers moved single taps by up to 0.6 ns. The ECO balances the
-  taps before it repairs hold.
+  again after the tree cells are sized for slew, and once more in the flow's
+  routed ECO step, on extracted parasitics, because routing and that step's
+  clock buffers moved single taps by up to 0.6 ns. That step balances the
+  taps before it repairs hold. The lane enable ECO balances nothing: it adds
+  sinks to existing clock nets and measures the skew.
 * The ``s_axi_aclk`` tree in the AXI strip is built to the arrival of the
   strip's ``clk`` tap, because the crossing paths assume aligned edges.
 
@@ -547,7 +548,10 @@ feed stage, partition FIFOs and engine port buffer) and every AXI holding
 register is written through its own clock gate. The gate is
 ``hdn_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_2``, and its test enable
 is ``scan_en``. Pointers, counters and state machines are plain flops.
-Registers otherwise have no enable muxes.
+Registers otherwise have no enable muxes. The one exception is the lane
+enable register, which loads through a multiplexer on ``s_axi_aclk``. A gate
+of its own would have added a clock net and a tree sink to the routed layout
+that the lane enable ECO patches, for eight flops that load once per write.
 
 The block has full scan. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. Scan
@@ -1151,10 +1155,14 @@ entries' existing gated clocks. Next-state logic changes in the AXI slave
 written into each level-1 FIFO entry. ``hit_ready``, the alignment, the
 markers and the counters are unchanged.
 
-The marker protocol models are not affected. A disabled hit enters the
+The marker protocol models are not changed. A disabled hit enters the
 level-1 FIFO as a hit with an empty span, which the message model already
 covers with "any output set a hit" (the empty set included), and markers,
-their merge and drop, the credit rule and every ready are unchanged.
+their merge and drop, the credit rule and every ready are unchanged. The
+models' senders send every tag in sequence and never stop, and that stays a
+rule for every lane, disabled or not (see the interface specification's
+Lane enable). A link that stops or sends corrupt tags is outside the
+models and stops the network with or without the enable.
 
 Layout ECO
 ----------

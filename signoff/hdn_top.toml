@@ -1,22 +1,12 @@
-include = ["signoff/hdn_top.limits.toml", "signoff/hdn_top_power.toml", "signoff/hdn_top_frozen.toml"]
+include = ["signoff/hdn_top.limits.toml", "signoff/hdn_top_power.toml"]
 design = "design.json"
 patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# The released layout is release 1.2's routed top with the lane enable change patched in. Equivalence and the
-# RTL check compare it with the changed RTL and its synthesis.
 [files]
-synth = "build/eco/synth/synth.v"
-def = "build/eco/final/hdn_top.def"
-gds = "build/eco/final/hdn_top.gds"
-
-# The patch may add cells and reroute nets, but no base cell moves and the pins, outline, pin order and clock
-# tree stay. The exceptions, in the included file, are the 32 new registers, which join existing clock nets, and
-# the cells that the patch removed because nothing reads them any more.
-[frozen]
-start = "build/top/final/hdn_top.def"
-keep = ["pins", "outline", "pin_order", "placement", "clock_tree"]
-reason = "the new registers of the lane enable change join existing clock nets, and the gates that the changed registers no longer read are removed"
+synth = "build/top/synth/synth.v"
+def = "build/top/final/hdn_top.def"
+gds = "build/top/final/hdn_top.gds"
 
 [[mode]]
 name = "func"
@@ -78,16 +68,3 @@ max = 270000.0
 figure = "top_cells_power_mw"
 value = "power_mw - macro_power_mw"
 max = 22.7
-
-# Targets of the lane enable ECO, on the figures of the frozen comparison
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 300
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000

@@ -87,6 +87,55 @@ for {set round 0} {$round < 3} {incr round} {
     if {![repair_antennas -ratio_margin 15]} break
     detailed_route -output_drc $out/repair_drc.rpt -verbose 1
 }
+
+# LAST SLEW ROUND
+# The repair above works on estimates for the wires of its own buffers. On the routed wires a few pins can end
+# just over a limit, so the design is extracted and repaired once more without margin, and only what this round
+# changes is routed again.
+extract max
+set before {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+}
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+set changed {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+if {[llength $changed]} {
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [$inst isDoNotTouch]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+global_route -end_incremental
+if {[llength $changed]} {
+    detailed_route -output_drc $out/repair_drc.rpt -verbose 1
+}
+utl::info FLW 982 "ECO: last slew round changed [llength $changed] cells"
+
 notch_pins_restore
 report_patch repaired
 write_db $out/6_antennas.odb
