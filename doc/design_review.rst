@@ -352,3 +352,162 @@ before it repairs hold, as the specification now states.
      - sign-off electrical check (passed), and the flat clock slew check at
        every clock pin (passed: at most 0.214 ns at ss) in the release run of
        release 1.2
+
+
+Review of the lane enable change
+================================
+
+The lane enable register and the layout ECO that patches it into release
+1.2's routed top change the design after the RTL freeze, so they were
+reviewed the same way. One reviewer who had only the requirements, the
+changed specification and interface and the release's figures worked writes
+racing hits on every lane, resets alone and together, accesses in the first
+cycle after each reset, the crossing between the clocks, and the patch's
+effect on scan, the clock tree, hold at the lane inputs and the power goal.
+The reviewer found no fault in the write timing itself: a write's new value
+reaches every lane at C+3, hits waiting in the lane buffer keep their bit,
+and the crossing has about 4 ns of setup margin at ss for the longest run to
+the west arm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - A dead link: lane 3 stops after marker 7 and is disabled. Lane 2's
+       marker 8 waits at its level-1 node for a marker that never comes, no
+       port gets marker 8, and every lane stalls within two events. A core
+       reset does not recover, because alignment waits for every lane.
+     - serious
+     - No change. The change request fixes that markers on a disabled lane
+       are handled as on an enabled lane, so alignment and every port's
+       markers stay as they are. The interface now states that a disabled
+       lane's link must keep sending markers in sequence, as every lane
+       must, and that the enable removes the hits of a noisy or dead layer
+       behind a working link. A link that stops still stops the network,
+       with or without the enable, as in release 1.2. Listed in the README.
+     - not covered by a test; a limit of the specification
+   * - E2
+     - A noisy link whose markers still count: a corrupt tag 20 on the
+       disabled lane drops markers 9 to 19 at every port, a tag 15 behind
+       holds the seven live lanes by the lead limit, 500 noise hits per
+       event pace every port, and a corrupt first marker after a core reset
+       makes every lane discard 10 events.
+     - serious
+     - No change, for the reason of E1: only the hits of a disabled lane are
+       removed. The rule that every lane sends its tags in sequence applies
+       to a disabled lane's link too, stated in the interface.
+     - not covered by a test; a limit of the specification
+   * - E3
+     - The marker models' senders send every tag in sequence and never stop,
+       which the change request's failing links do not.
+     - moderate
+     - The models are not changed: the change does not touch markers, their
+       merge or drop, the credit rule or any ready, and a disabled hit is a
+       hit with an empty span, which the message model covers. The senders'
+       rule stays a rule for every lane (E1, E2). Stated in the
+       specification's Lane enable change.
+     - ``make model`` as before (unchanged)
+   * - E4
+     - Random patterns find a changed register with probability 2^-14 for a
+       decode of 0x4024, so the response flag of an access to 0x4024 would
+       keep answering SLVERR in the layout.
+     - moderate
+     - The ECO proves its patch: the released layout's netlist with the
+       patch applied is checked against the changed RTL's synthesis,
+       register by register, and each refuted register joins the patch.
+       The response flag was the one register that the patterns missed, and
+       the fourth round proves equivalence. Cones stop at base nets of equal
+       function and equal leaves, so the read multiplexer of bits 7:0 is not
+       copied whole.
+     - the ECO's proof loop (equivalent in round 4), and sign-off's equiv
+       and rtl checks on the ECO layout
+   * - E5
+     - Joining a new flop to the nearest base flop's clock could put the
+       flight bit behind a FIFO entry's gate or the enable register behind
+       the W holding register's gate, and a write would then never load.
+     - moderate
+     - A new flop's clock peers are the base registers on the same clock
+       net of the new netlist (the same gate output, or the same clock
+       port), and the nearest of those gives the clock net. The plan's
+       wording is corrected.
+     - sign-off equiv (clocks item) on the ECO layout, and the bench's
+       lane enable runs on the RTL
+   * - E6
+     - How the enable register loads is not stated; a gate of its own would
+       add a clock net and a tree sink.
+     - minor
+     - It loads through a multiplexer on ``s_axi_aclk``, stated in the
+       specification as the one exception to the rule that registers have no
+       enable muxes, with the reason.
+     - sign-off frozen clock tree check on the ECO layout
+   * - E7
+     - The register is undefined after power-up, so a run with only the
+       core reset would put X into bits 4 and 9 of level-1 entries.
+     - minor
+     - The interface states that the register is undefined until the first
+       AXI reset and that the AXI reset must come before traffic. The
+       four-state check applies both resets, as before.
+     - four-state check on the ECO's RTL and netlist
+   * - E8
+     - Cones that start at SRAM outputs would not close on register leaves,
+       and flops placed at the plain flop's size would overlap once swapped.
+     - minor
+     - Macro outputs are leaves like register outputs, and new flops are
+       created as scan flops before placement.
+     - the ECO's patch log and sign-off's placement check
+   * - E9
+     - The lane 4 input hold of +0.015 ns could fall below zero when the
+       entry gates each drive one more flop and their nets are routed again.
+     - moderate
+     - Hold is repaired on the patched database at ff on extracted
+       parasitics, with base cells held, and the lane 4 input hold is
+       reported before and after the ECO.
+     - sign-off hold at ff on the ECO layout; the ECO run record
+   * - E10
+     - Clock slew had 16 ps of headroom, and a new sink adds 16 to 73 ps on
+       a gate's output.
+     - moderate
+     - Measured, not repaired: the frozen clock tree keeps every clock cell.
+       The own clock slew check reads every clock pin at every corner and
+       mode on the ECO layout.
+     - own clock slew check and sign-off clocks check on the ECO layout
+   * - E11
+     - The clocking section says the ECO balances the taps, which would
+       change delay cells that the frozen clock tree keeps.
+     - minor
+     - Reworded: the flow's routed ECO step balances taps, the lane enable
+       ECO balances nothing.
+     - sign-off frozen clock tree check; own delay-cell count
+   * - E12
+     - A frozen comparison with the new flops as the only exception cannot
+       pass: the patch also removes the cells that nothing reads any more.
+     - moderate
+     - The exceptions are the new flops and the removed cells, listed by
+       the patch step in a generated include. Added cells are not
+       exceptions, filler cells are not compared, and the repair holds every
+       base cell as don't-touch and locked, so no base cell is resized or
+       moved.
+     - sign-off frozen check on the ECO layout
+   * - E13
+     - Putting the ECO into the top's configuration leaves the released top
+       unjudged, against the requirements' own configuration for an ECO.
+     - minor
+     - The ECO has its own configuration (``hdn_top_eco``) with the top's
+       locked limits, and the top's configuration stays as released.
+       ``make signoff`` judges the partition, the released top and the ECO.
+     - the release run of release 1.3
+   * - E14
+     - Scan chains grow where new flops join them, and the new links have
+       seen no hold repair.
+     - minor
+     - Chain lengths are traced from the final netlist by the scan shift
+       simulation, and hold is repaired on the patched database in the
+       flow's constraints, which time shift paths too.
+     - own scan shift simulation of all 21 chains and sign-off hold in
+       ``shift`` on the ECO layout
