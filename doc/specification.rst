@@ -1000,6 +1000,19 @@ than they need. Each minimum input delay is the fast corner's clock to output
 (0.25 ns) less its skew (0.25 ns) and OCV (0.1 ns), so a copy must hold its
 own hold margin on every input. Outputs keep a minimum of 0.0 ns.
 
+The partition's flow repairs hold to 0.15 ns (``HOLD_SLACK_MARGIN``), more
+than the top's 0.05 ns, because a copy cannot be repaired from the top. The
+margin covers two measured terms: the loss between the flow's parasitics and
+sign-off's extraction (the flow's routed report at ff gave +0.147 ns in the
+partition's first routed run, and sign-off gives +0.138 ns on release 1.2's
+partition), and the copies' ports in flat
+timing, where the top's registers drive them at their real arrival rather
+than at the set's minimum (release 1.2: least minimum margin of any group
++0.035 ns, ``eng_data`` at ff). The rest is margin for a partition that four
+positions share and that is not rebuilt for a top-level change. The
+partition's configuration gets this reason as a comment when it is next
+rebuilt; it was not rebuilt for the lane enable change.
+
 The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
 constraints.
