@@ -519,14 +519,17 @@ A hit accepted on a disabled lane is treated as a hit whose bounds are
 empty. It reaches no engine port, and its lane's counter counts it. Markers
 on a disabled lane are handled exactly as on an enabled lane, so alignment,
 the markers at every port and the order of events do not change, and a port
-whose tile only disabled lanes reach receives the markers alone.
-``hit_ready`` does not depend on the enables.
+whose tile only disabled lanes reach receives the markers alone. The
+enables enter no ready: ``hit_ready`` follows the lane buffer and the
+network, so a disabled lane backs up exactly where a lane whose hits have
+empty spans would.
 
 Each accepted hit takes its lane's enable at the edge of its lane transfer.
 Let C be the ``clk`` edge that coincides with the ``s_axi_aclk`` edge of the
 later of a write's AW and W handshakes. The register loads the written value
-at C+2, the next ``s_axi_aclk`` edge, which is also the edge at which
-``s_axi_bvalid`` rises.
+at C+2, the next ``s_axi_aclk`` edge. ``s_axi_bvalid`` goes high at the same
+edge, whatever the strobes, so the B handshake is at the ``s_axi_aclk`` edge
+C+4 at the earliest.
 
 * A hit accepted at ``clk`` edge C+2 or earlier uses the old enable.
 * A hit accepted at ``clk`` edge C+3 or later uses the new enable.
@@ -611,8 +614,9 @@ An AXI reset alone does the following at the pins.
   write reaches SRAM port 0 in one core cycle or not at all, so a table word
   is never written in part.
 * The lane enable register loads 0xFF at the ``s_axi_aclk`` edges from S'+2
-  to R'+1. A hit accepted at the ``clk`` edge after S'+2 or later uses the
-  reset value, and one accepted up to S'+2 uses the value from before.
+  to R'+1. A hit accepted at the ``clk`` edge S'+2 or earlier uses the value
+  from before, and one accepted at any later ``clk`` edge uses the reset
+  value. A write whose C+2 is S'+2 is overwritten there.
 * The core domain keeps running. Hits keep flowing, the counters keep
   counting and the tables keep their contents.
 

@@ -307,8 +307,9 @@ A hit whose stored enable bit is 0 is still read and written into the
 level-1 FIFO, but with bit 4 of col_lo set and bit 4 of col_hi cleared. Its
 span is then empty (col_lo of 16 or more against col_hi of 15 or less), and
 the level-1 node pops it without an output, exactly as a hit whose table
-word is empty. Only these two bits change, so the level-1 node, its FIFOs and
-the credit rule see the same traffic as with an enabled lane.
+word is empty. Only these two bits change, so the lookup writes the same
+entries into the level-1 FIFO and the credit rule is the same as with an
+enabled lane. What the node then pops depends on the spans, as for any hit.
 
 
 Latency
