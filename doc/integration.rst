@@ -220,6 +220,28 @@ Start-up and use
   since the last one. The block cannot detect a breach of this rule, and
   the lanes may then stay stopped until a reset that follows the rule.
 
+Slow control
+------------
+
+Release 1.3 adds one register to the map for the slow control, the lane
+enable register at 0x4024. Nothing changes for the engine team: the ports,
+their order, their timing and the markers stay as in release 1.2.
+
+* Bit n enables lane n, and the AXI reset sets all eight. Apply the AXI
+  reset at power-up before any traffic, because the register is undefined
+  until then. A core reset keeps it.
+* To switch off a noisy or dead layer, clear its bit. Hits that the lane
+  accepts from the third ``clk`` edge after the write's AW and W handshakes
+  reach no port, and its hit counter still counts them. Setting the bit
+  again brings the lane's hits back from the same edge on. No table needs
+  to be rewritten.
+* The lane's link must still send its markers in sequence, as every lane
+  must: a disabled lane's markers keep the events aligned. A link that
+  stops sending markers, or sends corrupt tags, stops the network whether
+  its lane is enabled or not.
+* 0x4024 answered SLVERR in release 1.2. Software that probed for it, or
+  used it as an unmapped address, now gets OKAY.
+
 Scan
 ====
 

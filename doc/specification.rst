@@ -1141,12 +1141,13 @@ These areas are meant to join the specification's limits as
    * - change
      - reason
      - where
-   * - lane enable register at 0x4024
+   * - lane enable register at 0x4024 (commit 126b5a1; the read data's
+       counter word kept as its own net in 927a65d; bench cases in 45e3ed1)
      - slow control must switch off a noisy or dead layer while the trigger
        runs, without 512 table writes per layer
-     - the patch in ``eco/`` on the frozen RTL, applied by ``make`` to a copy;
-       the top's layout is changed by the layout ECO below, the partition not
-       at all
+     - the patches in ``eco/`` on the frozen RTL and bench, applied by
+       ``make`` to a copy; the top's layout is changed by the layout ECO
+       below, the partition not at all
 
 
 Lane enable change
@@ -1187,31 +1188,43 @@ The ECO runs in stages, each saving a database.
 
 #. Synthesis of the changed RTL with the top's script and constraints.
 #. Patch. The registers that are new, or whose next state differs from the
-   base's (compared by simulation of each register's input cone over the
-   matched register and port names), are taken with the union of their
-   input cones from the new netlist. Clock gates count as registers. The
-   cone cells are created in the database, their leaves joined to the
-   base's nets of the same registers and ports, and each changed register's
-   D pin moved to its new cone. Cells that then drive nothing are removed.
-#. Placement. Each new cell starts at the mean position of the base cells
-   that it connects to, and is legalized with every base cell locked.
-#. Scan. New flops are scan flops. Each is put into the chain of its clock
-   domain right behind the base flop whose clock net it shares, so that a
-   chain grows by the new flops near it and no other link changes.
-#. Clock. A new flop joins the clock net of the nearest base flop on the
-   same clock (for the lane buffer bits, the entry's gated clock), so no tap
-   is added and the other sinks' arrival changes only by one pin's load.
+   released layout's netlist, are taken with the union of their input
+   cones from the new netlist. Registers, clock gates and macro outputs are
+   the leaves, matched by name. A cone stops early at a net of the layout
+   whose function and leaves equal those of the new net, so the old logic
+   stays in use. Random patterns pick the changed registers and the equal
+   nets, and the equivalence checker then proves the patched netlist equal
+   to the new one, register by register; a register that it refutes joins
+   the patch, and the proof runs again. The cone cells are created in the
+   database, and each changed register's input is moved to its new cone.
+   Cells that then drive nothing are removed, and the nets that fed them
+   keep their wires.
+#. Placement. Each new cell goes to the median of the drivers of the nets
+   that it reads and the loads of the nets that it drives, and is legalized
+   with every base cell locked.
+#. Scan. New flops are created as scan flops. Each joins the chain of its
+   clock domain right behind its clock peer, which then feeds it, and the
+   last new flop feeds the peer's old successor.
+#. Clock. A new flop's clock peers are the base registers on the same clock
+   net of the new netlist (the same gate's output or the same clock port),
+   and it joins the clock net of the nearest peer, beside it. No tap or
+   clock cell is added, and the other sinks see one more pin's load.
 #. Routing. Only nets whose pins changed or moved lose their wires and are
    routed again, incrementally.
-#. Repair of antennas, slew and hold where the patched design needs it, on
-   extracted parasitics, then filler cells.
+#. Repair of hold (to 0.08 ns at ff), slew and antennas where the patched
+   design needs it, on extracted parasitics, with every base cell held, then
+   a last slew round on the routed wires and filler cells.
 
-The top's sign-off configuration compares the result with the base in its
-``[frozen]`` table (pins, outline, pin order, placement and clock tree),
-with the new flops as the only exception, and its equivalence and RTL checks
-compare the layout with the changed RTL. The ECO's own targets stand as
-goals in that configuration: no base cell moved, 300 cells added at most,
-1,000 nets rerouted at most, and the goals of release 1.2 kept.
+The ECO has its own sign-off configuration, ``hdn_top_eco``, with the top's
+limits. It compares the result with the base in its ``[frozen]`` table
+(pins, outline, pin order, placement and clock tree). The exceptions are
+the new flops, which join existing clock nets, and the cells that the patch
+removed, which the placement comparison counts as changes; the patch step
+lists them. Its equivalence and RTL checks compare the layout with the
+changed RTL. The ECO's own targets stand as goals in that configuration: no
+base cell moved, 300 cells added at most, 1,000 nets rerouted at most, and
+the goals of release 1.2 kept. The top's own configuration stays as
+released and judges the base.
 
 The base holds no spare cells, so the ECO places new cells and cannot be a
 metal-only change.
