@@ -106,3 +106,24 @@ $(ECO_HANDOFF)/hdn_top.gds: $(ECO_FINAL)/hdn_top.gds
 $(ECO_HANDOFF)/hdn_top.v: $(ECO_FINAL)/hdn_top.def
 	mkdir -p $(@D)
 	cp $(ECO_FINAL)/hdn_top.v $@
+
+# CLOCK ARRIVAL REPORT
+# The new flops' clock arrival and that of the other sinks on the nets that
+# they joined, after the ECO and on the released top, at ff and at ss.
+eco_clock_fast_LIBS = $(FAST_LIB) $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_fast.lib
+eco_clock_slow_LIBS = $(SLOW_LIB) $(TOP_VIEWS)/$(SRAM_NAME).lib $(QUADRANT_VIEWS)/hdn_quadrant_slow.lib
+eco_clock_fast_RULES := $(top_fast_RULES)
+eco_clock_slow_RULES := $(top_slow_RULES)
+
+.PHONY: eco-clock-report
+eco-clock-report: $(ECO_LAYOUT)/clock_fast.txt $(ECO_LAYOUT)/clock_slow.txt
+	@for corner in fast slow; do echo "$$corner: net, other sinks, their mean arrival before and after (ns), new flops"; \
+	  paste -d' ' $(ECO_LAYOUT)/clock_base_$$corner.txt $(ECO_LAYOUT)/clock_$$corner.txt \
+	  | awk '{ printf "  %s %s %s %s", $$1, $$3, $$5, $$11; for (i = 13; i <= NF; i++) printf " %s", $$i; print "" }'; done
+
+$(ECO_LAYOUT)/clock_%.txt: $(ECO_LAYOUT)/7_fill.odb flow/scripts/eco_clock_report.tcl
+	DB=$< LIBS="$(eco_clock_$*_LIBS)" SDC=constraints/hdn_top/flow.sdc RULES=$(eco_clock_$*_RULES) REPORT=$@ \
+	  $(PNR_RUN) flow/scripts/eco_clock_report.tcl > $(@D)/clock_$*.log 2>&1 || { tail -20 $(@D)/clock_$*.log; exit 1; }
+	DB=$(ECO_BASE_DB) NETS=$@ LIBS="$(eco_clock_$*_LIBS)" SDC=constraints/hdn_top/flow.sdc RULES=$(eco_clock_$*_RULES) \
+	  REPORT=$(@D)/clock_base_$*.txt $(PNR_RUN) flow/scripts/eco_clock_report.tcl > $(@D)/clock_base_$*.log 2>&1 \
+	  || { tail -20 $(@D)/clock_base_$*.log; exit 1; }
