@@ -90,9 +90,9 @@ for {set round 0} {$round < 3} {incr round} {
 
 # LAST SLEW ROUND
 # The repair above works on estimates for the wires of its own buffers. On the routed wires a few pins can end
-# at a limit, and sign-off's own extraction read two such pins (the lane 4 entry bits) 0.75 ns against 0.75 where
-# this one reads them just under. So the design is extracted and repaired once more with 5% in hand, and only
-# what this round changes is routed again.
+# at a limit, and sign-off's own extraction read two such pins (the lane 4 entry bits) at 0.75 ns against 0.75
+# where this one reads 0.716 ns, about 5% less. So the design is extracted and repaired once more with 10% in
+# hand, and only what this round changes is routed again.
 extract max
 set before {}
 foreach inst [$block getInsts] {
@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 10
 set changed {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} continue
