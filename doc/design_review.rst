@@ -426,7 +426,8 @@ the west arm.
        function and equal leaves, so the read multiplexer of bits 7:0 is not
        copied whole.
      - the ECO's proof loop (equivalent in round 4), and sign-off's equiv
-       and rtl checks on the ECO layout
+       and rtl checks on the ECO layout (passed in the release run of
+       release 1.3)
    * - E5
      - Joining a new flop to the nearest base flop's clock could put the
        flight bit behind a FIFO entry's gate or the enable register behind
@@ -437,7 +438,8 @@ the west arm.
        port), and the nearest of those gives the clock net. The plan's
        wording is corrected.
      - sign-off equiv (clocks item) on the ECO layout, and the bench's
-       lane enable runs on the RTL
+       lane enable runs on the RTL (both passed in the release run of
+       release 1.3)
    * - E6
      - How the enable register loads is not stated; a gate of its own would
        add a clock net and a tree sink.
@@ -445,7 +447,7 @@ the west arm.
      - It loads through a multiplexer on ``s_axi_aclk``, stated in the
        specification as the one exception to the rule that registers have no
        enable muxes, with the reason.
-     - sign-off frozen clock tree check on the ECO layout
+     - sign-off frozen clock tree check on the ECO layout (passed)
    * - E7
      - The register is undefined after power-up, so a run with only the
        core reset would put X into bits 4 and 9 of level-1 entries.
@@ -453,14 +455,15 @@ the west arm.
      - The interface states that the register is undefined until the first
        AXI reset and that the AXI reset must come before traffic. The
        four-state check applies both resets, as before.
-     - four-state check on the ECO's RTL and netlist
+     - four-state check on the ECO's RTL and netlist (passed: 0 unknown
+       in 1,881 samples each)
    * - E8
      - Cones that start at SRAM outputs would not close on register leaves,
        and flops placed at the plain flop's size would overlap once swapped.
      - minor
      - Macro outputs are leaves like register outputs, and new flops are
        created as scan flops before placement.
-     - the ECO's patch log and sign-off's placement check
+     - the ECO's patch log and sign-off's placement check (passed)
    * - E9
      - The lane 4 input hold of +0.015 ns could fall below zero when the
        entry gates each drive one more flop and their nets are routed again.
@@ -468,7 +471,8 @@ the west arm.
      - Hold is repaired on the patched database at ff on extracted
        parasitics, with base cells held, and the lane 4 input hold is
        reported before and after the ECO.
-     - sign-off hold at ff on the ECO layout; the ECO run record
+     - sign-off hold at ff on the ECO layout (passed: +0.045 ns at the lane
+       4 inputs, from +0.015 ns, after 18 hold cells); the ECO run record
    * - E10
      - Clock slew had 16 ps of headroom, and a new sink adds 16 to 73 ps on
        a gate's output.
@@ -477,13 +481,16 @@ the west arm.
        The own clock slew check reads every clock pin at every corner and
        mode on the ECO layout.
      - own clock slew check and sign-off clocks check on the ECO layout
+       (passed, with 1 ps left: 0.229 ns at a new lane 7 flop at ss; the
+       other sinks of that gate arrive 0.15 ns later)
    * - E11
      - The clocking section says the ECO balances the taps, which would
        change delay cells that the frozen clock tree keeps.
      - minor
      - Reworded: the flow's routed ECO step balances taps, the lane enable
        ECO balances nothing.
-     - sign-off frozen clock tree check; own delay-cell count
+     - sign-off frozen clock tree check (passed); own delay-cell count
+       (91, unchanged)
    * - E12
      - A frozen comparison with the new flops as the only exception cannot
        pass: the patch also removes the cells that nothing reads any more.
@@ -493,7 +500,8 @@ the west arm.
        exceptions, filler cells are not compared, and the repair holds every
        base cell as don't-touch and locked, so no base cell is resized or
        moved.
-     - sign-off frozen check on the ECO layout
+     - sign-off frozen check on the ECO layout (passed: 0 base cells moved
+       or resized, 81 removed, 297 added)
    * - E13
      - Putting the ECO into the top's configuration leaves the released top
        unjudged, against the requirements' own configuration for an ECO.
@@ -501,7 +509,8 @@ the west arm.
      - The ECO has its own configuration (``hdn_top_eco``) with the top's
        locked limits, and the top's configuration stays as released.
        ``make signoff`` judges the partition, the released top and the ECO.
-     - the release run of release 1.3
+     - the release run of release 1.3 (PASS for the partition and the
+       released top; OPEN for the ECO on its rerouted-net target)
    * - E14
      - Scan chains grow where new flops join them, and the new links have
        seen no hold repair.
@@ -509,5 +518,6 @@ the west arm.
      - Chain lengths are traced from the final netlist by the scan shift
        simulation, and hold is repaired on the patched database in the
        flow's constraints, which time shift paths too.
-     - own scan shift simulation of all 21 chains and sign-off hold in
-       ``shift`` on the ECO layout
+     - own scan shift simulation of all 21 chains (passed: 23,721 flops;
+       top chains 16 to 20 grew by 2, 11, 10, 1 and 8) and sign-off hold in
+       ``shift`` on the ECO layout (passed)

@@ -173,7 +173,9 @@ Clocks and resets
   registers, so the engine array and the link receivers are clocked to that
   arrival, not to the edge at the ``clk`` pin. The arrival below is the
   range over every register of both levels and every SRAM clock pin, flat
-  and extracted, on the release layout.
+  and extracted, on the release layout. Release 1.3's ECO gives the same
+  ranges as release 1.2 (5.254 to 5.801 ns at ss, 2.925 to 3.248 ns at tt,
+  1.945 to 2.152 ns at ff).
 
   .. list-table::
      :header-rows: 1
@@ -262,8 +264,9 @@ below are from the sign-off runs of the release layout. The 3% drop
 limit per rail is shared as 2.0% for the top and 1.0% for the partition,
 because their drops add. Sign-off counts each SRAM at its Liberty power on
 the workload plus an allowance of 8 mW, so the block's figure is made of the
-top's own cells (22.37 mW), the SRAMs' Liberty power (35.55 mW), the SRAM
-allowance (8 x 8 mW) and the four partitions (4 x 5.93 mW).
+top's own cells (22.54 mW in release 1.3, 22.37 mW in release 1.2), the
+SRAMs' Liberty power (35.55 mW), the SRAM allowance (8 x 8 mW) and the four
+partitions (4 x 5.93 mW).
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +275,8 @@ allowance (8 x 8 mW) and the four partitions (4 x 5.93 mW).
      - value
      - source
    * - power on the sustained workload, whole block
-     - 145.6 mW at tt_025C_1v80 (151.4 mW in release 1.1)
+     - 145.8 mW at tt_025C_1v80 in release 1.3 (145.6 mW in release 1.2,
+       151.4 mW in release 1.1)
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW

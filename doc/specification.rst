@@ -1067,6 +1067,12 @@ puts a delay cell (``clkdlybuf4s15_1``, about 0.35 ns at ss) beside each
 partition's ``eng_ready`` pins, which costs nothing against the 1.2 ns left of
 the maximum. Flat hold itself is met at ss (+0.28 ns) and ff (+0.029 ns).
 
+The release run of release 1.3 measured the lane enable ECO's layout in the
+same way. Every group is met by every copy in both modes at both corners,
+with the least margin of a maximum 1.17 ns (``eng_ready`` at ss) and of a
+minimum 0.035 ns (``eng_data`` at ff), as in release 1.2, and flat hold is
++0.271 ns at ss and +0.057 ns at ff.
+
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to
 repair, the partition pins hung at the far end of the fanout tree that it
 builds for the registers, 17 inverters and buffers and 6.98 ns to

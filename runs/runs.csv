@@ -42,3 +42,8 @@ top_power_x3,dd2e0db,hdn_top,route,,,,,,288083,,trial before the commit: gated t
 top_power_x12,dd2e0db,hdn_top,signoff,0.637,0.000,0.019,0,0,252670,12740,trial before the commit: hold repaired only where the 0.05 ns margin is missed; slew margin 20%; no output port buffers; sign-off failed its port buffer item (800 outputs) and the own-cell power goal (23.03 mW); output buffers restored
 top_power_final,dd2e0db,hdn_top,route,,,,,,251400,,trial before the commit with the committed settings: tree buffers above size 8 barred; 91 clock delay cells; 209 hold cells; sign-off power alone 121.91 mW without the partitions (top's own cells 22.37 mW)
 release_1_2,235c2c8,both,signoff,0.409,0.000,0.015,0,0,252067,12740,release run from a clean checkout (make signoff exit 0): hdn_quadrant SIGNOFF PASS; hdn_top SIGNOFF PASS (31 checks; goals power 145.6 mW, top cells 22.37 mW, cell area 252067 um2); every own check passes; 91 clock delay cells; flat skew 0.544 ns at ss
+eco_trial_1,927a65d,hdn_top_eco,route,,,,,,,,lane enable ECO trial: cones copied whole with base-synthesis names; mean placement; 20% slew margin; 191 cells created and 256 repair cells; 1043 nets rerouted before repair; frozen check only
+eco_trial_2,927a65d,hdn_top_eco,route,,,,,,,,trial before the commit: cones stop at base-synthesis nets of equal patterns; median placement; 275 cells added; 1063 nets rerouted; sign-off equiv failed on 10 registers (a base net restructured by the layout flow)
+eco_trial_3,927a65d,hdn_top_eco,route,0.406,0.000,0.045,0,,,,matching on the layout's own netlist with a proof loop (4 rounds); frozen equiv slack electrical pass; 318 cells added; 1062 nets rerouted
+eco_record,a8365cc,hdn_top_eco,signoff,0.405,0.000,0.045,0,0,253960,12870,whole ECO sign-off with --record before the last slew round at 10%: failed electrical (2 lane 4 entry pins at 0.75 ns) and the 1000-net goal (1098)
+release_1_3,a8365cc,all,signoff,0.405,0.000,0.045,0,0,253977,12870,release run from a clean checkout (make signoff exit 0; 50 min): hdn_quadrant PASS; hdn_top PASS (release 1.2 figures); hdn_top_eco OPEN on nets_rerouted 1116 (pending); 297 cells added; 0 moved; 81 removed; every own check passes; flat skew 0.547 ns at ss; clock slew 0.229 ns
