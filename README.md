@@ -105,6 +105,9 @@ rest on a typical-only timing model with derates and are estimates.
   ECO's bench caught 25 of 30 (83%, below the 85% bar); every survivor lies
   in logic that the change did not touch (node spans, round robin, lead
   limit, lane and port resets).
+- CI takes about 25 minutes, over its 20-minute aim, because it runs the
+  function groups of both the released top and the ECO, each with a bench
+  build of about six minutes.
 - The partition's hold margin of 0.15 ns has its reason in the
   specification; its configuration gets the comment when the partition is
   next rebuilt.
