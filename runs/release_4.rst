@@ -137,5 +137,13 @@ What got worse
 Hold at the lane inputs improved, from +0.015 to +0.045 ns, because the
 ECO's hold repair to 0.08 ns on our extraction reached the thin lane 4 ends.
 
+After the run, on the same build: ``make checks-fail`` exited 0 (every own
+check fails on its bad input, the clock delay-cell count at a limit of 10
+included); ``make handoff`` wrote the 24 hand-off views, the top's from the
+ECO, and the ECO's abstract passed the notch and outline check; the
+partition pin check passed on the ECO's layout; and ``make sim`` with the
+ECO's design description passed all twelve bench runs and the counter wrap
+run in the project's simulator (sign-off ran them in Verilator).
+
 Not run in this release: gate-level simulation of the bench beyond
 sign-off's own ``gatesim``, and metal fill (as before).
