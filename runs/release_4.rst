@@ -145,5 +145,9 @@ partition pin check passed on the ECO's layout; and ``make sim`` with the
 ECO's design description passed all twelve bench runs and the counter wrap
 run in the project's simulator (sign-off ran them in Verilator).
 
+Then sign-off ran once more on the ECO with ``--record`` on the same
+layouts and renewed its rows of ``runs/signoff.csv`` (the same verdict, 30
+checks passed and the net target open).
+
 Not run in this release: gate-level simulation of the bench beyond
 sign-off's own ``gatesim``, and metal fill (as before).
