@@ -1,4 +1,4 @@
-// AXI4-Lite slave for the table writes, the hit counters and the counter clear.
+// AXI4-Lite slave for the table writes, the hit counters, the counter clear and the lane enables.
 module hdn_axi_regs
   import hdn_pkg::*;
 (
@@ -26,6 +26,7 @@ module hdn_axi_regs
   input  logic                    s_axi_rready,
   output logic [31:0]             s_axi_rdata,
   output logic [1:0]              s_axi_rresp,
+  output logic [LANES-1:0]        lane_enable,
 
   // CORE DOMAIN
   input  logic                    clk,
@@ -41,6 +42,7 @@ module hdn_axi_regs
 
   localparam logic [15:5] COUNTER_BASE = 11'h200;  // 0x4000 to 0x401C
   localparam logic [15:2] CLEAR_ADDR   = 14'h1008; // 0x4020
+  localparam logic [15:2] ENABLE_ADDR  = 14'h1009; // 0x4024
 
   // Both clocks come from one source with their rising edges aligned, so
   // every crossing below is an ordinary timed path. Table writes and the
@@ -58,6 +60,7 @@ module hdn_axi_regs
   logic              bvalid_q;
   logic              rvalid_q;
   logic              error_q;
+  logic [LANES-1:0]  enable_q;
 
   logic              awready_next;
   logic              wready_next;
@@ -86,6 +89,8 @@ module hdn_axi_regs
   logic [15:2]       ar_addr_q;
   logic [31:0]       r_data_q;
   logic [31:0]       r_data_next;
+  (* keep *)
+  logic [31:0]       counter_word;
   logic              aw_clk;
   logic              w_clk;
   logic              ar_clk;
@@ -94,9 +99,11 @@ module hdn_axi_regs
   // DECODE
   logic              write_table;
   logic              write_clear;
+  logic              write_enable;
   logic              write_to_core;
   logic              read_counter;
   logic              read_clear;
+  logic              read_enable;
 
   // CORE DOMAIN
   logic              done_q;
@@ -115,9 +122,11 @@ module hdn_axi_regs
   // ADDRESS DECODE
   assign write_table   = (aw_addr_q[15:14] == 2'b00);
   assign write_clear   = (aw_addr_q == CLEAR_ADDR);
+  assign write_enable  = (aw_addr_q == ENABLE_ADDR);
   assign write_to_core = write_table | (write_clear & w_strb_q[0] & w_data_q[0]);
   assign read_counter  = (ar_addr_q[15:5] == COUNTER_BASE);
   assign read_clear    = (ar_addr_q == CLEAR_ADDR);
+  assign read_enable   = (ar_addr_q == ENABLE_ADDR);
 
   // ACCESS SEQUENCE
   // A write waits until the core has dropped done for the last request.
@@ -136,11 +145,11 @@ module hdn_axi_regs
         request_next = 1'b1;
       end else begin
         bvalid_next = 1'b1;
-        error_next  = ~write_clear;
+        error_next  = ~(write_clear | write_enable);
       end
     end else if (serve_read) begin
       rvalid_next = 1'b1;
-      error_next  = ~(read_counter | read_clear);
+      error_next  = ~(read_counter | read_clear | read_enable);
     end
 
     if (request_q && done_q) begin
@@ -202,6 +211,17 @@ module hdn_axi_regs
     end
   end
 
+  // LANE ENABLES
+  // Loaded at the edge that launches the write, one AXI cycle after the later
+  // of the AW and W handshakes. Only the AXI reset loads the reset value.
+  always_ff @(posedge s_axi_aclk) begin
+    if (!axi_rst_n) begin
+      enable_q <= '1;
+    end else if (launch_write && write_enable && w_strb_q[0]) begin
+      enable_q <= w_data_q[LANES-1:0];
+    end
+  end
+
   // HOLDING REGISTERS
   hdn_clock_gate u_aw_gate (
     .clk         (s_axi_aclk),
@@ -246,7 +266,10 @@ module hdn_axi_regs
 
   // The counter is sampled one AXI cycle after the AR handshake, so every hit
   // accepted before the handshake has reached it.
-  assign r_data_next = read_counter ? hit_count_q[ar_addr_q[4:2]] : 32'd0;
+  // The counter word keeps its own net, so that a layout built before the
+  // enable register can take the new read data from its existing multiplexer.
+  assign counter_word = read_counter ? hit_count_q[ar_addr_q[4:2]] : 32'd0;
+  assign r_data_next  = counter_word | {{(32-LANES){1'b0}}, enable_q & {LANES{read_enable}}};
 
   always_ff @(posedge r_clk) begin
     r_data_q <= r_data_next;
@@ -297,6 +320,8 @@ module hdn_axi_regs
   // have been cleared.
   assign s_axi_bvalid  = bvalid_q & axi_rst_pin_n & axi_rst_n;
   assign s_axi_rvalid  = rvalid_q & axi_rst_pin_n & axi_rst_n;
+
+  assign lane_enable      = enable_q;
 
   assign table_write      = table_write_q;
   assign table_write_mask = w_strb_q;

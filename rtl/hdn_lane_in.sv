@@ -6,6 +6,7 @@ module hdn_lane_in
   input  logic             rst_n,
   input  logic             rst_next_n,          // value of rst_n after the next edge
   input  logic             scan_en,
+  input  logic             lane_enable,         // from the AXI domain, timed
 
   // LANE PORT
   input  logic             hit_valid,
@@ -27,6 +28,7 @@ module hdn_lane_in
   output logic             head_valid,
   output logic             head_eoe,
   output logic [HIT_W-1:0] head_data,
+  output logic             head_enable,         // lane enable when the head was accepted
   input  logic             head_pop,
 
   // HIT COUNTER
@@ -72,6 +74,7 @@ module hdn_lane_in
   logic [1:0]       entry_write;
   logic [HIT_W-1:0] entry_data_in;
   logic [1:0]       entry_eoe;
+  logic [1:0]       entry_enable;
   logic [HIT_W-1:0] entry_data [2];
 
   // LANE HANDSHAKE
@@ -163,6 +166,7 @@ module hdn_lane_in
   for (genvar k = 0; k < 2; k++) begin : gen_entry
     logic             gated_clk;
     logic             eoe_q;
+    logic             enable_q;
     logic [HIT_W-1:0] data_q;
 
     assign entry_write[k] = push & (write_ptr_q == 1'(k));
@@ -175,17 +179,20 @@ module hdn_lane_in
     );
 
     always_ff @(posedge gated_clk) begin
-      eoe_q  <= hit_eoe;
-      data_q <= entry_data_in;
+      eoe_q    <= hit_eoe;
+      enable_q <= lane_enable;
+      data_q   <= entry_data_in;
     end
 
-    assign entry_eoe[k]  = eoe_q;
+    assign entry_eoe[k]    = eoe_q;
+    assign entry_enable[k] = enable_q;
     assign entry_data[k] = data_q;
   end
 
-  assign head_valid = (count_q != 2'd0);
-  assign head_eoe   = entry_eoe[read_ptr_q];
-  assign head_data  = entry_data[read_ptr_q];
+  assign head_valid  = (count_q != 2'd0);
+  assign head_eoe    = entry_eoe[read_ptr_q];
+  assign head_data   = entry_data[read_ptr_q];
+  assign head_enable = entry_enable[read_ptr_q];
 
   // LEAD LIMIT
   // Each copy in the mask lags its lane's tag by a few cycles, so it can only

@@ -70,11 +70,13 @@ module hdn_top
   logic                          start;
   logic [31:0]                   tag_present;
   logic [LANES-1:0]              hit_accept;
+  logic [LANES-1:0]              lane_enable;
 
   // LOOKUP
   logic [LANES-1:0]              head_valid;
   logic [LANES-1:0]              head_eoe;
   logic [LANES-1:0][HIT_W-1:0]   head_data;
+  logic [LANES-1:0]              head_enable;
   logic [LANES-1:0]              head_pop;
   logic [LANES-1:0]              read_enable;
   logic [LANES-1:0][TABLE_ADDR_W-1:0] read_addr;
@@ -151,6 +153,7 @@ module hdn_top
       .rst_n            (core_rst_n),
       .rst_next_n       (core_rst_next_n),
       .scan_en          (scan_en),
+      .lane_enable      (lane_enable[n]),
       .hit_valid        (hit_valid[n]),
       .hit_eoe          (hit_eoe[n]),
       .hit_data         (hit_data[n*HIT_W +: HIT_W]),
@@ -166,6 +169,7 @@ module hdn_top
       .head_valid       (head_valid[n]),
       .head_eoe         (head_eoe[n]),
       .head_data        (head_data[n]),
+      .head_enable      (head_enable[n]),
       .head_pop         (head_pop[n]),
       .hit_accept       (hit_accept[n])
     );
@@ -176,6 +180,7 @@ module hdn_top
       .head_valid  (head_valid[n]),
       .head_eoe    (head_eoe[n]),
       .head_data   (head_data[n]),
+      .head_enable (head_enable[n]),
       .head_pop    (head_pop[n]),
       .table_write (table_write[n]),
       .read_enable (read_enable[n]),
@@ -412,6 +417,7 @@ module hdn_top
     .s_axi_rready     (s_axi_rready),
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
+    .lane_enable      (lane_enable),
     .clk              (clk),
     .rst_n            (core_rst_n),
     .hit_accept       (hit_accept),

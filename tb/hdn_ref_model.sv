@@ -88,7 +88,7 @@ package hdn_ref_model_pkg;
 
   // REGISTER MAP
 
-  typedef enum int { AREA_TABLE, AREA_COUNTER, AREA_CLEAR, AREA_NONE } area_e;
+  typedef enum int { AREA_TABLE, AREA_COUNTER, AREA_CLEAR, AREA_ENABLE, AREA_NONE } area_e;
 
   function automatic area_e area_of(bit [15:0] address);
     if (address < 16'h4000)
@@ -97,6 +97,8 @@ package hdn_ref_model_pkg;
       return AREA_COUNTER;
     if (address < 16'h4024)
       return AREA_CLEAR;
+    if (address < 16'h4028)
+      return AREA_ENABLE;
     return AREA_NONE;
   endfunction
 
@@ -170,6 +172,7 @@ package hdn_ref_model_pkg;
     bit eoe;
     bit [27:0] data;
     longint cycle;
+    bit enabled;                        // lane enable at the lane transfer
   } transfer_t;
 
   class hdn_scoreboard;
@@ -210,6 +213,12 @@ package hdn_ref_model_pkg;
     bit lead_sixteen[LANES][LANES];
     bit lead_made[LANES][LANES];
 
+    // lane enable register
+    bit [LANES-1:0] enable;
+    bit [LANES-1:0] enable_next;
+    longint enable_due;
+    longint disabled_hits[LANES];
+
     // counters
     longint clear_low[LANES];
     longint clear_high[LANES];
@@ -233,7 +242,10 @@ package hdn_ref_model_pkg;
       errors = 0;
       next_id = 1;
       counters_known = 1'b1;
+      enable = '1;
+      enable_due = -1;
       for (int lane = 0; lane < LANES; lane++) begin
+        disabled_hits[lane] = 0;
         accepted_hits[lane] = 0;
         accepted_markers[lane] = 0;
         clear_low[lane] = 0;
@@ -359,6 +371,10 @@ package hdn_ref_model_pkg;
           clear_low[lane] = accepted_hits[lane];
           counter_offset[lane] = 0;
         end
+      if (write.area == AREA_ENABLE && strobe[0]) begin
+        enable_next = data[LANES-1:0];
+        enable_due = cycle + 2;
+      end
       pending.push_back(write);
     endfunction
 
@@ -396,6 +412,23 @@ package hdn_ref_model_pkg;
           counters_known = 1'b0;
       end
       pending.delete();
+    endfunction
+
+    // LANE ENABLE
+
+    // A write accepted at edge C loads the register at C+2, after that
+    // edge's lane transfers, so hits from C+3 on take the new value.
+    function void enable_edge();
+      if (enable_due == cycle) begin
+        enable = enable_next;
+        enable_due = -1;
+      end
+    endfunction
+
+    // Each AXI reset edge loads 0xFF and drops a write not yet launched.
+    function void enable_reset_edge();
+      enable = '1;
+      enable_due = -1;
     endfunction
 
     // COUNTERS
@@ -462,6 +495,7 @@ package hdn_ref_model_pkg;
       transfer.eoe = eoe;
       transfer.data = data;
       transfer.cycle = cycle;
+      transfer.enabled = enable[lane];
       case (phase[lane])
         LANE_FIRST: begin
           discarded[lane]++;
@@ -593,6 +627,14 @@ package hdn_ref_model_pkg;
       hit.accept_cycle = transfer.cycle;
       hit.seen = '0;
       hit.worst_latency = 0;
+
+      // A disabled hit reaches no port, whatever word it reads.
+      if (!transfer.enabled) begin
+        hit.add_choice('0);
+        disabled_hits[lane]++;
+        return;
+      end
+
       words_now(hit.key, words);
       if (words.size() == 0) begin
         fail($sformatf("bench sent a hit on table word %0d of lane %0d before writing it",
