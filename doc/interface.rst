@@ -418,17 +418,22 @@ long a sender holds ``hit_valid`` or its data.
 ``hit_ready[n]`` is low in these cases:
 
 * while the lane's input buffer is full,
-* while the lane waits for the other lanes during alignment after a core
-  reset (a lane that has reached the target waits until every lane has),
+* while the lane waits for the other enabled lanes during alignment after a
+  core reset (a lane that has reached the target waits until every enabled
+  lane has),
 * while the tag of the last marker that the lane accepted is 15 ahead,
-  modulo 32, of the last accepted tag of some other lane, or 16 ahead where
-  the lane's own marker made that distance (the lead limit),
+  modulo 32, of the position of some other lane, or 16 ahead where the
+  lane's own marker made that distance (the lead limit),
+* while an enabled lane that is joining again waits after its joining
+  marker (see Lane enable),
 * during a core reset, as given under Resets.
 
-While it aligns after a core reset, a lane accepts and discards transfers
-with ``hit_ready`` high. The sender must send every event tag in sequence on
-every lane (each marker's tag one more than the last, modulo 32). A port
-receives the marker of an event only when every lane has sent that marker.
+A disabled lane's ``hit_ready`` is high outside a core reset. While it aligns
+after a core reset, and while it seeks its joining marker, a lane accepts
+and discards transfers with ``hit_ready`` high. The sender must send every
+event tag in sequence on every enabled lane (each marker's tag one more than
+the last, modulo 32). A port receives the marker of an event only when every
+joined lane has sent that marker.
 If a lane skips a tag, the hits of the skipped event are delivered in the
 next event that every lane closes. The lead limit follows the tags, so it
 recovers as soon as the lanes are back in step.
@@ -510,43 +515,99 @@ Address bits 1:0 are ignored, so each register occupies four byte addresses.
 
 A counter counts every hit accepted at the lane port, including hits that
 the lane discards while it aligns after a core reset, hits with an empty
-span and hits on a disabled lane.
+span, hits on a disabled lane and hits that a lane discards while it seeks
+its joining marker.
 
 Lane enable
 -----------
 
-A hit accepted on a disabled lane is treated as a hit whose bounds are
-empty. It reaches no engine port, and its lane's counter counts it. Markers
-on a disabled lane are handled exactly as on an enabled lane, so alignment,
-the markers at every port and the order of events do not change, and a port
-whose tile only disabled lanes reach receives the markers alone. The
-enables enter no ready: ``hit_ready`` follows the lane buffer and the
-network, so a disabled lane backs up exactly where a lane whose hits have
-empty spans would.
+A disabled lane's link is ignored. The lane accepts every transfer, with
+``hit_ready`` high whenever the core is out of reset, and its counter counts
+its hits, but nothing that it receives enters the network. A disabled lane
+takes no part in the alignment after a core reset, the lead limit or the
+marker merge, so whatever its link does (silence, noise, corrupt or repeated
+tags, a burst at full rate) changes nothing that any port receives and holds
+no enabled lane. Each port keeps receiving one marker per event, behind every
+hit of that event from every enabled lane, in the order of events. With
+every lane disabled, the ports receive nothing new. The specification's
+section on the lane input stage gives the rules inside the block.
 
-Each accepted hit takes its lane's enable at the edge of its lane transfer.
-Let C be the ``clk`` edge that coincides with the ``s_axi_aclk`` edge of the
+Each lane transfer takes its lane's enable at the edge of the transfer. Let
+C be the ``clk`` edge that coincides with the ``s_axi_aclk`` edge of the
 later of a write's AW and W handshakes. The register loads the written value
 at C+2, the next ``s_axi_aclk`` edge. ``s_axi_bvalid`` goes high at the same
 edge, whatever the strobes, so the B handshake is at the ``s_axi_aclk`` edge
 C+4 at the earliest.
 
-* A hit accepted at ``clk`` edge C+2 or earlier uses the old enable.
-* A hit accepted at ``clk`` edge C+3 or later uses the new enable.
+* A transfer at ``clk`` edge C+2 or earlier is handled with the old enable.
+* A transfer at ``clk`` edge C+3 or later is handled with the new enable.
 
-The edge is the same for every lane. Every hit accepted after the B
-handshake therefore uses the new value. A hit that waits in the lane buffer
-keeps the enable that it was accepted with.
+The edge is the same for every lane, and it applies to markers as to hits.
+A hit or marker accepted at C+2 on a lane that the write disables enters the
+network as usual. One accepted at C+3 is discarded. Hits and markers already
+in the lane buffer when the lane is disabled go on into the network. A
+disabled lane's ``hit_ready`` is high from edge C+3, so its first transfer
+that is sure to be accepted is at C+4.
+
+Every transfer accepted after the B handshake therefore uses the new value.
+
+A lane that is enabled again joins at an event boundary. It discards its
+link's transfers up to and including its joining marker, the first marker
+whose tag m is 0 to 15 ahead of the network's position R (modulo 32), and
+its first event into the network is m+1. R is the tag of the last marker
+that the oldest joined lane has accepted, as it stood three ``clk`` edges
+earlier, or, with no lane joined, the newest position of any lane. A lane is
+joined from the start after the alignment, or from its joining marker, until
+it is disabled. The specification's section on lane enable defines the
+positions.
+
+.. list-table:: First event of a lane that is enabled again
+   :header-rows: 1
+   :widths: 30 70
+
+   * - its link
+     - what happens
+   * - level with the network (next marker R)
+     - Joins after marker R. Its first event is R+1.
+   * - behind (next marker older than R)
+     - Keeps discarding, ``hit_ready`` high, until the first marker from R to
+       R+15. Its first event is that marker's tag plus one.
+   * - ahead by 1 to 15 events (next marker m)
+     - Holds ``hit_ready`` low after marker m until every joined lane has
+       accepted marker m. Its first event is m+1. The events up to m reach
+       the ports without its hits.
+   * - ahead by 16 or more
+     - Read as behind, and discarded until its tags come round.
+   * - every other lane disabled
+     - Joins by the same rule against the newest position. If its link is
+       ahead, the block itself closes the events R+1 to m, one per cycle,
+       and each reaches every port as a marker without hits.
+   * - enabled and disabled again before it has joined
+     - Nothing of its link entered the network.
+
+A lane that has joined is aligned and held to the lead limit like every
+enabled lane. Until it has joined it holds up no other lane.
+
+When the last enabled lane is disabled, every event up to the newest marker
+accepted on any lane reaches every port with its marker. Hits that a lane
+accepted after its last marker, before it was disabled, reach their ports,
+and their marker is the one of the first event that the next joining lane
+closes.
+
+The enable register keeps its value through a core reset. After a core
+reset only the enabled lanes align (see Core reset), and an enabled lane
+with a dead link holds the alignment until it is disabled.
+
+An AXI reset sets every lane enabled again. A lane whose link is dead then
+seeks for good: it discards nothing because it receives nothing, the network
+runs on without it and no port sees a change. A lane whose link sends noise
+can join on a noisy marker and put its noise into the network. The slow
+control therefore writes the enable register again after every AXI reset,
+before it relies on the ports, and writes it before releasing a core reset
+when a lane's link is known to be dead.
 
 The register is undefined after power-up until the first AXI reset, so the
 AXI reset must be applied before the first lane transfer.
-
-Because markers of a disabled lane still take part in alignment, in the
-marker merge and in the lead limit, its link must keep sending every marker
-in sequence, as every lane must (see Lane handshake). The enable removes the
-hits of a noisy or dead layer behind a working link. A link that stops
-sending markers, or sends corrupt tags, still stops the network whether its
-lane is enabled or not.
 
 
 Resets
@@ -576,9 +637,11 @@ A core reset alone does the following at the pins.
   before the reset.
 * Lane transfers accepted before S+4 that have not left an engine port are
   lost. Every FIFO and buffer is empty after R+3, and the counters are zero.
-* Alignment restarts, so each lane's first event accepted after the reset is
-  used for alignment and discarded (see the specification's section on the
-  lane input stage).
+* Alignment restarts among the enabled lanes, so each enabled lane's first
+  event accepted after the reset is used for alignment and discarded (see
+  the specification's section on the lane input stage). Disabled lanes
+  discard every transfer, and lanes enabled after the target is fixed join
+  after the start as under Lane enable.
 * No AW, W or AR transfer takes place at an ``s_axi_aclk`` edge from S+4 to
   R+4. The slave sees the core reset through a timed path, so its ready
   outputs may fall up to two ``s_axi_aclk`` cycles before S+4 and rise up to
@@ -614,9 +677,10 @@ An AXI reset alone does the following at the pins.
   write reaches SRAM port 0 in one core cycle or not at all, so a table word
   is never written in part.
 * The lane enable register loads 0xFF at the ``s_axi_aclk`` edges from S'+2
-  to R'+1. A hit accepted at the ``clk`` edge S'+2 or earlier uses the value
-  from before, and one accepted at any later ``clk`` edge uses the reset
-  value. A write whose C+2 is S'+2 is overwritten there.
+  to R'+1. A lane transfer at the ``clk`` edge S'+2 or earlier is handled
+  with the value from before, and one at any later ``clk`` edge with the
+  reset value, so a lane that was disabled seeks from S'+3 (see Lane
+  enable). A write whose C+2 is S'+2 is overwritten there.
 * The core domain keeps running. Hits keep flowing, the counters keep
   counting and the tables keep their contents.
 
@@ -654,11 +718,14 @@ Requests that meet
      - The value counts every hit accepted before the AR handshake and none
        accepted after the R handshake. Hits in between may or may not be
        counted.
-   * - a lane enable write and a lane transfer
-     - The transfer uses the old enable at ``clk`` edges up to C+2 and the
-       new one from C+3, where C is the edge of the later of the write's AW
-       and W handshakes (see Lane enable). Hits already in the lane buffer
-       keep the enable that they were accepted with.
+   * - a lane enable write and a lane transfer (hit or marker)
+     - The transfer is handled with the old enable at ``clk`` edges up to C+2
+       and with the new one from C+3, where C is the edge of the later of the
+       write's AW and W handshakes (see Lane enable). A hit or marker that a
+       joined lane accepted at C+2 or earlier enters the network, even when
+       the write disables the lane. On a lane that the write enables, a
+       marker at C+3 or later can be its joining marker, and one at C+2 or
+       earlier is discarded.
    * - a lane enable write and a read of 0x4024
      - One access at a time, as for every register. A read served after the
        write's B handshake returns the new value.

@@ -228,22 +228,31 @@ Lane input stage
 
 Each lane has a two-entry input buffer with a registered ``hit_ready``.
 In normal operation it passes hits and markers to its lookup stage in order.
-Each entry also stores the lane's enable bit as it stood when the entry was
-accepted, so a hit keeps its enable however long it waits.
+
+Each lane has a position, the tag of the last marker that it has written
+into its lane buffer. A joined lane writes the markers that it accepts. A
+lane that is not joined writes markers of its own (see Lane enable below),
+so every lane delivers one marker stream into the network whatever its link
+does.
 
 Lead limit
 ----------
 
-Each lane keeps the tag of the last marker that it accepted at its port.
-Lane i holds ``hit_ready`` low while, for some lane j, (t_i - t_j) mod 32 is
-15, where t is that tag, and also while it is 16 where lane i's own accepted
-marker made that distance. The ready flop is computed from the next-state
-tags, so a lane never accepts a marker that would put it 16 or more events
-ahead of another lane. The second clause keeps one skipped tag from opening
-the window, and because a distance of 16 reads the same from both lanes, only
-the lane that moved is held, so the two lanes cannot hold each other. No two lanes are then more than 15 events apart at the
+Lane i holds ``hit_ready`` low while, for some lane j, (p_i - p_j) mod 32 is
+15, where p is the position, and also while it is 16 where lane i's own
+accepted marker made that distance. The ready flop is computed from the
+next-state positions, so a lane never accepts a marker that would put it 16
+or more events ahead of another lane. The second clause keeps one skipped tag
+from opening the window, and because a distance of 16 reads the same from
+both lanes, only the lane that moved is held, so the two lanes cannot hold
+each other. No two positions are then more than 15 events apart at the
 inputs or inside the block, so every marker pair at a node stays within the
 range where the modulo-32 age test is correct.
+
+Only joined lanes are held. The positions of the other lanes count, but
+they follow the oldest joined lane and never pass it (see Lane enable), so
+they hold a joined lane only as the oldest joined lane itself would. A
+disabled lane's link enters no position.
 
 The limit follows tags, not counts. A sender that skips or repeats a tag
 therefore skews it only until the node drop rule has put the lanes back in
@@ -254,30 +263,127 @@ ahead at its input.
 Alignment after a core reset
 ----------------------------
 
-After every core reset, power-up included, the lanes are brought back into
-step before any traffic enters the network.
+After every core reset, power-up included, the enabled lanes are brought
+into step before any traffic enters the network. The lanes that take part
+are the alignment set: every lane whose enable is 1, until the target is
+fixed. A lane that is disabled leaves the set at once. A lane that is
+enabled after the target is fixed stays out and seeks after the start, as
+under Lane enable.
 
-#. Each lane accepts and discards every transfer up to and including its
-   first marker. That marker's tag is the lane's position p.
-#. The target T is the newest position, the p_i for which (p_i - p_j) mod 32
-   is 0 to 15 for every j. If no position qualifies, which the lead limit
-   rules out for senders that keep their tags in sequence, lane 0's position
-   is used so that the block cannot hang.
-#. A lane whose position is older than T keeps accepting and discarding every
-   transfer up to and including the first marker whose tag is T or newer
-   ((tag - T) mod 32 in 0 to 15).
-#. A lane that has reached T holds ``hit_ready`` low. When every lane has
-   reached T, every lane's ``hit_ready`` rises at the same edge, and every
-   lane's lead-limit tag starts at T.
+#. Each lane of the set accepts and discards every transfer up to and
+   including its first marker. That marker's tag is the lane's alignment
+   position a.
+#. When every lane of the set has its alignment position, and the set is not
+   empty, the target T is fixed: the newest a_i, the one for which
+   (a_i - a_j) mod 32 is 0 to 15 for every j of the set. If no position
+   qualifies, which the lead limit rules out for senders that keep their
+   tags in sequence, the lowest-numbered lane's position is used so that the
+   block cannot hang. T does not change after that.
+#. A lane whose alignment position is older than T keeps accepting and
+   discarding every transfer up to and including the first marker whose tag
+   is T or newer ((tag - T) mod 32 in 0 to 15).
+#. A lane that has reached T holds ``hit_ready`` low. When every lane of the
+   set has reached T, the start is given. Every lane of the set becomes
+   joined and raises ``hit_ready`` at the same edge, and every lane's
+   position, in the set or not, starts at T.
 
-Every lane's first event into the network is then T+1, and no hit of an older
-event enters it. Because no lane passes traffic while another is still
-discarding, a second reset during alignment finds the lanes no further apart
-than the first did, so repeated resets cannot widen the gap.
+Every joined lane's first event into the network is then T+1, and no hit of
+an older event enters it. Because no lane passes traffic while another is
+still discarding, a second reset during alignment finds the lanes no further
+apart than the first did, so repeated resets cannot widen the gap.
+
+A lane outside the set accepts and discards every transfer during the
+alignment. With every lane disabled, the alignment waits, and no traffic
+enters the network. An enabled lane whose link is dead holds the alignment
+until it is disabled.
 
 Each lane's first event after a core reset is used only for alignment, so a
-sender that wants no loss sends a lone marker first. No traffic flows until
-every lane has sent a marker.
+sender that wants no loss sends a lone marker first.
+
+Lane enable
+-----------
+
+The enables are AXI-domain flops (see Tables and AXI4-Lite). Each lane
+stage reads its enable in every cycle, and a lane transfer at a ``clk`` edge
+is handled with the enable of the cycle before that edge. After the
+alignment each lane is in one of four modes.
+
+.. list-table:: Lane modes after the alignment
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - mode
+     - ``hit_ready``
+     - what the lane does
+   * - joined
+     - as above
+     - Enabled. Writes every accepted hit and marker into its buffer. Held
+       by a full buffer and by the lead limit.
+   * - off
+     - high
+     - Disabled. Discards every transfer, counts its hits, and follows the
+       network with markers of its own.
+   * - seeking
+     - high
+     - Enabled, not joined. Discards every transfer and follows the
+       network, and looks for its joining marker.
+   * - waiting
+     - low
+     - Enabled, has seen its joining marker with tag m, and follows the
+       network up to m.
+
+A joined lane whose enable falls goes off at that edge, and the transfer
+at that edge is discarded. An off lane whose enable rises seeks from that
+edge, so the transfer at that edge can already be its joining marker. A
+seeking or waiting lane whose enable falls goes off.
+
+The network position R is the oldest position among the joined lanes,
+the p_i for which (p_j - p_i) mod 32 is 0 to 15 for every joined j. With no
+lane joined, R is the newest position among all lanes. The lanes see R and
+whether any lane is joined three edges after the positions that it comes
+from, because the positions cross the die through registers.
+
+A lane that is not joined follows the network. At each edge at which its
+buffer has room and (R - p) mod 32 is 1 to 15, it writes a marker with tag
+p+1 into its buffer, so its position rises by one. A waiting lane stops at
+p = m. With no lane joined, a waiting lane also moves towards m on its own,
+one marker per cycle while the lead limit allows. These markers carry only
+their tag, like every marker, and pass the lookup and the nodes as markers
+from the link would. Because such a lane writes every tag in sequence and
+never passes R, a node never drops a joined lane's marker against it.
+
+A seeking lane looks at each marker that it accepts. A marker with tag m
+for which (m - R) mod 32 is 0 to 15 is its joining marker. The lane then
+waits, with ``hit_ready`` low, until its position is m, and then joins. Its
+first event in the network is m+1. Other markers are discarded with the
+rest.
+
+* A link that is level with the network sends m = R. The lane joins within
+  a few cycles.
+* A link that is behind sends older tags. They are discarded until the first
+  marker from R to R+15.
+* A link that is ahead by 1 to 15 events sends m = R + k. The lane waits
+  until the oldest joined lane has accepted its marker m, and the events up
+  to m are closed without this lane's hits.
+* A link ahead by 16 or more reads as behind and is discarded until its tags
+  come round.
+* A lane that is enabled while every other lane is disabled joins by the same
+  rule with R the newest position. If its link is ahead, it writes the
+  markers R+1 to m itself, and each reaches every port as an event without
+  hits.
+
+When the last joined lane is disabled, R becomes the newest position, and
+every lane follows it. Every event up to R then reaches every port with its
+marker. Hits accepted before the disable in the event after R reach their
+ports, and their marker comes with the next lane that joins. With every lane
+disabled, nothing more enters the network.
+
+Each lane's link therefore enters the network only while the lane is
+joined, and only between its joining marker and the edge at which it goes
+off. Nothing that a disabled lane's link sends (silence, noise, corrupt or
+repeated tags, or full rate) changes its position, R or any ready of another
+lane. A lane that seeks without finding a joining marker holds no other
+lane.
 
 
 Lookup and credit rule
@@ -302,15 +408,6 @@ below.
 
 The lookup does not issue in a cycle in which an AXI write takes port 0 of
 its table, so port 1 never reads a word that port 0 is writing.
-
-A hit whose stored enable bit is 0 is still read and written into the
-level-1 FIFO, but with bit 4 of col_lo set and bit 4 of col_hi cleared. Its
-span is then empty (col_lo of 16 or more against col_hi of 15 or less), and
-the level-1 node pops it without an output, exactly as a hit whose table
-word is empty. Only these two bits change, so the lookup writes the same
-entries into the level-1 FIFO and the credit rule is the same as with an
-enabled lane. What the node then pops depends on the spans, as for any hit.
-
 
 Latency
 =======
