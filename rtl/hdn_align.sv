@@ -1,4 +1,4 @@
-// Alignment target, common start and lead-limit tag mask across the eight lanes.
+// Alignment target, common start, network position and lead-limit tag mask across the eight lanes.
 module hdn_align
   import hdn_pkg::*;
 (
@@ -6,48 +6,66 @@ module hdn_align
   input  logic                   rst_n,
 
   // FROM THE LANES
+  input  logic [LANES-1:0]       lane_in_set,
   input  logic [LANES-1:0]       lane_positioned,
   input  logic [LANES*TAG_W-1:0] lane_position,
   input  logic [LANES-1:0]       lane_aligned,
+  input  logic [LANES-1:0]       lane_joined,
   input  logic [LANES*TAG_W-1:0] lane_marker_tag,
 
   // TO THE LANES
   output logic                   target_valid,
   output logic [TAG_W-1:0]       target,
   output logic                   start,
-  output logic [31:0]            tag_present
+  output logic [31:0]            tag_present,
+  output logic [TAG_W-1:0]       network_position,
+  output logic                   any_joined
 );
 
   // Inputs and outputs are registered because the lanes are spread over the
   // die. The start and the tag mask pass the same two stages, so the mask
   // already shows every lane at the target when the lanes start.
 
+  logic [LANES-1:0] in_set_q;
   logic [LANES-1:0] positioned_q;
   logic [TAG_W-1:0] position_q [LANES];
   logic [LANES-1:0] aligned_q;
+  logic [LANES-1:0] joined_q;
   logic [TAG_W-1:0] tag_q [LANES];
 
   logic             target_valid_q;
   logic [TAG_W-1:0] target_q;
   logic             start_q;
   logic [31:0]      tag_present_q;
+  logic [TAG_W-1:0] network_position_q;
+  logic             any_joined_q;
 
-  logic [LANES-1:0] newest;
+  logic [LANES-1:0] newest_position;
   logic [TAG_W-1:0] target_next;
+  logic             set_positioned;
+  logic             set_aligned;
   logic [31:0]      tag_present_next;
+  logic [LANES-1:0] oldest_joined;
+  logic [LANES-1:0] newest_tag;
+  logic [TAG_W-1:0] oldest_joined_tag;
+  logic [TAG_W-1:0] newest_lane_tag;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      in_set_q     <= '0;
       positioned_q <= '0;
       aligned_q    <= '0;
+      joined_q     <= '0;
       for (int i = 0; i < LANES; i++) begin
         position_q[i] <= '0;
         tag_q[i]      <= '0;
       end
     end else begin
+      in_set_q     <= lane_in_set;
       positioned_q <= lane_positioned;
       aligned_q    <= lane_aligned;
+      joined_q     <= lane_joined;
       for (int i = 0; i < LANES; i++) begin
         position_q[i] <= lane_position[i*TAG_W +: TAG_W];
         tag_q[i]      <= lane_marker_tag[i*TAG_W +: TAG_W];
@@ -55,25 +73,73 @@ module hdn_align
     end
   end
 
-  // NEWEST POSITION
-  // Position i is the newest when every other position is 0 to 15 behind it.
-  // Lane 0 is the fallback when the positions are spread wider than that.
+  // TARGET
+  // Position i of the alignment set is the newest when every other position
+  // of the set is 0 to 15 behind it. The lowest lane of the set is the
+  // fallback when the positions are spread wider than that.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      newest[i] = 1'b1;
+      newest_position[i] = in_set_q[i];
       for (int j = 0; j < LANES; j++) begin
         logic [TAG_W-1:0] distance;
         distance = position_q[i] - position_q[j];
-        if (distance[TAG_W-1]) begin
-          newest[i] = 1'b0;
+        if (in_set_q[j] && distance[TAG_W-1]) begin
+          newest_position[i] = 1'b0;
         end
       end
     end
 
-    target_next = position_q[0];
+    target_next = target_q;
     for (int i = LANES - 1; i >= 0; i--) begin
-      if (newest[i]) begin
+      if (in_set_q[i]) begin
         target_next = position_q[i];
+      end
+    end
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (newest_position[i]) begin
+        target_next = position_q[i];
+      end
+    end
+  end
+
+  assign set_positioned = (|in_set_q) & (&(positioned_q | ~in_set_q));
+  assign set_aligned    = &(aligned_q | ~in_set_q);
+
+  // NETWORK POSITION
+  // The oldest joined lane's position, or the newest of all lanes while none
+  // is joined.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      oldest_joined[i] = joined_q[i];
+      newest_tag[i]    = 1'b1;
+      for (int j = 0; j < LANES; j++) begin
+        logic [TAG_W-1:0] distance;
+        distance = tag_q[j] - tag_q[i];
+        if (joined_q[j] && distance[TAG_W-1]) begin
+          oldest_joined[i] = 1'b0;
+        end
+        if ((distance != '0) && !distance[TAG_W-1]) begin
+          newest_tag[i] = 1'b0;
+        end
+      end
+    end
+
+    oldest_joined_tag = tag_q[0];
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (joined_q[i]) begin
+        oldest_joined_tag = tag_q[i];
+      end
+    end
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (oldest_joined[i]) begin
+        oldest_joined_tag = tag_q[i];
+      end
+    end
+
+    newest_lane_tag = tag_q[0];
+    for (int i = LANES - 1; i >= 0; i--) begin
+      if (newest_tag[i]) begin
+        newest_lane_tag = tag_q[i];
       end
     end
   end
@@ -87,23 +153,32 @@ module hdn_align
   end
 
   // OUTPUT REGISTERS
+  // The target is fixed once every lane of the set has its position.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      target_valid_q <= 1'b0;
-      target_q       <= '0;
-      start_q        <= 1'b0;
-      tag_present_q  <= '0;
+      target_valid_q     <= 1'b0;
+      target_q           <= '0;
+      start_q            <= 1'b0;
+      tag_present_q      <= '0;
+      network_position_q <= '0;
+      any_joined_q       <= 1'b0;
     end else begin
-      target_valid_q <= &positioned_q;
-      target_q       <= target_next;
-      start_q        <= &aligned_q;
-      tag_present_q  <= tag_present_next;
+      target_valid_q <= target_valid_q | set_positioned;
+      if (!target_valid_q) begin
+        target_q <= target_next;
+      end
+      start_q            <= target_valid_q & set_aligned;
+      tag_present_q      <= tag_present_next;
+      network_position_q <= (|joined_q) ? oldest_joined_tag : newest_lane_tag;
+      any_joined_q       <= |joined_q;
     end
   end
 
-  assign target_valid = target_valid_q;
-  assign target       = target_q;
-  assign start        = start_q;
-  assign tag_present  = tag_present_q;
+  assign target_valid     = target_valid_q;
+  assign target           = target_q;
+  assign start            = start_q;
+  assign tag_present      = tag_present_q;
+  assign network_position = network_position_q;
+  assign any_joined       = any_joined_q;
 
 endmodule

@@ -89,8 +89,6 @@ module hdn_axi_regs
   logic [15:2]       ar_addr_q;
   logic [31:0]       r_data_q;
   logic [31:0]       r_data_next;
-  (* keep *)
-  logic [31:0]       counter_word;
   logic              aw_clk;
   logic              w_clk;
   logic              ar_clk;
@@ -266,10 +264,14 @@ module hdn_axi_regs
 
   // The counter is sampled one AXI cycle after the AR handshake, so every hit
   // accepted before the handshake has reached it.
-  // The counter word keeps its own net, so that a layout built before the
-  // enable register can take the new read data from its existing multiplexer.
-  assign counter_word = read_counter ? hit_count_q[ar_addr_q[4:2]] : 32'd0;
-  assign r_data_next  = counter_word | {{(32-LANES){1'b0}}, enable_q & {LANES{read_enable}}};
+  always_comb begin
+    r_data_next = 32'd0;
+    if (read_counter) begin
+      r_data_next = hit_count_q[ar_addr_q[4:2]];
+    end else if (read_enable) begin
+      r_data_next[LANES-1:0] = enable_q;
+    end
+  end
 
   always_ff @(posedge r_clk) begin
     r_data_q <= r_data_next;
@@ -321,7 +323,7 @@ module hdn_axi_regs
   assign s_axi_bvalid  = bvalid_q & axi_rst_pin_n & axi_rst_n;
   assign s_axi_rvalid  = rvalid_q & axi_rst_pin_n & axi_rst_n;
 
-  assign lane_enable      = enable_q;
+  assign lane_enable = enable_q;
 
   assign table_write      = table_write_q;
   assign table_write_mask = w_strb_q;

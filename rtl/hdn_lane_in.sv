@@ -1,4 +1,4 @@
-// Lane input buffer with the alignment after reset and the marker lead limit.
+// Lane input buffer with the alignment after reset, the lane enable and the marker lead limit.
 module hdn_lane_in
   import hdn_pkg::*;
 (
@@ -15,39 +15,47 @@ module hdn_lane_in
   output logic             hit_ready,
 
   // ALIGNMENT
+  output logic             in_set,              // enabled and aligning
   output logic             positioned,
   output logic [TAG_W-1:0] position,
   output logic             aligned,             // discarded through the target, waiting or passing
-  output logic [TAG_W-1:0] marker_tag,          // last accepted marker, the target until the start
+  output logic             joined,
+  output logic [TAG_W-1:0] marker_tag,          // lane position, the target until the start
   input  logic             target_valid,
   input  logic [TAG_W-1:0] target,
   input  logic             start,
   input  logic [31:0]      tag_present,         // some lane's marker_tag, a few cycles old
+  input  logic [TAG_W-1:0] network_position,
+  input  logic             any_joined,
 
   // HEAD TO THE LOOKUP
   output logic             head_valid,
   output logic             head_eoe,
   output logic [HIT_W-1:0] head_data,
-  output logic             head_enable,         // lane enable when the head was accepted
   input  logic             head_pop,
 
   // HIT COUNTER
   output logic             hit_accept
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     FIND_POSITION,
     WAIT_TARGET,
     CATCH_UP,
     WAIT_START,
-    PASS
-  } align_state_t;
+    ALIGN_OFF,
+    PASS,
+    OFF,
+    SEEK,
+    JOIN_WAIT
+  } lane_state_t;
 
-  align_state_t     state_q;
-  align_state_t     state_next;
+  lane_state_t      state_q;
+  lane_state_t      state_next;
   logic [TAG_W-1:0] position_q;
   logic [TAG_W-1:0] tag_q;
   logic [TAG_W-1:0] tag_next;
+  logic [TAG_W-1:0] join_tag_q;
   logic             held_q;
   logic             held_next;
   logic             hit_ready_q;
@@ -56,11 +64,24 @@ module hdn_lane_in
   logic             accept;
   logic             accept_marker;
   logic [TAG_W-1:0] hit_tag;
+  logic             passing;
+  logic             started;
+  logic             push_link;
+  logic             push_own;
   logic             push;
   logic [TAG_W-1:0] tag_offset;
   logic [TAG_W-1:0] position_offset;
   logic             tag_reached;
   logic             position_reached;
+  logic [TAG_W-1:0] join_offset;
+  logic             join_marker;
+  logic [TAG_W-1:0] network_offset;
+  logic             behind_network;
+  logic [TAG_W-1:0] own_tag;
+  logic             own_in_window;
+  logic             at_join_tag;
+  logic             follow;
+  logic             room;
   logic [TAG_W-1:0] tag_minus_15;
   logic [TAG_W-1:0] tag_minus_16;
   logic             tag_moved;
@@ -72,16 +93,20 @@ module hdn_lane_in
   logic [1:0]       count_q;
   logic [1:0]       count_next;
   logic [1:0]       entry_write;
+  logic             entry_eoe_in;
   logic [HIT_W-1:0] entry_data_in;
   logic [1:0]       entry_eoe;
-  logic [1:0]       entry_enable;
   logic [HIT_W-1:0] entry_data [2];
 
   // LANE HANDSHAKE
+  // A transfer is handled with the enable of the cycle before its edge. Only a
+  // joined lane that is still enabled writes what it accepts.
   assign accept        = hit_valid & hit_ready_q;
   assign accept_marker = accept & hit_eoe;
   assign hit_tag       = hit_data[HIT_TAG_LSB +: TAG_W];
-  assign push          = accept & (state_q == PASS);
+  assign passing       = (state_q == PASS) & lane_enable;
+  assign started       = (state_q == PASS) | (state_q == OFF) | (state_q == SEEK) | (state_q == JOIN_WAIT);
+  assign push_link     = accept & passing;
 
   // A tag is at the target or newer when it is 0 to 15 ahead of it
   assign tag_offset       = hit_tag - target;
@@ -89,43 +114,116 @@ module hdn_lane_in
   assign tag_reached      = ~tag_offset[TAG_W-1];
   assign position_reached = ~position_offset[TAG_W-1];
 
-  // ALIGNMENT STATE
+  // The joining marker is 0 to 15 ahead of the network position
+  assign join_offset = hit_tag - network_position;
+  assign join_marker = accept_marker & lane_enable & ~join_offset[TAG_W-1];
+
+  // LANE STATE
   always_comb begin
     state_next = state_q;
     case (state_q)
       FIND_POSITION: begin
-        if (accept_marker) begin
+        if (start) begin
+          state_next = lane_enable ? SEEK : OFF;
+        end else if (!lane_enable) begin
+          state_next = ALIGN_OFF;
+        end else if (accept_marker) begin
           state_next = WAIT_TARGET;
         end
       end
       WAIT_TARGET: begin
-        if (target_valid) begin
+        if (start) begin
+          state_next = lane_enable ? SEEK : OFF;
+        end else if (!lane_enable) begin
+          state_next = ALIGN_OFF;
+        end else if (target_valid) begin
           state_next = position_reached ? WAIT_START : CATCH_UP;
         end
       end
       CATCH_UP: begin
-        if (accept_marker && tag_reached) begin
+        if (start) begin
+          state_next = lane_enable ? SEEK : OFF;
+        end else if (!lane_enable) begin
+          state_next = ALIGN_OFF;
+        end else if (accept_marker && tag_reached) begin
           state_next = WAIT_START;
         end
       end
       WAIT_START: begin
         if (start) begin
+          state_next = lane_enable ? PASS : OFF;
+        end else if (!lane_enable) begin
+          state_next = ALIGN_OFF;
+        end
+      end
+      ALIGN_OFF: begin
+        if (start) begin
+          state_next = lane_enable ? SEEK : OFF;
+        end else if (lane_enable && !target_valid) begin
+          state_next = FIND_POSITION;
+        end
+      end
+      PASS: begin
+        if (!lane_enable) begin
+          state_next = OFF;
+        end
+      end
+      OFF, SEEK: begin
+        if (!lane_enable) begin
+          state_next = OFF;
+        end else if (join_marker) begin
+          state_next = JOIN_WAIT;
+        end else begin
+          state_next = SEEK;
+        end
+      end
+      JOIN_WAIT: begin
+        if (!lane_enable) begin
+          state_next = OFF;
+        end else if (at_join_tag) begin
           state_next = PASS;
         end
       end
       default: begin
-        state_next = PASS;
+        state_next = OFF;
       end
     endcase
   end
 
-  // Until the start the tag follows the target, so every lane's tag reads T
-  // in the lead-limit mask by the time the start is seen.
+  // OWN MARKERS
+  // A lane that is not joined writes every tag from its position up to the
+  // network position, so a node never drops a joined lane's marker against
+  // it. A joining lane stops at its joining tag. With no lane joined it
+  // moves there on its own, within the lead limit.
+  assign network_offset = network_position - tag_q;
+  assign behind_network = (network_offset != '0) & ~network_offset[TAG_W-1];
+  assign own_tag          = tag_q + TAG_W'(1);
+  assign own_in_window    = tag_present[own_tag - TAG_W'(15)] | tag_present[own_tag - TAG_W'(16)];
+  assign at_join_tag      = (tag_q == join_tag_q);
+
+  always_comb begin
+    follow = 1'b0;
+    if (state_q == JOIN_WAIT) begin
+      follow = ~at_join_tag & (behind_network | (~any_joined & ~own_in_window));
+    end else if (started && !passing) begin
+      follow = behind_network;
+    end
+  end
+
+  assign room     = (count_q != 2'd2) | head_pop;
+  assign push_own = follow & room;
+  assign push     = push_link | push_own;
+
+  // LANE POSITION
+  // Until the start the position follows the target, so every lane's tag
+  // reads T in the lead-limit mask by the time the start is seen.
   always_comb begin
     tag_next = tag_q;
-    if (state_q != PASS) begin
+    if (!started) begin
       tag_next = target;
-    end else if (accept_marker) begin
+    end else if (push_own) begin
+      tag_next = own_tag;
+    end else if (push_link && hit_eoe) begin
       tag_next = hit_tag;
     end
   end
@@ -135,11 +233,15 @@ module hdn_lane_in
       state_q    <= FIND_POSITION;
       position_q <= '0;
       tag_q      <= '0;
+      join_tag_q <= '0;
     end else begin
       state_q <= state_next;
       tag_q   <= tag_next;
       if (state_q == FIND_POSITION && accept_marker) begin
         position_q <= hit_tag;
+      end
+      if (join_marker && (state_q == OFF || state_q == SEEK)) begin
+        join_tag_q <= hit_tag;
       end
     end
   end
@@ -161,12 +263,18 @@ module hdn_lane_in
 
   // BUFFER ENTRIES
   // A marker keeps only its tag, so it leaves every port with the other bits zero
-  assign entry_data_in = hit_eoe ? {{(HIT_W-TAG_W){1'b0}}, hit_tag} : hit_data;
+  always_comb begin
+    entry_eoe_in  = hit_eoe;
+    entry_data_in = hit_eoe ? {{(HIT_W-TAG_W){1'b0}}, hit_tag} : hit_data;
+    if (push_own) begin
+      entry_eoe_in  = 1'b1;
+      entry_data_in = {{(HIT_W-TAG_W){1'b0}}, own_tag};
+    end
+  end
 
   for (genvar k = 0; k < 2; k++) begin : gen_entry
     logic             gated_clk;
     logic             eoe_q;
-    logic             enable_q;
     logic [HIT_W-1:0] data_q;
 
     assign entry_write[k] = push & (write_ptr_q == 1'(k));
@@ -179,36 +287,34 @@ module hdn_lane_in
     );
 
     always_ff @(posedge gated_clk) begin
-      eoe_q    <= hit_eoe;
-      enable_q <= lane_enable;
-      data_q   <= entry_data_in;
+      eoe_q  <= entry_eoe_in;
+      data_q <= entry_data_in;
     end
 
-    assign entry_eoe[k]    = eoe_q;
-    assign entry_enable[k] = enable_q;
+    assign entry_eoe[k]  = eoe_q;
     assign entry_data[k] = data_q;
   end
 
-  assign head_valid  = (count_q != 2'd0);
-  assign head_eoe    = entry_eoe[read_ptr_q];
-  assign head_data   = entry_data[read_ptr_q];
-  assign head_enable = entry_enable[read_ptr_q];
+  assign head_valid = (count_q != 2'd0);
+  assign head_eoe   = entry_eoe[read_ptr_q];
+  assign head_data  = entry_data[read_ptr_q];
 
   // LEAD LIMIT
-  // Each copy in the mask lags its lane's tag by a few cycles, so it can only
-  // make that lane look further behind. The own tag is taken after this
+  // Each copy in the mask lags its lane's position by a few cycles, so it can
+  // only make that lane look further behind. The own tag is taken after this
   // edge's marker, so the ready loaded with that marker already stops a lane
   // that it puts 15 ahead of a copy (16 after one skipped tag). Copies only
   // move forward, so with tags in sequence no lane gets more than 15 ahead of
-  // another, and every distance modulo 32 reads the right way round.
+  // another, and every distance modulo 32 reads the right way round. Only a
+  // joined lane is held.
   assign tag_minus_15 = tag_next - TAG_W'(15);
   assign tag_minus_16 = tag_next - TAG_W'(16);
   assign in_window    = tag_present[tag_minus_15] | tag_present[tag_minus_16];
 
   // A distance of 16 reads the same from both lanes. Only the lane whose own
   // marker made it is held, otherwise both lanes would wait for each other.
-  assign tag_moved = accept_marker & (state_q == PASS) & (hit_tag != tag_q);
-  assign held_next = in_window & (held_q | tag_moved);
+  assign tag_moved = push_link & hit_eoe & (hit_tag != tag_q);
+  assign held_next = in_window & (held_q | tag_moved) & (state_next == PASS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -223,6 +329,9 @@ module hdn_lane_in
     case (state_next)
       FIND_POSITION: ready_next = 1'b1;
       CATCH_UP:      ready_next = 1'b1;
+      ALIGN_OFF:     ready_next = 1'b1;
+      OFF:           ready_next = 1'b1;
+      SEEK:          ready_next = 1'b1;
       PASS:          ready_next = (count_next != 2'd2) & ~held_next;
       default:       ready_next = 1'b0;
     endcase
@@ -243,9 +352,11 @@ module hdn_lane_in
   // OUTPUTS
   assign hit_ready  = hit_ready_q;
   assign hit_accept = hit_accept_q;
+  assign in_set     = lane_enable & ~started & (state_q != ALIGN_OFF);
   assign positioned = (state_q != FIND_POSITION);
   assign position   = position_q;
-  assign aligned    = (state_q == WAIT_START) || (state_q == PASS);
+  assign aligned    = (state_q == WAIT_START) | (state_q == PASS);
+  assign joined     = (state_q == PASS);
   assign marker_tag = tag_q;
 
 endmodule

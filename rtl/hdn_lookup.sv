@@ -12,7 +12,6 @@ module hdn_lookup
   input  logic                    head_valid,
   input  logic                    head_eoe,
   input  logic [HIT_W-1:0]        head_data,
-  input  logic                    head_enable,
   output logic                    head_pop,
 
   // TABLE READ PORT
@@ -32,14 +31,11 @@ module hdn_lookup
 
   logic               flight_valid_q;
   logic               flight_eoe_q;
-  logic               flight_enable_q;
   logic [HIT_W-1:0]   flight_hit_q;
 
   logic [COUNT_W:0]   fifo_level_next;
   logic               credit;
   logic               issue;
-  logic               discard;
-  logic [SPAN_W-1:0]  read_span;
 
   logic [TABLE_DATA_W-SPAN_W-1:0] unused_table_bits;
 
@@ -67,9 +63,8 @@ module hdn_lookup
   end
 
   always_ff @(posedge clk) begin
-    flight_eoe_q    <= head_eoe;
-    flight_enable_q <= head_enable;
-    flight_hit_q    <= head_data;
+    flight_eoe_q <= head_eoe;
+    flight_hit_q <= head_data;
   end
 
   // FIFO WRITE
@@ -79,16 +74,7 @@ module hdn_lookup
   assign fifo_push = flight_valid_q;
   assign fifo_eoe  = flight_eoe_q;
   assign fifo_hit  = flight_hit_q;
-  assign read_span = read_data[SPAN_W-1:0] & {SPAN_W{~flight_eoe_q}};
-
-  // A hit accepted on a disabled lane leaves with col_lo at 16 or more and
-  // col_hi at 15 or less, an empty span, so the level-1 node drops it.
-  assign discard   = ~flight_enable_q & ~flight_eoe_q;
-  assign fifo_span = {read_span[SPAN_W-1:2*BOUND_W],
-                      read_span[2*BOUND_W-1] & ~discard,
-                      read_span[2*BOUND_W-2:BOUND_W],
-                      read_span[BOUND_W-1] | discard,
-                      read_span[BOUND_W-2:0]};
+  assign fifo_span = read_data[SPAN_W-1:0] & {SPAN_W{~flight_eoe_q}};
 
   assign unused_table_bits = read_data[TABLE_DATA_W-1:SPAN_W];
 

@@ -61,14 +61,18 @@ module hdn_top
   logic                          axi_rst_n;
 
   // LANES AND ALIGNMENT
+  logic [LANES-1:0]              lane_in_set;
   logic [LANES-1:0]              lane_positioned;
   logic [LANES*TAG_W-1:0]        lane_position;
   logic [LANES-1:0]              lane_aligned;
+  logic [LANES-1:0]              lane_joined;
   logic [LANES*TAG_W-1:0]        lane_marker_tag;
   logic                          target_valid;
   logic [TAG_W-1:0]              target;
   logic                          start;
   logic [31:0]                   tag_present;
+  logic [TAG_W-1:0]              network_position;
+  logic                          any_joined;
   logic [LANES-1:0]              hit_accept;
   logic [LANES-1:0]              lane_enable;
 
@@ -76,7 +80,6 @@ module hdn_top
   logic [LANES-1:0]              head_valid;
   logic [LANES-1:0]              head_eoe;
   logic [LANES-1:0][HIT_W-1:0]   head_data;
-  logic [LANES-1:0]              head_enable;
   logic [LANES-1:0]              head_pop;
   logic [LANES-1:0]              read_enable;
   logic [LANES-1:0][TABLE_ADDR_W-1:0] read_addr;
@@ -158,18 +161,21 @@ module hdn_top
       .hit_eoe          (hit_eoe[n]),
       .hit_data         (hit_data[n*HIT_W +: HIT_W]),
       .hit_ready        (hit_ready[n]),
+      .in_set           (lane_in_set[n]),
       .positioned       (lane_positioned[n]),
       .position         (lane_position[n*TAG_W +: TAG_W]),
       .aligned          (lane_aligned[n]),
+      .joined           (lane_joined[n]),
       .marker_tag       (lane_marker_tag[n*TAG_W +: TAG_W]),
       .target_valid     (target_valid),
       .target           (target),
       .start            (start),
       .tag_present      (tag_present),
+      .network_position (network_position),
+      .any_joined       (any_joined),
       .head_valid       (head_valid[n]),
       .head_eoe         (head_eoe[n]),
       .head_data        (head_data[n]),
-      .head_enable      (head_enable[n]),
       .head_pop         (head_pop[n]),
       .hit_accept       (hit_accept[n])
     );
@@ -180,7 +186,6 @@ module hdn_top
       .head_valid  (head_valid[n]),
       .head_eoe    (head_eoe[n]),
       .head_data   (head_data[n]),
-      .head_enable (head_enable[n]),
       .head_pop    (head_pop[n]),
       .table_write (table_write[n]),
       .read_enable (read_enable[n]),
@@ -208,16 +213,20 @@ module hdn_top
 
   // ALIGNMENT AND LEAD LIMIT
   hdn_align u_align (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .lane_positioned (lane_positioned),
-    .lane_position   (lane_position),
-    .lane_aligned    (lane_aligned),
-    .lane_marker_tag (lane_marker_tag),
-    .target_valid    (target_valid),
-    .target          (target),
-    .start           (start),
-    .tag_present     (tag_present)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .lane_in_set      (lane_in_set),
+    .lane_positioned  (lane_positioned),
+    .lane_position    (lane_position),
+    .lane_aligned     (lane_aligned),
+    .lane_joined      (lane_joined),
+    .lane_marker_tag  (lane_marker_tag),
+    .target_valid     (target_valid),
+    .target           (target),
+    .start            (start),
+    .tag_present      (tag_present),
+    .network_position (network_position),
+    .any_joined       (any_joined)
   );
 
   // LEVEL 1, COLUMN BIT 4
