@@ -1,6 +1,5 @@
 # CI
-# The landing checks: sign-off's functional groups at both levels and for the
-# lane enable ECO, coverage
+# The landing checks: sign-off's functional groups at both levels, coverage
 # included since RTL freeze, the
 # partition's flow through global placement with its own checks, the
 # equivalence proof of that netlist, and early sign-off of both levels. The
@@ -14,30 +13,18 @@ topci_MACRO_LEFS = build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 build/topci/synth/synth.v: $(topci_MACRO_LIBS) $(topci_MACRO_LEFS)
 
-# The lane enable ECO's RTL, synthesized the same way for its early check
-ecoci_TOP := hdn_top
-ecoci_SDC := constraints/hdn_top/flow.sdc
-ecoci_MACROS := hdn_quadrant
-ecoci_MACRO_LIBS = $(topci_MACRO_LIBS)
-ecoci_MACRO_LEFS = $(topci_MACRO_LEFS)
-ecoci_RTL = $(eco_RTL)
-
-build/ecoci/synth/synth.v: $(ecoci_MACRO_LIBS) $(ecoci_MACRO_LEFS)
-
 CI_OUT := build/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-early ci-checks
 ci: ci-function ci-flow quadrant-equivalence ci-checks ci-early
 
-ci-function: eco-src
+ci-function:
 	signoff run signoff/hdn_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
-	signoff run signoff/hdn_top_eco.toml --only $(CI_FUNCTION) --out $(CI_OUT)/eco_function
 	signoff run signoff/hdn_quadrant.toml --only $(CI_FUNCTION) --out $(CI_OUT)/quadrant_function
 
 ci-checks: check-layout-fails check-flow-fails
 
-ci-early: build/quadrant/place/3_3_place_gp.def build/topci/synth/synth.v build/ecoci/synth/synth.v
+ci-early: build/quadrant/place/3_3_place_gp.def build/topci/synth/synth.v
 	signoff run signoff/hdn_quadrant.toml --early build/quadrant/place/3_3_place_gp.def --out $(CI_OUT)/quadrant_early
 	signoff run signoff/hdn_top.toml --early build/topci/synth/synth.v --out $(CI_OUT)/top_early
-	signoff run signoff/hdn_top_eco.toml --early build/ecoci/synth/synth.v --out $(CI_OUT)/eco_early

@@ -1,33 +1,27 @@
 # SIGN-OFF
-# make signoff rebuilds both levels and the lane enable ECO on the top, runs
-# sign-off on the partition, the released top and the ECO, and then the
-# project's own checks across the hierarchy on the ECO's layout, which is the
-# one handed off. Every step runs even when an earlier one failed, and the
-# target fails if any did.
+# make signoff rebuilds both levels, runs sign-off on each, and then the
+# project's own checks across the hierarchy. Every step runs even when an
+# earlier one failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 QUADRANT_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_quadrant
-BASE_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
-TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top_eco
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
 
 # The partition first, since the top is built on its views.
 QUADRANT_BUILD_TARGETS := quadrant-final quadrant-views quadrant-routed-timing
 TOP_BUILD_TARGETS := top-views top-place top-cts top-grt top-route top-final
-ECO_BUILD_TARGETS := eco-src eco-final signoff/hdn_top_eco_frozen.toml
 
 .PHONY: signoff signoff-build checks checks-fail
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
 	signoff run signoff/hdn_quadrant.toml --out $(QUADRANT_SIGNOFF) || status=1; \
-	signoff run signoff/hdn_top.toml --out $(BASE_SIGNOFF) || status=1; \
-	signoff run signoff/hdn_top_eco.toml --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/hdn_top.toml --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 signoff-build:
 	$(MAKE) --no-print-directory $(QUADRANT_BUILD_TARGETS)
 	$(MAKE) --no-print-directory $(TOP_BUILD_TARGETS)
-	$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS)
 
 # The partition's own clock and scan checks run here too.
 checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
