@@ -1,7 +1,6 @@
 # FOUR-STATE CHECK OF THE CONTROL OUTPUTS
-# poppy runs tb/hdn_xcheck_tb.sv from an unknown state, on the RTL of the
-# lane enable ECO and on the ECO's final netlist with the partition's, with
-# the kit's cell models.
+# poppy runs tb/hdn_xcheck_tb.sv from an unknown state, on the RTL and on
+# the top's final netlist with the partition's, with the kit's cell models.
 # A run passes only on exit 0 with XCHECK PASS in its log.
 XCHECK_BUILD := build/checks/xcheck
 XCHECK_BENCH := tb/hdn_xcheck_tb.sv
@@ -9,7 +8,7 @@ XCHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
 XCHECK_MODELS := $(XCHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
   -v $(XCHECK_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(XCHECK_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hdn_top_eco.json"))["files"]))')
+XCHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps --threads 2 \
   --top hdn_xcheck_tb $(XCHECK_MODELS)
 
@@ -22,7 +21,7 @@ endef
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist check-xprop-fails
 check-xprop: check-xprop-rtl check-xprop-netlist
 
-check-xprop-rtl: build/eco/src/patched
+check-xprop-rtl:
 	mkdir -p $(XCHECK_BUILD)
 	$(call xcheck_run,$(XCHECK_RTL),$(XCHECK_BUILD)/rtl.log)
 
@@ -36,10 +35,10 @@ check-xprop-netlist:
 
 # The same run must fail on a copy of the RTL whose lane ready resets to an
 # unknown value.
-check-xprop-fails: tests/cases/xcheck_ready_reset_unknown.sed build/eco/src/patched
+check-xprop-fails: tests/cases/xcheck_ready_reset_unknown.sed
 	mkdir -p $(XCHECK_BUILD)/bad_rtl
 	for file in $(XCHECK_RTL); do sed -f $< $$file > $(XCHECK_BUILD)/bad_rtl/$$(basename $$file); done
-	! cmp -s $(XCHECK_BUILD)/bad_rtl/hdn_lane_in.sv $(filter %/hdn_lane_in.sv,$(XCHECK_RTL))
+	cd $(XCHECK_BUILD)/bad_rtl && ! cmp -s hdn_lane_in.sv $(CURDIR)/rtl/hdn_lane_in.sv
 	if $(call xcheck_run,$(addprefix $(XCHECK_BUILD)/bad_rtl/,$(notdir $(XCHECK_RTL))),$(XCHECK_BUILD)/bad_rtl.log); then \
 	  echo "FAIL the unknown ready reset passed"; exit 1; \
 	else \

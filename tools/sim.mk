@@ -1,5 +1,5 @@
 # SIMULATION
-# make sim runs every bench run of the design description in poppy, four-state, and
+# make sim runs every bench run of design.json in poppy, four-state, and
 # make sim-verilator runs the same in Verilator, which sign-off uses.
 
 SIM_BUILD ?= build/sim
@@ -10,11 +10,8 @@ SIM_MODELS := $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
               $(SIM_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
-# The design description is read here, so the runs and files are kept in one
-# place: the released top's by default, the ECO's with
-# SIM_DESIGN=designs/hdn_top_eco.json, whose sources make eco-src writes.
-SIM_DESIGN ?= design.json
-SIM_QUERY = python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN)")); print(eval(sys.argv[1]))'
+# design.json is read here, so the runs and files are kept in one place
+SIM_QUERY = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 SIM_TOP := $(shell $(SIM_QUERY) 'd["bench"]["top"]')
 SIM_SOURCES := $(shell $(SIM_QUERY) '" ".join(d["files"] + d["bench"]["files"])')
 SIM_PERIOD := $(shell $(SIM_QUERY) 'd["clocks"][0]["period_ns"]')
@@ -45,7 +42,7 @@ sim:
 	printf '%s\n' $(SIM_DEFINES) --timescale 1ns/1ps $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_BUILD)/poppy/files.f
 	$(call sim_runs,poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(SIM_TOP) --threads $(SIM_THREADS),$(SIM_BUILD)/poppy)
 
-$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_DESIGN)
+$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) design.json
 	mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(SIM_TOP) $(SIM_DEFINES) -j $(SIM_THREADS) \
