@@ -73,6 +73,8 @@ module hdn_lane_in
   logic [TAG_W-1:0] position_offset;
   logic             tag_reached;
   logic             position_reached;
+  logic [TAG_W-1:0] own_offset;
+  logic             tag_ahead;
   logic [TAG_W-1:0] join_offset;
   logic             join_marker;
   logic [TAG_W-1:0] network_offset;
@@ -86,6 +88,8 @@ module hdn_lane_in
   logic [TAG_W-1:0] tag_minus_16;
   logic             tag_moved;
   logic             in_window;
+  logic             fills;
+  logic             full_next;
   logic             ready_next;
 
   logic             write_ptr_q;
@@ -100,13 +104,17 @@ module hdn_lane_in
 
   // LANE HANDSHAKE
   // A transfer is handled with the enable of the cycle before its edge. Only a
-  // joined lane that is still enabled writes what it accepts.
+  // joined lane that is still enabled writes what it accepts, and of the
+  // markers only those 1 to 15 ahead of its position. A repeated or older
+  // tag would otherwise hold the position while lanes that follow it wait.
   assign accept        = hit_valid & hit_ready_q;
   assign accept_marker = accept & hit_eoe;
   assign hit_tag       = hit_data[HIT_TAG_LSB +: TAG_W];
   assign passing       = (state_q == PASS) & lane_enable;
   assign started       = (state_q == PASS) | (state_q == OFF) | (state_q == SEEK) | (state_q == JOIN_WAIT);
-  assign push_link     = accept & passing;
+  assign own_offset    = hit_tag - tag_q;
+  assign tag_ahead     = (own_offset != '0) & ~own_offset[TAG_W-1];
+  assign push_link     = accept & passing & (~hit_eoe | tag_ahead);
 
   // A tag is at the target or newer when it is 0 to 15 ahead of it
   assign tag_offset       = hit_tag - target;
@@ -114,9 +122,10 @@ module hdn_lane_in
   assign tag_reached      = ~tag_offset[TAG_W-1];
   assign position_reached = ~position_offset[TAG_W-1];
 
-  // The joining marker is 0 to 15 ahead of the network position
+  // The joining marker is 0 to 15 ahead of the network position and not
+  // behind the lane's own position, which may have passed a late copy of it.
   assign join_offset = hit_tag - network_position;
-  assign join_marker = accept_marker & lane_enable & ~join_offset[TAG_W-1];
+  assign join_marker = accept_marker & lane_enable & ~join_offset[TAG_W-1] & ~own_offset[TAG_W-1];
 
   // LANE STATE
   always_comb begin
@@ -210,7 +219,9 @@ module hdn_lane_in
     end
   end
 
-  assign room     = (count_q != 2'd2) | head_pop;
+  // A pop in this cycle does not make room, to keep the lookup's pop off the
+  // lead-limit path.
+  assign room     = (count_q != 2'd2);
   assign push_own = follow & room;
   assign push     = push_link | push_own;
 
@@ -325,6 +336,11 @@ module hdn_lane_in
   end
 
   // READY
+  // The lookup's pop is the late input, from the pop-to-issue path, so it
+  // enters last.
+  assign fills     = (count_q == 2'd2) | ((count_q == 2'd1) & push);
+  assign full_next = fills & ~head_pop;
+
   always_comb begin
     case (state_next)
       FIND_POSITION: ready_next = 1'b1;
@@ -332,7 +348,7 @@ module hdn_lane_in
       ALIGN_OFF:     ready_next = 1'b1;
       OFF:           ready_next = 1'b1;
       SEEK:          ready_next = 1'b1;
-      PASS:          ready_next = (count_next != 2'd2) & ~held_next;
+      PASS:          ready_next = ~full_next & ~held_next;
       default:       ready_next = 1'b0;
     endcase
   end
