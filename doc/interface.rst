@@ -435,7 +435,9 @@ event tag in sequence on every enabled lane (each marker's tag one more than
 the last, modulo 32). A port receives the marker of an event only when every
 joined lane has sent that marker.
 If a lane skips a tag, the hits of the skipped event are delivered in the
-next event that every lane closes. The lead limit follows the tags, so it
+next event that every lane closes. A joined lane discards a marker whose tag
+is not 1 to 15 ahead of its last one (a repeated or older tag), and its hits
+that follow belong to the next event. The lead limit follows the tags, so it
 recovers as soon as the lanes are back in step.
 
 
@@ -558,7 +560,8 @@ its first event into the network is m+1. R is the tag of the last marker
 that the oldest joined lane has accepted, as it stood three ``clk`` edges
 earlier, or, with no lane joined, the newest position of any lane. A lane is
 joined from the start after the alignment, or from its joining marker, until
-it is disabled. The specification's section on lane enable defines the
+it is disabled. A joining marker must also not be older than the lane's own
+position, which the specification defines. The specification's section on lane enable defines the
 positions.
 
 .. list-table:: First event of a lane that is enabled again
@@ -603,8 +606,9 @@ seeks for good: it discards nothing because it receives nothing, the network
 runs on without it and no port sees a change. A lane whose link sends noise
 can join on a noisy marker and put its noise into the network. The slow
 control therefore writes the enable register again after every AXI reset,
-before it relies on the ports, and writes it before releasing a core reset
-when a lane's link is known to be dead.
+before it relies on the ports. A lane whose link is known to be dead is
+disabled before a core reset, or after it, in which case the alignment
+completes as soon as the write takes effect.
 
 The register is undefined after power-up until the first AXI reset, so the
 AXI reset must be applied before the first lane transfer.

@@ -230,10 +230,13 @@ Each lane has a two-entry input buffer with a registered ``hit_ready``.
 In normal operation it passes hits and markers to its lookup stage in order.
 
 Each lane has a position, the tag of the last marker that it has written
-into its lane buffer. A joined lane writes the markers that it accepts. A
-lane that is not joined writes markers of its own (see Lane enable below),
-so every lane delivers one marker stream into the network whatever its link
-does.
+into its lane buffer. A joined lane writes the hits that it accepts and the
+markers whose tag is 1 to 15 ahead of its position, and discards other
+markers. A repeated or older tag would otherwise hold its position, and with
+it every lane that follows the network (see Lane enable below). Dropped at
+the first node, as such a marker was before, it gives the ports the same
+events. A lane that is not joined writes markers of its own, so every lane
+delivers one marker stream into the network whatever its link does.
 
 Lead limit
 ----------
@@ -249,10 +252,14 @@ each other. No two positions are then more than 15 events apart at the
 inputs or inside the block, so every marker pair at a node stays within the
 range where the modulo-32 age test is correct.
 
-Only joined lanes are held. The positions of the other lanes count, but
-they follow the oldest joined lane and never pass it (see Lane enable), so
-they hold a joined lane only as the oldest joined lane itself would. A
-disabled lane's link enters no position.
+Only joined lanes are held. The positions of the other lanes count too,
+because they follow the oldest joined lane and never pass it (see Lane
+enable), so a lane that joins is inside the window of every joined lane.
+Such a position lags the oldest joined lane by the three edges in which the
+network position reaches the lanes, and by one more for each marker that
+waits in a full lane buffer, so a joined lane at the limit is held that
+much longer than the oldest joined lane alone would hold it. A disabled
+lane's link enters no position.
 
 The limit follows tags, not counts. A sender that skips or repeats a tag
 therefore skews it only until the node drop rule has put the lanes back in
@@ -283,7 +290,8 @@ under Lane enable.
    discarding every transfer up to and including the first marker whose tag
    is T or newer ((tag - T) mod 32 in 0 to 15).
 #. A lane that has reached T holds ``hit_ready`` low. When every lane of the
-   set has reached T, the start is given. Every lane of the set becomes
+   set has reached T, or the set has become empty after T was fixed, the
+   start is given. Every lane of the set becomes
    joined and raises ``hit_ready`` at the same edge, and every lane's
    position, in the set or not, starts at T.
 
@@ -339,13 +347,19 @@ seeking or waiting lane whose enable falls goes off.
 
 The network position R is the oldest position among the joined lanes,
 the p_i for which (p_j - p_i) mod 32 is 0 to 15 for every joined j. With no
-lane joined, R is the newest position among all lanes. The lanes see R and
+lane joined, R is the newest position among all lanes. If no position
+qualifies, which happens only for the one step in which the lead limit lets
+two joined lanes stand 16 apart, the lowest-numbered joined lane's position
+is used. Lanes that follow it still write every tag in sequence, so none of
+their markers can be newer than a joined lane's next marker by a skipped
+tag. The lanes see R and
 whether any lane is joined three edges after the positions that it comes
 from, because the positions cross the die through registers.
 
 A lane that is not joined follows the network. At each edge at which its
-buffer has room and (R - p) mod 32 is 1 to 15, it writes a marker with tag
-p+1 into its buffer, so its position rises by one. A waiting lane stops at
+buffer is not full and (R - p) mod 32 is 1 to 15, it writes a marker with tag
+p+1 into its buffer, so its position rises by one. A pop in the same cycle
+does not count as room, which keeps the lookup's pop off this path. A waiting lane stops at
 p = m. With no lane joined, a waiting lane also moves towards m on its own,
 one marker per cycle while the lead limit allows. These markers carry only
 their tag, like every marker, and pass the lookup and the nodes as markers
@@ -353,7 +367,10 @@ from the link would. Because such a lane writes every tag in sequence and
 never passes R, a node never drops a joined lane's marker against it.
 
 A seeking lane looks at each marker that it accepts. A marker with tag m
-for which (m - R) mod 32 is 0 to 15 is its joining marker. The lane then
+for which (m - R) mod 32 and (m - p) mod 32 are both 0 to 15 is its joining
+marker. The second test matters when R has fallen back, because a lane that
+joined behind R became the oldest, after the seeking lane's own position
+followed the older R further. The lane then
 waits, with ``hit_ready`` low, until its position is m, and then joins. Its
 first event in the network is m+1. Other markers are discarded with the
 rest.
@@ -384,6 +401,14 @@ off. Nothing that a disabled lane's link sends (silence, noise, corrupt or
 repeated tags, or full rate) changes its position, R or any ready of another
 lane. A lane that seeks without finding a joining marker holds no other
 lane.
+
+A lane that follows the network writes its marker for an event three or
+more edges after the oldest joined lane accepted that event's marker, so its
+marker reaches its level-1 node that much after a joined partner's. With
+equal event lengths the partner's next hits then wait behind its marker at
+that node for those edges, once per event. The workload run measures the
+rate with every lane enabled. The rate with a lane disabled is not a stated
+figure.
 
 
 Lookup and credit rule
