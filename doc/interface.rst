@@ -589,7 +589,11 @@ positions.
      - Nothing of its link entered the network.
 
 A lane that has joined is aligned and held to the lead limit like every
-enabled lane. Until it has joined it holds up no other lane.
+enabled lane. Until it has joined its link holds up no other lane. Its
+position, like a disabled lane's, follows the oldest joined lane three or
+more ``clk`` edges late, so a joined lane at the lead limit can wait that
+many edges longer, and a waiting lane joins that many edges after the last
+joined lane accepted marker m.
 
 When the last enabled lane is disabled, every event up to the newest marker
 accepted on any lane reaches every port with its marker. Hits that a lane
@@ -681,10 +685,11 @@ An AXI reset alone does the following at the pins.
   write reaches SRAM port 0 in one core cycle or not at all, so a table word
   is never written in part.
 * The lane enable register loads 0xFF at the ``s_axi_aclk`` edges from S'+2
-  to R'+1. A lane transfer at the ``clk`` edge S'+2 or earlier is handled
-  with the value from before, and one at any later ``clk`` edge with the
-  reset value, so a lane that was disabled seeks from S'+3 (see Lane
-  enable). A write whose C+2 is S'+2 is overwritten there.
+  to R'+1. Let K be the ``clk`` edge that coincides with the ``s_axi_aclk``
+  edge S'+2. A lane transfer at ``clk`` edge K or earlier is handled with the
+  value from before, and one at K+1 or later with the reset value, so a lane
+  that was disabled seeks from K+1 (see Lane enable). A write whose C+2 is K
+  is overwritten there.
 * The core domain keeps running. Hits keep flowing, the counters keep
   counting and the tables keep their contents.
 
