@@ -45,6 +45,8 @@ module hdn_align
   logic             set_positioned;
   logic             set_aligned;
   logic [31:0]      tag_present_next;
+  logic [LANES-1:0] ahead [LANES];           // [i][j]: lane j is 1 to 15 ahead of lane i
+  logic [LANES-1:0] behind [LANES];          // [i][j]: lane j is 1 to 16 behind lane i
   logic [LANES-1:0] oldest_joined;
   logic [LANES-1:0] newest_tag;
   logic [TAG_W-1:0] oldest_joined_tag;
@@ -107,18 +109,35 @@ module hdn_align
 
   // NETWORK POSITION
   // The oldest joined lane's position, or the newest of all lanes while none
-  // is joined.
+  // is joined. One subtraction serves each pair of lanes: with d = t_j - t_i,
+  // lane j is 1 to 15 ahead of lane i for d of 1 to 15, and 1 to 16 behind it
+  // for d of 16 to 31.
   always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        ahead[i][j]  = 1'b0;
+        behind[i][j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = i + 1; j < LANES; j++) begin
+        logic [TAG_W-1:0] distance;
+        distance     = tag_q[j] - tag_q[i];
+        ahead[i][j]  = (distance != '0) & ~distance[TAG_W-1];
+        behind[i][j] = distance[TAG_W-1];
+        ahead[j][i]  = distance[TAG_W-1] & (distance != TAG_W'(16));
+        behind[j][i] = (distance != '0) & (~distance[TAG_W-1] | (distance == TAG_W'(16)));
+      end
+    end
+
     for (int i = 0; i < LANES; i++) begin
       oldest_joined[i] = joined_q[i];
       newest_tag[i]    = 1'b1;
       for (int j = 0; j < LANES; j++) begin
-        logic [TAG_W-1:0] distance;
-        distance = tag_q[j] - tag_q[i];
-        if (joined_q[j] && distance[TAG_W-1]) begin
+        if (joined_q[j] && behind[i][j]) begin
           oldest_joined[i] = 1'b0;
         end
-        if ((distance != '0) && !distance[TAG_W-1]) begin
+        if (ahead[i][j]) begin
           newest_tag[i] = 1'b0;
         end
       end

@@ -80,7 +80,7 @@ module hdn_lane_in
   logic [TAG_W-1:0] network_offset;
   logic             behind_network;
   logic [TAG_W-1:0] own_tag;
-  logic             own_in_window;
+  logic             window_q;
   logic             at_join_tag;
   logic             follow;
   logic             room;
@@ -203,17 +203,17 @@ module hdn_lane_in
   // A lane that is not joined writes every tag from its position up to the
   // network position, so a node never drops a joined lane's marker against
   // it. A joining lane stops at its joining tag. With no lane joined it
-  // moves there on its own, within the lead limit.
+  // moves there on its own while no position is 15 or 16 behind its own,
+  // which the lead-limit mask of the last cycle gives for the current tag.
   assign network_offset = network_position - tag_q;
   assign behind_network = (network_offset != '0) & ~network_offset[TAG_W-1];
-  assign own_tag          = tag_q + TAG_W'(1);
-  assign own_in_window    = tag_present[own_tag - TAG_W'(15)] | tag_present[own_tag - TAG_W'(16)];
-  assign at_join_tag      = (tag_q == join_tag_q);
+  assign own_tag        = tag_q + TAG_W'(1);
+  assign at_join_tag    = (tag_q == join_tag_q);
 
   always_comb begin
     follow = 1'b0;
     if (state_q == JOIN_WAIT) begin
-      follow = ~at_join_tag & (behind_network | (~any_joined & ~own_in_window));
+      follow = ~at_join_tag & (behind_network | (~any_joined & ~window_q));
     end else if (started && !passing) begin
       follow = behind_network;
     end
@@ -329,9 +329,11 @@ module hdn_lane_in
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_q <= 1'b0;
+      held_q   <= 1'b0;
+      window_q <= 1'b1;
     end else begin
-      held_q <= held_next;
+      held_q   <= held_next;
+      window_q <= in_window;
     end
   end
 
