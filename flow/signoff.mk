@@ -25,11 +25,11 @@ signoff-build:
 
 # The partition's own clock and scan checks run here too.
 checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
-  check-xprop check-ir-stack top-scan
+  check-xprop check-ir-stack top-scan check-spares
 
 # Each check must be seen to fail on a bad input.
 checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-north-pins-fails \
-  check-xprop-fails check-ir-stack-fails top-scan-fails
+  check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails
 
 # INPUTS
 # Netlists, layouts and parasitics are the ones that sign-off judged and
