@@ -60,7 +60,7 @@ puts "partitions [format %.2f $partition_width] x [format %.2f $partition_height
 # Two columns of four around the lookup street. The west column is R0 and the east column MY, so that every
 # read port faces the street. Each row holds one lane pair, even lane west.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set column_x {680.0 1563.0}
+set column_x {710.0 1593.0}
 set column_orient {R0 MY}
 set row_y0 18.96
 set row_pitch 483.0
