@@ -68,3 +68,8 @@ max = 270000.0
 figure = "top_cells_power_mw"
 value = "power_mw - macro_power_mw"
 max = 22.7
+
+# Hold at the top's worst end, at ss and ff, in hand against the change from the flow's extraction to sign-off's.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030

@@ -132,13 +132,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Hold is repaired only where it fails: with a margin of 0.1 ns this step added 963 delay cells, whose long
 # wires broke the slew limit. It is timed on parasitics extracted with the fast corner's rules, which sign-off
 # uses at ff_n40C_1v95, where hold binds, and keeps 0.08 ns in hand. With 0.04 ns, sign-off's own extraction
-# and its own pick of the register that the port budgets count from left a lane input 0.014 ns short, and
-# 0.08 ns costs about 50 cells. The repair of limits keeps a fifth of each in hand, since its parasitics of new
-# wires are estimates.
+# and its own pick of the register that the port budgets count from left a lane input 0.014 ns short. With
+# 0.08 ns sign-off still read +0.015 ns at the lane 4 inputs, against the top's goal of +0.030 ns, so the step
+# keeps 0.11 ns. The repair of limits keeps a fifth of each in hand, since its parasitics of new wires are
+# estimates.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
     -for_timing
 read_sdc $::env(TOP_SDC)
-repair_timing -hold -hold_margin 0.08 {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -hold -hold_margin 0.11 {*}$::env(HOLD_REPAIR_ARGS)
 extract_parasitics -ext_model_file $rules -for_timing
 read_sdc $::env(TOP_SDC)
 repair_design -slew_margin 20 -cap_margin 20
