@@ -45,12 +45,11 @@ module hdn_align
   logic             set_positioned;
   logic             set_aligned;
   logic [31:0]      tag_present_next;
-  logic [LANES-1:0] ahead [LANES];           // [i][j]: lane j is 1 to 15 ahead of lane i
-  logic [LANES-1:0] behind [LANES];          // [i][j]: lane j is 1 to 16 behind lane i
-  logic [LANES-1:0] oldest_joined;
-  logic [LANES-1:0] newest_tag;
-  logic [TAG_W-1:0] oldest_joined_tag;
-  logic [TAG_W-1:0] newest_lane_tag;
+  localparam int LEVELS = $clog2(LANES);
+
+  logic             oldest_valid [LEVELS+1][LANES];
+  logic [TAG_W-1:0] oldest_tag [LEVELS+1][LANES];
+  logic [TAG_W-1:0] newest_tag [LEVELS+1][LANES];
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -109,56 +108,38 @@ module hdn_align
 
   // NETWORK POSITION
   // The oldest joined lane's position, or the newest of all lanes while none
-  // is joined. One subtraction serves each pair of lanes: with d = t_j - t_i,
-  // lane j is 1 to 15 ahead of lane i for d of 1 to 15, and 1 to 16 behind it
-  // for d of 16 to 31.
+  // is joined, each found by a tree of pairwise choices. With every position
+  // within 15 of the others, the older of two tags is the one that the other
+  // is 0 to 15 ahead of. Of two tags 16 apart, which the lead limit allows
+  // for one step, either may win.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      for (int j = 0; j < LANES; j++) begin
-        ahead[i][j]  = 1'b0;
-        behind[i][j] = 1'b0;
-      end
+      oldest_valid[0][i] = joined_q[i];
+      oldest_tag[0][i]   = tag_q[i];
+      newest_tag[0][i]   = tag_q[i];
     end
-    for (int i = 0; i < LANES; i++) begin
-      for (int j = i + 1; j < LANES; j++) begin
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int i = 0; i < (LANES >> level); i++) begin
         logic [TAG_W-1:0] distance;
-        distance     = tag_q[j] - tag_q[i];
-        ahead[i][j]  = (distance != '0) & ~distance[TAG_W-1];
-        behind[i][j] = distance[TAG_W-1];
-        ahead[j][i]  = distance[TAG_W-1] & (distance != TAG_W'(16));
-        behind[j][i] = (distance != '0) & (~distance[TAG_W-1] | (distance == TAG_W'(16)));
-      end
-    end
-
-    for (int i = 0; i < LANES; i++) begin
-      oldest_joined[i] = joined_q[i];
-      newest_tag[i]    = 1'b1;
-      for (int j = 0; j < LANES; j++) begin
-        if (joined_q[j] && behind[i][j]) begin
-          oldest_joined[i] = 1'b0;
+        distance = oldest_tag[level-1][2*i+1] - oldest_tag[level-1][2*i];
+        oldest_valid[level][i] = oldest_valid[level-1][2*i] | oldest_valid[level-1][2*i+1];
+        if (!oldest_valid[level-1][2*i] || (oldest_valid[level-1][2*i+1] && distance[TAG_W-1])) begin
+          oldest_tag[level][i] = oldest_tag[level-1][2*i+1];
+        end else begin
+          oldest_tag[level][i] = oldest_tag[level-1][2*i];
         end
-        if (ahead[i][j]) begin
-          newest_tag[i] = 1'b0;
+
+        distance = newest_tag[level-1][2*i+1] - newest_tag[level-1][2*i];
+        if ((distance != '0) && !distance[TAG_W-1]) begin
+          newest_tag[level][i] = newest_tag[level-1][2*i+1];
+        end else begin
+          newest_tag[level][i] = newest_tag[level-1][2*i];
         end
       end
-    end
-
-    oldest_joined_tag = tag_q[0];
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (joined_q[i]) begin
-        oldest_joined_tag = tag_q[i];
-      end
-    end
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (oldest_joined[i]) begin
-        oldest_joined_tag = tag_q[i];
-      end
-    end
-
-    newest_lane_tag = tag_q[0];
-    for (int i = LANES - 1; i >= 0; i--) begin
-      if (newest_tag[i]) begin
-        newest_lane_tag = tag_q[i];
+      for (int i = LANES >> level; i < LANES; i++) begin
+        oldest_valid[level][i] = 1'b0;
+        oldest_tag[level][i]   = '0;
+        newest_tag[level][i]   = '0;
       end
     end
   end
@@ -188,7 +169,7 @@ module hdn_align
       end
       start_q            <= target_valid_q & set_aligned;
       tag_present_q      <= tag_present_next;
-      network_position_q <= (|joined_q) ? oldest_joined_tag : newest_lane_tag;
+      network_position_q <= oldest_valid[LEVELS][0] ? oldest_tag[LEVELS][0] : newest_tag[LEVELS][0];
       any_joined_q       <= |joined_q;
     end
   end
