@@ -125,7 +125,7 @@ foreach {group cells} $groups {
       }
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      if {($kind eq "flop" && $pin in {CLK SCD SCE Q}) || ($kind eq "gate" && $pin in {CLK SCE GCLK})} {
+      if {($kind eq "flop" && $pin in {CLK Q}) || ($kind eq "gate" && $pin eq "GCLK")} {
         if {$pin eq "CLK" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
           lappend unclocked [$inst getName]
         }

@@ -63,6 +63,8 @@ set size 1024
 set flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdfxtp_* [[$inst getMaster] getName]]} continue
+    # Spare flops take no clock and stay out of the chains until a change uses them.
+    if {[string match spare_g* [$inst getName]]} continue
     set clock [clock_port [$inst findITerm CLK]]
     if {$clock ni {clk s_axi_aclk}} {
         utl::error FLW 921 "[$inst getName] is clocked from '$clock'"
@@ -146,11 +148,24 @@ proc connect_output {block name source} {
         $input connect $source
         remove_dead_drivers $old
     } else {
+        # Without a port buffer the port would sit on the last flop's own net, which can also feed logic (a
+        # chain may end on a synchronizer's second stage), so the chain ends into a buffer of its own.
         if {$net ne "NULL"} {
             $bterm disconnect
             remove_dead_drivers $net
         }
-        $bterm connect $source
+        set net [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_port"]
+        $bterm connect $net
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] \
+            "[string map {[ _ ] {}} $name]_buffer"]
+        set driver ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
     }
 }
 

@@ -9,17 +9,17 @@ proc microns {value} {
 }
 
 # GROUP MIX
-# Kind, cell, count and the tie output that holds its inputs. Gates are size 2 and the buffers size 4, so that
-# an ECO can drive a few hundred um of wire from them. The flops are the scan flop that the scan swap gives a
-# plain flop of size 1, clocked through the group's clock gate, whose enable is tied low.
+# Kind, cell, count and the tie output that holds its inputs. Gates are the smallest of their kind, and the
+# buffers size 4, so that an ECO can drive a few hundred um of wire from them. The flops are the scan flop that
+# the scan swap gives a plain flop of size 1, behind the group's clock gate.
 set spare_kinds {
     inv   sky130_fd_sc_hd__inv_2    3 LO
-    nand2 sky130_fd_sc_hd__nand2_2  2 LO
-    nor2  sky130_fd_sc_hd__nor2_2   2 HI
-    aoi21 sky130_fd_sc_hd__a21oi_2  2 LO
-    oai21 sky130_fd_sc_hd__o21ai_2  2 HI
-    mux2  sky130_fd_sc_hd__mux2_2   1 HI
-    xor2  sky130_fd_sc_hd__xor2_2   1 HI
+    nand2 sky130_fd_sc_hd__nand2_1  2 LO
+    nor2  sky130_fd_sc_hd__nor2_1   2 HI
+    aoi21 sky130_fd_sc_hd__a21oi_1  2 LO
+    oai21 sky130_fd_sc_hd__o21ai_1  2 HI
+    mux2  sky130_fd_sc_hd__mux2_1   1 HI
+    xor2  sky130_fd_sc_hd__xor2_1   1 HI
     buf   sky130_fd_sc_hd__buf_4    2 LO
     gate  sky130_fd_sc_hd__sdlclkp_1 1 LO
     flop  sky130_fd_sc_hd__sdfxtp_1 2 LO
@@ -286,44 +286,6 @@ foreach row [$block getRows] {
 }
 set clock_net [[$block findBTerm clk] getNet]
 
-proc nearest_flop {x y} {
-    global flops dbu
-    set best ""
-    set distance 1e12
-    foreach flop $flops {
-        lassign [$flop getLocation] flop_x flop_y
-        set length [expr {abs($flop_x / double($dbu) - $x) + abs($flop_y / double($dbu) - $y)}]
-        if {$length < $distance} {
-            set distance $length
-            set best $flop
-        }
-    }
-    return $best
-}
-
-proc root_clock_net {iterm} {
-    # Back from a clock pin through buffers, inverters and clock gates to the port's net
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return $net
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match *dlclkp* $master]} {
-            set net [[$driver findITerm CLK] getNet]
-        } else {
-            set net [[$driver findITerm A] getNet]
-        }
-    }
-    error "no clock port behind [[$iterm getInst] getName]"
-}
-
 proc place_cell {inst x y} {
     global dbu row_orient row_height site_width core_left core_bottom
     set column [expr {round(($x - $core_left) / $site_width)}]
@@ -363,23 +325,23 @@ foreach site $chosen {
             lappend cells $inst
             set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
             if {$kind eq "gate"} {
-                # The gate hangs on the clock of the nearest register, so that area's tap gives it a leaf, and
-                # its test enable is that register's, so the flops behind it shift with their chain. Its enable
-                # is tied low, so the flops get no clock edge in the functional mode and cost no clock power.
-                set neighbour [nearest_flop $site_x $site_y]
-                [$inst findITerm CLK] connect [root_clock_net [$neighbour findITerm CLK]]
-                [$inst findITerm GATE] connect [dict get $tie_nets $level]
-                [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+                # Every input of the gate, its clock included, is tied low, so its flops take no clock edge in
+                # any mode and the clock tree does not reach them. On the tree, 52 gates cost 1.5 mW of clock
+                # power. A change that uses a flop connects the gate's clock to the nearest leaf of its domain,
+                # ties its enable high and stitches the flop into that domain's chain.
+                foreach pin {CLK GATE SCE} {
+                    [$inst findITerm $pin] connect [dict get $tie_nets $level]
+                }
                 set gated_net [odb::dbNet_create $block ${prefix}_gclk]
                 [$inst findITerm GCLK] connect $gated_net
                 continue
             }
             if {$kind eq "flop"} {
-                # The flops stay free of dont_touch, which would stop the tree builder. The scan stitch puts them
-                # into the chain of their gate's clock by location.
+                # The flops stay free of dont_touch like the gate, and out of the scan chains.
                 [$inst findITerm CLK] connect $gated_net
-                [$inst findITerm D] connect [dict get $tie_nets $level]
-                [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
+                foreach pin {D SCD SCE} {
+                    [$inst findITerm $pin] connect [dict get $tie_nets $level]
+                }
                 [$inst findITerm Q] connect [odb::dbNet_create $block ${prefix}_flop_${index}_q]
                 continue
             }
