@@ -521,3 +521,117 @@ the west arm.
      - own scan shift simulation of all 21 chains (passed: 23,721 flops;
        top chains 16 to 20 grew by 2, 11, 10, 1 and 8) and sign-off hold in
        ``shift`` on the ECO layout (passed)
+
+
+Review of the lane enable fix
+=============================
+
+Release 2.0 takes a disabled lane out of the marker rules (findings E1 and
+E2 above). One reviewer who had only the requirements, the changed
+specification and interface, the models' plan and this table worked the
+rules through edge by edge: a disabled lane's link in every state, lanes
+enabled again behind, level with and ahead of the network, every lane
+disabled, resets with lanes disabled, writes at the enable's edge, the lead
+limit near the window's edges and the network position seen three edges
+late. Nothing was simulated for the review. The fixes below are in the
+specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - Lane 1 off, lanes 0 and 2 to 7 joined at 10. Lane 0's link repeats
+       marker 10 and sends hits. Lane 0's position stays 10, so the network
+       position stays 10 and lane 1 writes no marker 11. The repeated 10
+       waits at node 0 for a partner marker that never comes, and the
+       network stops. Release 1.2 recovered, because lane 1's own link sent
+       11 and the node dropped the older 10. An older tag, a corrupt tag or
+       a skip at the limit with lanes off stop it the same way.
+     - serious
+     - A joined lane writes only markers 1 to 15 ahead of its position and
+       discards the others, so its position never stands still on a
+       repeated tag or moves back. For senders in sequence nothing changes.
+       Hits after a repeated marker belong to the next event, as the node's
+       drop gave before, except when every lane repeats a tag: the ports
+       then see it once, where release 1.2 gave it twice.
+     - TB
+   * - F2
+     - Lanes 1 and 2 seek while lane 0 is joined. Lane 1 joins at 20 against
+       a network position that is three edges old, while lane 0 is at 21, so
+       the network position falls back to 20. Lane 2 has already written
+       its own 21. Its link's marker 20 then passes as a joining marker, but
+       its position only rises, so it waits 31 events and puts its event 21
+       into the network 32 events late.
+     - serious
+     - A joining marker must also not be older than the lane's own position.
+     - TB
+   * - F3
+     - The specification's lane enable change still described release 1.3's
+       empty-span change and its ECO goals, which the new rules exceed.
+     - serious
+     - Rewritten: the change is in the RTL and the top is rebuilt by the
+       release flow. The 1.3 ECO configuration is retired.
+     - the specification's Lane enable change
+   * - F4
+     - Two joined lanes may stand 16 apart for a step after a skipped tag,
+       and the network position then has no oldest lane. The sections also
+       disagreed on whether a lane that writes its own markers is held.
+     - minor
+     - Either of the two positions is taken then (the oldest and newest are
+       found by a tree of pairwise choices). Lanes that follow still write
+       every tag in sequence. Only joined lanes are held; a joining lane that moves on its
+       own with no lane joined stops where the lead-limit window would hold
+       a joined lane.
+     - TB
+   * - F5
+     - A lane that follows the network writes its marker three or more edges
+       after the oldest joined lane accepted it, so a joined lane at the lead
+       limit waits that much longer than the text said.
+     - minor
+     - The lag is stated in the specification and the interface, in edges.
+     - TB
+   * - F6
+     - The rate with a lane disabled is not stated: the follower's marker
+       reaches its node three or more edges after its partner's, once per
+       event.
+     - minor
+     - Stated as not a figure of the specification. The workload measures the
+       rate with every lane enabled.
+     - not measured; listed in the README
+   * - F7
+     - After the target is fixed, every lane of the alignment set is
+       disabled. Whether the start then comes was not stated.
+     - minor
+     - The start comes when the set empties after the target is fixed, with
+       every position at the target and no lane joined.
+     - TB
+   * - F8
+     - The AXI reset's first ``clk`` edge with the reset value mixed the two
+       clocks' edge counts, and the advice to write the enable before a core
+       reset ends cannot be followed while AXI is held in reset.
+     - minor
+     - The interface gives the ``clk`` edge K at the ``s_axi_aclk`` edge
+       S'+2, and the procedure disables a dead lane before a core reset or
+       after it.
+     - TB
+   * - F9
+     - The models' plan checked events by their tag modulo 4, which F2
+       passes, and its joined senders never repeat a tag.
+     - minor
+     - MODELS
+     - MODELS
+
+E1 is fixed for a dead lane once it is disabled: the lane writes its own
+markers and is left out of the alignment. Until then the network stops as in
+release 1.2, and an AXI reset enables the lane again, so the interface gives
+the slow control's procedure. E2 is fixed for a disabled lane: its traffic is
+discarded and counted, and its position follows the network. After an AXI
+reset a noisy lane seeks and can join on a noisy marker before the enable is
+written again. E3 is answered by the models of the new rules (see the
+specification's Protocol models).

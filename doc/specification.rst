@@ -347,11 +347,12 @@ seeking or waiting lane whose enable falls goes off.
 
 The network position R is the oldest position among the joined lanes,
 the p_i for which (p_j - p_i) mod 32 is 0 to 15 for every joined j. With no
-lane joined, R is the newest position among all lanes. If no position
-qualifies, which happens only for the one step in which the lead limit lets
-two joined lanes stand 16 apart, the lowest-numbered joined lane's position
-is used. Lanes that follow it still write every tag in sequence, so none of
-their markers can be newer than a joined lane's next marker by a skipped
+lane joined, R is the newest position among all lanes. Both are found by a
+tree of pairwise choices, which is exact while every position lies within 15
+of the others. For the one step in which the lead limit lets two joined
+lanes stand 16 apart, either of the two may be taken. Lanes that follow R
+still write every tag in sequence, so none of their markers can be newer
+than a joined lane's next marker by a skipped
 tag. The lanes see R and
 whether any lane is joined three edges after the positions that it comes
 from, because the positions cross the die through registers.
@@ -568,8 +569,9 @@ tree behind that pin. Everything else is brought to that arrival.
   157 ohm against 215 fF, so the driver sets both delay and slew. A 400 um
   step loads a repeater with about 0.094 pF, which gives about 0.17 ns of slew
   against the 0.23 ns limit and about 0.85 ns a mm. The lane run shares the
-  70 um strip beside the notch with the lane wiring, where its routed segments
-  came out half again as long as drawn, so it is repeated every 300 um.
+  strip beside the notch with the lane wiring, where its routed segments
+  came out half again as long as drawn (when the strip was 70 um wide), so it
+  is repeated every 300 um.
 * Every sink of ``clk`` belongs to an area: the band under each partition,
   each row of the street, the west arm (lanes 0 to 3), the notch corner
   (lanes 6 and 7), the row-0 channel mouth (lanes 4 and 5) and the AXI strip.
@@ -788,9 +790,14 @@ SRAM columns and rows
 
 The SRAM is 683.1 x 416.54. The eight SRAMs form two columns of four.
 
-* The west column spans x from 680 to 1,363.1 in R0. The east column spans
-  x from 1,563 to 2,246.1 and is mirrored (MY). The port-1 side of every SRAM
+* The west column spans x from 710 to 1,393.1 in R0. The east column spans
+  x from 1,593 to 2,276.1 and is mirrored (MY). The port-1 side of every SRAM
   then faces the lookup street between the columns, which is 199.9 wide.
+* Release 2.0 moved both columns 30 east. The lane stages of lanes 4 to 7
+  grew by half with the lane enable logic, and in the 65 wide strip beside
+  the notch global routing found 626 to 714 nets that had to leave the strip
+  against 480 to 560 tracks, in six placements with different guides. The
+  strip is now 95 wide (runs/top_place_3.rst).
 * The rows are 483 apart (70 times 6.9) starting at y = 18.96. Every SRAM
   north edge is then 0.8 above a multiple of the 6.9 routing grid, an offset
   that routed cleanly, while offsets of 2.5 and 3.6 overflowed (the sign-off
@@ -828,7 +835,7 @@ Each row holds the two tables of one lane pair, one in each column.
 Lookup street and feed band
 ---------------------------
 
-The street (x from 1,363.1 to 1,563) holds, row by row, the lookup stages and
+The street (x from 1,393.1 to 1,593) holds, row by row, the lookup stages and
 the level-1 node of the row's lane pair. Port-1 read data leaves each SRAM's
 north edge and runs along the channel above its row into the street.
 
@@ -848,7 +855,7 @@ north edge and lanes 4 to 7 on its east edge. Each lane pair reaches the
 street through the channel above its own row, so no channel carries more
 than one pair.
 
-* Lanes 4 and 5 are captured beside their pins, in the 80 wide strip between
+* Lanes 4 and 5 are captured beside their pins, in the 110 wide strip between
   the notch's east edge and the west SRAM column and in the first 140 of
   channel 0/1, through which they run.
 * Lanes 6 and 7 are captured in the same way beside their pins and in the
@@ -872,20 +879,86 @@ touches the notch obstruction as a short, so the lane pins are cut back from
 the edge by that spacing for detailed routing, with the obstruction flush with
 the edges, and are given their full length once the routed ECO is done.
 
-The west arm (x below 680, y from 920 to the feed band) holds only the lane
+The west arm (x below 710, y from 920 to the feed band) holds only the lane
 input stages of lanes 0 to 3 and the alignment. The rest of it has soft
 blockages, because the placer otherwise fills it with the street's and band's
 logic. Its remaining area is the cost of the notch's proportions against 683
-wide SRAMs, and we leave it free for later changes.
+wide SRAMs, and we leave it free for later changes. Spare cell groups may
+stand in it where no other site reaches the lane stages.
 
 AXI strip
 ---------
 
-The AXI strip is 153.9 wide, from x = 2,246.1 to the east edge, east of the
+The AXI strip is 123.9 wide, from x = 2,276.1 to the east edge, east of the
 SRAMs. It holds the AXI slave, the counters (fed by one accept pulse per
 lane) and the port-0 write bus, which runs to the SRAMs through the channels
 between rows. AXI4-Lite, ``clk``, ``rst_n``, ``s_axi_aclk``,
 ``s_axi_aresetn`` and the scan pins enter on the east edge.
+
+Spare cells
+-----------
+
+The top holds 52 groups of spare cells, so that a later change of up to
+about 20 gates and 2 flops anywhere in the top's own logic can be made in
+metal only. Each group has 19 cells.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - cell
+     - count
+     - use
+   * - ``inv_2``
+     - 3
+     -
+   * - ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``
+     - 2 each
+     -
+   * - ``mux2_1``, ``xor2_1``
+     - 1 each
+     -
+   * - ``buf_4``
+     - 2
+     - drives a few hundred um of new wire
+   * - ``sdlclkp_1``
+     - 1
+     - clock gate of the two flops, every input tied low
+   * - ``sdfxtp_1``
+     - 2
+     - the scan flop that the scan swap uses
+   * - ``conb_1``
+     - 1
+     - ties every input of the group
+
+The 988 cells are 2% of the 49,448 standard cells, fill excluded, of release
+1.2's routed top. Groups are made after the first global placement and
+legalized with the rest. Every top flop must have a whole group within 200
+along x plus y. Sites are picked greedily within 160 of the flops that they
+serve, and the remaining groups go where flops are dense and few groups
+reach. No group stands in the notch or in a channel between macros, except
+where global placement leaves a flop in a channel that nothing else reaches,
+nor in a lane stage's guide unless no other site reaches, and it then joins
+that guide.
+
+Logic spares have their inputs tied, their outputs open, and dont_touch on
+the cells and their tie nets. The clock gate and the flops are not
+dont_touch, because the tree builder stops on a dont_touch flop. Every input
+of the clock gate, its clock included, is tied low, and the flops take their
+clock from it, with D, scan data and scan enable tied low. The flops
+therefore take no clock edge in any mode, the clock tree does not reach them,
+and they stay out of the scan chains. On the tree, as sinks of their areas'
+taps with the gate's enable on ``scan_en``, the 52 gates cost 1.5 mW of
+clock power in the workload, against the top's own-cell power goal (runs/top_place_3.rst).
+A change that uses a spare flop connects the gate's clock to the nearest
+leaf net of its clock, ties the gate's enable high, connects D and Q, and
+stitches the flop into that clock's chain, all in metal. Until then the
+spare flops are not tested by scan.
+The own check ``make
+check-spares`` reads the final layout and fails below 1.8% of the cells, on
+an incomplete, unplaced or untied group, on a logic spare that drives a net,
+or on a top flop with no whole group within 200. Cells are named
+``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_0``).
 
 Routing layers
 --------------
@@ -1269,46 +1342,68 @@ These areas are meant to join the specification's limits as
    * - change
      - reason
      - where
-   * - lane enable register at 0x4024 (commit 126b5a1; the read data's
-       counter word kept as its own net in 927a65d; bench cases in 45e3ed1)
+   * - lane enable register at 0x4024 (release 1.3)
      - slow control must switch off a noisy or dead layer while the trigger
        runs, without 512 table writes per layer
-     - the patches in ``eco/`` on the frozen RTL and bench, applied by
-       ``make`` to a copy; the top's layout is changed by the layout ECO
-       below, the partition not at all
+     - release 1.3 made it as patches on the frozen RTL and bench and a
+       layout ECO on release 1.2's routed top (commit a8365cc)
+   * - a disabled lane leaves the marker rules (release 2.0)
+     - review findings E1 and E2: a disabled lane's dead or noisy link still
+       stopped or skewed the network, because its markers still took part in
+       alignment, the lead limit and the marker merge
+     - ``rtl/`` and ``tb/``, the change of release 1.3 included; the top is
+       rebuilt by the release flow, the partition's RTL is unchanged
 
 
 Lane enable change
 ==================
 
-The lane enable register (see the interface specification's Lane enable) was
-added after release 1.2 as an ECO. The frozen RTL and the flow scripts stay
-as they were, so ``make`` still builds the release 1.2 top. The change is a
-patch on a copy of the RTL and testbench, and the released layout is the
-release 1.2 top's routed database with the change patched in.
+Release 1.3 added the lane enable register as a layout ECO, with a disabled
+lane's hits turned into hits with an empty span and its markers handled as
+before. The review of that change found that a disabled lane whose link
+stops or sends corrupt tags still stops or skews the network (E1 and E2).
+Release 2.0 fixes this in the RTL, as the sections on the lane input stage
+and lane enable give, and the repository holds one design again. The ECO's
+scripts stay for a later change (see Layout ECO).
 
 RTL
 ---
 
-The change adds 32 flops: eight enables in ``hdn_axi_regs`` on
-``s_axi_aclk``, and per lane one bit in each lane buffer entry and one in the
-lookup's flight register, all on ``clk`` and, for the buffer bits, on the
-entries' existing gated clocks. Next-state logic changes in the AXI slave
-(write decode, response, read data bits 7:0) and in bits 4 and 9 of the span
-written into each level-1 FIFO entry. ``hit_ready``, the alignment, the
-markers and the counters are unchanged.
+Only ``hdn_lane_in``, ``hdn_align``, ``hdn_axi_regs`` and ``hdn_top`` change,
+and ``hdn_lookup`` is release 1.2's again. Each lane stage gains its mode
+(four states after the alignment besides the five of the alignment), a
+joining tag, a flop for the lead-limit window of its own markers, the
+comparisons against the network position and its own position, and a second
+source for its buffer's write port. The alignment gains the alignment set,
+the fixed target, the network position and the flag that any lane is joined,
+with one subtraction per pair of lanes. The top's synthesis grew from 12,752
+to 14,362 cells, 1,610 of them in these two units.
 
-The marker protocol models are not changed. A disabled hit enters the
-level-1 FIFO as a hit with an empty span, which the message model already
-covers with "any output set a hit" (the empty set included), and markers,
-their merge and drop, the credit rule and every ready are unchanged. The
-models' senders send every tag in sequence and never stop, and that stays a
-rule for every lane, disabled or not (see the interface specification's
-Lane enable). A link that stops or sends corrupt tags is outside the
-models and stops the network with or without the enable.
+Two timing paths were kept as before. A lane's own markers wait for a free
+buffer entry without counting the lookup's pop in the same cycle, and the pop
+enters the ready flop's logic last, because the pop-to-issue path already
+ends at the lane's ready flop (placement slack at ss went from -1.16 to
++0.04 ns with these two changes).
+
+Layout
+------
+
+The top is rebuilt by the release flow from the changed RTL, with the SRAM
+columns moved 30 east (see SRAM columns and rows) and the spare cells added
+(see Spare cells). The partition is rebuilt by the same scripts and from the
+same RTL as release 1.2, so its layout and views are those of release 1.2.
 
 Layout ECO
 ----------
+
+A change after a release is made on the released top's routed database, so
+that ``rtl/`` and the flow keep building the release. The change's RTL and
+bench are patches in ``eco/`` that ``make`` applies to a copy, and the ECO
+has its own sign-off configuration with the top's limits, a ``[frozen]``
+table against the release and its own targets. The scripts of release 1.3's
+ECO stay for this (``flow/top_eco.mk`` and ``flow/scripts/eco_*``) and run
+outside ``make signoff``. They are not yet changed to use the spare cells, so
+release 1.3's steps stand as follows.
 
 The base is the release 1.2 top's routed database, as ``make`` builds it
 from this checkout's frozen RTL and scripts. The partition is not rebuilt.
@@ -1343,19 +1438,13 @@ The ECO runs in stages, each saving a database.
    design needs it, on extracted parasitics, with every base cell held, then
    a last slew round on the routed wires and filler cells.
 
-The ECO has its own sign-off configuration, ``hdn_top_eco``, with the top's
-limits. It compares the result with the base in its ``[frozen]`` table
-(pins, outline, pin order, placement and clock tree). The exceptions are
-the new flops, which join existing clock nets, and the cells that the patch
-removed, which the placement comparison counts as changes; the patch step
-lists them. Its equivalence and RTL checks compare the layout with the
-changed RTL. The ECO's own targets stand as goals in that configuration: no
-base cell moved, 300 cells added at most, 1,000 nets rerouted at most, and
-the goals of release 1.2 kept. The top's own configuration stays as
-released and judges the base.
-
-The base holds no spare cells, so the ECO places new cells and cannot be a
-metal-only change.
+Release 1.3's ECO had its own sign-off configuration with the top's limits
+and a ``[frozen]`` table (pins, outline, pin order, placement and clock
+tree), whose exceptions were the new flops and the cells that the patch
+removed. It added 297 cells, moved none, and rerouted 1,116 nets against its
+target of 1,000 (runs/eco_1.rst). That configuration is retired with
+release 2.0. A metal-only change on release 2.0 would take its cells from the
+spare groups instead of placing new ones, which these scripts do not do yet.
 
 Protocol models
 ===============
