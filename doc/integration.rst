@@ -210,8 +210,9 @@ Start-up and use
 
 * The tables are undefined after power-up and keep their contents through
   every reset. Software writes all eight before hits are sent.
-* After every core reset each lane's first event is used only to align the
-  lanes, and no traffic flows until every lane has sent a marker. A link
+* After every core reset each enabled lane's first event is used only to
+  align the lanes, and no traffic flows until every enabled lane has sent a
+  marker. A link
   receiver should send a lone marker on every lane after each core reset.
 * Senders keep their event tags in sequence, each marker one more than the
   last, modulo 32. One skipped or repeated tag is tolerated and the lanes
@@ -225,24 +226,41 @@ Start-up and use
 Slow control
 ------------
 
-Release 1.3 adds one register to the map for the slow control, the lane
-enable register at 0x4024. Nothing changes for the engine team: the ports,
-their order, their timing and the markers stay as in release 1.2.
+The lane enable register at 0x4024 lets the slow control take a noisy or
+dead layer out of the network while the trigger runs. Release 2.0 changes
+what a disabled lane does: its link is ignored altogether, so a link that
+stops or sends corrupt tags no longer stops the network once its lane is
+disabled. Nothing changes for the engine team: the ports, their order and
+their timing stay as in release 1.2, and every port still sees one marker
+per event, in order.
 
 * Bit n enables lane n, and the AXI reset sets all eight. Apply the AXI
   reset at power-up before any traffic, because the register is undefined
   until then. A core reset keeps it.
-* To switch off a noisy or dead layer, clear its bit. Hits that the lane
-  accepts from the third ``clk`` edge after the write's AW and W handshakes
-  reach no port, and its hit counter still counts them. Setting the bit
-  again brings the lane's hits back from the same edge on. No table needs
-  to be rewritten.
-* The lane's link must still send its markers in sequence, as every lane
-  must: a disabled lane's markers keep the events aligned. A link that
-  stops sending markers, or sends corrupt tags, stops the network whether
-  its lane is enabled or not.
-* 0x4024 answered SLVERR in release 1.2. Software that probed for it, or
-  used it as an unmapped address, now gets OKAY.
+* To take a layer out, clear its bit. From the third ``clk`` edge after the
+  write's AW and W handshakes the lane accepts and discards everything its
+  link sends, with ``hit_ready`` high, and its hit counter still counts the
+  hits. The network carries on with the other lanes, and the disabled lane
+  closes each event in step with them.
+* To bring a layer back, set its bit. The lane joins at an event boundary:
+  it discards its link's traffic up to a marker level with or ahead of the
+  network, waits until the other lanes have reached that event, and its
+  first event into the network is the next one. Until then it holds up no
+  other lane. The interface specification's Lane enable gives the exact
+  event for a link that is behind, level or ahead.
+* After every AXI reset write the register again before relying on the
+  ports, because the reset enables every lane, and a lane whose link sends
+  noise can join on a noisy marker. A lane with a dead link only seeks and
+  does no harm.
+* An enabled lane whose link is dead holds the alignment after a core
+  reset. Disable it before the core reset, or after it, and the alignment
+  completes with the other lanes. With every lane disabled, nothing enters
+  the network.
+* The rate with a lane disabled is not a stated figure: a disabled lane
+  closes each event three or more cycles after the oldest enabled lane, so
+  short events run a little slower.
+* Enabled links must keep their tags in sequence. A joined lane discards a
+  repeated or older tag, and the hits after it go into the next event.
 
 Scan
 ====
