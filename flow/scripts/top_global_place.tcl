@@ -3,5 +3,6 @@
 # join the chains.
 source flow/scripts/top_spares.tcl
 source flow/scripts/top_scan_stitch.tcl
+source flow/scripts/top_port_buffers.tcl
 source flow/scripts/top_reset_run.tcl
 source flow/scripts/top_engine_ready.tcl

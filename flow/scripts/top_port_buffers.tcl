@@ -1,0 +1,29 @@
+# Timing-driven global placement can take out the buffer that port buffering put behind an input port, and
+# the port then meets logic (s_axi_aresetn in one build, which sign-off's port buffer check failed). Each
+# signal port that drives anything but one buffer gets a buffer of its own again.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set restored {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {__(buf|clkbuf)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [$bterm getName]
+    if {$name in {clk s_axi_aclk}} continue
+    set buffered [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "[string map {[ _ ] {}} $name]_port_buffer"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend restored $name
+}
+utl::info FLW 924 "port buffers restored: [llength $restored] $restored"
