@@ -274,8 +274,10 @@ After every core reset, power-up included, the enabled lanes are brought
 into step before any traffic enters the network. The lanes that take part
 are the alignment set: every lane whose enable is 1, until the target is
 fixed. A lane that is disabled leaves the set at once. A lane that is
-enabled after the target is fixed stays out and seeks after the start, as
-under Lane enable.
+enabled again before the target is fixed starts again at step 1 with its
+next marker, because its link has moved on. A lane that is enabled after
+the target is fixed stays out and seeks after the start, as under Lane
+enable.
 
 #. Each lane of the set accepts and discards every transfer up to and
    including its first marker. That marker's tag is the lane's alignment
@@ -283,12 +285,15 @@ under Lane enable.
 #. When every lane of the set has its alignment position, and the set is not
    empty, the target T is fixed: the newest a_i, the one for which
    (a_i - a_j) mod 32 is 0 to 15 for every j of the set. If no position
-   qualifies, which the lead limit rules out for senders that keep their
-   tags in sequence, the lowest-numbered lane's position is used so that the
-   block cannot hang. T does not change after that.
+   qualifies, the lowest-numbered lane's position is used so that the block
+   cannot hang. The lead limit rules this out for lanes that were joined
+   before the reset, but links that were disabled can be far apart, so it
+   can happen when such lanes are enabled. T does not change after that.
 #. A lane whose alignment position is older than T keeps accepting and
    discarding every transfer up to and including the first marker whose tag
-   is T or newer ((tag - T) mod 32 in 0 to 15).
+   is T or newer ((tag - T) mod 32 in 0 to 15). A lane whose position is
+   newer than T, which only the fallback gives, does the same up to the
+   first marker whose tag is T itself.
 #. A lane that has reached T holds ``hit_ready`` low. When every lane of the
    set has reached T, or the set has become empty after T was fixed, the
    start is given. Every lane of the set becomes
@@ -355,7 +360,11 @@ still write every tag in sequence, so none of their markers can be newer
 than a joined lane's next marker by a skipped
 tag. The lanes see R and
 whether any lane is joined three edges after the positions that it comes
-from, because the positions cross the die through registers.
+from, because the positions cross the die through registers. The lead limit
+reads the same registered copies of the positions as R. A limit that read
+newer copies than R could let a lane go off 15 ahead of the oldest joined
+lane while R still stood older, and its own next marker would put it 16
+ahead (a finding of the protocol models).
 
 A lane that is not joined follows the network. At each edge at which its
 buffer is not full and (R - p) mod 32 is 1 to 15, it writes a marker with tag

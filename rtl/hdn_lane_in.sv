@@ -72,7 +72,9 @@ module hdn_lane_in
   logic [TAG_W-1:0] tag_offset;
   logic [TAG_W-1:0] position_offset;
   logic             tag_reached;
-  logic             position_reached;
+  logic             position_at_target;
+  logic             position_newer;
+  logic             exact_q;                    // catching up from a position newer than the target
   logic [TAG_W-1:0] own_offset;
   logic             tag_ahead;
   logic [TAG_W-1:0] join_offset;
@@ -116,11 +118,14 @@ module hdn_lane_in
   assign tag_ahead     = (own_offset != '0) & ~own_offset[TAG_W-1];
   assign push_link     = accept & passing & (~hit_eoe | tag_ahead);
 
-  // A tag is at the target or newer when it is 0 to 15 ahead of it
-  assign tag_offset       = hit_tag - target;
-  assign position_offset  = position_q - target;
-  assign tag_reached      = ~tag_offset[TAG_W-1];
-  assign position_reached = ~position_offset[TAG_W-1];
+  // A tag is at the target or newer when it is 0 to 15 ahead of it. A lane
+  // whose position is newer than the target, which only the target's
+  // fallback gives, waits for the target's own tag to come round.
+  assign tag_offset         = hit_tag - target;
+  assign position_offset    = position_q - target;
+  assign tag_reached        = ~tag_offset[TAG_W-1];
+  assign position_at_target = (position_offset == '0);
+  assign position_newer     = (position_offset != '0) & ~position_offset[TAG_W-1];
 
   // The joining marker is 0 to 15 ahead of the network position and not
   // behind the lane's own position, which may have passed a late copy of it.
@@ -146,7 +151,7 @@ module hdn_lane_in
         end else if (!lane_enable) begin
           state_next = ALIGN_OFF;
         end else if (target_valid) begin
-          state_next = position_reached ? WAIT_START : CATCH_UP;
+          state_next = position_at_target ? WAIT_START : CATCH_UP;
         end
       end
       CATCH_UP: begin
@@ -154,7 +159,7 @@ module hdn_lane_in
           state_next = lane_enable ? SEEK : OFF;
         end else if (!lane_enable) begin
           state_next = ALIGN_OFF;
-        end else if (accept_marker && tag_reached) begin
+        end else if (accept_marker && (exact_q ? (hit_tag == target) : tag_reached)) begin
           state_next = WAIT_START;
         end
       end
@@ -245,11 +250,15 @@ module hdn_lane_in
       position_q <= '0;
       tag_q      <= '0;
       join_tag_q <= '0;
+      exact_q    <= 1'b0;
     end else begin
       state_q <= state_next;
       tag_q   <= tag_next;
       if (state_q == FIND_POSITION && accept_marker) begin
         position_q <= hit_tag;
+      end
+      if (state_q == WAIT_TARGET && target_valid) begin
+        exact_q <= position_newer;
       end
       if (join_marker && (state_q == OFF || state_q == SEEK)) begin
         join_tag_q <= hit_tag;
