@@ -1458,69 +1458,235 @@ spare groups instead of placing new ones, which these scripts do not do yet.
 Protocol models
 ===============
 
-The marker merge, atomic multicast and backpressure are the block's ordering
-rules. They are model-checked in Murphi with ``make model``, which fails on an
-error or on a run past five minutes.
+The marker merge, atomic multicast, backpressure, the alignment after a core
+reset and the lane enable are the block's ordering rules. They are
+model-checked in Murphi with ``make model``. A run fails on an error or after
+five minutes on two threads. Each run is one of the two models below with
+some of its constants replaced, as listed in ``model/model.mk``.
 
 .. list-table:: Model runs
    :header-rows: 1
+   :widths: 22 48 15 15
 
-   * - model
+   * - run
      - size checked
      - states
      - time
-   * - ``hdn_messages.m``, depth 1
-     - 2 lanes, one 2x2 node, 2 downstream FIFOs, lane buffer 2, 5 events a
-       lane, any output set a hit, two core resets anywhere
-     - 322,370
-     - 5 s
-   * - ``hdn_messages.m``, depth 2
-     - as above
-     - 6,198,699
-     - 140 s
-   * - ``hdn_node_cycle.m``, depth 2
+   * - ``messages_enable``
+     - 2 lanes, one 2x2 node, node and downstream FIFOs of 1, lane buffer 2,
+       3 events after the start, any output set a hit, 3 enable changes
+     - 3,994,925
+     - 136 s
+   * - ``messages_reset``
+     - as above, 2 enable changes and one core reset anywhere
+     - 3,413,628
+     - 113 s
+   * - ``messages_depth2``
+     - as ``messages_enable`` with FIFOs of 2 and one enable change, which is
+       a disable because every lane starts enabled, without the check that
+       work can always finish
+     - 6,373,785
+     - 102 s
+   * - ``lanes_three``
+     - 3 lanes without the node, markers only, 6 events, 4 enable changes
+       and one core reset
+     - 2,677,528
+     - 133 s
+   * - ``lanes_tags8``
+     - 3 lanes without the node, tags modulo 8 and a lead of 3, 5 events,
+       2 enable changes
+     - 2,404,515
+     - 97 s
+   * - ``node_cycle_depth2``
      - one 2x2 node cycle by cycle, lookup and credit count on input 0, free
        downstream readies and lane offers
      - 95,280
      - 26 s
 
-The message model scales the tag arithmetic down to tags modulo 4, an older
-window of 1 to 2 and a lead limit of 1, which keeps the limit one below the
-window as 15 is below 16 at full size. It checks that every hit entered after
-the last reset reaches exactly the outputs of its span, that each output sees
-events in sequence with one marker each, that merged markers carry equal
-events after alignment, that the drop rule never fires for aligned senders,
-and that every state with work pending can move. It leaves out arbitration
-order (the cycle model covers it), the lookup timing, the other six lanes,
-senders that skip or repeat tags, and table writes.
+Message model
+-------------
 
-The cycle model checks that no FIFO overflows, that the lookup issues every
-cycle once the outputs are ready (the credit rule of the first review's R1;
-with the older rule it issues in two cycles of three), atomic multicast, that
-round robin refuses a head that could move at most one cycle in a row, and
-that the node can always drain. It leaves out depth 3, whose drain check ran
-past five minutes, the cycles in which a table write takes port 0, a lookup
-on input 1, reset and the drop rule.
+The message model (``hdn_messages.m``) takes one transfer, one lane decision
+or one node step at a time. It scales the tag arithmetic down: tags modulo 4,
+a lead limit of 1 and a joining and following range of 0 to 1, so the limit
+stays one below the node's age window as 15 is below 16 at full size. One run
+uses tags modulo 8 with a lead of 3. Events are numbered from the target T of
+the last alignment, so every item carries the event that it belongs to.
 
-The models found three faults in the first alignment rule, each with a
-counterexample at the real sizes.
+The environment does the following.
+
+* An enabled link sends every tag in sequence. Where it starts is free: at
+  power-up the links are up to one lead apart, and a lane that is enabled
+  again starts from any tag.
+* A disabled link is ignored, so its transfers change nothing at the lane and
+  are not modelled. A lane that is not joined discards its hits, which are
+  left out for the same reason.
+* Enable changes come at any step, up to the run's bound. Two changes are at
+  least four edges apart, because a write is answered at C+4 at the earliest,
+  so the lanes' view of the positions at a change is newer than the previous
+  change.
+* A core reset comes at any step once every enabled lane has sent a marker
+  since the last one, which is the user rule found earlier.
+
+R and the lead limit read the other lanes through registered copies of the
+positions and joined flags. In the model the copies lag for any number of
+steps, but by three events at most, because a lane moves at most one event an
+edge and the design's copies are three edges late. The lane's own position is
+always the current one.
+
+The model checks the following.
+
+* Each output sees events in sequence from T+1, with one marker each.
+* Every hit of a joined lane reaches exactly the outputs of its span, once,
+  in the event in which it was sent. Hits that a lane wrote before it was
+  disabled reach their outputs when every lane has gone quiet.
+* Merged markers carry equal events, and no node drops a marker.
+* No two positions are more than the lead limit apart.
+* Only enabled lanes are joined, so nothing that a disabled link sends
+  enters the network.
+* Every lane of the alignment set starts with its link at T+1. A lane that
+  joins later has its position at its joining marker m when it joins, so its
+  first event is m+1, with m found against R as the lanes saw it.
+* Every state with work pending can move, and from every state the network
+  can drain with every joined lane at its last event. The second check asks
+  for some way on, so a silent link, which may hold the alignment, is not an
+  error.
+
+In the three-lane runs, lanes leave the lane buffer without the node and send
+markers only. These runs check the positions, R, the lead limit, the joining
+rule and the alignment with a third lane, while the two-lane runs check the
+node and the ports. The three-lane runs use the same checks on each lane's
+marker sequence.
+
+The model leaves out arbitration order (the cycle model covers it), the
+lookup timing and the cycle in which a pop frees a buffer entry, table
+writes, the counters, hits on more than two lanes, the network beyond one
+node, senders that skip or repeat tags on a joined lane (a repeated or older
+tag is discarded and changes nothing at the lane), and the lead limit's
+clause for a distance of 16, which only a skipped tag reaches, with the
+choice of R that it leaves free. It does not use the exact three-edge delay.
+The lag is any number of steps of at most three events, which contains the
+design's timing, so errors that need the lag were checked against the
+three-edge delay by hand before they were taken as faults.
+
+Cycle model
+-----------
+
+The cycle model (``hdn_node_cycle.m``) checks that no FIFO overflows, that the
+lookup issues every cycle once the outputs are ready (the credit rule of the
+first review's R1; with the older rule it issues in two cycles of three),
+atomic multicast, that round robin refuses a head that could move at most one
+cycle in a row, and that the node can always drain. It leaves out depth 3,
+whose drain check ran past five minutes, the cycles in which a table write
+takes port 0, a lookup on input 1, reset, the drop rule and the enables, which
+change nothing at the node.
+
+Decisions
+---------
+
+The models rest on the following readings of the lane rules.
+
+* R and the lead limit read the same copies of the positions. A lead limit
+  that compares with newer positions than R lets a lane go off 15 ahead of an
+  R that is two events old, as finding 2 below shows.
+* At the start every copy holds T and shows the lanes of the set as joined.
+  A lane that is enabled after the target is fixed therefore seeks against
+  T from the start edge and not against positions from before it.
+* A lane that writes a hit before it is disabled and joins again in the same
+  event adds its later hits to that event. Both belong to the event that its
+  next marker closes.
+
+Findings
+--------
+
+The models found five faults or gaps in the lane enable rules. For each, a
+run in ``make model`` puts the earlier rule back and must fail with the error
+named below, and the runs above check the rule that replaced it. Each
+counterexample is a case of the testbench run ``+test=model_cases``.
+
+.. list-table:: Counterexample runs
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - run
+     - error
+     - states
+     - time
+   * - ``case_seek_r``
+     - waiting lane passes its joining marker
+     - 45,534
+     - 0 s
+   * - ``case_lead_current``
+     - positions within the lead limit
+     - 780,575
+     - 8 s
+   * - ``case_empty_set``
+     - work can always finish
+     - 3,994,924
+     - 133 s
+   * - ``case_keep_place``
+     - lane starts on another event than T+1
+     - 198
+     - 0 s
+   * - ``case_align_newer``
+     - lane starts on another event than T+1
+     - 2,343
+     - 0 s
+
+A counterexample run stops at the first error that either thread reaches, so
+its count varies from run to run.
+
+#. A lane that is disabled while it is ahead of R keeps its position p. If
+   its link, enabled again, sends a marker m that is 0 to 15 ahead of R but
+   older than p, m became its joining marker, and the lane waited until its
+   position came round to m by tag, 32 events later. Its link stayed held for
+   31 events and its first event reached the ports 32 events late. A joining
+   marker must now be 0 to 15 ahead of the lane's own position as well as of
+   R (``case_seek_r``, "waiting lane passes its joining marker").
+#. With a lead limit that compares the lane's own position with the current
+   positions of the others, a lane that goes off right after its marker can
+   stand 15 ahead of the oldest joined lane while the lanes still see R two
+   or three events older. (R - p) mod 32 then reads 15 behind, the lane
+   writes a marker of its own and ends 16 ahead, a distance that neither the
+   age test nor the choice of R reads correctly. The lead limit now reads the
+   same copies as R (``case_lead_current``, "positions within the lead
+   limit").
+#. The rules did not say whether the start is given when every lane of the
+   set has been disabled after the target was fixed. If it waits, it waits
+   for good, because a lane enabled after that point stays out of the set,
+   and the network stays idle until the next core reset. The start is now
+   given as soon as every lane left in the set has reached T, also when none
+   is left (``case_empty_set``, "work can always finish").
+#. The rules did not say where a lane starts that leaves the set and is
+   enabled again before the target is fixed. If it keeps its old alignment
+   position, although its link has moved on while it was disabled, T and its
+   start come from a stale tag and its first event is labelled one event
+   early. Such a lane now starts again at step 1 with its next marker
+   (``case_keep_place``, "lane starts on another event than T+1").
+#. With links more than 15 events apart, which seeking lanes and lanes
+   enabled during the alignment allow, no position is newest and T falls
+   back to the lowest-numbered lane. The rules said only what a lane older
+   than T does. A lane whose alignment position is newer than that T, taken
+   as at T or as catching up to "T or newer", starts with its link several
+   events ahead of T+1. A lane newer than T now discards until its tags come
+   round to T (``case_align_newer``, "lane starts on another event than
+   T+1").
+
+The first alignment rule had three faults, found by the message model at the
+real sizes.
 
 #. A core reset repeated before a stalled lane has sent its first marker
    moves the other lanes one further event ahead each time, because a lane
    cannot refuse its first marker with a registered ready. Two such resets
    leave the lanes 16 apart and every lane waits for good. The design does not
    prevent this, so it is a rule for users: a core reset must not be repeated
-   until every lane has sent a marker since the last one.
+   until every enabled lane has sent a marker since the last one.
 #. A lane at the target that started on its own ran up to 15 events ahead of
    a lane that was still discarding, and a reset then found the lanes 16 or
    more apart. Every lane now waits until all have reached the target.
 #. Markers counted as they entered the network missed the two in the lane
    buffer, so a sender could get 17 events ahead. The lead limit now counts at
    the lane port.
-
-Each counterexample is a case of the testbench run ``+test=model_cases``.
-The models were written to the rules of the current alignment, and the
-model with the first rule fails as described.
 
 
 Known risks
