@@ -624,8 +624,14 @@ specification and the RTL.
      - The models' plan checked events by their tag modulo 4, which F2
        passes, and its joined senders never repeat a tag.
      - minor
-     - MODELS
-     - MODELS
+     - The message model now numbers every item by its event from the
+       target, so a hit labelled a tag period late fails, sees the other
+       lanes through copies up to three events late, and has a three-lane
+       run. A joined lane's repeated or older tag is discarded at the lane
+       (F1), so the models leave those senders out, as the specification
+       says.
+     - ``make model`` (passed: five runs of the new rules, and five runs of
+       earlier rules that fail as they must)
 
 E1 is fixed for a dead lane once it is disabled: the lane writes its own
 markers and is left out of the alignment. Until then the network stops as in
@@ -633,5 +639,7 @@ release 1.2, and an AXI reset enables the lane again, so the interface gives
 the slow control's procedure. E2 is fixed for a disabled lane: its traffic is
 discarded and counted, and its position follows the network. After an AXI
 reset a noisy lane seeks and can join on a noisy marker before the enable is
-written again. E3 is answered by the models of the new rules (see the
-specification's Protocol models).
+written again. E3 is answered by the models of the new rules (see the specification's
+Protocol models), which found five more faults or gaps in the first version
+of these rules. Each is fixed in the specification and the RTL, and each is a
+case of ``+test=model_cases``.
