@@ -143,7 +143,8 @@ repair_timing -hold -hold_margin 0.11 {*}$::env(HOLD_REPAIR_ARGS)
 extract_parasitics -ext_model_file $rules -for_timing
 read_sdc $::env(TOP_SDC)
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+# Setup repair must not take out the hold cells that the step just added.
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 
 detailed_placement
 foreach inst $resized {

@@ -1,6 +1,7 @@
-# Timing-driven global placement can take out the buffer that port buffering put behind an input port, and
-# the port then meets logic (s_axi_aresetn in one build, which sign-off's port buffer check failed). Each
-# signal port that drives anything but one buffer gets a buffer of its own again.
+# Timing-driven global placement and later setup repair can take out the buffer that port buffering put
+# behind an input port, and the port then meets logic (s_axi_aresetn and hit_eoe[3] in two builds, which
+# sign-off's port buffer check failed). Each signal port that drives anything but one buffer gets a buffer of
+# its own again, and every input port's buffer is kept as it is from here on.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set restored {}
@@ -26,4 +27,14 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     lappend restored $name
 }
-utl::info FLW 924 "port buffers restored: [llength $restored] $restored"
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+utl::info FLW 924 "port buffers restored: [llength $restored] $restored; $kept input port buffers kept"
