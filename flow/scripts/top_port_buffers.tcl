@@ -1,7 +1,7 @@
 # Timing-driven global placement and later setup repair can take out the buffer that port buffering put
 # behind an input port, and the port then meets logic (s_axi_aresetn and hit_eoe[3] in two builds, which
 # sign-off's port buffer check failed). Each signal port that drives anything but one buffer gets a buffer of
-# its own again, and every input port's buffer is kept as it is from here on.
+# its own again, and every input port's buffer is kept from here on.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set restored {}
@@ -27,12 +27,17 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     lappend restored $name
 }
+# A kept buffer cannot be sized by repair, so it is sized here: the lane inputs' fan out to the lane stage's
+# control, whose ready path missed setup by 0.16 ns behind a kept buf_1.
+set lane_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set kept 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] {
         if {[regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
-            [$iterm getInst] setDoNotTouch 1
+            set kept_buffer [$iterm getInst]
+            $kept_buffer swapMaster [expr {[string match hit_* [$bterm getName]] ? $lane_master : $buffer_master}]
+            $kept_buffer setDoNotTouch 1
             incr kept
         }
     }
