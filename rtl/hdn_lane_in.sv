@@ -47,6 +47,7 @@ module hdn_lane_in
     PASS,
     OFF,
     SEEK,
+    SEEK_CHECK,
     JOIN_WAIT
   } lane_state_t;
 
@@ -78,7 +79,10 @@ module hdn_lane_in
   logic [TAG_W-1:0] own_offset;
   logic             tag_ahead;
   logic [TAG_W-1:0] join_offset;
-  logic             join_marker;
+  logic             candidate;
+  logic [TAG_W-1:0] mark_offset;
+  logic             joinable;
+  logic             marker_in;
   logic [TAG_W-1:0] network_offset;
   logic             behind_network;
   logic [TAG_W-1:0] own_tag;
@@ -86,6 +90,9 @@ module hdn_lane_in
   logic             at_join_tag;
   logic             follow;
   logic             room;
+  logic [TAG_W-1:0] tag_base;
+  logic             take_hit_tag;
+  logic [TAG_W-1:0] window_tag;
   logic [TAG_W-1:0] tag_minus_15;
   logic [TAG_W-1:0] tag_minus_16;
   logic             tag_moved;
@@ -113,7 +120,8 @@ module hdn_lane_in
   assign accept_marker = accept & hit_eoe;
   assign hit_tag       = hit_data[HIT_TAG_LSB +: TAG_W];
   assign passing       = (state_q == PASS) & lane_enable;
-  assign started       = (state_q == PASS) | (state_q == OFF) | (state_q == SEEK) | (state_q == JOIN_WAIT);
+  assign started       = (state_q == PASS) | (state_q == OFF) | (state_q == SEEK) | (state_q == SEEK_CHECK) |
+                         (state_q == JOIN_WAIT);
   assign own_offset    = hit_tag - tag_q;
   assign tag_ahead     = (own_offset != '0) & ~own_offset[TAG_W-1];
   assign push_link     = accept & passing & (~hit_eoe | tag_ahead);
@@ -127,10 +135,15 @@ module hdn_lane_in
   assign position_at_target = (position_offset == '0);
   assign position_newer     = (position_offset != '0) & ~position_offset[TAG_W-1];
 
-  // The joining marker is 0 to 15 ahead of the network position and not
-  // behind the lane's own position, which may have passed a late copy of it.
-  assign join_offset = hit_tag - network_position;
-  assign join_marker = accept_marker & lane_enable & ~join_offset[TAG_W-1] & ~own_offset[TAG_W-1];
+  // A seeking lane keeps each marker that it accepts and tests it in the next
+  // cycle, with its ready low, so that the test stays off the path from the
+  // lane port to the ready flop. The joining marker is 0 to 15 ahead of the
+  // network position and not behind the lane's own position, which may have
+  // passed a late copy of it.
+  assign candidate   = accept_marker & lane_enable & ((state_q == OFF) | (state_q == SEEK));
+  assign join_offset = join_tag_q - network_position;
+  assign mark_offset = join_tag_q - tag_q;
+  assign joinable    = ~join_offset[TAG_W-1] & ~mark_offset[TAG_W-1];
 
   // LANE STATE
   always_comb begin
@@ -185,7 +198,16 @@ module hdn_lane_in
       OFF, SEEK: begin
         if (!lane_enable) begin
           state_next = OFF;
-        end else if (join_marker) begin
+        end else if (candidate) begin
+          state_next = SEEK_CHECK;
+        end else begin
+          state_next = SEEK;
+        end
+      end
+      SEEK_CHECK: begin
+        if (!lane_enable) begin
+          state_next = OFF;
+        end else if (joinable) begin
           state_next = JOIN_WAIT;
         end else begin
           state_next = SEEK;
@@ -219,7 +241,7 @@ module hdn_lane_in
     follow = 1'b0;
     if (state_q == JOIN_WAIT) begin
       follow = ~at_join_tag & (behind_network | (~any_joined & ~window_q));
-    end else if (started && !passing) begin
+    end else if (started && !passing && state_q != SEEK_CHECK) begin
       follow = behind_network;
     end
   end
@@ -234,15 +256,16 @@ module hdn_lane_in
   // Until the start the position follows the target, so every lane's tag
   // reads T in the lead-limit mask by the time the start is seen.
   always_comb begin
-    tag_next = tag_q;
+    tag_base = tag_q;
     if (!started) begin
-      tag_next = target;
+      tag_base = target;
     end else if (push_own) begin
-      tag_next = own_tag;
-    end else if (push_link && hit_eoe) begin
-      tag_next = hit_tag;
+      tag_base = own_tag;
     end
   end
+
+  assign take_hit_tag = push_link & hit_eoe;
+  assign tag_next     = take_hit_tag ? hit_tag : tag_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,7 +283,7 @@ module hdn_lane_in
       if (state_q == WAIT_TARGET && target_valid) begin
         exact_q <= position_newer;
       end
-      if (join_marker && (state_q == OFF || state_q == SEEK)) begin
+      if (candidate) begin
         join_tag_q <= hit_tag;
       end
     end
@@ -327,13 +350,20 @@ module hdn_lane_in
   // move forward, so with tags in sequence no lane gets more than 15 ahead of
   // another, and every distance modulo 32 reads the right way round. Only a
   // joined lane is held.
-  assign tag_minus_15 = tag_next - TAG_W'(15);
-  assign tag_minus_16 = tag_next - TAG_W'(16);
+  // The window is read for the tag of any marker that a joined lane accepts,
+  // written or dropped, because the test that a marker is written comes late
+  // on the path from the lane port to the ready flop. A dropped repeat reads
+  // the lane's own tag. A dropped older tag can release a held lane for one
+  // marker, which the limit then holds 16 ahead, as after a skipped tag.
+  assign marker_in    = accept_marker & passing;
+  assign window_tag   = marker_in ? hit_tag : tag_base;
+  assign tag_minus_15 = window_tag - TAG_W'(15);
+  assign tag_minus_16 = window_tag - TAG_W'(16);
   assign in_window    = tag_present[tag_minus_15] | tag_present[tag_minus_16];
 
   // A distance of 16 reads the same from both lanes. Only the lane whose own
   // marker made it is held, otherwise both lanes would wait for each other.
-  assign tag_moved = push_link & hit_eoe & (hit_tag != tag_q);
+  assign tag_moved = marker_in & (hit_tag != tag_q);
   assign held_next = in_window & (held_q | tag_moved) & (state_next == PASS);
 
   always_ff @(posedge clk) begin
@@ -349,7 +379,9 @@ module hdn_lane_in
   // READY
   // The lookup's pop is the late input, from the pop-to-issue path, so it
   // enters last.
-  assign fills     = (count_q == 2'd2) | ((count_q == 2'd1) & push);
+  // A transfer that a joined lane accepts counts as written here, even a
+  // marker that is dropped, to keep its test off the ready path.
+  assign fills     = (count_q == 2'd2) | ((count_q == 2'd1) & ((accept & passing) | push_own));
   assign full_next = fills & ~head_pop;
 
   always_comb begin
