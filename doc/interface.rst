@@ -425,7 +425,8 @@ long a sender holds ``hit_valid`` or its data.
   modulo 32, of the position of some other lane, or 16 ahead where the
   lane's own marker made that distance (the lead limit),
 * while an enabled lane that is joining again waits after its joining
-  marker (see Lane enable),
+  marker, and for one cycle after each marker that it accepts while it
+  seeks (see Lane enable),
 * during a core reset, as given under Resets.
 
 A disabled lane's ``hit_ready`` is high outside a core reset. While it aligns

@@ -337,7 +337,7 @@ alignment each lane is in one of four modes.
      - Disabled. Discards every transfer, counts its hits, and follows the
        network with markers of its own.
    * - seeking
-     - high
+     - high, low for one cycle after each accepted marker
      - Enabled, not joined. Discards every transfer and follows the
        network, and looks for its joining marker.
    * - waiting
@@ -376,9 +376,11 @@ their tag, like every marker, and pass the lookup and the nodes as markers
 from the link would. Because such a lane writes every tag in sequence and
 never passes R, a node never drops a joined lane's marker against it.
 
-A seeking lane looks at each marker that it accepts. A marker with tag m
-for which (m - R) mod 32 and (m - p) mod 32 are both 0 to 15 is its joining
-marker. The second test matters when R has fallen back, because a lane that
+A seeking lane looks at each marker that it accepts. It keeps the marker's
+tag and tests it in the next cycle, with ``hit_ready`` low and without
+writing a marker of its own, so that the test stays off the path from the
+lane port to the ready flop. A marker with tag m for which (m - R) mod 32 and
+(m - p) mod 32 are both 0 to 15 is its joining marker. The second test matters when R has fallen back, because a lane that
 joined behind R became the oldest, after the seeking lane's own position
 followed the older R further. The lane then
 waits, with ``hit_ready`` low, until its position is m, and then joins. Its
