@@ -261,6 +261,12 @@ waits in a full lane buffer, so a joined lane at the limit is held that
 much longer than the oldest joined lane alone would hold it. A disabled
 lane's link enters no position.
 
+The window is read for the tag of every marker that a joined lane accepts,
+written or dropped, because the test whether it is written comes too late on
+the path to the ready flop. A dropped older tag can therefore release a held
+lane for one marker, which the limit then holds 16 ahead, as after a skipped
+tag.
+
 The limit follows tags, not counts. A sender that skips or repeats a tag
 therefore skews it only until the node drop rule has put the lanes back in
 step. A count of markers passed would instead stay skewed until the next core
