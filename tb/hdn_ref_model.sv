@@ -166,13 +166,27 @@ package hdn_ref_model_pkg;
 
   // SCOREBOARD
 
-  typedef enum int { LANE_FIRST, LANE_WAIT, LANE_SEEK, LANE_PASS } lane_phase_e;
+  // Alignment after a core reset: FIRST, HOLD, BEHIND and AT belong to the
+  // alignment set, OUT lanes stay outside it. After the start every lane is
+  // JOINED, OFF, SEEKING or WAITING.
+  typedef enum int {
+    LANE_FIRST,        // no alignment position yet
+    LANE_HOLD,         // has its alignment position, target not fixed
+    LANE_BEHIND,       // older than the target, discards up to it
+    LANE_AT,           // at the target, waits for the start
+    LANE_OUT,          // outside the alignment set
+    LANE_JOINED,
+    LANE_OFF,
+    LANE_SEEKING,
+    LANE_WAITING       // has seen its joining marker
+  } lane_mode_e;
+
+  typedef enum int { JOIN_NO, JOIN_YES, JOIN_UNSURE } join_verdict_e;
 
   typedef struct {
     bit eoe;
     bit [27:0] data;
     longint cycle;
-    bit enabled;                        // lane enable at the lane transfer
   } transfer_t;
 
   class hdn_scoreboard;
@@ -185,39 +199,66 @@ package hdn_ref_model_pkg;
     hdn_write pending[$];
 
     // lanes
-    lane_phase_e phase[LANES];
-    int position[LANES];
+    lane_mode_e mode[LANES];
+    int align_tag[LANES];               // alignment position, -1 before the first marker
+    bit align_newer[LANES];             // newer than a fallback target, waits for the target's tag
     int target;
-    int events[LANES];                  // tag of the last marker, counted on from the target
-    transfer_t held[LANES][$];
-    int aligned_lanes;
+    longint target_cycle;
+    bit started;
+    bit start_pending;
+    longint start_cycle;
+    bit [LANES-1:0] started_out;        // outside the set at the start
+    int events[LANES];                  // position, counted on from the target without wrapping
+    int join_key[LANES];                // joining marker of a WAITING lane, as a position
+    bit [LANES-1:0] followed;           // position reached by following R, so the block may lag it
+    bit hold_unsure[LANES];             // a WAITING lane whose hit_ready the documents leave free
+    bit [LANES-1:0] shown_joined;       // joined at the start, or has taken a transfer since joining
+    bit [LANES-1:0] join_holders[LANES];  // lanes shown joined when the joining marker came
+    bit was_joined;
+    longint joined_since;               // first edge with a lane joined after none
+    longint join_cycle[LANES];
+    int joins[LANES];
+    int last_join_tag[LANES];
     longint accepted_hits[LANES];
     longint accepted_markers[LANES];
     longint discarded[LANES];
+    longint disabled_hits[LANES];
     int worst_lead;
 
+    // network position R after each edge and the newest it passed in the
+    // edge, for the lanes that seek
+    int network_history[longint];
+    int network_peak[longint];
+    int settle_peak;
+    int edge_network;                   // R after the enable changes of this edge
+    longint unsettled_from;
+    longint unsettled_until;
+    int unsettled_low;
+    int unsettled_high;
+
     // events
-    // A marker's key is 32 times its tag, counted on from the target without
-    // wrapping, plus the number of markers before it on its lane with that
-    // tag. A 2x2 node merges two markers of one tag and drops the older of
-    // two different ones, so every port sees the keys that all eight lanes
-    // sent, in order, and a hit joins the first of them at or after the next
-    // marker of its own lane.
+    // A marker's key is its position. A 2x2 node merges two markers of one
+    // tag and drops the older of two different ones, so every port sees the
+    // keys that all eight lanes wrote, in order, and a hit joins the first of
+    // them at or after the next marker of its own lane. A lane that is not
+    // joined writes every tag up to R once, so its keys are filled in here as
+    // soon as R moves.
     int lane_keys[LANES][$];
     int key_cursor[LANES];
     int event_keys[$];
 
-    // lead limit, from the tags before the transfers of this edge
+    // lead limit, from the positions before the transfers of this edge
     bit [LANES-1:0] lead_held;
     bit [LANES-1:0] lead_moved;
     bit lead_sixteen[LANES][LANES];
     bit lead_made[LANES][LANES];
 
-    // lane enable register
+    // lane enable register, and the values that the last two edges used
     bit [LANES-1:0] enable;
     bit [LANES-1:0] enable_next;
     longint enable_due;
-    longint disabled_hits[LANES];
+    bit [LANES-1:0] enable_used;
+    bit [LANES-1:0] enable_before;
 
     // counters
     longint clear_low[LANES];
@@ -243,11 +284,16 @@ package hdn_ref_model_pkg;
       next_id = 1;
       counters_known = 1'b1;
       enable = '1;
+      enable_used = '1;
+      enable_before = '1;
       enable_due = -1;
       for (int lane = 0; lane < LANES; lane++) begin
         disabled_hits[lane] = 0;
         accepted_hits[lane] = 0;
         accepted_markers[lane] = 0;
+        discarded[lane] = 0;
+        joins[lane] = 0;
+        last_join_tag[lane] = -1;
         clear_low[lane] = 0;
         clear_high[lane] = 0;
         counter_offset[lane] = 0;
@@ -266,13 +312,14 @@ package hdn_ref_model_pkg;
 
     // CORE RESET
 
-    // Everything accepted and not yet delivered is lost, and alignment restarts.
+    // Everything accepted and not yet delivered is lost, and alignment
+    // restarts among the enabled lanes.
     function void restart();
       for (int lane = 0; lane < LANES; lane++) begin
-        phase[lane] = LANE_FIRST;
-        position[lane] = -1;
+        mode[lane] = enable[lane] ? LANE_FIRST : LANE_OUT;
+        align_tag[lane] = -1;
         events[lane] = 0;
-        held[lane].delete();
+        join_key[lane] = 0;
         lane_keys[lane] = {0};
         key_cursor[lane] = 0;
         for (int other = 0; other < LANES; other++) begin
@@ -284,8 +331,22 @@ package hdn_ref_model_pkg;
       lead_held = '0;
       lead_moved = '0;
       target = -1;
-      aligned_lanes = 0;
+      target_cycle = -1;
+      started = 1'b0;
+      start_pending = 1'b0;
+      start_cycle = -1;
+      started_out = '0;
+      shown_joined = '0;
+      was_joined = 1'b0;
+      joined_since = -1;
       worst_lead = 0;
+      network_history.delete();
+      network_peak.delete();
+      followed = '0;
+      unsettled_from = -1;
+      unsettled_until = -1;
+      unsettled_low = 0;
+      unsettled_high = 0;
       for (int port = 0; port < PORTS; port++) begin
         port_event[port] = 1;
         last_port_tag[port] = -1;
@@ -417,7 +478,7 @@ package hdn_ref_model_pkg;
     // LANE ENABLE
 
     // A write accepted at edge C loads the register at C+2, after that
-    // edge's lane transfers, so hits from C+3 on take the new value.
+    // edge's lane transfers, so transfers from C+3 on take the new value.
     function void enable_edge();
       if (enable_due == cycle) begin
         enable = enable_next;
@@ -444,49 +505,315 @@ package hdn_ref_model_pkg;
       counter_offset[lane] = value;
     endfunction
 
-    // LANE TRANSFERS
+    // LANE MODES
+
+    function bit in_set(lane_mode_e lane_mode);
+      return lane_mode inside {LANE_FIRST, LANE_HOLD, LANE_BEHIND, LANE_AT};
+    endfunction
+
+    function bit any_joined();
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_JOINED)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Lanes of the set are still being brought into step after a core reset.
+    function bit aligning();
+      if (started)
+        return 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (in_set(mode[lane]))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function int tag_of(int position);
+      return (target + position) & 31;
+    endfunction
+
+    // R: the oldest joined position, or with no lane joined the newest of all.
+    function int network_position();
+      int position = 0;
+      bit found = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_JOINED && (!found || events[lane] < position)) begin
+          position = events[lane];
+          found = 1'b1;
+        end
+      if (found)
+        return position;
+      position = events[0];
+      for (int lane = 1; lane < LANES; lane++)
+        if (events[lane] > position)
+          position = events[lane];
+      return position;
+    endfunction
+
+    function int network_at(longint at);
+      if (network_history.exists(at))
+        return network_history[at];
+      return 0;
+    endfunction
+
+    // A seeking lane sees R three edges after the positions that it comes
+    // from. Every R shown from six edges before this one up to now is tried,
+    // so that a marker is judged only where the delay makes no difference.
+    // While waiting lanes move by themselves R passes every position up to
+    // their markers. A joining marker must not be older than the lane's own
+    // position either. That position is exact where the lane's own markers
+    // set it, and otherwise the newest that it may have reached by following
+    // R, so a marker older than it is not judged.
+    function join_verdict_e join_verdict(int lane, int tag, longint at, output int key);
+      int low = network_at(at - 1);
+      int high = low;
+      bit yes = 1'b0;
+      bit no = 1'b0;
+      key = 0;
+      for (longint past = at - 6; past < at; past++) begin
+        if (network_at(past) < low)
+          low = network_at(past);
+        if (network_at(past) > high)
+          high = network_at(past);
+        if (network_peak.exists(past) && network_peak[past] > high)
+          high = network_peak[past];
+      end
+      if (started && at == cycle && edge_network > high)
+        high = edge_network;
+      if (at - 6 <= unsettled_until && at > unsettled_from) begin
+        if (unsettled_low < low)
+          low = unsettled_low;
+        if (unsettled_high > high)
+          high = unsettled_high;
+      end
+      for (int position = low; position <= high; position++) begin
+        int ahead = (tag - tag_of(position)) & 31;
+        if (ahead <= LEAD_LIMIT) begin
+          yes = 1'b1;
+          key = position + ahead;
+        end
+        else
+          no = 1'b1;
+      end
+      if (yes && !no && key < events[lane])
+        return followed[lane] ? JOIN_UNSURE : JOIN_NO;
+      if (yes && no)
+        return JOIN_UNSURE;
+      return yes ? JOIN_YES : JOIN_NO;
+    endfunction
+
+    // Enable changes take effect at the first edge that uses the new value.
+    // Called once an edge, before its transfers.
+    function void begin_edge();
+      bit changed = 1'b0;
+      enable_before = enable_used;
+      enable_used = enable;
+      settle_peak = network_position();
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_mode_e was = mode[lane];
+        if (!started) begin
+          if (!enable[lane] && in_set(mode[lane]))
+            mode[lane] = LANE_OUT;
+          else if (enable[lane] && mode[lane] == LANE_OUT) begin
+            if (target < 0)
+              mode[lane] = LANE_FIRST;
+            else if (!enable_before[lane] && cycle - target_cycle <= 4)
+              fail($sformatf("bench: lane %0d enabled %0d edges after the alignment target was fixed, so it may or may not be in the alignment set",
+                             lane, cycle - target_cycle));
+          end
+        end
+        else
+          case (mode[lane])
+            LANE_JOINED, LANE_SEEKING, LANE_WAITING:
+              if (!enable[lane]) begin
+                mode[lane] = LANE_OFF;
+                shown_joined[lane] = 1'b0;
+                for (int waiting = 0; waiting < LANES; waiting++)
+                  join_holders[waiting][lane] = 1'b0;
+              end
+            LANE_OFF:
+              if (enable[lane])
+                mode[lane] = LANE_SEEKING;
+            default: ;
+          endcase
+        if (mode[lane] != was)
+          changed = 1'b1;
+      end
+      if (changed && !started) begin
+        choose_target();
+        check_start();
+      end
+      if (changed && started)
+        settle();
+      edge_network = network_position();
+      lead_edge();
+    endfunction
+
+    // After the transfers of an edge.
+    function void lanes_done();
+      if (!started)
+        return;
+      settle();
+      if (any_joined() && !was_joined)
+        joined_since = cycle;
+      was_joined = any_joined();
+      network_history[cycle] = network_position();
+      network_peak[cycle] = settle_peak > network_position() ? settle_peak : network_position();
+      network_history.delete(cycle - 16);
+      network_peak.delete(cycle - 16);
+    endfunction
+
+    // What hit_ready must show at the coming edge, from the state after the
+    // last one: 1 high, 0 low, -1 either. Called before begin_edge, and only
+    // where both edges use the same enable.
+    function int ready_expected(int lane);
+      if (enable[lane] != enable_used[lane])
+        return -1;
+      case (mode[lane])
+        LANE_FIRST, LANE_OUT, LANE_OFF, LANE_SEEKING:
+          return 1;
+        // The edge at which the target is fixed in the block is not given.
+        LANE_BEHIND:
+          return cycle - target_cycle > 6 ? 1 : -1;
+        LANE_HOLD, LANE_AT:
+          return 0;
+        LANE_WAITING:
+          if (!hold_unsure[lane] && held_by(lane) >= 0)
+            return 0;
+        default: ;
+      endcase
+      return -1;
+    endfunction
+
+    // ALIGNMENT
+
+    // T is fixed once every lane of a set that is not empty has its position.
+    function void choose_target();
+      int first_lane = -1;
+      if (target >= 0)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mode[lane] == LANE_FIRST)
+          return;
+        if (mode[lane] == LANE_HOLD && first_lane < 0)
+          first_lane = lane;
+      end
+      if (first_lane < 0)
+        return;
+      for (int i = 0; i < LANES && target < 0; i++)
+        if (mode[i] == LANE_HOLD) begin
+          bit newest = 1'b1;
+          for (int j = 0; j < LANES; j++)
+            if (mode[j] == LANE_HOLD && ((align_tag[i] - align_tag[j]) & 31) > 15)
+              newest = 1'b0;
+          if (newest)
+            target = align_tag[i];
+        end
+      if (target < 0)
+        target = align_tag[first_lane];
+      target_cycle = cycle;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_HOLD) begin
+          mode[lane] = align_tag[lane] == target ? LANE_AT : LANE_BEHIND;
+          align_newer[lane] = ((target - align_tag[lane]) & 31) > 15;
+        end
+    endfunction
+
+    // With lanes at the target the start shows at hit_ready. A set that has
+    // become empty after the target was fixed starts with no lane joined,
+    // which no pin shows, so the model starts at once.
+    function void check_start();
+      bit any = 1'b0;
+      if (target < 0 || started)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mode[lane] inside {LANE_FIRST, LANE_HOLD, LANE_BEHIND})
+          return;
+        if (mode[lane] == LANE_AT)
+          any = 1'b1;
+      end
+      start_pending = any;
+      if (!any)
+        start();
+    endfunction
+
+    // The bench calls this at the edge at which the lanes of the set show
+    // hit_ready high, before its transfers.
+    function void start();
+      start_pending = 1'b0;
+      started = 1'b1;
+      start_cycle = cycle;
+      started_out = '0;
+      followed = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        events[lane] = 0;
+        shown_joined[lane] = mode[lane] == LANE_AT;
+        if (mode[lane] == LANE_AT)
+          mode[lane] = LANE_JOINED;
+        else begin
+          started_out[lane] = 1'b1;
+          mode[lane] = enable[lane] ? LANE_SEEKING : LANE_OFF;
+        end
+      end
+      network_history[cycle - 1] = 0;
+    endfunction
+
+    // LEAD LIMIT
 
     function int lead_now();
-      int low = events[0];
-      int high = events[0];
-      for (int lane = 1; lane < LANES; lane++) begin
-        if (events[lane] < low)
-          low = events[lane];
-        if (events[lane] > high)
-          high = events[lane];
-      end
+      int low = 0;
+      int high = 0;
+      bit found = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_JOINED) begin
+          if (!found || events[lane] < low)
+            low = events[lane];
+          if (!found || events[lane] > high)
+            high = events[lane];
+          found = 1'b1;
+        end
       return high - low;
     endfunction
 
-    // Lane i holds hit_ready low while its tag is 15 ahead of some lane's,
-    // or 16 ahead where lane i's own marker made the distance. Called once an
-    // edge, before its transfers.
+    function int slowest();
+      int low = 0;
+      bit found = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_JOINED && (!found || events[lane] < low)) begin
+          low = events[lane];
+          found = 1'b1;
+        end
+      return low;
+    endfunction
+
+    // Lane i holds hit_ready low while its position is 15 ahead of some
+    // lane's, or 16 ahead where lane i's own marker made the distance. The
+    // lanes that are not joined are taken at R, where they can only hold a
+    // lane that the oldest joined lane holds anyway. Only joined lanes are
+    // checked.
     function void lead_edge();
       lead_held = '0;
-      for (int i = 0; i < LANES; i++)
-        for (int j = 0; j < LANES; j++)
-          if (i != j) begin
-            int distance = (events[i] - events[j]) & 31;
-            if (distance == 16 && !lead_sixteen[i][j])
-              lead_made[i][j] = lead_moved[i];
-            lead_sixteen[i][j] = distance == 16;
-            if (distance == 15 || (distance == 16 && lead_made[i][j]))
-              lead_held[i] = 1'b1;
-          end
+      if (started)
+        for (int i = 0; i < LANES; i++)
+          for (int j = 0; j < LANES; j++)
+            if (i != j) begin
+              int distance = (events[i] - events[j]) & 31;
+              if (distance == 16 && !lead_sixteen[i][j])
+                lead_made[i][j] = lead_moved[i];
+              lead_sixteen[i][j] = distance == 16;
+              if (distance == 15 || (distance == 16 && lead_made[i][j]))
+                lead_held[i] = 1'b1;
+            end
       lead_moved = '0;
     endfunction
 
-    function bit all_passing();
-      for (int lane = 0; lane < LANES; lane++)
-        if (phase[lane] != LANE_PASS)
-          return 1'b0;
-      return 1'b1;
-    endfunction
+    // LANE TRANSFERS
 
     function void lane_accept(int lane, bit eoe, bit [27:0] data);
       transfer_t transfer;
-      if (lead_held[lane] && all_passing())
-        fail($sformatf("lane %0d accepted a transfer while the lead limit holds it (tags %0d ahead of the slowest lane)",
+      int tag = int'(data[4:0]);
+      if (mode[lane] == LANE_JOINED && lead_held[lane])
+        fail($sformatf("lane %0d accepted a transfer while the lead limit holds it (tags %0d ahead of the slowest joined lane)",
                        lane, events[lane] - slowest()));
       if (eoe)
         accepted_markers[lane]++;
@@ -495,70 +822,179 @@ package hdn_ref_model_pkg;
       transfer.eoe = eoe;
       transfer.data = data;
       transfer.cycle = cycle;
-      transfer.enabled = enable[lane];
-      case (phase[lane])
+      case (mode[lane])
+        LANE_JOINED: begin
+          shown_joined[lane] = 1'b1;
+          take(lane, transfer);
+        end
+        LANE_WAITING: begin
+          if (!hold_unsure[lane] && held_by(lane) >= 0)
+            fail($sformatf("lane %0d accepted a transfer while it waits for its joining marker %0d, which joined lane %0d has not accepted yet",
+                           lane, tag_of(join_key[lane]), held_by(lane)));
+          catch_up(lane, join_key[lane]);
+          join_lane(lane);
+          shown_joined[lane] = 1'b1;
+          take(lane, transfer);
+        end
+        LANE_SEEKING: begin
+          discard(lane, transfer);
+          if (eoe)
+            seek(lane, tag);
+        end
         LANE_FIRST: begin
-          discarded[lane]++;
+          discard(lane, transfer);
           if (eoe) begin
-            position[lane] = int'(data[4:0]);
-            phase[lane] = LANE_WAIT;
+            align_tag[lane] = tag;
+            mode[lane] = LANE_HOLD;
             choose_target();
+            check_start();
           end
         end
-        LANE_WAIT:
-          held[lane].push_back(transfer);
+        // A lane newer than a fallback target waits for the target's tag
+        // itself, one older than the target for the target or newer.
+        LANE_BEHIND: begin
+          discard(lane, transfer);
+          if (eoe && (align_newer[lane] ? tag == target : ((tag - target) & 31) <= 15)) begin
+            mode[lane] = LANE_AT;
+            if (tag != target)
+              fail($sformatf("lane %0d reached tag %0d, not the target %0d: the bench skipped a tag",
+                             lane, tag, target));
+            check_start();
+          end
+        end
+        LANE_HOLD, LANE_AT: begin
+          fail($sformatf("lane %0d accepted a transfer while it waits for the other lanes to align", lane));
+          discard(lane, transfer);
+        end
         default:
-          take(lane, transfer);
+          discard(lane, transfer);
       endcase
     endfunction
 
-    function void choose_target();
-      for (int lane = 0; lane < LANES; lane++)
-        if (position[lane] < 0)
-          return;
-      target = -1;
-      for (int i = 0; i < LANES && target < 0; i++) begin
-        bit newest = 1'b1;
-        for (int j = 0; j < LANES; j++)
-          if (((position[i] - position[j]) & 31) > 15)
-            newest = 1'b0;
-        if (newest)
-          target = position[i];
-      end
-      if (target < 0) begin
-        fail("lane positions after reset are more than 15 events apart, no alignment target");
-        target = position[0];
-      end
-      aligned_lanes = 0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        phase[lane] = position[lane] == target ? LANE_PASS : LANE_SEEK;
-        while (held[lane].size() > 0)
-          take(lane, held[lane].pop_front());
+    function void discard(int lane, transfer_t transfer);
+      discarded[lane]++;
+      if (!transfer.eoe && !enable_used[lane])
+        disabled_hits[lane]++;
+    endfunction
+
+    // A marker from R to R+15 is the joining marker of a seeking lane.
+    function void seek(int lane, int tag);
+      int key;
+      case (join_verdict(lane, tag, cycle, key))
+        JOIN_UNSURE:
+          fail($sformatf("bench: seeking lane %0d took marker %0d while R moved across it, so whether it joins depends on the delay of R",
+                         lane, tag));
+        // A lane sees three edges late whether any lane is joined. Until it
+        // sees one, it moves to its joining marker by itself and may join
+        // before the lanes that joined meanwhile reach it. A lane whose own
+        // position is already at its marker joins at once by the
+        // specification, while the interface holds it until every joined lane
+        // has accepted the marker, so neither is checked.
+        JOIN_YES: begin
+          mode[lane] = LANE_WAITING;
+          join_key[lane] = key;
+          join_cycle[lane] = cycle;
+          hold_unsure[lane] = !any_joined() || cycle - joined_since <= 8 || events[lane] >= key;
+          join_holders[lane] = shown_joined;
+          if (!any_joined() && events[lane] < key) begin
+            if (cycle > unsettled_until) begin
+              unsettled_from = cycle;
+              unsettled_low = network_position();
+              unsettled_high = key;
+            end
+            else if (key > unsettled_high)
+              unsettled_high = key;
+            unsettled_until = cycle + (unsettled_high - unsettled_low) + 8;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // A joined lane that has not reached the waiting lane's joining marker.
+    // The model joins a waiting lane as soon as R reaches its marker, while
+    // the block joins it three or more edges later, and a lane that joins
+    // behind R meanwhile does not hold one that has already reached its
+    // marker. So only lanes that the block had shown to be joined when the
+    // joining marker came count.
+    function int held_by(int lane);
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && mode[other] == LANE_JOINED && join_holders[lane][other] &&
+            events[other] < join_key[lane])
+          return other;
+      return -1;
+    endfunction
+
+    function void join_lane(int lane);
+      mode[lane] = LANE_JOINED;
+      joins[lane]++;
+      last_join_tag[lane] = tag_of(join_key[lane]);
+    endfunction
+
+    // Lanes that are not joined write every tag up to R, a waiting lane only
+    // up to its joining marker. With no lane joined a waiting lane moves to
+    // its marker by itself.
+    function void settle();
+      bit moved;
+      do begin
+        int position;
+        moved = 1'b0;
+        if (!any_joined())
+          for (int lane = 0; lane < LANES; lane++)
+            if (mode[lane] == LANE_WAITING && events[lane] < join_key[lane]) begin
+              catch_up(lane, join_key[lane]);
+              moved = 1'b1;
+            end
+        position = network_position();
+        if (position > settle_peak)
+          settle_peak = position;
+        for (int lane = 0; lane < LANES; lane++)
+          case (mode[lane])
+            LANE_OFF, LANE_SEEKING:
+              if (events[lane] < position) begin
+                catch_up(lane, position);
+                moved = 1'b1;
+              end
+            LANE_WAITING: begin
+              if (events[lane] < position && events[lane] < join_key[lane]) begin
+                catch_up(lane, position < join_key[lane] ? position : join_key[lane]);
+                moved = 1'b1;
+              end
+              if (events[lane] == join_key[lane] && position >= join_key[lane]) begin
+                join_lane(lane);
+                moved = 1'b1;
+              end
+            end
+            default: ;
+          endcase
+      end while (moved);
+      find_events();
+    endfunction
+
+    function void catch_up(int lane, int position);
+      if (events[lane] < position)
+        followed[lane] = 1'b1;
+      while (events[lane] < position) begin
+        events[lane]++;
+        add_marker(lane);
       end
     endfunction
 
+    // A joined lane writes a marker only where its tag is 1 to 15 ahead of
+    // the lane's position. A repeated or older tag is discarded, and the hits
+    // behind it stay in the lane's open event.
     function void take(int lane, transfer_t transfer);
-      if (phase[lane] == LANE_SEEK) begin
-        discarded[lane]++;
-        if (transfer.eoe && ((int'(transfer.data[4:0]) - target) & 31) <= 15) begin
-          phase[lane] = LANE_PASS;
-          if (int'(transfer.data[4:0]) != target)
-            fail($sformatf("lane %0d reached tag %0d, not the target %0d: the bench skipped a tag",
-                           lane, transfer.data[4:0], target));
-        end
-        return;
-      end
       if (transfer.eoe) begin
-        int step = (int'(transfer.data[4:0]) - target - events[lane]) & 31;
-        if (step > LEAD_LIMIT) begin
-          fail($sformatf("lane %0d sent tag %0d after tag %0d: the bench sent an older tag",
-                         lane, transfer.data[4:0], (target + events[lane]) & 31));
+        int step = (int'(transfer.data[4:0]) - tag_of(events[lane])) & 31;
+        if (step == 0 || step > LEAD_LIMIT) begin
+          discarded[lane]++;
           return;
         end
         events[lane] += step;
-        if (step > 0)
-          lead_moved[lane] = 1'b1;
+        followed[lane] = 1'b0;
+        lead_moved[lane] = 1'b1;
         add_marker(lane);
+        find_events();
         if (lead_now() > worst_lead)
           worst_lead = lead_now();
         if (lead_now() > LEAD_LIMIT + 1)
@@ -569,13 +1005,8 @@ package hdn_ref_model_pkg;
         add_hit(lane, transfer);
     endfunction
 
-    // A repeated tag gets the next key above the lane's last one.
     function void add_marker(int lane);
-      int key = events[lane] * 32;
-      if (lane_keys[lane][$] >= key)
-        key = lane_keys[lane][$] + 1;
-      lane_keys[lane].push_back(key);
-      find_events();
+      lane_keys[lane].push_back(events[lane]);
     endfunction
 
     // Extend the list of events by every key that all lanes have sent.
@@ -612,7 +1043,7 @@ package hdn_ref_model_pkg;
     endfunction
 
     function int event_tag(int index);
-      return (target + event_keys[index] / 32) & 31;
+      return (target + event_keys[index]) & 31;
     endfunction
 
     function void add_hit(int lane, transfer_t transfer);
@@ -627,13 +1058,6 @@ package hdn_ref_model_pkg;
       hit.accept_cycle = transfer.cycle;
       hit.seen = '0;
       hit.worst_latency = 0;
-
-      // A disabled hit reaches no port, whatever word it reads.
-      if (!transfer.enabled) begin
-        hit.add_choice('0);
-        disabled_hits[lane]++;
-        return;
-      end
 
       words_now(hit.key, words);
       if (words.size() == 0) begin
@@ -824,17 +1248,9 @@ package hdn_ref_model_pkg;
       return event_keys.size() - 1;
     endfunction
 
-    function int slowest();
-      int low = events[0];
-      for (int lane = 1; lane < LANES; lane++)
-        if (events[lane] < low)
-          low = events[lane];
-      return low;
-    endfunction
-
     // Every port has delivered every event that all lanes closed.
     function bit drained();
-      if (!all_passing())
+      if (aligning())
         return 1'b0;
       if (live.size() > 0)
         return 1'b0;
@@ -846,7 +1262,7 @@ package hdn_ref_model_pkg;
 
     function void final_check();
       int shown = 0;
-      if (!all_passing())
+      if (aligning())
         fail("run ends with lanes still aligning");
       for (int port = 0; port < PORTS; port++)
         if (port_event[port] <= closed_events() && shown < 8) begin

@@ -125,6 +125,7 @@ module hdn_tb;
   longint lane_transfers = 0;
   longint port_transfers = 0;
   longint core_resets = 0;
+  longint markers_held = 0;
   longint axi_resets = 0;
   int     checks_failed = 0;
   bit     lane_taken[LANES];
@@ -182,15 +183,43 @@ module hdn_tb;
   longint    reads_answered = 0;
   longint    counter_reads_checked = 0;
 
-  // alignment: lanes that reached the target wait, then all start together
-  bit all_started = 1'b1;
+  // links that send nothing, whatever the helpers push
+  bit [LANES-1:0] link_dead = '0;
+
+  // NOISE ON A LANE
+  // A lane with a noise kind other than NOISE_NONE ignores its queue and is
+  // driven from its own generator.
+  typedef enum int { NOISE_NONE, NOISE_RANDOM, NOISE_BURST, NOISE_BEHIND, NOISE_REPEAT } noise_e;
+  noise_e      noise_kind[LANES];
+  hdn_random   noise_random[LANES];
+  int          noise_tag[LANES];
+
+  // RECORDS
+  // One entry an edge while record_on is set: hit_ready and the port valids
+  // and markers, to compare runs that must not differ.
+  bit              record_on = 1'b0;
+  bit [LANES-1:0]  record_ready[$];
+  bit [63:0]       record_valid[$];
+  bit [63:0]       record_eoe[$];
+
+  // TRANSFERS AROUND AN ENABLE WRITE
+  // With meet_lanes set, the next enable write puts meet_first[n] on lane n
+  // at edge C+2 and meet_second[n] at C+3, in place of the hits queued there.
+  bit [LANES-1:0] meet_lanes = '0;
+  lane_item_t     meet_first[LANES];
+  lane_item_t     meet_second[LANES];
+  longint         meet_edge = -1;
+  bit             log_on = 1'b0;
+  lane_item_t     lane_log[LANES][longint];
 
   // LANE ENABLE WATCH
   // While enable_watch is set, hits accepted on each lane are logged by edge
   // and hits delivered at the ports are counted by word.
   bit            enable_watch = 1'b0;
   bit [27:0]     accepted_at[LANES][longint];
+  int            marker_at[LANES][longint];
   int            delivered_words[bit [27:0]];
+  int            delivered_after[bit [27:0]];   // tag of the port's last marker before the hit
   longint        port_hit_count[PORTS];
   longint        port_marker_count[PORTS];
   longint        enable_write_cycle = -1;
@@ -313,20 +342,30 @@ module hdn_tb;
     end
 
     if (core_judged && !core_quiet_ready)
-      check_alignment_ready();
+      check_ready();
 
     if (axi_edge && axi_judged)
       axi_requests_seen();
 
+    if (record_on) begin
+      record_ready.push_back(hit_ready);
+      record_valid.push_back(eng_valid);
+      record_eoe.push_back(eng_eoe & eng_valid);
+    end
+
     // lane transfers
-    board.lead_edge();
+    board.begin_edge();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_taken[lane] = hit_valid[lane] && hit_ready[lane] === 1'b1;
       if (lane_taken[lane] && core_judged) begin
         board.lane_accept(lane, hit_eoe[lane], lane_word(lane));
         lane_transfers++;
+        if (log_on)
+          lane_log[lane][cycle] = '{eoe: hit_eoe[lane], data: lane_word(lane)};
         if (enable_watch && !hit_eoe[lane])
           accepted_at[lane][cycle] = lane_word(lane);
+        if (enable_watch && hit_eoe[lane])
+          marker_at[lane][cycle] = int'(hit_data[28*lane +: 5]);
         if (burst_watch && lane == burst_lane && !hit_eoe[lane]) begin
           if (burst_first < 0)
             burst_first = cycle;
@@ -335,6 +374,7 @@ module hdn_tb;
         end
       end
     end
+    board.lanes_done();
     board.enable_edge();
     if (trace_lane >= 0)
       ready_trace.push_back(hit_ready[trace_lane] === 1'b1);
@@ -355,8 +395,10 @@ module hdn_tb;
             port_marker_count[port]++;
           else begin
             port_hit_count[port]++;
-            if (enable_watch)
+            if (enable_watch) begin
               delivered_words[port_word(port)]++;
+              delivered_after[port_word(port)] = board.last_port_tag[port];
+            end
           end
         end
       end
@@ -372,7 +414,6 @@ module hdn_tb;
 
     if (core_reset_now) begin
       board.core_reset_edge();
-      all_started = 1'b0;
       core_judged = 1'b1;
       core_resets++;
     end
@@ -390,23 +431,48 @@ module hdn_tb;
     end
   endfunction
 
-  function automatic void check_alignment_ready();
-    if (!board.all_passing()) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (board.phase[lane] == LANE_PASS && hit_ready[lane])
-          fail($sformatf("lane %0d ready after reaching the alignment target, before every lane has",
-                         lane));
-        if (board.phase[lane] == LANE_WAIT && hit_ready[lane])
-          fail($sformatf("lane %0d ready after its first marker, before every lane has a position",
-                         lane));
-      end
-    end
-    else if (!all_started && hit_ready != 0) begin
-      if (hit_ready != '1)
-        fail($sformatf("hit_ready %b after alignment: every lane must rise at the same edge",
+  // hit_ready against the lane modes of the model. A disabled, seeking or
+  // still discarding lane shows it high. A lane that waits for the others in
+  // the alignment or after its joining marker shows it low, and the lanes of
+  // the alignment set raise it together at the start.
+  function automatic void check_ready();
+    if (board.start_pending) begin
+      bit any_high = 1'b0;
+      bit all_high = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (board.mode[lane] == LANE_AT) begin
+          if (hit_ready[lane] === 1'b1)
+            any_high = 1'b1;
+          else
+            all_high = 1'b0;
+        end
+      if (any_high && !all_high)
+        fail($sformatf("hit_ready %b at the start of the lanes: every lane of the alignment set must rise at the same edge",
                        hit_ready));
-      all_started = 1'b1;
+      if (any_high)
+        board.start();
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int expected = board.ready_expected(lane);
+      if (expected == 1 && hit_ready[lane] !== 1'b1)
+        fail($sformatf("lane %0d hit_ready low while %s", lane, mode_text(lane)));
+      if (expected == 0 && hit_ready[lane] !== 1'b0)
+        fail($sformatf("lane %0d hit_ready high while %s", lane, mode_text(lane)));
+    end
+  endfunction
+
+  function automatic string mode_text(int lane);
+    case (board.mode[lane])
+      LANE_FIRST:   return "it discards up to its first marker after a core reset";
+      LANE_HOLD:    return "it waits for the other enabled lanes' first markers after a core reset";
+      LANE_BEHIND:  return "it discards up to the alignment target";
+      LANE_AT:      return "it has reached the alignment target and the other lanes have not";
+      LANE_OUT:     return "it stays outside the alignment";
+      LANE_OFF:     return "it is disabled";
+      LANE_SEEKING: return "it seeks its joining marker";
+      LANE_WAITING: return $sformatf("it waits after its joining marker %0d", board.tag_of(board.join_key[lane]));
+      default:      return "it is joined";
+    endcase
   endfunction
 
   // Inputs for the coming rising edge.
@@ -431,9 +497,13 @@ module hdn_tb;
 
     // lanes
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_taken[lane])
+      if (lane_taken[lane] && noise_kind[lane] == NOISE_NONE)
         void'(lane_queue[lane].pop_front());
-      if (!hit_valid[lane] || lane_taken[lane]) begin
+      if (meet_lanes[lane] && enable_write_cycle == cycle)
+        plan_meet(lane);
+      if (noise_kind[lane] != NOISE_NONE)
+        drive_noise(lane);
+      else if (!hit_valid[lane] || lane_taken[lane]) begin
         if (lane_queue[lane].size() > 0 && !lane_hold[lane] && !drive_random.chance(lane_gap[lane])) begin
           hit_valid[lane] = 1'b1;
           hit_eoe[lane] = lane_queue[lane][0].eoe;
@@ -444,6 +514,11 @@ module hdn_tb;
           hit_eoe[lane] = 1'b0;
         end
       end
+      if (hit_valid[lane] && hit_eoe[lane] && noise_kind[lane] == NOISE_NONE && join_unsure(lane)) begin
+        hit_valid[lane] = 1'b0;
+        hit_eoe[lane] = 1'b0;
+        markers_held++;
+      end
       lane_taken[lane] = 1'b0;
     end
 
@@ -453,6 +528,77 @@ module hdn_tb;
                         (ready_percent[port] >= 100 || drive_random.chance(ready_percent[port]));
 
     master_drive();
+  endfunction
+
+  // A marker that a lane may take while it seeks is held back for an edge
+  // where the delay of R, which the documents give only to within an edge,
+  // could decide whether it is the joining marker. So is a marker on a lane
+  // enabled outside the alignment set, around the start.
+  function automatic bit join_unsure(int lane);
+    int key;
+    longint next_edge = cycle + 1;
+    if (!board.enable[lane])
+      return 1'b0;
+    if (!board.started)
+      return board.mode[lane] == LANE_OUT && board.start_pending;
+    if (board.started_out[lane] && next_edge - board.start_cycle <= 4)
+      return 1'b1;
+    if (!(board.mode[lane] inside {LANE_OFF, LANE_SEEKING}))
+      return 1'b0;
+    for (int other = 0; other < LANES; other++)
+      if (board.mode[other] == LANE_JOINED && !board.enable[other])
+        return 1'b1;
+    return board.join_verdict(lane, int'(hit_data[28*lane +: 5]), next_edge, key) == JOIN_UNSURE;
+  endfunction
+
+  // The items for C+1, C+2 and C+3 are the first three of the queue, which
+  // must all be hits; the plan replaces the second and third.
+  function automatic void plan_meet(int lane);
+    if (lane_queue[lane].size() < 3 || lane_queue[lane][1].eoe || lane_queue[lane][2].eoe ||
+        lane_hold[lane] || lane_gap[lane] != 0) begin
+      fail($sformatf("bench: lane %0d has no hits queued for edges C+1 to C+3 of the enable write", lane));
+      return;
+    end
+    lane_queue[lane][1] = meet_first[lane];
+    lane_queue[lane][2] = meet_second[lane];
+    meet_edge = cycle;
+  endfunction
+
+  // Noise is offered at every edge whatever hit_ready shows.
+  function automatic void drive_noise(int lane);
+    hdn_random source = noise_random[lane];
+    bit [31:0] word = source.next();
+    case (noise_kind[lane])
+      NOISE_RANDOM: begin
+        hit_valid[lane] = source.chance(60);
+        hit_eoe[lane] = source.chance(30);
+        if (hit_eoe[lane] && source.chance(30))
+          word[4:0] = 5'(noise_tag[lane]);
+        else if (hit_eoe[lane])
+          noise_tag[lane] = int'(word[4:0]);
+      end
+      NOISE_BURST: begin
+        hit_valid[lane] = 1'b1;
+        hit_eoe[lane] = source.chance(15);
+        if (hit_eoe[lane])
+          word[4:0] = 5'(noise_tag[lane]++);
+      end
+      // 15 events behind the network, which reads as behind, not ahead
+      NOISE_BEHIND: begin
+        hit_valid[lane] = 1'b1;
+        hit_eoe[lane] = source.chance(40);
+        if (hit_eoe[lane])
+          word[4:0] = board.started ? 5'(board.tag_of(board.network_position()) - LEAD_LIMIT)
+                                    : 5'(noise_tag[lane]);
+      end
+      default: begin
+        hit_valid[lane] = source.chance(80);
+        hit_eoe[lane] = source.chance(50);
+        if (hit_eoe[lane])
+          word[4:0] = 5'(noise_tag[lane]);
+      end
+    endcase
+    hit_data[28*lane +: 28] = word[27:0];
   endfunction
 
   // AXI MASTER
@@ -718,6 +864,7 @@ module hdn_tb;
 
   function automatic void finish_run();
     longint disabled_total = 0;
+    int joins_total = 0;
     board.final_check();
     if (aw_taken || w_taken || read_open)
       fail("an accepted AXI access was never answered");
@@ -728,9 +875,12 @@ module hdn_tb;
              writes_answered, reads_answered, counter_reads_checked);
     $display("resets: %0d core reset edges, %0d AXI reset edges, %0d cycles",
              core_resets, axi_resets, cycle);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       disabled_total += board.disabled_hits[lane];
-    $display("lane enable: %0d hits accepted on disabled lanes", disabled_total);
+      joins_total += board.joins[lane];
+    end
+    $display("lane enable: %0d hits accepted on disabled lanes, %0d joins, a marker held back at %0d edges",
+             disabled_total, joins_total, markers_held);
     if (checks_failed + board.errors == 0)
       $display("BENCH PASS");
     else
@@ -761,6 +911,8 @@ module hdn_tb;
     bit [2:0] layer_field;
     bit [7:0] serial;
     lane_item_t item;
+    if (link_dead[lane])
+      return;
     layer_field = layer < 0 ? lane[2:0] : layer[2:0];
     serial = sequence_number[lane][7:0];
     x = {index[8:4], serial[4:0]};
@@ -776,6 +928,8 @@ module hdn_tb;
   function automatic void push_marker(int lane);
     lane_item_t item;
     bit [31:0] filler;
+    if (link_dead[lane])
+      return;
     filler = test_random.next();
     item.eoe = 1'b1;
     item.data = {filler[22:0], next_tag[lane][4:0]};
@@ -801,16 +955,18 @@ module hdn_tb;
   endfunction
 
   // Close the open event on every lane and bring all lanes to the same count.
+  // Dead links take no part.
   function automatic void even_up();
     int newest = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (event_open[lane])
-        push_marker(lane);
-      if (next_tag[lane] > newest)
-        newest = next_tag[lane];
-    end
     for (int lane = 0; lane < LANES; lane++)
-      while (next_tag[lane] < newest)
+      if (!link_dead[lane]) begin
+        if (event_open[lane])
+          push_marker(lane);
+        if (next_tag[lane] > newest)
+          newest = next_tag[lane];
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      while (!link_dead[lane] && next_tag[lane] < newest)
         push_marker(lane);
   endfunction
 
@@ -829,7 +985,7 @@ module hdn_tb;
     wait_core_settled();
     even_up();
     for (int lane = 0; lane < LANES; lane++)
-      if (board.phase[lane] == LANE_FIRST && lane_queue[lane].size() == 0) begin
+      if (board.mode[lane] == LANE_FIRST && lane_queue[lane].size() == 0 && !link_dead[lane]) begin
         align_lanes();
         break;
       end
@@ -845,9 +1001,9 @@ module hdn_tb;
 
   function automatic void report_stuck();
     for (int lane = 0; lane < LANES; lane++)
-      $display("  lane %0d: %0d queued, valid %b ready %b, phase %0d, %0d events passed",
+      $display("  lane %0d: %0d queued, valid %b ready %b, mode %s, position %0d",
                lane, lane_queue[lane].size(), hit_valid[lane], hit_ready[lane],
-               board.phase[lane], board.events[lane]);
+               board.mode[lane].name(), board.events[lane]);
     for (int port = 0; port < PORTS; port++)
       if (board.port_event[port] <= board.closed_events())
         $display("  port %0d: event %0d open, valid %b ready %0d%%%s", port, board.port_event[port],
@@ -886,7 +1042,7 @@ module hdn_tb;
   // since the last one, so the bench waits for that.
   task automatic wait_markers_since_reset();
     int waited = 0;
-    while (core_judged && !board.all_passing() && !all_positions() && waited < 2000) begin
+    while (core_judged && board.aligning() && !all_positions() && waited < 2000) begin
       @(edge_done);
       waited++;
     end
@@ -896,7 +1052,7 @@ module hdn_tb;
 
   function automatic bit all_positions();
     for (int lane = 0; lane < LANES; lane++)
-      if (board.phase[lane] == LANE_FIRST)
+      if (board.mode[lane] == LANE_FIRST)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -1430,8 +1586,9 @@ module hdn_tb;
   endtask
 
   // The repeating lanes send the marker of tag twice, with hits between.
-  // Every port sees tag once, or twice when every lane repeats it, and the
-  // hits between the two markers come in the next event.
+  // A joined lane discards the repeated marker, so every port sees tag once,
+  // also when every lane repeats it, and the hits between the two markers
+  // come in the next event.
   task automatic repeat_case(bit [LANES-1:0] repeaters, int tag);
     markers_up_to((tag - 1) & 31);
     for (int lane = 0; lane < LANES; lane++)
@@ -1686,10 +1843,33 @@ module hdn_tb;
     end
   endtask
 
-  function automatic void start_watch();
+  function automatic bit [LANES-1:0] joined_lanes();
+    bit [LANES-1:0] lanes = '0;
     for (int lane = 0; lane < LANES; lane++)
+      lanes[lane] = board.mode[lane] == LANE_JOINED;
+    return lanes;
+  endfunction
+
+  // Write the enables, then a lone marker on every live link, so that every
+  // enabled lane joins.
+  task automatic join_lanes(bit [7:0] lanes = 8'hFF);
+    write_enable(lanes);
+    even_up();
+    for (int lane = 0; lane < LANES; lane++)
+      push_marker(lane);
+    drain();
+    if (board.started && joined_lanes() != (lanes & ~link_dead))
+      fail($sformatf("lanes %b joined after enables %b and a lone marker on every live link",
+                     joined_lanes(), lanes));
+  endtask
+
+  function automatic void start_watch();
+    for (int lane = 0; lane < LANES; lane++) begin
       accepted_at[lane].delete();
+      marker_at[lane].delete();
+    end
     delivered_words.delete();
+    delivered_after.delete();
     enable_watch = 1'b1;
   endfunction
 
@@ -1700,8 +1880,11 @@ module hdn_tb;
           push_hit(lane, stream_entry[lane]);
   endfunction
 
-  // A hit accepted up to the switch edge must reach exactly its ports under
-  // first, and a later one under second, counted at the ports.
+  // A hit reaches exactly its ports if its lane was joined when it was
+  // accepted, and no port otherwise. The lanes under first are joined before
+  // the switch edge. After it, a lane that stays enabled is still joined, and
+  // a lane enabled at the switch seeks, so its hits, which no marker follows,
+  // are discarded.
   function automatic void check_streams(bit [LANES-1:0] lanes, bit [7:0] first, bit [7:0] second,
                                         longint switch_edge);
     for (int lane = 0; lane < LANES; lane++)
@@ -1712,11 +1895,11 @@ module hdn_tb;
                          lane, switch_edge, switch_edge + 1));
         foreach (accepted_at[lane][at]) begin
           bit [27:0] word = accepted_at[lane][at];
-          bit enabled = at <= switch_edge ? first[lane] : second[lane];
+          bit joined = at <= switch_edge ? first[lane] : first[lane] && second[lane];
           int reached = delivered_words.exists(word) ? delivered_words[word] : 0;
-          if (reached != (enabled ? ports : 0))
+          if (reached != (joined ? ports : 0))
             fail($sformatf("lane %0d hit %07h accepted at cycle %0d, the enable changing from %02h to %02h after cycle %0d, reached %0d ports, expected %0d",
-                           lane, word, at, first, second, switch_edge, reached, enabled ? ports : 0));
+                           lane, word, at, first, second, switch_edge, reached, joined ? ports : 0));
         end
       end
   endfunction
@@ -1728,8 +1911,7 @@ module hdn_tb;
                                     int order, bit by_reset);
     longint switch_edge;
     set_ready(100);
-    drain();
-    write_enable(first);
+    join_lanes(first);
     start_watch();
     push_streams(lanes, 40);
     wait_cycles(8);
@@ -1795,20 +1977,29 @@ module hdn_tb;
       end
   endfunction
 
-  // The same hits with the lane enabled and disabled must see the same
-  // hit_ready at every edge. With every engine stalled, enabled hits on an
-  // empty span are set against disabled hits on the whole grid, because a
-  // disabled hit goes on as a hit with empty bounds.
+  // A joined lane that nothing stalls and the same lane disabled show the
+  // same hit_ready at every edge, which must be high throughout. With every
+  // engine stalled the enabled lane's hits have an empty span and the
+  // disabled lane's hits cover the whole grid, which a disabled lane ignores.
   task automatic ready_trace_case(int lane, bit stalled);
     bit enabled_trace[$];
     set_ready(100);
     for (int pass = 0; pass < 2; pass++) begin
       int entry = !stalled ? stream_entry[lane] : pass == 0 ? empty_entry[lane] : grid_entry[lane];
-      write_enable(pass == 0 ? 8'hFF : ~(8'h01 << lane));
+      if (pass == 0)
+        join_lanes(8'hFF);
+      else
+        write_enable(~(8'h01 << lane));
       trace_ready(lane, entry, stalled);
       if (pass == 0)
         enabled_trace = ready_trace;
     end
+    foreach (ready_trace[i])
+      if (!ready_trace[i]) begin
+        fail($sformatf("disabled lane %0d%s: hit_ready low %0d edges after the first hit was offered",
+                       lane, stalled ? " with every engine stalled" : "", i));
+        break;
+      end
     compare_traces(lane, stalled, enabled_trace);
     write_enable(8'hFF);
   endtask
@@ -1828,13 +2019,18 @@ module hdn_tb;
       axi_write(addresses[i], data[i], strobes[i]);
       expect_enable(values[i], read_addresses[i]);
     end
+    join_lanes(8'hFF);
   endtask
 
-  // Each lane off and on again in mid-traffic, the model predicting every port
+  // Each lane off and on again in mid-traffic, the model predicting every
+  // port. The link runs on while its lane is off, so it is level with or
+  // ahead of the network when the lane is enabled, and the lane joins within
+  // the next events.
   task automatic lane_toggle_cases();
     set_ready(90);
     for (int lane = 0; lane < LANES; lane++) begin
       longint disabled_before = board.disabled_hits[lane];
+      int joins_before = board.joins[lane];
       push_events(5, 2, 8);
       wait_cycles(test_random.range(4, 30));
       write_enable(~(8'h01 << lane), lane % 3, test_random.below(3));
@@ -1844,39 +2040,36 @@ module hdn_tb;
       if (board.disabled_hits[lane] == disabled_before)
         fail($sformatf("bench: no hit was accepted on lane %0d while it was disabled", lane));
       push_events(2, 0, 4);
+      drain(6000);
+      if (board.joins[lane] != joins_before + 1 || board.mode[lane] != LANE_JOINED)
+        fail($sformatf("lane %0d enabled again with its link level or ahead did not join once (%0d joins, mode %s)",
+                       lane, board.joins[lane] - joins_before, board.mode[lane].name()));
     end
   endtask
 
-  function automatic void check_markers_only(longint hits_before[PORTS], longint markers_before[PORTS],
-                                             int events);
-    if (events < 8)
-      fail("bench: the lanes closed fewer than 8 events with every lane disabled");
-    for (int port = 0; port < PORTS; port++)
-      if (port_hit_count[port] != hits_before[port] ||
-          port_marker_count[port] - markers_before[port] != events)
-        fail($sformatf("port %0d took %0d hits and %0d markers with every lane disabled, expected 0 and %0d",
-                       port, port_hit_count[port] - hits_before[port],
-                       port_marker_count[port] - markers_before[port], events));
-  endfunction
-
-  // Every lane disabled: each port gets the markers of every event alone,
-  // and the counters still count the hits.
+  // Every lane disabled: no port takes anything more, while the counters
+  // still count the hits.
   task automatic all_disabled_case();
     longint hits_before[PORTS];
     longint markers_before[PORTS];
-    int events_before;
     set_ready(85);
-    drain();
+    join_lanes(8'hFF);
     write_enable(8'h00);
+    wait_cycles(60);
     hits_before = port_hit_count;
     markers_before = port_marker_count;
-    events_before = board.closed_events();
     push_events(8, 1, 8);
     read_counters();
-    drain(6000);
+    wait_cycles(100);
+    if (!lanes_empty())
+      fail("disabled lanes held their links' transfers back");
     read_counters();
-    check_markers_only(hits_before, markers_before, board.closed_events() - events_before);
-    write_enable(8'hFF);
+    for (int port = 0; port < PORTS; port++)
+      if (port_hit_count[port] != hits_before[port] || port_marker_count[port] != markers_before[port])
+        fail($sformatf("port %0d took %0d hits and %0d markers with every lane disabled, expected none",
+                       port, port_hit_count[port] - hits_before[port],
+                       port_marker_count[port] - markers_before[port]));
+    join_lanes(8'hFF);
   endtask
 
   task automatic lane_enable_cases();
@@ -1893,12 +2086,15 @@ module hdn_tb;
     end
     for (int number = 0; number < 3; number++)
       ready_trace_case(number == 2 ? 5 : 2, number > 0);
-    drain();
+    join_lanes(8'hFF);
   endtask
 
   // Core reset alone: the register keeps its value through a reset in
   // mid-traffic, through one at each cycle after a write, and takes a write
-  // offered in the first cycle after the reset.
+  // offered in the first cycle after the reset. Only the enabled lanes align.
+  // The links are held from the reset until the write is answered, so that
+  // no lane is enabled just as the alignment target is fixed, where the
+  // documents leave open whether it joins the alignment.
   task automatic enable_core_reset_cases();
     for (int offset = -1; offset < 7; offset++) begin
       bit [7:0] value = 8'(test_random.range(0, 254));
@@ -1915,21 +2111,39 @@ module hdn_tb;
             wait_axi_edge();
             wait_cycles(offset);
           end
+          wait_markers_since_reset();
+          lane_hold = '1;
           core_reset(4);
         end
       join
+      wait_cycles(6);
+      lane_hold = '0;
       expect_enable(value);
+      aligned_set_check(value);
     end
     drain(6000);
 
     push_events(3, 0, 4);
+    wait_markers_since_reset();
+    lane_hold = '1;
     core_reset(4);
     wait_core_release();
     write_enable(8'h3C);
+    lane_hold = '0;
     expect_enable(8'h3C);
     push_events(6, 1, 6);
     drain(6000);
-    write_enable(8'hFF);
+    aligned_set_check(8'h3C);
+    join_lanes(8'hFF);
+  endtask
+
+  // After a core reset exactly the enabled lanes align and start, and with
+  // every lane disabled none does.
+  task automatic aligned_set_check(bit [7:0] value);
+    drain(6000);
+    if (board.started != (value != 0) || joined_lanes() != value)
+      fail($sformatf("lanes %b joined at the start after a core reset with enables %b",
+                     joined_lanes(), value));
   endtask
 
   // AXI reset alone: the register returns to 0xFF while hits keep flowing,
@@ -1973,7 +2187,787 @@ module hdn_tb;
     end
     push_events(4, 1, 5);
     drain(6000);
+    join_lanes(8'hFF);
+  endtask
+
+  // ENABLE HELPERS
+
+  // Wait until every queued transfer is taken and every port has delivered
+  // what the model expects, without sending anything more.
+  task automatic wait_quiet(int limit = 3000);
+    int waited = 0;
+    while (!(lanes_empty() && board.drained()) && waited < limit) begin
+      @(edge_done);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("network did not settle within %0d cycles", limit));
+      report_stuck();
+    end
+  endtask
+
+  task automatic wait_taken(int lane, int limit = 400);
+    int waited = 0;
+    while ((lane_queue[lane].size() > 0 || hit_valid[lane]) && waited < limit) begin
+      @(edge_done);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("lane %0d did not take its queued transfers within %0d cycles", lane, limit));
+  endtask
+
+  function automatic void push_events_on(bit [LANES-1:0] lanes, int count, int low_hits, int high_hits);
+    for (int e = 0; e < count; e++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes[lane])
+          push_event(lane, test_random.range(low_hits, high_hits));
+  endfunction
+
+  function automatic void push_stream_event(int lane, int hits);
+    for (int i = 0; i < hits; i++)
+      push_hit(lane, stream_entry[lane]);
+    push_marker(lane);
+  endfunction
+
+  // The lane's next marker carries tag. Its count is kept within 16 of the
+  // reference lane's, so that even_up still brings the lanes level.
+  function automatic void link_next_tag(int lane, int tag, int reference);
+    int delta = (tag - next_tag[reference]) & 31;
+    if (delta >= 16)
+      delta -= 32;
+    next_tag[lane] = next_tag[reference] + delta;
+    event_open[lane] = 1'b0;
+  endfunction
+
+  function automatic int network_tag();
+    return board.tag_of(board.network_position());
+  endfunction
+
+  function automatic lane_item_t marker_item(int lane);
+    lane_item_t item;
+    item.eoe = 1'b1;
+    item.data = {23'h0, next_tag[lane][4:0]};
+    next_tag[lane]++;
+    event_open[lane] = 1'b0;
+    return item;
+  endfunction
+
+  function automatic lane_item_t hit_item(int lane);
+    push_hit(lane, stream_entry[lane]);
+    return lane_queue[lane].pop_back();
+  endfunction
+
+  // A dead link comes back level with the network.
+  function automatic void revive_link(int lane);
+    link_dead[lane] = 1'b0;
+    link_next_tag(lane, next_tag[(lane + 1) % LANES], (lane + 1) % LANES);
+  endfunction
+
+  // Every watched hit of the lane accepted after from_edge and up to to_edge
+  // reaches its ports, or no port where marker_before is -1. Those in front
+  // of the lane's next marker come in the event after marker_before at every
+  // port.
+  function automatic void check_lane_hits(int lane, longint from_edge, longint to_edge,
+                                          int marker_before, string what);
+    longint closing = to_edge + 1;
+    foreach (marker_at[lane][at])
+      if (at > from_edge && at < closing)
+        closing = at;
+    foreach (accepted_at[lane][at])
+      if (at > from_edge && at <= to_edge) begin
+        bit [27:0] word = accepted_at[lane][at];
+        int ports = marker_before < 0 ? 0 :
+                    count_ports(reach(bench_table[lane * TABLE_ENTRIES + int'(table_index(word))]));
+        int reached = delivered_words.exists(word) ? delivered_words[word] : 0;
+        if (reached != ports)
+          fail($sformatf("%s: lane %0d hit %07h accepted at cycle %0d reached %0d ports, expected %0d",
+                         what, lane, word, at, reached, ports));
+        else if (ports > 0 && at < closing && delivered_after[word] != (marker_before & 31))
+          fail($sformatf("%s: lane %0d hit %07h accepted at cycle %0d came after marker %0d, expected after marker %0d",
+                         what, lane, word, at, delivered_after[word], marker_before & 31));
+      end
+  endfunction
+
+  function automatic void check_joined(int lane, int joins_before, int tag, string what);
+    if (board.joins[lane] != joins_before + 1 || board.last_join_tag[lane] != (tag & 31))
+      fail($sformatf("%s: lane %0d joined %0d times, last at marker %0d, expected once at marker %0d",
+                     what, lane, board.joins[lane] - joins_before, board.last_join_tag[lane], tag & 31));
+  endfunction
+
+  // ENABLE CASES: DISABLED LINKS
+
+  // An enabled lane whose link is dead holds the alignment after a core
+  // reset: the other lanes wait after their first markers and no port takes
+  // anything until the lane is disabled. The lane's link then stays dead.
+  task automatic dead_link_case(int lane, bit by_reset);
+    longint port_before;
+    bit [7:0] others = ~(8'h01 << lane);
+    if (by_reset) begin
+      push_events(4, 1, 6);
+      wait_cycles(test_random.range(10, 30));
+      wait_markers_since_reset();
+      link_dead[lane] = 1'b1;
+      lane_queue[lane].delete();
+      core_reset(4);
+      wait_core_release();
+    end
+    else begin
+      link_dead[lane] = 1'b1;
+      lane_queue[lane].delete();
+    end
+    port_before = port_transfers;
+    align_lanes();
+    wait_cycles(150);
+    if (board.started || board.mode[lane] != LANE_FIRST)
+      fail($sformatf("the lanes started with lane %0d enabled and its link dead", lane));
+    for (int other = 0; other < LANES; other++)
+      if (other != lane && board.mode[other] != LANE_HOLD)
+        fail($sformatf("lane %0d is not waiting after its first marker while dead lane %0d is enabled (mode %s)",
+                       other, lane, board.mode[other].name()));
+    if (port_transfers != port_before)
+      fail($sformatf("ports took %0d transfers while the alignment waited for lane %0d",
+                     port_transfers - port_before, lane));
+    write_enable(others);
+    push_events(6, 1, 6);
+    drain();
+    if (joined_lanes() != others)
+      fail($sformatf("lanes %b joined after dead lane %0d was disabled, expected %b",
+                     joined_lanes(), lane, others));
+  endtask
+
+  // The other lanes' traffic of every pass: a first marker for the
+  // alignment, then 24 events, one lane with long events so that the others
+  // run up to the lead limit.
+  function automatic void push_pass_traffic(int quiet_lane);
+    hdn_random traffic = new(seed + 4000);
+    int slow_lane = (quiet_lane + 3) % LANES;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != quiet_lane)
+        push_marker(lane);
+    for (int e = 0; e < 24; e++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != quiet_lane) begin
+          int hits = traffic.range(0, lane == slow_lane ? 14 : 3);
+          for (int i = 0; i < hits; i++)
+            push_hit(lane, lane_entries[lane][traffic.below(lane_entries[lane].size())]);
+          push_marker(lane);
+        end
+  endfunction
+
+  // One pass from a core reset with the lane disabled and its link driven as
+  // kind says, recording 700 edges from the first normal one.
+  task automatic disabled_link_pass(int lane, noise_e kind, int pass);
+    longint hits_before = board.accepted_hits[lane];
+    longint markers_before = board.accepted_markers[lane];
+    drain();
+    noise_random[lane] = new(seed + 5000 + pass);
+    noise_tag[lane] = next_tag[(lane + 1) % LANES] - LEAD_LIMIT;
+    noise_kind[lane] = kind;
+    wait_axi_edge();
+    core_reset(4);
+    wait_core_release();
+    record_ready.delete();
+    record_valid.delete();
+    record_eoe.delete();
+    record_on = 1'b1;
+    push_pass_traffic(lane);
+    wait_cycles(700);
+    record_on = 1'b0;
+    noise_kind[lane] = NOISE_NONE;
+    drain();
+    if (kind != NOISE_NONE && (board.accepted_hits[lane] - hits_before < 100 ||
+                               board.accepted_markers[lane] - markers_before < 20))
+      fail($sformatf("bench: disabled lane %0d took only %0d hits and %0d markers from its %s link",
+                     lane, board.accepted_hits[lane] - hits_before,
+                     board.accepted_markers[lane] - markers_before, kind.name()));
+    axi_read(16'h4000 + 16'(4 * lane));
+  endtask
+
+  // Lane disabled, its link silent, sending random hits and markers with
+  // corrupt and repeated tags, a burst at full rate, markers 15 events behind
+  // the network, or one tag over and over. Every port and every other lane's
+  // hit_ready must be the same at every edge as with the link silent, and the
+  // disabled lane's hit_ready high at every edge outside the reset.
+  task automatic disabled_link_cases(int lane);
+    noise_e kinds[5] = '{NOISE_NONE, NOISE_RANDOM, NOISE_BURST, NOISE_BEHIND, NOISE_REPEAT};
+    bit [LANES-1:0] ready_base[$];
+    bit [63:0] valid_base[$];
+    bit [63:0] eoe_base[$];
+    bit [LANES-1:0] others = ~(8'h01 << lane);
+    set_ready(100);
+    set_gaps(0);
+    join_lanes(8'hFF);
+    write_enable(others);
+    link_dead[lane] = 1'b1;
+    foreach (kinds[k]) begin
+      disabled_link_pass(lane, kinds[k], k);
+      if (k == 0) begin
+        ready_base = record_ready;
+        valid_base = record_valid;
+        eoe_base = record_eoe;
+        continue;
+      end
+      if (record_ready.size() != ready_base.size())
+        fail($sformatf("bench: %0d edges recorded against %0d", record_ready.size(), ready_base.size()));
+      for (int i = 0; i < ready_base.size() && i < record_ready.size(); i++)
+        if (((record_ready[i] ^ ready_base[i]) & others) != 0 || record_valid[i] != valid_base[i] ||
+            record_eoe[i] != eoe_base[i]) begin
+          fail($sformatf("disabled lane %0d with a %s link: %0d edges after the core reset the other lanes' hit_ready is %b and the ports show valid %h markers %h, against %b, %h and %h with the link silent",
+                         lane, kinds[k].name(), i, record_ready[i] & others, record_valid[i], record_eoe[i],
+                         ready_base[i] & others, valid_base[i], eoe_base[i]));
+          break;
+        end
+    end
+    revive_link(lane);
+    join_lanes(8'hFF);
+  endtask
+
+  // A joined lane's link stops inside an event, or right after a marker. The
+  // other lanes send empty events, which take one FIFO entry each, so they
+  // run up to the lead limit, and the ports wait for the lane's marker.
+  // Disabled, the lane follows the network, which runs on, and the hits
+  // that it took before it stopped reach their ports in their event.
+  task automatic stopped_link_case(int lane, bit after_marker);
+    int waited = 0;
+    longint markers_before[PORTS];
+    join_lanes(8'hFF);
+    for (int i = 0; i < 3; i++)
+      push_hit(lane, pick_entry(lane));
+    if (after_marker)
+      push_marker(lane);
+    wait_taken(lane);
+    link_dead[lane] = 1'b1;
+    push_events(20, 0, 0);
+    while (board.lead_now() < LEAD_LIMIT && waited < 400) begin
+      @(edge_done);
+      waited++;
+    end
+    wait_cycles(40);
+    if (board.lead_now() != LEAD_LIMIT)
+      fail($sformatf("with lane %0d's link stopped %s the others lead by %0d markers, the limit is %0d",
+                     lane, after_marker ? "after a marker" : "inside an event", board.lead_now(), LEAD_LIMIT));
+    markers_before = port_marker_count;
+    wait_cycles(20);
+    for (int port = 0; port < PORTS; port++)
+      if (port_marker_count[port] != markers_before[port])
+        fail($sformatf("port %0d took a marker while lane %0d owed its own", port, lane));
+    write_enable(~(8'h01 << lane));
+    drain();
+    revive_link(lane);
+    join_lanes(8'hFF);
+  endtask
+
+  // ENABLE CASES: JOINING AGAIN
+
+  typedef enum int { LINK_LEVEL, LINK_BEHIND, LINK_AHEAD, LINK_WRAPPED } link_e;
+
+  // The lane's link sends its joining marker, with hits in front that are
+  // discarded, and for a link behind the older markers first. The joining
+  // marker returned is the one the interface's table gives.
+  function automatic int push_joining_stream(int lane, link_e link, int ahead, int network,
+                                             int reference);
+    case (link)
+      LINK_LEVEL:
+        link_next_tag(lane, network, reference);
+      LINK_BEHIND:
+        link_next_tag(lane, network - ahead, reference);
+      LINK_AHEAD:
+        link_next_tag(lane, network + ahead, reference);
+      default:
+        next_tag[lane] = next_tag[reference] + ((network + 16 - next_tag[reference]) & 31);
+    endcase
+    case (link)
+      LINK_BEHIND:
+        for (int e = 0; e < ahead; e++)
+          push_stream_event(lane, 2);
+      LINK_WRAPPED:
+        for (int e = 0; e < 16; e++)
+          push_stream_event(lane, 1);
+      default: ;
+    endcase
+    push_stream_event(lane, 2);
+    return link == LINK_AHEAD ? network + ahead : network;
+  endfunction
+
+  // Lane J is disabled while the other lanes run three events, then enabled
+  // with its link level with, behind or ahead of the network, or 16 or more
+  // ahead so that its tags come round. The others wait at R until J has
+  // taken its joining marker, then close the events up to J's and two more.
+  task automatic join_case(int lane, link_e link, int ahead = 0);
+    bit [7:0] others = ~(8'h01 << lane);
+    int reference = (lane + 1) % LANES;
+    int joins_before;
+    int network;
+    int joining;
+    string what = $sformatf("lane %0d enabled with its link %s%s", lane, link.name(),
+                            ahead > 0 ? $sformatf(" by %0d", ahead) : "");
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(others);
+    push_events_on(others, 3, 0, 3);
+    wait_quiet();
+    joins_before = board.joins[lane];
+    network = network_tag();
+    start_watch();
     write_enable(8'hFF);
+    joining = push_joining_stream(lane, link, ahead, network, reference);
+    for (int e = 0; e < 2; e++)
+      push_stream_event(lane, 3);
+    if (link == LINK_AHEAD) begin
+      wait_cycles(40);
+      if (board.mode[lane] != LANE_WAITING || lane_queue[lane].size() == 0)
+        fail($sformatf("%s: the lane took transfers after its joining marker before the other lanes reached it",
+                       what));
+    end
+    else begin
+      wait_taken(lane);
+      if (board.mode[lane] != LANE_JOINED)
+        fail($sformatf("%s: the lane has not joined after its joining marker, mode %s",
+                       what, board.mode[lane].name()));
+    end
+    push_events_on(others, ((joining - network) & 31) + 2, 0, 3);
+    wait_quiet();
+    enable_watch = 1'b0;
+    if (link == LINK_WRAPPED)
+      next_tag[lane] -= 32;
+    check_joined(lane, joins_before, joining, what);
+    check_lane_hits(lane, -1, board.join_cycle[lane], -1, what);
+    check_lane_hits(lane, board.join_cycle[lane], cycle, joining, what);
+  endtask
+
+  // Lane J takes hits in event R+1 and is disabled inside it. Its link goes
+  // on in that event while J is off and after J is enabled, then sends marker
+  // R+1, one ahead of the network. J's hits from before the disable reach
+  // their ports in event R+1, the next ones none, and its first event after
+  // joining is R+2.
+  task automatic same_event_case(int lane);
+    bit [7:0] others = ~(8'h01 << lane);
+    int joins_before;
+    int network;
+    longint disable_edge;
+    string what = $sformatf("lane %0d enabled again inside the event in which it was disabled", lane);
+    set_ready(100);
+    join_lanes(8'hFF);
+    joins_before = board.joins[lane];
+    network = network_tag();
+    start_watch();
+    for (int i = 0; i < 3; i++)
+      push_hit(lane, stream_entry[lane]);
+    wait_taken(lane);
+    wait_cycles(2);
+    write_enable(others);
+    disable_edge = write_accept_cycle + 2;
+    for (int i = 0; i < 2; i++)
+      push_hit(lane, stream_entry[lane]);
+    wait_taken(lane);
+    write_enable(8'hFF);
+    push_stream_event(lane, 2);
+    push_stream_event(lane, 3);
+    wait_cycles(40);
+    if (board.mode[lane] != LANE_WAITING)
+      fail($sformatf("%s: the lane does not wait after marker %0d, mode %s", what, network + 1,
+                     board.mode[lane].name()));
+    push_events_on(others, 2, 0, 3);
+    wait_quiet();
+    enable_watch = 1'b0;
+    check_joined(lane, joins_before, network + 1, what);
+    check_lane_hits(lane, -1, disable_edge, network, what);
+    check_lane_hits(lane, disable_edge, board.join_cycle[lane], -1, what);
+    check_lane_hits(lane, board.join_cycle[lane], cycle, network + 1, what);
+  endtask
+
+  // Lane J is enabled and disabled again before it joins, while it seeks
+  // with its link behind, or while it waits after a joining marker ahead.
+  // Nothing of its link reaches a port, and the network runs past it.
+  task automatic abandon_case(int lane, bit waiting);
+    bit [7:0] others = ~(8'h01 << lane);
+    int joins_before;
+    int network;
+    string what = $sformatf("lane %0d disabled again while it %s", lane, waiting ? "waits" : "seeks");
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(others);
+    push_events_on(others, 3, 0, 3);
+    wait_quiet();
+    joins_before = board.joins[lane];
+    network = network_tag();
+    start_watch();
+    write_enable(8'hFF);
+    void'(push_joining_stream(lane, waiting ? LINK_AHEAD : LINK_BEHIND, 4, network, (lane + 1) % LANES));
+    if (!waiting)
+      lane_queue[lane].pop_back();
+    for (int i = 0; i < 3; i++)
+      push_hit(lane, stream_entry[lane]);
+    wait_cycles(40);
+    if (board.mode[lane] != (waiting ? LANE_WAITING : LANE_SEEKING))
+      fail($sformatf("%s: mode %s", what, board.mode[lane].name()));
+    write_enable(others);
+    push_stream_event(lane, 2);
+    wait_taken(lane);
+    push_events_on(others, 8, 0, 3);
+    wait_quiet();
+    enable_watch = 1'b0;
+    if (board.joins[lane] != joins_before)
+      fail($sformatf("%s: the lane joined", what));
+    check_lane_hits(lane, -1, cycle, -1, what);
+    revive_link(lane);
+  endtask
+
+  // Every other lane disabled: lane J joins against the newest position. A
+  // link level with it joins at once, one behind is discarded up to it, and
+  // one k events ahead makes the block close the k events between by itself,
+  // each a marker at every port without hits.
+  task automatic alone_case(int lane, link_e link, int ahead = 0);
+    longint hits_before[PORTS];
+    longint markers_before[PORTS];
+    int joins_before;
+    int network;
+    int joining;
+    string what = $sformatf("lane %0d enabled alone with its link %s%s", lane, link.name(),
+                            ahead > 0 ? $sformatf(" by %0d", ahead) : "");
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(8'h00);
+    wait_cycles(30);
+    joins_before = board.joins[lane];
+    network = network_tag();
+    hits_before = port_hit_count;
+    markers_before = port_marker_count;
+    start_watch();
+    write_enable(8'h01 << lane);
+    joining = push_joining_stream(lane, link, ahead, network, (lane + 1) % LANES);
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      if (port_hit_count[port] != hits_before[port] ||
+          port_marker_count[port] - markers_before[port] != ((joining - network) & 31))
+        fail($sformatf("%s: port %0d took %0d hits and %0d markers up to the joining marker, expected 0 and %0d",
+                       what, port, port_hit_count[port] - hits_before[port],
+                       port_marker_count[port] - markers_before[port], (joining - network) & 31));
+    for (int e = 0; e < 3; e++)
+      push_stream_event(lane, 3);
+    wait_quiet();
+    enable_watch = 1'b0;
+    check_joined(lane, joins_before, joining, what);
+    check_lane_hits(lane, -1, board.join_cycle[lane], -1, what);
+    check_lane_hits(lane, board.join_cycle[lane], cycle, joining, what);
+    for (int other = 0; other < LANES; other++)
+      if (other != lane)
+        link_next_tag(other, next_tag[lane], lane);
+  endtask
+
+  // The last enabled lane is disabled inside an event. Its hits of that event
+  // reach their ports without a marker, which comes with the first event that
+  // the next lane to join closes. With a disabled lane three events ahead,
+  // the events up to that lane's last marker reach every port at once. The
+  // lane ahead has four entries to send, which its lane buffer, lookup and
+  // level-1 FIFO hold while its markers wait at the node.
+  task automatic last_lane_case(int lane, int next_lane, int ahead_lane);
+    longint markers_before[PORTS];
+    int network;
+    int closed;
+    int joins_before;
+    string what = $sformatf("lane %0d disabled last inside an event%s", lane,
+                            ahead_lane >= 0 ? $sformatf(", lane %0d three events ahead", ahead_lane) : "");
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(ahead_lane >= 0 ? (8'h01 << lane) | (8'h01 << ahead_lane) : 8'h01 << lane);
+    wait_cycles(10);
+    network = network_tag();
+    start_watch();
+    for (int i = 0; i < 3; i++)
+      push_hit(lane, stream_entry[lane]);
+    if (ahead_lane >= 0) begin
+      push_stream_event(ahead_lane, 1);
+      push_stream_event(ahead_lane, 0);
+      push_stream_event(ahead_lane, 0);
+    end
+    wait_taken(lane);
+    if (ahead_lane >= 0)
+      wait_taken(ahead_lane);
+    wait_cycles(20);
+    markers_before = port_marker_count;
+    if (ahead_lane >= 0)
+      write_enable(8'h01 << lane);
+    write_enable(8'h00);
+    wait_quiet();
+    closed = ahead_lane >= 0 ? 3 : 0;
+    for (int port = 0; port < PORTS; port++)
+      if (port_marker_count[port] - markers_before[port] != closed)
+        fail($sformatf("%s: port %0d took %0d markers after the last lane was disabled, expected %0d",
+                       what, port, port_marker_count[port] - markers_before[port], closed));
+    check_lane_hits(lane, -1, cycle, network, what);
+
+    // the next lane joins one ahead of the newest position, so the block
+    // closes the open event at once
+    markers_before = port_marker_count;
+    joins_before = board.joins[next_lane];
+    write_enable(8'h01 << next_lane);
+    void'(push_joining_stream(next_lane, LINK_AHEAD, 1, network + closed, (next_lane + 1) % LANES));
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      if (port_marker_count[port] - markers_before[port] != 1)
+        fail($sformatf("%s: port %0d took %0d markers when lane %0d joined, expected 1",
+                       what, port, port_marker_count[port] - markers_before[port], next_lane));
+    enable_watch = 1'b0;
+    check_joined(next_lane, joins_before, network + closed + 1, what);
+    for (int other = 0; other < LANES; other++)
+      if (other != next_lane)
+        link_next_tag(other, next_tag[next_lane], next_lane);
+  endtask
+
+  // With every lane disabled a core reset leaves the alignment waiting and
+  // the ports idle, while every link is taken. The first lane to be enabled
+  // aligns alone on its first marker after the enable and starts.
+  task automatic all_disabled_reset_case(int lane);
+    longint port_before;
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(8'h00);
+    push_events(3, 0, 3);
+    core_reset(4);
+    wait_core_release();
+    port_before = port_transfers;
+    push_events(4, 1, 4);
+    wait_cycles(100);
+    if (board.started || port_transfers != port_before || !lanes_empty())
+      fail($sformatf("with every lane disabled after a core reset: started %b, %0d port transfers, links %s",
+                     board.started, port_transfers - port_before, lanes_empty() ? "taken" : "held"));
+    write_enable(8'h01 << lane);
+    for (int e = 0; e < 4; e++)
+      push_stream_event(lane, 2);
+    wait_quiet();
+    if (!board.started || joined_lanes() != 8'h01 << lane)
+      fail($sformatf("lane %0d enabled alone after a core reset with every lane disabled: started %b, joined %b",
+                     lane, board.started, joined_lanes()));
+    for (int other = 0; other < LANES; other++)
+      if (other != lane)
+        link_next_tag(other, next_tag[lane], lane);
+    join_lanes(8'hFF);
+  endtask
+
+  // ENABLE CASES: WRITES MEETING TRANSFERS
+
+  // An enable write meets the lane's transfers at C+2 and C+3. On a lane
+  // that the write disables, the transfer at C+2 enters the network and the
+  // one at C+3 is discarded. On a lane that it enables, whose link is level
+  // with the network, a marker at C+3 can be its joining marker and one at
+  // C+2 cannot.
+  task automatic meet_case(int lane, bit enabling, bit first_marker, bit second_marker);
+    bit [7:0] others = ~(8'h01 << lane);
+    int joins_before;
+    int network;
+    int joining;
+    string what = $sformatf("lane %0d %s with a %s at C+2 and a %s at C+3", lane,
+                            enabling ? "enabled" : "disabled", first_marker ? "marker" : "hit",
+                            second_marker ? "marker" : "hit");
+    set_ready(100);
+    join_lanes(8'hFF);
+    if (enabling) begin
+      write_enable(others);
+      wait_cycles(10);
+    end
+    joins_before = board.joins[lane];
+    network = network_tag();
+    link_next_tag(lane, network + 1, (lane + 1) % LANES);
+    if (enabling)
+      link_next_tag(lane, network, (lane + 1) % LANES);
+    for (int i = 0; i < 30; i++)
+      push_hit(lane, stream_entry[lane]);
+    meet_first[lane] = first_marker ? marker_item(lane) : hit_item(lane);
+    meet_second[lane] = second_marker ? marker_item(lane) : hit_item(lane);
+    start_watch();
+    log_on = 1'b1;
+    meet_edge = -1;
+    meet_lanes = 8'h01 << lane;
+    wait_cycles(3);
+    write_enable(enabling ? 8'hFF : others);
+    meet_lanes = '0;
+    wait_cycles(4);
+    log_on = 1'b0;
+    if (meet_edge < 0 || !lane_log[lane].exists(meet_edge + 2) || !lane_log[lane].exists(meet_edge + 3) ||
+        lane_log[lane][meet_edge + 2] != meet_first[lane] || lane_log[lane][meet_edge + 3] != meet_second[lane])
+      fail($sformatf("bench: %s: the planned transfers were not taken at C+2 and C+3", what));
+    foreach (lane_log[l])
+      lane_log[l].delete();
+
+    if (enabling) begin
+      int waited = 0;
+      joining = second_marker ? network + first_marker : network + 1;
+      if (!second_marker)
+        push_stream_event(lane, 2);
+      for (int e = 0; e < 2; e++)
+        push_stream_event(lane, 2);
+      while (!(board.mode[lane] inside {LANE_WAITING, LANE_JOINED}) && waited < 200) begin
+        @(edge_done);
+        waited++;
+      end
+      push_events_on(others, ((joining - network) & 31) + 2, 0, 3);
+      wait_quiet();
+      enable_watch = 1'b0;
+      check_joined(lane, joins_before, joining, what);
+      if (second_marker && board.join_cycle[lane] != meet_edge + 3)
+        fail($sformatf("%s: the joining marker was taken at cycle %0d, not at C+3 (%0d)", what,
+                       board.join_cycle[lane], meet_edge + 3));
+      check_lane_hits(lane, -1, board.join_cycle[lane], -1, what);
+      check_lane_hits(lane, board.join_cycle[lane], cycle, joining, what);
+    end
+    else begin
+      push_events_on(others, 2, 0, 3);
+      wait_quiet();
+      enable_watch = 1'b0;
+      check_lane_hits(lane, -1, meet_edge + 2, network, what);
+      check_lane_hits(lane, meet_edge + 2, cycle, -1, what);
+      revive_link(lane);
+    end
+  endtask
+
+  // TESTS OF THE LANE ENABLE
+
+  // Disabled lanes whose links are silent from power-up, stop, send noise,
+  // run at full rate or stay far behind.
+  task automatic test_lane_enable();
+    start_clean();
+    load_region_tables(6);
+    load_enable_entries();
+    set_ready(100);
+
+    dead_link_case(6, 1'b0);
+    push_events(10, 0, 5);
+    drain();
+    revive_link(6);
+    join_lanes(8'hFF);
+
+    disabled_link_cases(2);
+    disabled_link_cases(7);
+
+    stopped_link_case(4, 1'b0);
+    stopped_link_case(1, 1'b1);
+
+    set_ready(80);
+    push_events(6, 0, 6);
+    drain(6000);
+  endtask
+
+  // Lanes enabled again with their links level, behind or ahead, in the
+  // event of the disable, disabled again before they join, alone, and writes
+  // meeting hits and markers at C+2 and C+3.
+  task automatic test_lane_join();
+    start_clean();
+    load_region_tables(6);
+    load_enable_entries();
+    set_ready(100);
+    align_lanes();
+    drain();
+
+    join_case(3, LINK_LEVEL);
+    join_case(0, LINK_BEHIND, 4);
+    join_case(5, LINK_BEHIND, 15);
+    join_case(6, LINK_AHEAD, 1);
+    join_case(1, LINK_AHEAD, 7);
+    join_case(2, LINK_AHEAD, 15);
+    join_case(7, LINK_WRAPPED);
+    same_event_case(4);
+    same_event_case(1);
+    abandon_case(2, 1'b0);
+    abandon_case(6, 1'b1);
+
+    alone_case(5, LINK_LEVEL);
+    alone_case(0, LINK_BEHIND, 3);
+    alone_case(3, LINK_AHEAD, 5);
+    last_lane_case(4, 1, -1);
+    last_lane_case(7, 2, 6);
+    all_disabled_reset_case(5);
+
+    meet_case(3, 1'b0, 1'b0, 1'b0);
+    meet_case(0, 1'b0, 1'b1, 1'b0);
+    meet_case(6, 1'b0, 1'b0, 1'b1);
+    meet_case(5, 1'b1, 1'b1, 1'b0);
+    meet_case(2, 1'b1, 1'b0, 1'b1);
+    meet_case(7, 1'b1, 1'b1, 1'b1);
+
+    join_lanes(8'hFF);
+    set_ready(85);
+    push_events(6, 0, 6);
+    drain(6000);
+  endtask
+
+  // Core and AXI resets alone and together in mid-traffic with lanes
+  // disabled, a dead link across each, and an access in the first cycle after
+  // each reset.
+  task automatic test_lane_reset();
+    bit [7:0] masks[3] = '{8'h5A, 8'h81, 8'h10};
+    start_random();
+    load_region_tables(6);
+    load_enable_entries();
+    set_ready(90);
+    align_lanes();
+    drain();
+
+    // core reset alone: only the enabled lanes align
+    foreach (masks[i]) begin
+      join_lanes(8'hFF);
+      write_enable(masks[i]);
+      push_events(6, 1, 6);
+      wait_cycles(test_random.range(10, 40));
+      core_reset(4);
+      wait_core_release();
+      expect_enable(masks[i]);
+      push_events(3, 1, 5);
+      aligned_set_check(masks[i]);
+    end
+    join_lanes(8'hFF);
+    dead_link_case(3, 1'b1);
+    revive_link(3);
+    join_lanes(8'hFF);
+
+    // AXI reset alone: disabled lanes seek and join, the first access offered
+    // right after the pin rises or at R'+2
+    for (int i = 0; i < 2; i++) begin
+      write_enable(i == 0 ? 8'hA5 : 8'h00);
+      push_events(6, 1, 6);
+      wait_cycles(test_random.range(10, 40));
+      axi_reset(2);
+      if (i == 1)
+        wait_axi_release();
+      expect_enable(8'hFF);
+      push_events(2, 0, 3);
+      drain(6000);
+      if (joined_lanes() != 8'hFF)
+        fail($sformatf("lanes %b joined after an AXI reset enabled every lane with its link level",
+                       joined_lanes()));
+    end
+
+    // AXI reset enabling a lane whose link is dead: it seeks for good
+    write_enable(8'hDF);
+    link_dead[5] = 1'b1;
+    push_events(4, 1, 4);
+    wait_cycles(20);
+    axi_reset(2);
+    wait_axi_release();
+    write_entry(5, stream_entry[5], bench_table[5 * TABLE_ENTRIES + stream_entry[5]]);
+    push_events(20, 0, 4);
+    drain(6000);
+    if (board.mode[5] != LANE_SEEKING || joined_lanes() != 8'hDF)
+      fail($sformatf("after an AXI reset with lane 5's link dead: lane 5 %s, lanes %b joined",
+                     board.mode[5].name(), joined_lanes()));
+    revive_link(5);
+    join_lanes(8'hFF);
+
+    // both resets together: the AXI reset enables every lane for the alignment
+    for (int i = 0; i < 2; i++) begin
+      write_enable(i == 0 ? 8'h3C : 8'h00);
+      push_events(6, 1, 6);
+      wait_cycles(test_random.range(10, 40));
+      both_resets(4, 2);
+      wait_core_release();
+      expect_enable(8'hFF);
+      push_events(3, 1, 5);
+      aligned_set_check(8'hFF);
+    end
+
+    set_ready(85);
+    push_events(6, 0, 6);
+    drain(6000);
   endtask
 
   // Core reset offered at every cycle around an AXI write's transfer to the
@@ -2229,7 +3223,7 @@ module hdn_tb;
       core_reset(4);
       wait_cycles(40);
       lane_hold[3] = 1'b0;
-      wait (board.phase[3] != LANE_FIRST);
+      wait (board.mode[3] != LANE_FIRST);
     end
     push_events(4, 0, 4);
     drain(4000);
@@ -2254,6 +3248,229 @@ module hdn_tb;
 
     atomic_multicast_case();
     drain();
+    lane_enable_model_cases();
+    push_events(4, 0, 4);
+    drain();
+  endtask
+
+  // COUNTEREXAMPLES OF THE PROTOCOL MODELS (LANE ENABLE)
+
+  // Every other link's next marker is level with the lane's.
+  function automatic void level_links(int lane);
+    for (int other = 0; other < LANES; other++)
+      if (other != lane)
+        link_next_tag(other, next_tag[lane], lane);
+  endfunction
+
+  // A lane disabled while four events ahead of R keeps its position p.
+  // Enabled again, its link's markers that are ahead of R but older than p
+  // are not joining markers. Marker p is, and its first event is p+1.
+  // Whether it then waits for the other lanes to reach p, as the interface's
+  // table says, or joins at once, since its position is already p, the
+  // documents do not agree, so its hit_ready is not checked here.
+  task automatic seek_behind_own_case(int lane);
+    bit [7:0] others = ~(8'h01 << lane);
+    int joins_before;
+    int network;
+    string what = $sformatf("lane %0d enabled again behind its own position", lane);
+    set_ready(100);
+    join_lanes(8'hFF);
+    network = network_tag();
+    for (int e = 0; e < 4; e++)
+      push_stream_event(lane, 0);
+    wait_taken(lane);
+    write_enable(others);
+    joins_before = board.joins[lane];
+    start_watch();
+    write_enable(8'hFF);
+    link_next_tag(lane, network + 2, (lane + 1) % LANES);
+    for (int e = 0; e < 3; e++)
+      push_stream_event(lane, 2);
+    push_stream_event(lane, 3);
+    wait_cycles(60);
+    push_events_on(others, 6, 0, 3);
+    wait_quiet();
+    enable_watch = 1'b0;
+    check_joined(lane, joins_before, network + 4, what);
+    check_lane_hits(lane, -1, board.join_cycle[lane], -1, what);
+    check_lane_hits(lane, board.join_cycle[lane], cycle, network + 4, what);
+  endtask
+
+  // A lane at the lead limit is disabled around the edges at which the
+  // slowest lane takes two markers back to back. The lead limit reads the
+  // same copies of the positions as R, so the lane never goes off 15 ahead
+  // of an R that the lanes still see older, where its own next marker would
+  // put it 16 ahead.
+  task automatic lead_copy_case(int slow_lane, int lane, int offset);
+    int waited = 0;
+    set_ready(100);
+    join_lanes(8'hFF);
+    push_hit(slow_lane, pick_entry(slow_lane));
+    for (int other = 0; other < LANES; other++)
+      if (other != slow_lane)
+        for (int e = 0; e < 20; e++)
+          push_marker(other);
+    while (board.lead_now() < LEAD_LIMIT && waited < 400) begin
+      @(edge_done);
+      waited++;
+    end
+    wait_cycles(30);
+    fork
+      write_enable(~(8'h01 << lane), 0, 0);
+      begin
+        wait_cycles(offset);
+        push_marker(slow_lane);
+        push_marker(slow_lane);
+      end
+    join
+    drain(8000);
+    join_lanes(8'hFF);
+  endtask
+
+  // After a core reset with two lanes enabled, the first takes its first
+  // marker T and the second an older one. Both are disabled before the
+  // second reaches T, which empties the set: the start is given with no
+  // lane joined. A third lane enabled later joins two events ahead, and the
+  // block closes the two events between.
+  task automatic empty_set_case(int first, int second, int later);
+    longint markers_before[PORTS];
+    int joins_before;
+    int tag;
+    string what = "every lane of the alignment set disabled after the target was fixed";
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable((8'h01 << first) | (8'h01 << second));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[first] & 31;
+    link_next_tag(second, tag - 2, first);
+    push_stream_event(first, 1);
+    push_stream_event(second, 1);
+    wait_taken(first);
+    wait_taken(second);
+    wait_cycles(10);
+    if (board.target != tag || board.mode[second] != LANE_BEHIND || board.mode[first] != LANE_AT)
+      fail($sformatf("bench: %s: target %0d, lanes %s and %s", what, board.target,
+                     board.mode[first].name(), board.mode[second].name()));
+    write_enable(8'h00);
+    wait_cycles(20);
+    markers_before = port_marker_count;
+    joins_before = board.joins[later];
+    write_enable(8'h01 << later);
+    link_next_tag(later, tag + 2, first);
+    push_stream_event(later, 2);
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      if (port_marker_count[port] - markers_before[port] != 2)
+        fail($sformatf("%s: port %0d took %0d markers when lane %0d joined two events ahead, expected 2",
+                       what, port, port_marker_count[port] - markers_before[port], later));
+    check_joined(later, joins_before, tag + 2, what);
+    for (int e = 0; e < 3; e++)
+      push_stream_event(later, 3);
+    wait_quiet();
+    level_links(later);
+    join_lanes(8'hFF);
+  endtask
+
+  // A lane takes its first marker after a core reset, leaves the alignment
+  // set and is enabled again before the target is fixed, while its link has
+  // moved on by two events. It starts again with its next marker, which is
+  // newer than the other lane's, so that marker's tag is the target.
+  task automatic rejoin_set_case(int lane, int other);
+    int tag;
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable((8'h01 << lane) | (8'h01 << other));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[lane] & 31;
+    link_next_tag(other, tag + 1, lane);
+    push_stream_event(lane, 1);
+    wait_taken(lane);
+    write_enable(8'h01 << other);
+    push_stream_event(lane, 1);
+    push_stream_event(lane, 1);
+    wait_taken(lane);
+    write_enable((8'h01 << lane) | (8'h01 << other));
+    push_stream_event(other, 1);
+    wait_taken(other);
+    wait_cycles(10);
+    push_stream_event(lane, 1);
+    push_stream_event(other, 1);
+    push_stream_event(other, 1);
+    wait_taken(lane);
+    wait_taken(other);
+    wait_cycles(10);
+    if (board.target != ((tag + 3) & 31))
+      fail($sformatf("lane %0d enabled again inside the alignment: target %0d, expected its next marker %0d",
+                     lane, board.target, (tag + 3) & 31));
+    for (int e = 0; e < 3; e++) begin
+      push_stream_event(lane, 2);
+      push_stream_event(other, 2);
+    end
+    wait_quiet();
+    if (joined_lanes() != ((8'h01 << lane) | (8'h01 << other)))
+      fail($sformatf("lanes %b joined after the alignment of lanes %0d and %0d", joined_lanes(), lane, other));
+    level_links(lane);
+    join_lanes(8'hFF);
+  endtask
+
+  // Three links after a core reset at t, t+10 and t+21: no position is
+  // newest, so the target is the lowest-numbered lane's, t. The lane at t+21
+  // is older than t and discards up to t or newer, the lane at t+10 is newer
+  // and discards until its tags come round to t itself. Both start with their
+  // links at t+1.
+  task automatic align_far_case(int first, int newer, int older);
+    bit [7:0] lanes = (8'h01 << first) | (8'h01 << newer) | (8'h01 << older);
+    int tag;
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(lanes);
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[first] & 31;
+    next_tag[newer] = next_tag[first] + 10;
+    next_tag[older] = next_tag[first] + 21;
+    event_open[newer] = 1'b0;
+    event_open[older] = 1'b0;
+    push_stream_event(first, 1);
+    push_stream_event(newer, 1);
+    push_stream_event(older, 1);
+    wait_taken(first);
+    wait_taken(newer);
+    wait_taken(older);
+    wait_cycles(10);
+    if (board.target != tag || board.mode[newer] != LANE_BEHIND || board.mode[older] != LANE_BEHIND)
+      fail($sformatf("bench: links far apart: target %0d, lanes %s and %s", board.target,
+                     board.mode[newer].name(), board.mode[older].name()));
+    for (int e = 0; e < 22; e++)
+      push_stream_event(newer, 1);
+    for (int e = 0; e < 11; e++)
+      push_stream_event(older, 1);
+    wait_taken(newer);
+    wait_taken(older);
+    next_tag[newer] -= 32;
+    next_tag[older] -= 32;
+    for (int e = 0; e < 3; e++) begin
+      push_stream_event(first, 2);
+      push_stream_event(newer, 2);
+      push_stream_event(older, 2);
+    end
+    wait_quiet();
+    if (joined_lanes() != lanes)
+      fail($sformatf("lanes %b joined after the alignment of links far apart, expected %b", joined_lanes(), lanes));
+    level_links(first);
+    join_lanes(8'hFF);
+  endtask
+
+  task automatic lane_enable_model_cases();
+    load_enable_entries();
+    seek_behind_own_case(3);
+    for (int offset = 0; offset < 8; offset++)
+      lead_copy_case(offset % 2 == 0 ? 2 : 6, offset % 2 == 0 ? 5 : 0, offset);
+    empty_set_case(1, 4, 6);
+    rejoin_set_case(2, 7);
+    align_far_case(0, 5, 3);
   endtask
 
   task automatic atomic_multicast_case();
@@ -2452,6 +3669,9 @@ module hdn_tb;
       "skip_tag":     test_skip_tag();
       "repeat_tag":   test_repeat_tag();
       "counter_wrap": test_counter_wrap();
+      "lane_enable":  test_lane_enable();
+      "lane_join":    test_lane_join();
+      "lane_reset":   test_lane_reset();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(5);
