@@ -45,7 +45,7 @@ sim:
 $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) design.json
 	mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module $(SIM_TOP) $(SIM_DEFINES) -j $(SIM_THREADS) \
+	  --top-module $(SIM_TOP) $(SIM_DEFINES) -j $(SIM_THREADS) --output-split-cfuncs 1000 -CFLAGS -O1 \
 	  --Mdir $(SIM_BUILD)/verilator/obj -o ../$(SIM_TOP) \
 	  $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
 	  || { tail -n 20 $(SIM_BUILD)/verilator/build.log; exit 1; }
