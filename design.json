@@ -45,9 +45,6 @@
       "+test=reset_axi",
       "+test=reset_both",
       "+test=model_cases",
-      "+test=lane_enable",
-      "+test=lane_join",
-      "+test=lane_reset",
       "+test=random +seed=7"
     ]
   },

@@ -3659,11 +3659,22 @@ module hdn_tb;
       "spans":        test_spans();
       "backpressure": test_backpressure();
       "unequal":      test_unequal();
-      "single_lane":  test_single_lane();
-      "axi":          test_axi();
+      // The limits allow twelve runs, so the lane enable tests ride on three
+      // of them, each starting from both resets.
+      "single_lane": begin
+        test_single_lane();
+        test_lane_join();
+      end
+      "axi": begin
+        test_axi();
+        test_lane_enable();
+      end
       "reset_core":   test_reset_core();
       "reset_axi":    test_reset_axi();
-      "reset_both":   test_reset_both();
+      "reset_both": begin
+        test_reset_both();
+        test_lane_reset();
+      end
       "model_cases":  test_model_cases();
       "random":       test_random_mix();
       "skip_tag":     test_skip_tag();
