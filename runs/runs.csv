@@ -47,3 +47,9 @@ eco_trial_2,927a65d,hdn_top_eco,route,,,,,,,,trial before the commit: cones stop
 eco_trial_3,927a65d,hdn_top_eco,route,0.406,0.000,0.045,0,,,,matching on the layout's own netlist with a proof loop (4 rounds); frozen equiv slack electrical pass; 318 cells added; 1062 nets rerouted
 eco_record,a8365cc,hdn_top_eco,signoff,0.405,0.000,0.045,0,0,253960,12870,whole ECO sign-off with --record before the last slew round at 10%: failed electrical (2 lane 4 entry pins at 0.75 ns) and the 1000-net goal (1098)
 release_1_3,a8365cc,all,signoff,0.405,0.000,0.045,0,0,253977,12870,release run from a clean checkout (make signoff exit 0; 50 min): hdn_quadrant PASS; hdn_top PASS (release 1.2 figures); hdn_top_eco OPEN on nets_rerouted 1116 (pending); 297 cells added; 0 moved; 81 removed; every own check passes; flat skew 0.547 ns at ss; clock slew 0.229 ns
+top_place_3_v6,358d238,hdn_top,grt,,,,2728,,,14362,release 2.0 RTL with spares; SRAM columns as release 1.2; global route failed in the notch strip (626 nets against 543 tracks)
+top_place_3_v16,f04e1d1,hdn_top,grt,0.070,0.000,0.050,710,,,14362,SRAM columns 30 um east; strip 95 um wide; global route passes
+top_signoff_v16,f04e1d1,hdn_top,signoff,0.241,0.000,0.051,0,0,280820,14350,whole top sign-off before the bench followed the function; spares on the clock tree; own power 24.43 mW; scan_out[20] unbuffered; 75 shift ends unconstrained
+top_signoff_v17,76e4107,hdn_top,signoff,0.206,0.000,0.073,0,0,274540,14104,spares off the tree and smaller; network position by trees of choices; own power 23.76 mW; s_axi_aresetn unbuffered
+top_signoff_v19,219b6c0,hdn_top,signoff,-0.159,,0.070,0,0,279710,14104,input port buffers kept (buf_1); lane 6 ready path misses setup
+top_signoff_v23,b86cd08,hdn_top,signoff,1.096,0.000,0.043,0,0,284330,14219,marker tests off the lane ready path; electrical and slack pass; own power 24.56 mW; area and own power goals missed
