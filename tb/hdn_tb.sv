@@ -129,6 +129,7 @@ module hdn_tb;
   longint axi_resets = 0;
   int     checks_failed = 0;
   bit     lane_taken[LANES];
+  bit     marker_taken_q[LANES];
 
   // bursts for the one-per-cycle check
   bit     burst_watch = 1'b0;
@@ -357,6 +358,7 @@ module hdn_tb;
     board.begin_edge();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_taken[lane] = hit_valid[lane] && hit_ready[lane] === 1'b1;
+      marker_taken_q[lane] = lane_taken[lane] && hit_eoe[lane];
       if (lane_taken[lane] && core_judged) begin
         board.lane_accept(lane, hit_eoe[lane], lane_word(lane));
         lane_transfers++;
@@ -454,6 +456,10 @@ module hdn_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       int expected = board.ready_expected(lane);
+      // A seeking lane tests each marker that it accepts in the next cycle,
+      // with hit_ready low (interface, Lane handshake).
+      if (board.mode[lane] == LANE_SEEKING && marker_taken_q[lane])
+        expected = -1;
       if (expected == 1 && hit_ready[lane] !== 1'b1)
         fail($sformatf("lane %0d hit_ready low while %s", lane, mode_text(lane)));
       if (expected == 0 && hit_ready[lane] !== 1'b0)
@@ -2852,6 +2858,22 @@ module hdn_tb;
   // event of the disable, disabled again before they join, alone, and writes
   // meeting hits and markers at C+2 and C+3.
   task automatic test_lane_join();
+    int    join_lane[7]       = '{3, 0, 5, 6, 1, 2, 7};
+    link_e join_link[7]       = '{LINK_LEVEL, LINK_BEHIND, LINK_BEHIND, LINK_AHEAD, LINK_AHEAD, LINK_AHEAD, LINK_WRAPPED};
+    int    join_ahead[7]      = '{0, 4, 15, 1, 7, 15, 0};
+    int    same_lane[2]       = '{4, 1};
+    int    abandon_lane[2]    = '{2, 6};
+    bit    abandon_waiting[2] = '{1'b0, 1'b1};
+    int    alone_lane[3]      = '{5, 0, 3};
+    link_e alone_link[3]      = '{LINK_LEVEL, LINK_BEHIND, LINK_AHEAD};
+    int    alone_ahead[3]     = '{0, 3, 5};
+    int    last_lane[2]       = '{4, 7};
+    int    last_next[2]       = '{1, 2};
+    int    last_ahead[2]      = '{-1, 6};
+    int    meet_lane[6]       = '{3, 0, 6, 5, 2, 7};
+    bit    meet_enabling[6]   = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1};
+    bit    meet_first[6]      = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    bit    meet_second[6]     = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
     start_clean();
     load_region_tables(6);
     load_enable_entries();
@@ -2859,31 +2881,23 @@ module hdn_tb;
     align_lanes();
     drain();
 
-    join_case(3, LINK_LEVEL);
-    join_case(0, LINK_BEHIND, 4);
-    join_case(5, LINK_BEHIND, 15);
-    join_case(6, LINK_AHEAD, 1);
-    join_case(1, LINK_AHEAD, 7);
-    join_case(2, LINK_AHEAD, 15);
-    join_case(7, LINK_WRAPPED);
-    same_event_case(4);
-    same_event_case(1);
-    abandon_case(2, 1'b0);
-    abandon_case(6, 1'b1);
+    // The cases run from tables, so that the simulator's build holds each
+    // case's code once.
+    foreach (join_lane[i])
+      join_case(join_lane[i], join_link[i], join_ahead[i]);
+    foreach (same_lane[i])
+      same_event_case(same_lane[i]);
+    foreach (abandon_lane[i])
+      abandon_case(abandon_lane[i], abandon_waiting[i]);
 
-    alone_case(5, LINK_LEVEL);
-    alone_case(0, LINK_BEHIND, 3);
-    alone_case(3, LINK_AHEAD, 5);
-    last_lane_case(4, 1, -1);
-    last_lane_case(7, 2, 6);
+    foreach (alone_lane[i])
+      alone_case(alone_lane[i], alone_link[i], alone_ahead[i]);
+    foreach (last_lane[i])
+      last_lane_case(last_lane[i], last_next[i], last_ahead[i]);
     all_disabled_reset_case(5);
 
-    meet_case(3, 1'b0, 1'b0, 1'b0);
-    meet_case(0, 1'b0, 1'b1, 1'b0);
-    meet_case(6, 1'b0, 1'b0, 1'b1);
-    meet_case(5, 1'b1, 1'b1, 1'b0);
-    meet_case(2, 1'b1, 1'b0, 1'b1);
-    meet_case(7, 1'b1, 1'b1, 1'b1);
+    foreach (meet_lane[i])
+      meet_case(meet_lane[i], meet_enabling[i], meet_first[i], meet_second[i]);
 
     join_lanes(8'hFF);
     set_ready(85);
@@ -3640,6 +3654,9 @@ module hdn_tb;
   endtask
 
   // MAIN
+  bit test_started;
+  bit test_done;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3653,40 +3670,141 @@ module hdn_tb;
     end
     set_ready(100);
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "spans":        test_spans();
-      "backpressure": test_backpressure();
-      "unequal":      test_unequal();
-      // The limits allow twelve runs, so the lane enable tests ride on three
-      // of them, each starting from both resets.
-      "single_lane": begin
-        test_single_lane();
-        test_lane_join();
-      end
-      "axi": begin
-        test_axi();
-        test_lane_enable();
-      end
-      "reset_core":   test_reset_core();
-      "reset_axi":    test_reset_axi();
-      "reset_both": begin
-        test_reset_both();
-        test_lane_reset();
-      end
-      "model_cases":  test_model_cases();
-      "random":       test_random_mix();
-      "skip_tag":     test_skip_tag();
-      "repeat_tag":   test_repeat_tag();
-      "counter_wrap": test_counter_wrap();
-      "lane_enable":  test_lane_enable();
-      "lane_join":    test_lane_join();
-      "lane_reset":   test_lane_reset();
-      default:        fail($sformatf("no test named %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "latency", "spans", "backpressure", "unequal", "single_lane", "axi", "reset_core", "reset_axi", "reset_both", "model_cases", "random", "skip_tag", "repeat_tag", "counter_wrap"}))
+      fail($sformatf("no test named %s", test_name));
+    test_started = 1'b1;
+    wait (test_done);
     wait_cycles(5);
     finish_run();
+  end
+
+  // TESTS
+  // Each test runs from an initial block of its own, which the simulator's
+  // build turns into a function of its own; in one block the build of the
+  // whole bench took over 40 minutes. The limits allow twelve runs, so the
+  // lane enable tests ride on three of them, each starting from both resets.
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "spans") begin
+      test_spans();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "unequal") begin
+      test_unequal();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "single_lane") begin
+      test_single_lane();
+      test_lane_join();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "axi") begin
+      test_axi();
+      test_lane_enable();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      test_lane_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "model_cases") begin
+      test_model_cases();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random_mix();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "skip_tag") begin
+      test_skip_tag();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "repeat_tag") begin
+      test_repeat_tag();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "counter_wrap") begin
+      test_counter_wrap();
+      test_done = 1'b1;
+    end
   end
 
 endmodule
