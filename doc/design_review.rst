@@ -560,7 +560,8 @@ specification and the RTL.
        Hits after a repeated marker belong to the next event, as the node's
        drop gave before, except when every lane repeats a tag: the ports
        then see it once, where release 1.2 gave it twice.
-     - TB
+     - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
+       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
    * - F2
      - Lanes 1 and 2 seek while lane 0 is joined. Lane 1 joins at 20 against
        a network position that is three edges old, while lane 0 is at 21, so
@@ -570,7 +571,8 @@ specification and the RTL.
        into the network 32 events late.
      - serious
      - A joining marker must also not be older than the lane's own position.
-     - TB
+     - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
+       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
    * - F3
      - The specification's lane enable change still described release 1.3's
        empty-span change and its ECO goals, which the new rules exceed.
@@ -588,14 +590,16 @@ specification and the RTL.
        every tag in sequence. Only joined lanes are held; a joining lane that moves on its
        own with no lane joined stops where the lead-limit window would hold
        a joined lane.
-     - TB
+     - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
+       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
    * - F5
      - A lane that follows the network writes its marker three or more edges
        after the oldest joined lane accepted it, so a joined lane at the lead
        limit waits that much longer than the text said.
      - minor
      - The lag is stated in the specification and the interface, in edges.
-     - TB
+     - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
+       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
    * - F6
      - The rate with a lane disabled is not stated: the follower's marker
        reaches its node three or more edges after its partner's, once per
@@ -610,7 +614,8 @@ specification and the RTL.
      - minor
      - The start comes when the set empties after the target is fixed, with
        every position at the target and no lane joined.
-     - TB
+     - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
+       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
    * - F8
      - The AXI reset's first ``clk`` edge with the reset value mixed the two
        clocks' edge counts, and the advice to write the enable before a core
@@ -619,7 +624,8 @@ specification and the RTL.
      - The interface gives the ``clk`` edge K at the ``s_axi_aclk`` edge
        S'+2, and the procedure disables a dead lane before a core reset or
        after it.
-     - TB
+     - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
+       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
    * - F9
      - The models' plan checked events by their tag modulo 4, which F2
        passes, and its joined senders never repeat a tag.

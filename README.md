@@ -12,8 +12,8 @@ and the engine ports.
 
 ![hdn_top layout](doc/img/hdn_top_layout.png)
 
-The picture is drawn from the GDS of the lane enable ECO in the release run
-at commit `a8365cc`.
+The picture is drawn from the top's GDS of release 1.3 at commit `a8365cc`;
+the release 2.0 layout differs in the SRAM columns, 30 um further east.
 
 The notch in the south-west corner is left free for the link receiver block,
 and the hit lane pins stand on its two inner edges. The four partitions stand
@@ -22,152 +22,132 @@ two columns on either side of the lookup street.
 
 ## Status
 
-Release 1.3 is release 1.2 with a lane enable register (0x4024) patched into
-the routed top as an ECO. The clean `make signoff` run at commit `a8365cc`
-(`runs/release_4.rst`) gives SIGNOFF PASS for `hdn_quadrant` and for the
-released top `hdn_top` (release 1.2's layout, rebuilt from the frozen RTL
-and scripts), and SIGNOFF OPEN for the ECO, `hdn_top_eco`: every sign-off
-check of the ECO passes, the frozen comparison with the release 1.2 base
-included, but its own target of at most 1,000 rerouted nets is missed
-(1,116) and stands in `signoff/pending`. The ECO's layout, which is the one
-handed off, is therefore not signed off. Every one of the project's own
-checks passes on it.
+Release 2.0 takes a disabled lane out of the marker rules: its link is
+ignored, the lane closes each event with markers of its own, only enabled
+lanes align after a core reset, and a lane enabled again joins at a stated
+event boundary. The change is in `rtl/` and `tb/`, and the top is rebuilt by
+the release flow with 52 groups of spare cells; the partition is release
+1.2's. The ECO configuration of release 1.3 is retired.
+
+The block is NOT signed off. No whole `make signoff` of release 2.0 from a clean checkout
+has finished in this session: the release run was started twice and stopped,
+because the new bench's Verilator build took over 40 minutes, and the bench
+was then restructured to build faster. The figures below come from sign-off's
+whole runs of the top on the final layout flow (run v23 in
+`runs/top_place_3.rst`, commit `b86cd08`, with the release 1.3 bench, so its
+bench groups failed) and from the partition's runs, whose layout is release
+1.2's. Every layout check of the top passes there (setup, hold, electrical,
+DRC, LVS, antennas, routing, power grid, IR drop, equivalence, RTL); the area
+and own-cell power goals are missed and stand in `signoff/pending`. The own
+checks across the hierarchy (`make checks`) were not run on this layout.
 
 ## Targets and results
 
-Figures come from the release run of release 1.3 at commit `a8365cc`:
-sign-off's whole run of the partition and of the ECO (`hdn_top_eco`, the
-top as handed off; recorded in `runs/signoff.csv`) and the project's own
-checks on the same layouts (`make checks`). Release 1.2's figures (commit
-`235c2c8`, the same as the released top `hdn_top` in this run) stand in
-brackets where they differ; the partition is the same in both. SRAM figures
-rest on a typical-only timing model with derates and are estimates.
+Figures of the top from sign-off's run v23 (commit `b86cd08`, see above);
+release 1.3's figures (commit `a8365cc`, the ECO layout) stand in brackets.
+SRAM figures rest on a typical-only timing model with derates and are
+estimates. The partition is release 1.2's layout, unchanged.
 
-| target | limit | `hdn_quadrant` | `hdn_top` (ECO) | source |
+| target | limit or goal | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks | OPEN, 31 checks passed, one goal pending (PASS, 31 checks) | `signoff run` whole |
+| sign-off verdict, both levels, one clean `make signoff` | SIGNOFF PASS | not run whole in this session (PASS in release 1.3) | not run whole in this session; v23: every layout check passes, bench groups failed on the old bench | `signoff run` |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss_100C_1v60, 12.5 ns | 0 or more | +0.156 ns | +0.405 ns (+0.409) | sign-off slack |
-| hold slack, ss and ff | 0 or more | +0.138 ns | +0.045 ns (+0.015) | sign-off slack |
-| flat setup and hold, func and shift, ss and ff | 0 or more | setup +0.413 ns (ss), hold +0.057 ns (ff); (+0.413, +0.029) | | `make checks`, flat timing |
-| partition budget set in flat timing | every copy within it | every group met by every copy, func and shift, ss and ff | | `make checks`, flat timing |
-| core clock skew, both levels and SRAM pins | 0.8 ns (0.4 ns aimed) | 0.547 ns at ss, 0.323 ns at tt, 0.207 ns at ff (0.544, 0.322, 0.206) | | `make checks`, clock skew |
-| clock delay cells on the top's clock networks | 150 or fewer | | 91 | `make checks`, clock skew |
-| clock slew at every clock pin, flat | 0.23 ns | at most 0.229 ns at ss (0.214), 0.137 ns at tt, 0.104 ns at ff | | `make checks`, clock slew |
-| static IR drop | 1.0% / 2.0%, 3% stacked | 0.005% | 0.336%; stacked at most 0.129% | sign-off ir, stacked drop check |
-| partition utilization | 50% | 50.0% | | sign-off placement |
-| outline | 388,461 / 6,624,000 um2 | 388,461 um2 | 6,624,000 um2 | sign-off goals |
-| channels between partitions | 30 um or less | | 29.72 um | floorplan |
-| cells after synthesis | 45,000 (1.5 x 30,000) | 10,171 | 12,870 (12,740) | sign-off size |
-| DRC, LVS, antennas | clean | clean | clean | sign-off decks and layout |
-| routing rules | clean | clean | clean | sign-off routing |
-| north-edge engine-port order | published order | | in order, 1,984 pins | `make checks`, pin order |
-| partition pins, four copies | identical, under the engine pins | | pass | `make checks`, partition pins |
-| scan chains shifted | every chain | 4 chains | 21 chains, 23,721 flops (23,689) | `make checks`, scan runs |
-| control outputs known after reset | never unknown | pass | pass | `make checks`, four-state run |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| line and branch coverage | 90% | 100% | 100% | sign-off coverage |
-| power, sustained workload | 146 mW (goal) | 5.93 mW | 145.82 mW (145.65), partitions included | sign-off power and goals |
-| power of the top's own cells | 22.7 mW (goal) | | 22.54 mW (22.37) | sign-off goals |
-| standard-cell area of the top | 270,000 um2 (goal) | | 253,977 um2 (252,067) | sign-off goals |
-| ECO: base cells moved | 0 (goal) | | 0 | sign-off frozen and goals |
-| ECO: cells added | 300 or fewer (goal) | | 297 | sign-off frozen and goals |
-| ECO: nets rerouted | 1,000 or fewer (goal) | | 1,116, missed, pending | sign-off frozen and goals |
+| setup slack at ss, 12.5 ns | 0 or more | +0.156 ns | +1.096 ns (+0.405) | sign-off slack |
+| top hold slack at ss and ff (goal) | +0.030 ns or more | +0.138 ns | +0.043 ns (+0.045) | sign-off slack |
+| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 124.1 mW in v23, 147.1 mW in v17 (145.82); the partitions' share varied between runs | sign-off power |
+| power of the top's own cells (goal) | 22.7 mW or less | | 24.56 mW, missed, pending (22.54) | sign-off goals |
+| standard-cell area of the top, spares included (goal) | 270,000 um2 or less | | 284,330 um2, missed, pending (253,977) | sign-off goals |
+| spare cells at the top (own check) | about 2%, a whole group within 200 um of every top flop | | 52 groups, 988 cells (2.0% of release 1.2's cells); every flop served at placement | `make check-spares` (not run on the final layout in this session) |
+| clock delay cells on the top's clock networks (own check) | 150 or fewer | | not measured in this session (91) | `make checks` |
+| clock slew at every clock pin (own check) | 0.23 ns or less | | not measured in this session (0.229) | `make checks` |
+| flat skew, both levels | 0.8 ns | | not measured in this session (0.547 at ss) | `make checks` |
+| protocol models | pass within five minutes each | | five runs pass (97 to 136 s), five counterexample runs fail as they must | `make model` |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | not run in this session (29/30, 100%) | not run in this session (27/30, 100%) | sign-off |
+| CI (`.ci/run`, empty HOME) | 20 minutes or less | | not finished in this session (25 min in release 1.3) | `.ci/run` |
+| DRC, LVS, antennas, routing | clean | clean | clean in v23 | sign-off |
+| outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | floorplan |
 
 ## Open items and known weaknesses
 
+- The top's standard-cell area and its own cells' power miss their goals
+  (`signoff/pending`, `runs/top_place_3.rst`). Two attempts aimed at them
+  (the spares off the clock tree and smaller, the network position by trees
+  of choices) gave back 6,300 um2 and 0.67 mW; the clock network grew by
+  about 1.1 mW with the lane stages' new registers and the wider strip. A
+  third attempt was not made in this session.
+- The bench of release 2.0 was written from the specification by an author
+  other than the RTL's. Its 12 runs pass in Verilator on the final RTL (commit
+  `0022cd3`); in the project's simulator they passed (as 15 runs) on the RTL
+  before the seeking lane's one-cycle test and were not run again. Its check
+  of a seeking lane's ready was changed to that one-cycle rule after its
+  author had finished, and its tests were moved into initial blocks of their
+  own so that Verilator builds it in about a minute.
+- The five counterexamples of the protocol models are written out as cases
+  but are not yet cases of `+test=model_cases`.
+- The rate with a lane disabled is not a stated figure and is not measured:
+  a disabled lane closes each event three or more cycles after the oldest
+  enabled lane.
+- A joined lane's dropped older tag can release its lead-limit hold for one
+  marker, which the limit then holds 16 ahead, as after a skipped tag.
+- A lane enabled while the alignment's target falls back (links more than
+  15 events apart) discards until its tags come round to the target.
+- Spare flops take no clock and are out of the scan chains until a change
+  uses them, so they are not tested by scan. The ECO scripts of release 1.3
+  (`flow/top_eco.mk`, outside `make signoff`) place new cells and do not yet
+  use the spares.
+- The partition holds no spare cells: its outline is fixed at the
+  specification's 50% utilization.
+- Every input port's buffer is kept from global placement on, because setup
+  repair took them out in some builds; the lane inputs' are sized to buf_4.
 - The `eng_ready` minimum of the budget set is met with a delay cell at
-  each of the top's 64 `eng_ready` pins, after a budget derived for the
-  port's own minimum changed the partition and broke the top
-  (`runs/eng_ready_1.rst`).
-- The ECO's target of at most 1,000 rerouted nets is missed: 1,116, best
-  seen 1,062 (`signoff/pending`, `runs/eco_1.rst`). The router moves 400 to
-  490 neighbouring nets whose pins did not change. Routing the changed nets
-  against the others held as fixed special wiring is the next step.
-- The ECO's frozen comparison excepts the 81 cells that the patch removed as
-  well as the 32 new flops, because sign-off's placement comparison counts a
-  removed cell as a change. Without the removal they would stay as dead
-  logic.
-- The released top holds no spare cells, so the ECO places new cells and
-  cannot be a metal-only change.
-- A disabled lane's link must keep sending its markers in sequence: its
-  markers still align the lanes, so a link that stops or sends corrupt tags
-  stops the network, enabled or not (review findings E1 and E2).
-- The other sinks on the clock nets that the ECO's flops joined arrive up to
-  0.15 ns later at ss, on lane 7's entry gates, whose new flops were
-  legalized about 140 um away in the crowded corner strip.
-- The top's hold slack is +0.045 ns at ff in the ECO (+0.015 ns in release
-  1.2), at the lane 4 inputs, whose registers arrive about 0.25 ns after the
-  register that the port budgets count from. The ECO's hold repair to
-  0.08 ns on our extraction added 18 hold cells.
-- Sign-off draws 30 mutants of the top. A different draw (`--seed 2`) of the
-  ECO's bench caught 25 of 30 (83%, below the 85% bar); every survivor lies
-  in logic that the change did not touch (node spans, round robin, lead
-  limit, lane and port resets).
-- CI takes about 25 minutes, over its 20-minute aim, because it runs the
-  function groups of both the released top and the ECO, each with a bench
-  build of about six minutes.
+  each of the top's 64 `eng_ready` pins (`runs/eng_ready_1.rst`).
 - The partition's hold margin of 0.15 ns has its reason in the
   specification; its configuration gets the comment when the partition is
   next rebuilt.
 - The engine outputs' hold at ff has almost no slack of its own, so from one
   build to the next between none and about 740 of the 1,984 output port
-  buffers become delay cells (up to 7,400 um2 and 0.1 mW). Data slews stayed
-  at 0.60 ns or less in every trial (`runs/top_power_1.rst`).
-- The worst clock pin's slew at ss is 0.229 ns against the 0.23 ns limit,
-  at a new lane 7 entry flop of the ECO.
-- Flat skew is 0.547 ns at ss, inside the 0.8 ns limit but over the 0.4 ns
-  aim, and the balance no longer trims single gates. The partition's root
-  is still padded to a fixed 2.25 ns target, which does not raise the top's
-  arrival, because the lane stages' gated trees are the latest sinks.
-- The own-cell power goal is met by 0.16 mW of 22.7 mW, and the power goal
-  by 0.18 mW of 146 mW.
+  buffers become delay cells (`runs/top_power_1.rst`).
 - One feed stage of each partition sits in the street beside its level-2
   node, up to 1.6 mm from the partition's pins, and the budget set is
-  derived for that. Guides that kept it in the band overflowed global
-  routing in the notch strip.
-- `+test=random` passes for seeds 1 to 20 in the simulator and in Verilator.
-  Seed 2 failed ("network did not drain") until the bench's drain was fixed.
-  Its last core reset came after seven lanes had sent all of their traffic,
-  and the drain chose the lanes that still owed an alignment marker four edges
-  before the reset reached the core, so it sent none. The drain now waits for
-  the reset to end first. After that reset the run only realigns the lanes and
-  sends no hits. Sign-off runs seed 7.
+  derived for that.
 - The counter wrap run (`make sim-counter-wrap`) loads the counters from a
   bench top of its own, so it runs outside sign-off's bench.
 - Metal fill is left out of both levels, because the flow's fill layers are
   missing from the kit's GDS layer map, so density is not checked.
 - The sky130 technology LEF has no OVERLAP layer, so tools that read it skip
   the abstract's outline shapes.
-- RTL freeze was declared at commit `55527df`. The lane enable register is
-  the one change since, as a patch in `eco/`.
+- RTL freeze was declared at commit `55527df`. The lane enable register
+  (release 1.3) and the disabled lane's exit from the marker rules (release
+  2.0) are the changes since, with their reasons in the specification.
+
+## Release 2.0
+
+Release 2.0 moves the lane enable change into `rtl/` and `tb/` and fixes
+what review findings E1 and E2 showed: a disabled lane's dead or noisy link
+no longer stops or skews the network. A disabled lane accepts and discards
+everything, closes each event with markers of its own that follow the oldest
+enabled lane, takes no part in the alignment after a core reset, and a lane
+enabled again joins at its joining marker (the specification's Lane enable;
+the interface's Lane enable and its table of first events). The rules were
+reviewed (`doc/design_review.rst`, F1 to F9) and model-checked before
+release (`make model`; the models found five more faults, each fixed).
+
+The top is rebuilt by the release flow. Its SRAM columns stand 30 um further
+east, because the larger lane stages no longer fitted the strip beside the
+notch, and it holds 52 groups of spare cells for a metal-only change. The
+ECO configuration of release 1.3 is retired; its scripts stay outside `make
+signoff`. The record of the layout work is `runs/top_place_3.rst`.
 
 ## Release 1.3
 
-Release 1.3 adds the lane enable register at 0x4024, with which the slow
-control switches off a noisy or dead layer while the trigger runs. The
-frozen RTL and the flow's scripts stay as they were, so `make` still builds
-release 1.2's top (`hdn_top`) from them. The change is a patch in `eco/` on
-the RTL and the bench, which `make eco-src` applies to a copy in
-`build/eco/src`, and the layout change is a scripted ECO on release 1.2's
-routed database (`flow/top_eco.mk`): the changed RTL is synthesized, the
-new and changed registers' cones are copied into the routed database and
-proved equal to the new netlist, placed with every base cell locked,
-stitched into the scan chains, hung on existing clock nets, routed, repaired
-and filled. Its layout, `build/eco/final/hdn_top.gds`, is the one that
-`make handoff` hands off; the partition is release 1.2's. The ECO is judged
-by its own sign-off configuration, `signoff/hdn_top_eco.toml`, with the
-top's limits, a `[frozen]` table against the base and the ECO's targets
-(`runs/eco_1.rst`, `runs/release_4.rst`).
-
-| ECO figure (frozen check) | target | release 1.3 |
-|---|---|---|
-| base cells moved | 0 | 0 |
-| base cells resized | | 0 |
-| cells added (patch, scan and repair) | 300 or fewer | 297 |
-| cells removed (nothing read them) | | 81 |
-| nets rerouted | 1,000 or fewer | 1,116 (missed, pending) |
+Release 1.3 (commit `a8365cc`, `runs/release_4.rst`) added the lane enable
+register at 0x4024 as a patch on the frozen RTL and bench and a scripted
+layout ECO on release 1.2's routed top, judged by its own configuration with
+a `[frozen]` table. It moved no base cell and added 297 cells, but missed its
+target of 1,000 rerouted nets (1,116). Its disabled lane still took part in
+the marker rules (review findings E1 and E2), which release 2.0 fixes. It is
+still rebuilt by `make` from its own commit.
 
 ## Release 1.2
 
@@ -194,15 +174,16 @@ budgets, resets, power and what is left to the chip.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, mutant and coverage groups at both levels and for the ECO, the partition's flow through global placement with its own checks, the equivalence proof of that netlist, and early sign-off of both levels and of the ECO's RTL |
+| `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, mutant and coverage groups at both levels, the partition's flow through global placement with its own checks, the equivalence proof of that netlist, and early sign-off of both levels |
 | `make` | every result of both levels, their views, checks, pictures and the hand-off views, from the committed files |
-| `make signoff` | both levels rebuilt to GDS, partition first, then the lane enable ECO on the top; the sign-off command on the partition, the released top and the ECO, then the project's own checks across the hierarchy on the ECO's layout |
-| `make eco-src`, `make eco-final`, `make eco-clock-report` | the ECO's patched RTL and bench, its layout from release 1.2's routed top, and the clock arrival at its new flops |
-| `make handoff` | the hand-off views of both levels, the top's from the ECO |
+| `make signoff` | both levels rebuilt to GDS, partition first; the sign-off command on each, then the project's own checks across the hierarchy |
+| `make eco-src`, `make eco-final` | a layout ECO of a later change (patches in `eco/`) on the released top's routed database; outside `make signoff`, and not yet using the spare cells |
+| `make handoff` | the hand-off views of both levels |
 | `make checks`, `make checks-fail` | the project's own checks on the signed-off layouts, and the same checks on bad inputs, where each must fail |
 | `make flat-reports` | the flat timing reports by mode, corner and port group |
-| `make sim`, `make sim-verilator` | the testbench runs in the project's simulator and in Verilator; `make sim` also runs the counter wrap case; `SIM_DESIGN=designs/hdn_top_eco.json` runs the ECO's bench (after `make eco-src`) |
-| `make model` | the Murphi models of the marker protocol (needs the Debian package rumur; not run in CI) |
+| `make sim`, `make sim-verilator` | the testbench runs in the project's simulator and in Verilator; `make sim` also runs the counter wrap case |
+| `make model` | the Murphi models of the marker protocol and the lane enable rules (needs the Debian package rumur; not run in CI) |
+| `make check-spares`, `make check-spares-fails` | the spare cells on the top's final layout, and the same check on a layout with one group cut |
 
 `build/` holds every result and is never committed; a link to a cache folder
 serves as well.
