@@ -32,7 +32,11 @@ the release flow with 52 groups of spare cells; the partition is release
 The block is NOT signed off. No whole `make signoff` of release 2.0 from a clean checkout
 has finished in this session: the release run was started twice and stopped,
 because the new bench's Verilator build took over 40 minutes, and the bench
-was then restructured to build faster. The figures below come from sign-off's
+was then restructured to build faster. A third release run, from a clean
+clone of commit `0022cd3`, had not finished when the session closed. CI
+(`.ci/run` with an empty HOME) passed at that commit in 7.3 minutes: sign-off's
+lock, design, bench, coverage and mutant groups at both levels, the
+partition's flow to global placement with its checks, and early sign-off. The figures below come from sign-off's
 whole runs of the top on the final layout flow (run v23 in
 `runs/top_place_3.rst`, commit `b86cd08`, with the release 1.3 bench, so its
 bench groups failed) and from the partition's runs, whose layout is release
@@ -63,8 +67,8 @@ estimates. The partition is release 1.2's layout, unchanged.
 | clock slew at every clock pin (own check) | 0.23 ns or less | | not measured in this session (0.229) | `make checks` |
 | flat skew, both levels | 0.8 ns | | not measured in this session (0.547 at ss) | `make checks` |
 | protocol models | pass within five minutes each | | five runs pass (97 to 136 s), five counterexample runs fail as they must | `make model` |
-| mutants, coverage | 85% of 30, 70% of 20; 90% | not run in this session (29/30, 100%) | not run in this session (27/30, 100%) | sign-off |
-| CI (`.ci/run`, empty HOME) | 20 minutes or less | | not finished in this session (25 min in release 1.3) | `.ci/run` |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | passed in CI at `0022cd3` (29/30, 100% in release 1.3) | passed in CI at `0022cd3` (27/30, 100% in release 1.3) | sign-off mutants and coverage |
+| CI (`.ci/run`, empty HOME) | 20 minutes or less | | passed at commit `0022cd3` in 7.3 minutes (25 min in release 1.3) | `.ci/run` |
 | DRC, LVS, antennas, routing | clean | clean | clean in v23 | sign-off |
 | outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | floorplan |
 
