@@ -42,7 +42,8 @@ TOP_SCAN_SIM = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --thread
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM_NAME).v --top hdn_top_scan_tb
 
 # The flop count is the top's scan flops plus each partition instance's.
-top_scan_flops = $$(( $$(grep -c 'sky130_fd_sc_hd__sdfxtp_' $(1)) + \
+# Spare flops stay out of the chains until a change uses them, so they are not counted.
+top_scan_flops = $$(( $$(grep 'sky130_fd_sc_hd__sdfxtp_' $(1) | grep -vc ' spare_g') + \
   $$(grep -c '^ *hdn_quadrant ' $(1)) * $$(grep -c 'sky130_fd_sc_hd__sdfxtp_' $(QUADRANT_NETLIST)) ))
 
 top_scan_netlists = for netlist in $(TOP_NETLIST) $(QUADRANT_NETLIST); do \
