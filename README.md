@@ -29,48 +29,46 @@ event boundary. The change is in `rtl/` and `tb/`, and the top is rebuilt by
 the release flow with 52 groups of spare cells; the partition is release
 1.2's. The ECO configuration of release 1.3 is retired.
 
-The block is NOT signed off. No whole `make signoff` of release 2.0 from a clean checkout
-has finished in this session: the release run was started twice and stopped,
-because the new bench's Verilator build took over 40 minutes, and the bench
-was then restructured to build faster. A third release run, from a clean
-clone of commit `0022cd3`, had not finished when the session closed. CI
-(`.ci/run` with an empty HOME) passed at that commit in 7.3 minutes: sign-off's
-lock, design, bench, coverage and mutant groups at both levels, the
-partition's flow to global placement with its checks, and early sign-off. The figures below come from sign-off's
-whole runs of the top on the final layout flow (run v23 in
-`runs/top_place_3.rst`, commit `b86cd08`, with the release 1.3 bench, so its
-bench groups failed) and from the partition's runs, whose layout is release
-1.2's. Every layout check of the top passes there (setup, hold, electrical,
-DRC, LVS, antennas, routing, power grid, IR drop, equivalence, RTL); the area
-and own-cell power goals are missed and stand in `signoff/pending`. The own
-checks across the hierarchy (`make checks`) were not run on this layout.
+The block is NOT signed off. The clean `make signoff` run of release 2.0 at
+commit `0022cd3` (`runs/release_5.rst`, 21 minutes) gives SIGNOFF PASS for
+`hdn_quadrant` and SIGNOFF FAIL for `hdn_top` only on its goals: area, the
+own cells' power and the workload power are missed (`signoff/pending`); all
+its other 29 checks pass, the bench, coverage and mutants included. Of the
+own checks, the scan run failed on its flop count, which counted the spare
+flops that stay out of the chains (fixed after the run, and then passing on
+that layout), and the spare check failed on one flop 206 um from a whole
+group. CI (`.ci/run` with an empty HOME) passed at `0022cd3` in 7.3 minutes.
 
 ## Targets and results
 
-Figures of the top from sign-off's run v23 (commit `b86cd08`, see above);
-release 1.3's figures (commit `a8365cc`, the ECO layout) stand in brackets.
-SRAM figures rest on a typical-only timing model with derates and are
-estimates. The partition is release 1.2's layout, unchanged.
+Figures come from the release run of release 2.0 at commit `0022cd3`
+(`runs/release_5.rst`); release 1.3's (commit `a8365cc`, the ECO layout)
+stand in brackets. SRAM figures rest on a typical-only timing model with
+derates and are estimates. The partition is release 1.2's layout.
 
 | target | limit or goal | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
-| sign-off verdict, both levels, one clean `make signoff` | SIGNOFF PASS | not run whole in this session (PASS in release 1.3) | not run whole in this session; v23: every layout check passes, bench groups failed on the old bench | `signoff run` |
+| sign-off verdict, both levels, one clean `make signoff` | SIGNOFF PASS | PASS, 29 checks | FAIL on goals only, 29 checks passed | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
 | setup slack at ss, 12.5 ns | 0 or more | +0.156 ns | +1.096 ns (+0.405) | sign-off slack |
 | top hold slack at ss and ff (goal) | +0.030 ns or more | +0.138 ns | +0.043 ns (+0.045) | sign-off slack |
-| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 124.1 mW in v23, 147.1 mW in v17 (145.82); the partitions' share varied between runs | sign-off power |
+| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 147.83 mW, missed, pending (145.82) | sign-off goals |
 | power of the top's own cells (goal) | 22.7 mW or less | | 24.56 mW, missed, pending (22.54) | sign-off goals |
 | standard-cell area of the top, spares included (goal) | 270,000 um2 or less | | 284,330 um2, missed, pending (253,977) | sign-off goals |
-| spare cells at the top (own check) | about 2%, a whole group within 200 um of every top flop | | 52 groups, 988 cells (2.0% of release 1.2's cells); every flop served at placement | `make check-spares` (not run on the final layout in this session) |
-| clock delay cells on the top's clock networks (own check) | 150 or fewer | | not measured in this session (91) | `make checks` |
-| clock slew at every clock pin (own check) | 0.23 ns or less | | not measured in this session (0.229) | `make checks` |
-| flat skew, both levels | 0.8 ns | | not measured in this session (0.547 at ss) | `make checks` |
+| spare cells at the top (own check) | about 2%, a whole group within 200 um of every top flop | | 988 cells in 52 groups, 1.91% of 51,622; one flop 206.1 um away, failed | `make check-spares` |
+| clock delay cells on the top's clock networks (own check) | 150 or fewer | | 98 (91) | `make checks` |
+| clock slew at every clock pin (own check) | 0.23 ns or less | at most 0.214 ns at ss (0.229) | | `make checks` |
+| flat skew, both levels | 0.8 ns | 0.457 ns at ss, 0.272 at tt, 0.195 at ff (0.547, 0.323, 0.207) | | `make checks` |
+| flat timing and the budget set | met by every copy | func and shift, ss and ff, pass | | `make checks` |
+| scan chains shifted | every chain | 4 chains | 21 chains, 23,783 flops, after the count fix | `make top-scan` |
+| control outputs known after reset | never unknown | pass | pass | `make checks` |
+| static IR drop, stacked | 3% | | at most 0.127% | `make checks` |
 | protocol models | pass within five minutes each | | five runs pass (97 to 136 s), five counterexample runs fail as they must | `make model` |
-| mutants, coverage | 85% of 30, 70% of 20; 90% | passed in CI at `0022cd3` (29/30, 100% in release 1.3) | passed in CI at `0022cd3` (27/30, 100% in release 1.3) | sign-off mutants and coverage |
-| CI (`.ci/run`, empty HOME) | 20 minutes or less | | passed at commit `0022cd3` in 7.3 minutes (25 min in release 1.3) | `.ci/run` |
-| DRC, LVS, antennas, routing | clean | clean | clean in v23 | sign-off |
-| outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | floorplan |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | pass | pass | sign-off |
+| CI (`.ci/run`, empty HOME) | 20 minutes or less | | passed at `0022cd3` in 7.3 minutes (25) | `.ci/run` |
+| DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
+| outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | floorplan, `make checks` |
 
 ## Open items and known weaknesses
 
@@ -80,6 +78,12 @@ estimates. The partition is release 1.2's layout, unchanged.
   of choices) gave back 6,300 um2 and 0.67 mW; the clock network grew by
   about 1.1 mW with the lane stages' new registers and the wider strip. A
   third attempt was not made in this session.
+- The spare check fails on one flop (`gen_lane[2].u_lookup.flight_hit_q[10]`),
+  206.1 um from a whole group against 200: legalization moved it after the
+  spare sites were chosen with 40 um of margin.
+- The hand-off views and the layout picture were not made from the release
+  2.0 run, and `runs/signoff.csv` was not renewed; the picture above is
+  release 1.3's.
 - The bench of release 2.0 was written from the specification by an author
   other than the RTL's. Its 12 runs pass in Verilator on the final RTL (commit
   `0022cd3`); in the project's simulator they passed (as 15 runs) on the RTL
