@@ -217,6 +217,7 @@ package hdn_ref_model_pkg;
     bit was_joined;
     longint joined_since;               // first edge with a lane joined after none
     longint join_cycle[LANES];
+    longint seek_marker_cycle[LANES];   // last marker that a seeking lane took
     int joins[LANES];
     int last_join_tag[LANES];
     longint accepted_hits[LANES];
@@ -250,6 +251,8 @@ package hdn_ref_model_pkg;
     // lead limit, from the positions before the transfers of this edge
     bit [LANES-1:0] lead_held;
     bit [LANES-1:0] lead_moved;
+    bit [LANES-1:0] lead_dropped;       // dropped a marker at the last edge
+    bit [LANES-1:0] lead_free;
     bit lead_sixteen[LANES][LANES];
     bit lead_made[LANES][LANES];
 
@@ -318,6 +321,7 @@ package hdn_ref_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         mode[lane] = enable[lane] ? LANE_FIRST : LANE_OUT;
         align_tag[lane] = -1;
+        seek_marker_cycle[lane] = -1;
         events[lane] = 0;
         join_key[lane] = 0;
         lane_keys[lane] = {0};
@@ -330,6 +334,8 @@ package hdn_ref_model_pkg;
       event_keys = {0};
       lead_held = '0;
       lead_moved = '0;
+      lead_dropped = '0;
+      lead_free = '0;
       target = -1;
       target_cycle = -1;
       started = 1'b0;
@@ -550,6 +556,26 @@ package hdn_ref_model_pkg;
       return position;
     endfunction
 
+    // R over the lanes that the block has shown to be joined. The model joins
+    // a waiting lane as soon as R reaches its marker and the block three or
+    // more edges later, so until then the block's R can be this newer one.
+    function int shown_position();
+      int position = 0;
+      bit found = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_JOINED && shown_joined[lane] && (!found || events[lane] < position)) begin
+          position = events[lane];
+          found = 1'b1;
+        end
+      if (found)
+        return position;
+      position = events[0];
+      for (int lane = 1; lane < LANES; lane++)
+        if (events[lane] > position)
+          position = events[lane];
+      return position;
+    endfunction
+
     function int network_at(longint at);
       if (network_history.exists(at))
         return network_history[at];
@@ -657,6 +683,8 @@ package hdn_ref_model_pkg;
       if (any_joined() && !was_joined)
         joined_since = cycle;
       was_joined = any_joined();
+      if (shown_position() > settle_peak)
+        settle_peak = shown_position();
       network_history[cycle] = network_position();
       network_peak[cycle] = settle_peak > network_position() ? settle_peak : network_position();
       network_history.delete(cycle - 16);
@@ -669,6 +697,10 @@ package hdn_ref_model_pkg;
     function int ready_expected(int lane);
       if (enable[lane] != enable_used[lane])
         return -1;
+      // A seeking lane tests each marker that it takes in the next cycle,
+      // with hit_ready low.
+      if (mode[lane] inside {LANE_SEEKING, LANE_WAITING} && seek_marker_cycle[lane] == cycle - 1)
+        return 0;
       case (mode[lane])
         LANE_FIRST, LANE_OUT, LANE_OFF, LANE_SEEKING:
           return 1;
@@ -790,6 +822,8 @@ package hdn_ref_model_pkg;
     // lane's, or 16 ahead where lane i's own marker made the distance. The
     // lanes that are not joined are taken at R, where they can only hold a
     // lane that the oldest joined lane holds anyway. Only joined lanes are
+    // checked. The block reads the window for a marker that a joined lane
+    // drops as for one that it writes, so the edge after a drop is not
     // checked.
     function void lead_edge();
       lead_held = '0;
@@ -805,6 +839,8 @@ package hdn_ref_model_pkg;
                 lead_held[i] = 1'b1;
             end
       lead_moved = '0;
+      lead_free = lead_dropped;
+      lead_dropped = '0;
     endfunction
 
     // LANE TRANSFERS
@@ -812,7 +848,7 @@ package hdn_ref_model_pkg;
     function void lane_accept(int lane, bit eoe, bit [27:0] data);
       transfer_t transfer;
       int tag = int'(data[4:0]);
-      if (mode[lane] == LANE_JOINED && lead_held[lane])
+      if (mode[lane] == LANE_JOINED && lead_held[lane] && !lead_free[lane])
         fail($sformatf("lane %0d accepted a transfer while the lead limit holds it (tags %0d ahead of the slowest joined lane)",
                        lane, events[lane] - slowest()));
       if (eoe)
@@ -838,8 +874,10 @@ package hdn_ref_model_pkg;
         end
         LANE_SEEKING: begin
           discard(lane, transfer);
-          if (eoe)
+          if (eoe) begin
+            seek_marker_cycle[lane] = cycle;
             seek(lane, tag);
+          end
         end
         LANE_FIRST: begin
           discard(lane, transfer);
@@ -988,6 +1026,7 @@ package hdn_ref_model_pkg;
         int step = (int'(transfer.data[4:0]) - tag_of(events[lane])) & 31;
         if (step == 0 || step > LEAD_LIMIT) begin
           discarded[lane]++;
+          lead_dropped[lane] = 1'b1;
           return;
         end
         events[lane] += step;

@@ -129,7 +129,6 @@ module hdn_tb;
   longint axi_resets = 0;
   int     checks_failed = 0;
   bit     lane_taken[LANES];
-  bit     marker_taken_q[LANES];
 
   // bursts for the one-per-cycle check
   bit     burst_watch = 1'b0;
@@ -358,7 +357,6 @@ module hdn_tb;
     board.begin_edge();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_taken[lane] = hit_valid[lane] && hit_ready[lane] === 1'b1;
-      marker_taken_q[lane] = lane_taken[lane] && hit_eoe[lane];
       if (lane_taken[lane] && core_judged) begin
         board.lane_accept(lane, hit_eoe[lane], lane_word(lane));
         lane_transfers++;
@@ -456,10 +454,6 @@ module hdn_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       int expected = board.ready_expected(lane);
-      // A seeking lane tests each marker that it accepts in the next cycle,
-      // with hit_ready low (interface, Lane handshake).
-      if (board.mode[lane] == LANE_SEEKING && marker_taken_q[lane])
-        expected = -1;
       if (expected == 1 && hit_ready[lane] !== 1'b1)
         fail($sformatf("lane %0d hit_ready low while %s", lane, mode_text(lane)));
       if (expected == 0 && hit_ready[lane] !== 1'b0)
@@ -475,7 +469,8 @@ module hdn_tb;
       LANE_AT:      return "it has reached the alignment target and the other lanes have not";
       LANE_OUT:     return "it stays outside the alignment";
       LANE_OFF:     return "it is disabled";
-      LANE_SEEKING: return "it seeks its joining marker";
+      LANE_SEEKING: return board.seek_marker_cycle[lane] == cycle - 1 ?
+                           "it tests the marker that it took at the last edge" : "it seeks its joining marker";
       LANE_WAITING: return $sformatf("it waits after its joining marker %0d", board.tag_of(board.join_key[lane]));
       default:      return "it is joined";
     endcase

@@ -85,14 +85,12 @@ derates and are estimates. The partition is release 1.2's layout.
   2.0 run, and `runs/signoff.csv` was not renewed; the picture above is
   release 1.3's.
 - The bench of release 2.0 was written from the specification by an author
-  other than the RTL's. Its 12 runs pass in Verilator on the final RTL (commit
-  `0022cd3`); in the project's simulator they passed (as 15 runs) on the RTL
-  before the seeking lane's one-cycle test and were not run again. Its check
-  of a seeking lane's ready was changed to that one-cycle rule after its
-  author had finished, and its tests were moved into initial blocks of their
-  own so that Verilator builds it in about a minute.
-- The five counterexamples of the protocol models are written out as cases
-  but are not yet cases of `+test=model_cases`.
+  other than the RTL's; its 12 runs pass in both simulators on the final RTL,
+  and sign-off's bench, coverage and mutant groups pass at both levels with
+  it (after the release run, which used an earlier copy whose check of a
+  seeking lane's ready was looser). It leaves open the points that its
+  author found the documents do not state exactly (the three-edge delay of
+  R, the edge at which the target is fixed, several lanes joining at once).
 - The rate with a lane disabled is not a stated figure and is not measured:
   a disabled lane closes each event three or more cycles after the oldest
   enabled lane.
