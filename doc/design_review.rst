@@ -647,5 +647,5 @@ discarded and counted, and its position follows the network. After an AXI
 reset a noisy lane seeks and can join on a noisy marker before the enable is
 written again. E3 is answered by the models of the new rules (see the specification's
 Protocol models), which found five more faults or gaps in the first version
-of these rules. Each is fixed in the specification and the RTL. They are
-written out as testbench cases but are not yet cases of ``+test=model_cases``.
+of these rules. Each is fixed in the specification and the RTL, and each is a
+case of ``+test=model_cases``.

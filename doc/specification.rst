@@ -1610,8 +1610,7 @@ Findings
 The models found five faults or gaps in the lane enable rules. For each, a
 run in ``make model`` puts the earlier rule back and must fail with the error
 named below, and the runs above check the rule that replaced it. Each
-counterexample is written out as a testbench case, but these five are not yet
-cases of the testbench run ``+test=model_cases``.
+counterexample is a case of the testbench run ``+test=model_cases``.
 
 .. list-table:: Counterexample runs
    :header-rows: 1
