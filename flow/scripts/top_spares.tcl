@@ -1,5 +1,6 @@
 # The flow sources this script inside a procedure, so what the procedures below share is global.
-global dbu flops sites reached served bin_weight chosen min_spacing row_orient row_height site_width core_left core_bottom
+global dbu flops sites reached served bin_weight chosen min_spacing row_orient row_height site_width core_left core_bottom \
+    taken row_spans
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -261,22 +262,9 @@ utl::info FLW 992 "spare cells: $cover_groups groups cover the flops, $density_g
 
 # GROUPS
 # Cells are named spare_gNN_KIND_I, and groups are numbered from south to north. Each group is laid out in three
-# rows about its site, with its tie cell in the middle, and legalized with the rest of the design.
-# Legalization keeps other cells out of the lane stages' guides, so a group whose site lies in a guide joins
-# the guide's group.
-proc guide_group {x y} {
-    set block [ord::get_db_block]
-    foreach region [$block getRegions] {
-        foreach box [$region getBoundaries] {
-            if {$x >= [microns [$box xMin]] && $x <= [microns [$box xMax]] && $y >= [microns [$box yMin]] \
-                && $y <= [microns [$box yMax]]} {
-                return [lindex [$region getGroups] 0]
-            }
-        }
-    }
-    return ""
-}
-
+# rows about its site, with its tie cell in the middle, at legal places that no later step moves. A group whose
+# site lies in a lane stage's guide joins no group of the guide: the guides are inclusive, so cells outside
+# their group may stand in them.
 set site_master [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
@@ -291,11 +279,76 @@ proc place_cell {inst x y} {
     set column [expr {round(($x - $core_left) / $site_width)}]
     set row [expr {round(($y - $core_bottom) / $row_height)}]
     set row_y [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
-    $inst setLocation [expr {round(($core_left + $column * $site_width) * $dbu)}] $row_y
+    # The orientation first: a mirrored cell set after its place would be drawn about its origin, a row lower.
     if {[dict exists $row_orient $row_y]} {
         $inst setOrient [dict get $row_orient $row_y]
     }
+    $inst setLocation [expr {round(($core_left + $column * $site_width) * $dbu)}] $row_y
     $inst setPlacementStatus PLACED
+}
+
+# FREE PLACES
+# Taken stretches of each row, by the row's lower edge in dbu: fixed cells (the taps) at first, then each spare
+# cell as it is set. Places outside every row are not free.
+set taken [dict create]
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y [expr {round($row_height * $dbu)}]} {
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# The first x at or after x (um, snapped to a site) where width um are free in the row at y, or "" if the row
+# has none within 40 um.
+proc free_place {x y width} {
+    global dbu taken row_spans row_height site_width core_left core_bottom
+    set row_y [expr {round(($core_bottom + round(($y - $core_bottom) / $row_height) * $row_height) * $dbu)}]
+    if {![dict exists $row_spans $row_y]} {
+        return ""
+    }
+    set step [expr {round($site_width * $dbu)}]
+    set left [expr {round(($core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width) * $dbu)}]
+    set span [expr {round($width * $dbu)}]
+    set limit [expr {$left + round(40.0 * $dbu)}]
+    set others [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    while {$left <= $limit} {
+        set right [expr {$left + $span}]
+        set inside 0
+        foreach piece [dict get $row_spans $row_y] {
+            if {$left >= [lindex $piece 0] && $right <= [lindex $piece 1]} {
+                set inside 1
+            }
+        }
+        set clash ""
+        foreach piece $others {
+            if {$left < [lindex $piece 1] && $right > [lindex $piece 0]} {
+                set clash $piece
+                break
+            }
+        }
+        if {$inside && $clash eq ""} {
+            return [list [expr {double($left) / $dbu}]]
+        }
+        if {$clash ne ""} {
+            set next [lindex $clash 1]
+            set left [expr {$left + (($next - $left + $step - 1) / $step) * $step}]
+        } else {
+            incr left $step
+        }
+    }
+    return ""
+}
+
+proc take_place {x y width} {
+    global dbu taken
+    dict lappend taken [expr {round($y * $dbu)}] [list [expr {round($x * $dbu)}] [expr {round(($x + $width) * $dbu)}]]
 }
 
 set chosen [lmap entry [lsort -real -index 1 [lsort -real -index 0 [lmap site $chosen { concat [lindex $sites $site] $site }]]] {
@@ -359,7 +412,11 @@ foreach site $chosen {
         $net setDoNotTouch 1
     }
 
-    # Three rows of equal width, the tie cell at the centre of the middle row.
+    # Three rows of equal width about the site, the tie cell at the centre of the middle row. Each cell takes
+    # the first free stretch of its row at or after its place, clear of taps and of cells already set, and the
+    # tie cell keeps a site free on either side. The cells are set FIRM at those legal places, so that no later
+    # legalization spreads the group: in the release run legalization had spread one group to 70 um about its
+    # site, which cost a flop its reach.
     set width 0.0
     foreach inst $cells {
         set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
@@ -371,19 +428,28 @@ foreach site $chosen {
     set x [expr {$site_x - $row_width / 2.0}]
     foreach inst $cells {
         set cell_width [microns [[$inst getMaster] getWidth]]
-        if {$x + $cell_width > $site_x + $row_width / 2.0 && $row < 2} {
+        set padding [expr {$inst eq $tie ? $site_width : 0.0}]
+        while 1 {
+            if {$x + $cell_width > $site_x + $row_width / 2.0 + 6.0 && $row < 2} {
+                incr row
+                set x [expr {$site_x - $row_width / 2.0}]
+            }
+            set free [free_place [expr {$x - $padding}] [expr {$site_y + ($row - 1) * $row_height}] \
+                [expr {$cell_width + 2.0 * $padding}]]
+            if {$free ne ""} break
+            if {$row == 2} {
+                utl::error FLW 994 "spare cells: no free place for [$inst getName] near ($site_x, $site_y)"
+            }
             incr row
             set x [expr {$site_x - $row_width / 2.0}]
         }
+        set x [expr {[lindex $free 0] + $padding}]
         place_cell $inst $x [expr {$site_y + ($row - 1) * $row_height}]
-        set x [expr {$x + $cell_width}]
+        set box [$inst getBBox]
+        take_place [expr {[microns [$box xMin]] - $padding}] [microns [$box yMin]] [expr {$cell_width + 2.0 * $padding}]
+        $inst setPlacementStatus FIRM
+        set x [expr {[microns [$box xMax]] + $padding}]
         incr created
-    }
-    set guide [guide_group $site_x $site_y]
-    if {$guide ne ""} {
-        foreach inst $cells {
-            $guide addInst $inst
-        }
     }
     set served_flops 0
     for {set index 0} {$index < [llength $bin_x]} {incr index} {
