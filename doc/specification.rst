@@ -949,14 +949,20 @@ metal only. Each group has 19 cells.
      - ties every input of the group
 
 The 988 cells are 2% of the 49,448 standard cells, fill excluded, of release
-1.2's routed top. Groups are made after the first global placement and
-legalized with the rest. Every top flop must have a whole group within 200
-along x plus y. Sites are picked greedily within 160 of the flops that they
-serve, and the remaining groups go where flops are dense and few groups
-reach. No group stands in the notch or in a channel between macros, except
-where global placement leaves a flop in a channel that nothing else reaches,
-nor in a lane stage's guide unless no other site reaches, and it then joins
-that guide.
+1.2's routed top. Groups are made after the first global placement, each
+in three rows about its site at free legal places (clear of the taps, with a
+site free either side of the tie cell), and fixed there, so that no later
+legalization spreads a group. Every top flop must have a whole group within
+200 along x plus y. Sites are picked greedily within 160 of the flops that
+they serve, and the remaining groups go where flops are dense and few groups
+reach; a group spans about 20 about its site, which leaves the flops some
+20 to move after placement. No group stands in the notch or in a channel
+between macros, except where global placement leaves a flop in a channel
+that nothing else reaches, nor in a lane stage's guide unless no other site
+reaches. A group in a guide joins no group of the guide, since the guides
+are inclusive and fixed cells stay where they are put. In the release run of
+release 2.0 the groups were still legalized with the rest: one group spread
+to 70 about its site and left one flop 206 from a whole group.
 
 Logic spares have their inputs tied, their outputs open, and dont_touch on
 the cells and their tie nets. The clock gate and the flops are not
