@@ -579,7 +579,10 @@ positions.
    * - ahead by 1 to 15 events (next marker m)
      - Holds ``hit_ready`` low after marker m until every joined lane has
        accepted marker m. Its first event is m+1. The events up to m reach
-       the ports without its hits.
+       the ports without its hits. A lane whose own position is already m
+       (it was disabled while ahead of the network, after its marker m had
+       entered it, and its link sends m again) joins without waiting, as a
+       lane level with its own position; its first event is still m+1.
    * - ahead by 16 or more
      - Read as behind, and discarded until its tags come round.
    * - every other lane disabled

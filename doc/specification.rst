@@ -399,7 +399,10 @@ rest.
   marker from R to R+15.
 * A link that is ahead by 1 to 15 events sends m = R + k. The lane waits
   until the oldest joined lane has accepted its marker m, and the events up
-  to m are closed without this lane's hits.
+  to m are closed without this lane's hits. A lane that went off while it
+  was ahead keeps its own position p, since it follows R only upwards; if its
+  link then sends m = p, its position is already m and it joins without
+  waiting.
 * A link ahead by 16 or more reads as behind and is discarded until its tags
   come round.
 * A lane that is enabled while every other lane is disabled joins by the same
