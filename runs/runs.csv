@@ -53,3 +53,8 @@ top_signoff_v16,f04e1d1,hdn_top,signoff,0.241,0.000,0.051,0,0,280820,14350,whole
 top_signoff_v17,76e4107,hdn_top,signoff,0.206,0.000,0.073,0,0,274540,14104,spares off the tree and smaller; network position by trees of choices; own power 23.76 mW; s_axi_aresetn unbuffered
 top_signoff_v19,219b6c0,hdn_top,signoff,-0.159,,0.070,0,0,279710,14104,input port buffers kept (buf_1); lane 6 ready path misses setup
 top_signoff_v23,b86cd08,hdn_top,signoff,1.096,0.000,0.043,0,0,284330,14219,marker tests off the lane ready path; electrical and slack pass; own power 24.56 mW; area and own power goals missed
+top_power_2_v1,c98b7d7,hdn_top,grt,,,,,,284833,,trial: setup repair after the tree limited to few-cell changes on failing paths; one level-1 FIFO path 12.4 ns short after the tree; not kept
+top_power_2_v2,c98b7d7,hdn_top,grt,-3.221,-28.834,0.041,,,283552,,trial: setup slack given to area and power from placement on; lane 0 input buffers far from their pins; not kept
+top_power_2_v2b,c98b7d7,hdn_top,grt,0.125,0.000,0.004,,,277811,,trial: setup slack given to area and power from the clock tree on; final area 279427; not kept
+top_power_2_v3,f2ef909,hdn_top,signoff,0.576,0.000,0.048,0,0,277221,,spare groups fixed at legal places; spare check passes (farthest flop 179.8 um); own power 24.69 mW; goals open; kept
+top_power_2_v4,f2ef909,hdn_top,signoff-power,,,,,,278692,,trial: V3 with setup slack given to area and power from the tree on; own power 24.57 mW; not kept
