@@ -562,8 +562,9 @@ that the oldest joined lane has accepted, as it stood three ``clk`` edges
 earlier, or, with no lane joined, the newest position of any lane. A lane is
 joined from the start after the alignment, or from its joining marker, until
 it is disabled. A joining marker must also not be older than the lane's own
-position, which the specification defines. The specification's section on lane enable defines the
-positions.
+position. The specification's section on lane enable defines the positions,
+gives the edge at which each lane sees a change of R, and covers lanes that
+join or go off at the same edge.
 
 .. list-table:: First event of a lane that is enabled again
    :header-rows: 1
@@ -596,8 +597,9 @@ A lane that has joined is aligned and held to the lead limit like every
 enabled lane. Until it has joined its link holds up no other lane. Its
 position, like a disabled lane's, follows the oldest joined lane three or
 more ``clk`` edges late, so a joined lane at the lead limit can wait that
-many edges longer, and a waiting lane joins that many edges after the last
-joined lane accepted marker m.
+many edges longer, and a waiting lane joins one edge after its own position
+has followed the network to m. The specification gives these edges under
+Lead limit and Lane enable.
 
 When the last enabled lane is disabled, every event up to the newest marker
 accepted on any lane reaches every port with its marker. Hits that a lane
@@ -779,7 +781,8 @@ Requests that meet
    * - a lane transfer and the lead limit
      - The lane holds ``hit_ready`` low while its last accepted tag leads
        another lane's by 15 or 16, and accepts again a few edges after the
-       slowest lane accepts its next marker.
+       slowest lane accepts its next marker, at the edge that the
+       specification gives under Lead limit.
 
 
 Engine-port order

@@ -253,13 +253,19 @@ inputs or inside the block, so every marker pair at a node stays within the
 range where the modulo-32 age test is correct.
 
 Only joined lanes are held. The positions of the other lanes count too,
-because they follow the oldest joined lane and never pass it (see Lane
-enable), so a lane that joins is inside the window of every joined lane.
-Such a position lags the oldest joined lane by the three edges in which the
-network position reaches the lanes, and by one more for each marker that
-waits in a full lane buffer, so a joined lane at the limit is held that
-much longer than the oldest joined lane alone would hold it. A disabled
-lane's link enters no position.
+because they follow the oldest joined lane and never pass the network
+position that they see (see Lane enable), so a lane that joins is inside the
+window of every joined lane. A disabled lane's link enters no position.
+
+The limit reads the other lanes' positions from the registered copies that
+also form the network position. A marker that lane j accepts at edge E is
+in the copy that the other lanes' ready flops read at edge E+3, so a lane
+that only lane j holds can take its next transfer at E+4. A lane that is
+not joined writes its marker for an event at E+3 at the earliest, where E
+is the edge at which the oldest joined lane accepted that marker, and one
+edge later for each marker that waits in its full lane buffer. Its copy
+then takes another three edges, so a joined lane that such a position holds
+can take its next transfer at E+7 at the earliest.
 
 The window is read for the tag of every marker that a joined lane accepts,
 written or dropped, because the test whether it is written comes too late on
@@ -305,6 +311,19 @@ enable.
    start is given. Every lane of the set becomes
    joined and raises ``hit_ready`` at the same edge, and every lane's
    position, in the set or not, starts at T.
+
+The edges of the set follow the enable as a lane transfer sees it (a lane
+is enabled at edge X if a transfer at X is handled with the enable set). Let
+A be the edge at which the last lane of the set accepts its first marker.
+The target is fixed at edge A+2, at the earliest seven edges after the first
+edge that samples ``rst_n`` high again, from the alignment positions of the lanes that are
+enabled at edge A+1. A lane that is disabled at A+1 or earlier has no say in
+T. A lane that is enabled at A+1 or A+2 joins the set without a say in T
+and holds up the start until it has reached T by step 3. A lane that is
+enabled at A+3 or later stays out and seeks after the start. During the
+alignment, a lane whose enable rises at edge X discards the transfer at X
+whatever it is, and its alignment position is the tag of its first marker
+after X.
 
 Every joined lane's first event into the network is then T+1, and no hit of
 an older event enters it. Because no lane passes traffic while another is
@@ -363,14 +382,27 @@ tree of pairwise choices, which is exact while every position lies within 15
 of the others. For the one step in which the lead limit lets two joined
 lanes stand 16 apart, either of the two may be taken. Lanes that follow R
 still write every tag in sequence, so none of their markers can be newer
-than a joined lane's next marker by a skipped
-tag. The lanes see R and
-whether any lane is joined three edges after the positions that it comes
-from, because the positions cross the die through registers. The lead limit
-reads the same registered copies of the positions as R. A limit that read
-newer copies than R could let a lane go off 15 ahead of the oldest joined
-lane while R still stood older, and its own next marker would put it 16
-ahead (a finding of the protocol models).
+than a joined lane's next marker by a skipped tag.
+
+R and the flag that some lane is joined are formed from registered copies of
+every lane's position and mode, and reach the lanes through a second
+register stage, because the lanes are spread over the die. The lane logic
+that loads a lane's mode, position and ready flops at edge X reads R and the
+flag as formed from the positions and modes after edge X-3. We call this the
+lane's tests at edge X.
+
+* A marker that the oldest joined lane accepts at edge E is in R for the
+  tests at edge E+3.
+* A lane that becomes joined at edge J, at the start or at its joining
+  marker, counts as joined in R and in the flag for the tests from J+3 on.
+* A lane that goes off at edge D counts as joined for the tests up to D+2.
+* A seeking lane that accepts a marker at edge X tests it at X+1, against R
+  as formed from the positions after edge X-2.
+
+The lead limit reads the same registered copies of the positions as R. A
+limit that read newer copies than R could let a lane go off 15 ahead of the
+oldest joined lane while R still stood older, and its own next marker would
+put it 16 ahead (a finding of the protocol models).
 
 A lane that is not joined follows the network. At each edge at which its
 buffer is not full and (R - p) mod 32 is 1 to 15, it writes a marker with tag
@@ -380,18 +412,21 @@ p = m. With no lane joined, a waiting lane also moves towards m on its own,
 one marker per cycle while the lead limit allows. These markers carry only
 their tag, like every marker, and pass the lookup and the nodes as markers
 from the link would. Because such a lane writes every tag in sequence and
-never passes R, a node never drops a joined lane's marker against it.
+never passes the R that it sees, a node never drops a joined lane's marker
+against it. A waiting lane writes its marker m at E+3 at the earliest, where
+E is the edge at which the last of the joined lanes accepted m, and joins at
+the next edge, so its first transfer is at E+5 at the earliest.
 
 A seeking lane looks at each marker that it accepts. It keeps the marker's
 tag and tests it in the next cycle, with ``hit_ready`` low and without
 writing a marker of its own, so that the test stays off the path from the
 lane port to the ready flop. A marker with tag m for which (m - R) mod 32 and
-(m - p) mod 32 are both 0 to 15 is its joining marker. The second test matters when R has fallen back, because a lane that
-joined behind R became the oldest, after the seeking lane's own position
-followed the older R further. The lane then
-waits, with ``hit_ready`` low, until its position is m, and then joins. Its
-first event in the network is m+1. Other markers are discarded with the
-rest.
+(m - p) mod 32 are both 0 to 15 is its joining marker. The second test
+matters after R has fallen back, when a lane that joined behind R has become
+the oldest while the seeking lane's own position had already followed the
+newer R. The lane then waits, with ``hit_ready`` low, until its position is
+m, and then joins. Its first event in the network is m+1. Other markers are
+discarded with the rest.
 
 * A link that is level with the network sends m = R. The lane joins within
   a few cycles.
@@ -409,6 +444,35 @@ rest.
   rule with R the newest position. If its link is ahead, it writes the
   markers R+1 to m itself, and each reaches every port as an event without
   hits.
+
+Lanes whose modes change at the same edge see each other only through R,
+and therefore only from the tests three edges later.
+
+* Lanes that test their joining markers at the same edge test them against
+  the same R, and none of them counts another as joined. Each joins when its
+  own position reaches its own marker m, and its first event is m+1. Lanes
+  with equal markers and equal positions join at the same edge.
+* With no lane joined, such lanes move towards their markers on their own.
+  The first of them to join, at edge J, stops the own moves of the others
+  from the tests at J+3 on, so a lane whose marker lies further on can stand
+  up to three positions past the first lane's marker. It then waits, with
+  ``hit_ready`` low, until the first lane has accepted its marker. The block
+  itself closes the events up to the first lane's marker, as for a single
+  lane, and the links of the joined lanes close the later events.
+* A lane that tests its joining marker at D+2 or earlier, where D is the
+  edge at which another joined lane goes off, is judged against an R that
+  still counts that lane. It joins at its marker m even if the remaining
+  joined lanes have moved further on. If it joins at J = D, R changes once,
+  for the tests at J+3. If it joins later, R counts neither lane for the
+  tests from D+3 to J+2, so the lanes that follow the network move towards
+  the remaining joined lanes, and R falls back to m for the tests at J+3 if
+  m is the oldest joined position. The lanes that moved keep their newer
+  positions, which is the case that the test against a seeking lane's own
+  position covers.
+
+In each of these cases every port receives every event once and in order.
+A joining lane's hits arrive from its event m+1 on, and a lane that goes off
+at edge D adds its transfers up to D-1, as when it goes off alone.
 
 When the last joined lane is disabled, R becomes the newest position, and
 every lane follows it. Every event up to R then reaches every port with its
