@@ -202,8 +202,12 @@ package hdn_ref_model_pkg;
     lane_mode_e mode[LANES];
     int align_tag[LANES];               // alignment position, -1 before the first marker
     bit align_newer[LANES];             // newer than a fallback target, waits for the target's tag
+    longint behind_since[LANES];        // edge at which a lane's place against T is known
     int target;
-    longint target_cycle;
+    longint target_cycle;               // edge A+2, at which the block fixes T
+    longint fix_cycle;                  // edge A+1, whose enables give T
+    bit target_by_leave;                // set completed by a lane leaving it
+    longint rise_cycle[LANES];          // last edge at which the enable rose during the alignment
     bit started;
     bit start_pending;
     longint start_cycle;
@@ -321,6 +325,7 @@ package hdn_ref_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         mode[lane] = enable[lane] ? LANE_FIRST : LANE_OUT;
         align_tag[lane] = -1;
+        rise_cycle[lane] = -1;
         seek_marker_cycle[lane] = -1;
         events[lane] = 0;
         join_key[lane] = 0;
@@ -338,6 +343,8 @@ package hdn_ref_model_pkg;
       lead_free = '0;
       target = -1;
       target_cycle = -1;
+      fix_cycle = -1;
+      target_by_leave = 1'b0;
       started = 1'b0;
       start_pending = 1'b0;
       start_cycle = -1;
@@ -637,14 +644,18 @@ package hdn_ref_model_pkg;
       settle_peak = network_position();
       for (int lane = 0; lane < LANES; lane++) begin
         lane_mode_e was = mode[lane];
+        // A lane enabled up to edge A+2 joins the set and a later one stays
+        // out. Where a lane leaving the set completed it, no edge A is given.
         if (!started) begin
           if (!enable[lane] && in_set(mode[lane]))
             mode[lane] = LANE_OUT;
           else if (enable[lane] && mode[lane] == LANE_OUT) begin
-            if (target < 0)
+            if (target < 0 || (!target_by_leave && cycle <= target_cycle)) begin
               mode[lane] = LANE_FIRST;
-            else if (!enable_before[lane] && cycle - target_cycle <= 4)
-              fail($sformatf("bench: lane %0d enabled %0d edges after the alignment target was fixed, so it may or may not be in the alignment set",
+              rise_cycle[lane] = cycle;
+            end
+            else if (target_by_leave && !enable_before[lane] && cycle - target_cycle <= 4)
+              fail($sformatf("bench: lane %0d enabled %0d edges after a lane leaving the alignment set fixed the target, so it may or may not be in the set",
                              lane, cycle - target_cycle));
           end
         end
@@ -665,8 +676,16 @@ package hdn_ref_model_pkg;
         if (mode[lane] != was)
           changed = 1'b1;
       end
-      if (changed && !started) begin
-        choose_target();
+      if (!started && fix_cycle == cycle) begin
+        fix_cycle = -1;
+        fix_target(cycle + 1);
+        check_start();
+      end
+      else if (changed && !started) begin
+        if (target < 0 && set_complete()) begin
+          target_by_leave = 1'b1;
+          fix_target(cycle);
+        end
         check_start();
       end
       if (changed && started)
@@ -698,15 +717,17 @@ package hdn_ref_model_pkg;
       if (enable[lane] != enable_used[lane])
         return -1;
       // A seeking lane tests each marker that it takes in the next cycle,
-      // with hit_ready low.
-      if (mode[lane] inside {LANE_SEEKING, LANE_WAITING} && seek_marker_cycle[lane] == cycle - 1)
+      // with hit_ready low, also where that marker joins it at once.
+      if (mode[lane] inside {LANE_SEEKING, LANE_WAITING, LANE_JOINED} && seek_marker_cycle[lane] == cycle - 1)
         return 0;
       case (mode[lane])
         LANE_FIRST, LANE_OUT, LANE_OFF, LANE_SEEKING:
           return 1;
-        // The edge at which the target is fixed in the block is not given.
+        // The edge at which a lane behind T raises hit_ready is not given,
+        // after T is fixed or after the first marker of a lane that joined
+        // the set later.
         LANE_BEHIND:
-          return cycle - target_cycle > 6 ? 1 : -1;
+          return cycle - behind_since[lane] > 6 ? 1 : -1;
         LANE_HOLD, LANE_AT:
           return 0;
         LANE_WAITING:
@@ -719,19 +740,35 @@ package hdn_ref_model_pkg;
 
     // ALIGNMENT
 
-    // T is fixed once every lane of a set that is not empty has its position.
-    function void choose_target();
-      int first_lane = -1;
-      if (target >= 0)
-        return;
+    // Every lane of the set has its alignment position, and the set is not
+    // empty.
+    function bit set_complete();
+      bit any = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (mode[lane] == LANE_FIRST)
-          return;
+          return 1'b0;
+        if (mode[lane] == LANE_HOLD)
+          any = 1'b1;
+      end
+      return any;
+    endfunction
+
+    // T from the positions of the lanes still in the set: the newest, or the
+    // lowest-numbered lane's where none is newest.
+    function void fix_target(longint fixed_at);
+      int first_lane = -1;
+      for (int lane = 0; lane < LANES; lane++)
         if (mode[lane] == LANE_HOLD && first_lane < 0)
           first_lane = lane;
-      end
-      if (first_lane < 0)
+      if (first_lane < 0) begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (mode[lane] == LANE_FIRST) begin
+            fail($sformatf("bench: every lane with an alignment position left the set at edge A+1 while lane %0d joined it, so no target is given",
+                           lane));
+            break;
+          end
         return;
+      end
       for (int i = 0; i < LANES && target < 0; i++)
         if (mode[i] == LANE_HOLD) begin
           bit newest = 1'b1;
@@ -743,12 +780,18 @@ package hdn_ref_model_pkg;
         end
       if (target < 0)
         target = align_tag[first_lane];
-      target_cycle = cycle;
+      target_cycle = fixed_at;
       for (int lane = 0; lane < LANES; lane++)
-        if (mode[lane] == LANE_HOLD) begin
-          mode[lane] = align_tag[lane] == target ? LANE_AT : LANE_BEHIND;
-          align_newer[lane] = ((target - align_tag[lane]) & 31) > 15;
-        end
+        if (mode[lane] == LANE_HOLD)
+          place(lane, fixed_at > cycle ? cycle - 1 : cycle);
+    endfunction
+
+    // A lane of the set knows its place from edge A, at which the set became
+    // complete, and a lane that joined the set later from its first marker.
+    function void place(int lane, longint known_at);
+      mode[lane] = align_tag[lane] == target ? LANE_AT : LANE_BEHIND;
+      align_newer[lane] = ((target - align_tag[lane]) & 31) > 15;
+      behind_since[lane] = known_at;
     endfunction
 
     // With lanes at the target the start shows at hit_ready. A set that has
@@ -756,6 +799,7 @@ package hdn_ref_model_pkg;
     // which no pin shows, so the model starts at once.
     function void check_start();
       bit any = 1'b0;
+      start_pending = 1'b0;
       if (target < 0 || started)
         return;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -879,13 +923,22 @@ package hdn_ref_model_pkg;
             seek(lane, tag);
           end
         end
+        // The transfer at the edge at which the enable rose is discarded
+        // whatever it is. A lane that joins the set after T was fixed takes
+        // its place from its first marker at once.
         LANE_FIRST: begin
           discard(lane, transfer);
-          if (eoe) begin
+          if (eoe && cycle != rise_cycle[lane]) begin
             align_tag[lane] = tag;
-            mode[lane] = LANE_HOLD;
-            choose_target();
-            check_start();
+            if (target < 0) begin
+              mode[lane] = LANE_HOLD;
+              if (set_complete())
+                fix_cycle = cycle + 1;
+            end
+            else begin
+              place(lane, cycle);
+              check_start();
+            end
           end
         end
         // A lane newer than a fallback target waits for the target's tag
@@ -922,19 +975,22 @@ package hdn_ref_model_pkg;
         JOIN_UNSURE:
           fail($sformatf("bench: seeking lane %0d took marker %0d while R moved across it, so whether it joins depends on the delay of R",
                          lane, tag));
-        // A lane sees three edges late whether any lane is joined. Until it
-        // sees one, it moves to its joining marker by itself and may join
-        // before the lanes that joined meanwhile reach it. A lane whose own
-        // position is already at its marker joins at once by the
-        // specification, while the interface holds it until every joined lane
-        // has accepted the marker, so neither is checked.
+        // A lane whose own position is already at its marker joins without
+        // waiting for the joined lanes to reach it. A lane sees three edges
+        // late whether any lane is joined. Until it sees one, it moves to its
+        // joining marker by itself and may join before the lanes that joined
+        // meanwhile reach it, so its hit_ready is not checked then.
         JOIN_YES: begin
-          mode[lane] = LANE_WAITING;
           join_key[lane] = key;
           join_cycle[lane] = cycle;
-          hold_unsure[lane] = !any_joined() || cycle - joined_since <= 8 || events[lane] >= key;
+          if (events[lane] == key) begin
+            join_lane(lane);
+            return;
+          end
+          mode[lane] = LANE_WAITING;
+          hold_unsure[lane] = !any_joined() || cycle - joined_since <= 8;
           join_holders[lane] = shown_joined;
-          if (!any_joined() && events[lane] < key) begin
+          if (!any_joined()) begin
             if (cycle > unsettled_until) begin
               unsettled_from = cycle;
               unsettled_low = network_position();

@@ -209,6 +209,14 @@ module hdn_tb;
   lane_item_t     meet_first[LANES];
   lane_item_t     meet_second[LANES];
   longint         meet_edge = -1;
+
+  // STAGED TRANSFERS
+  // While staged_armed is set, staged[n] goes onto lane n from the edge C at
+  // which AW and W of the next write are taken together.
+  bit             staged_armed = 1'b0;
+  lane_item_t     staged[LANES][$];
+  lane_item_t     staged_sent[LANES][$];
+  longint         staged_edge = -1;
   bit             log_on = 1'b0;
   lane_item_t     lane_log[LANES][longint];
 
@@ -436,7 +444,7 @@ module hdn_tb;
   // the alignment or after its joining marker shows it low, and the lanes of
   // the alignment set raise it together at the start.
   function automatic void check_ready();
-    if (board.start_pending) begin
+    if (board.start_pending && cycle > board.target_cycle) begin
       bit any_high = 1'b0;
       bit all_high = 1'b1;
       for (int lane = 0; lane < LANES; lane++)
@@ -496,6 +504,17 @@ module hdn_tb;
         s_axi_aresetn = 1'b1;
     end
 
+    // The slave's readys change only at s_axi_aclk edges and the master holds
+    // its valids, so both handshakes of the coming edge are known here.
+    if (staged_armed && axi_next && s_axi_awvalid && s_axi_wvalid &&
+        s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+      staged_armed = 1'b0;
+      staged_edge = cycle + 1;
+      for (int lane = 0; lane < LANES; lane++)
+        while (staged[lane].size() > 0)
+          lane_queue[lane].push_back(staged[lane].pop_front());
+    end
+
     // lanes
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane_taken[lane] && noise_kind[lane] == NOISE_NONE)
@@ -541,7 +560,8 @@ module hdn_tb;
     if (!board.enable[lane])
       return 1'b0;
     if (!board.started)
-      return board.mode[lane] == LANE_OUT && board.start_pending;
+      return board.mode[lane] == LANE_OUT && board.start_pending &&
+             (board.target_by_leave || next_edge > board.target_cycle);
     if (board.started_out[lane] && next_edge - board.start_cycle <= 4)
       return 1'b1;
     if (!(board.mode[lane] inside {LANE_OFF, LANE_SEEKING}))
@@ -2094,8 +2114,7 @@ module hdn_tb;
   // mid-traffic, through one at each cycle after a write, and takes a write
   // offered in the first cycle after the reset. Only the enabled lanes align.
   // The links are held from the reset until the write is answered, so that
-  // no lane is enabled just as the alignment target is fixed, where the
-  // documents leave open whether it joins the alignment.
+  // the alignment set is exactly the written value.
   task automatic enable_core_reset_cases();
     for (int offset = -1; offset < 7; offset++) begin
       bit [7:0] value = 8'(test_random.range(0, 254));
@@ -2294,6 +2313,40 @@ module hdn_tb;
       fail($sformatf("%s: lane %0d joined %0d times, last at marker %0d, expected once at marker %0d",
                      what, lane, board.joins[lane] - joins_before, board.last_join_tag[lane], tag & 31));
   endfunction
+
+  // Each staged lane must take one item an edge from C on.
+  task automatic staged_write_enable(bit [7:0] value, string what);
+    int longest = 0;
+    foreach (lane_log[lane])
+      lane_log[lane].delete();
+    log_on = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (staged[lane].size() > 0 && (lane_queue[lane].size() > 0 || hit_valid[lane]))
+        fail($sformatf("bench: %s: lane %0d still has transfers queued before its staged ones", what, lane));
+      if (staged[lane].size() > longest)
+        longest = staged[lane].size();
+      staged_sent[lane] = staged[lane];
+    end
+    staged_edge = -1;
+    staged_armed = 1'b1;
+    write_enable(value);
+    while (cycle < staged_edge + longest)
+      @(edge_done);
+    log_on = 1'b0;
+    staged_armed = 1'b0;
+    foreach (staged[lane])
+      staged[lane].delete();
+    if (staged_edge < 0 || write_accept_cycle != staged_edge)
+      fail($sformatf("bench: %s: the enable write was taken at cycle %0d, the staged transfers started at %0d",
+                     what, write_accept_cycle, staged_edge));
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (staged_sent[lane][i])
+        if (!lane_log[lane].exists(staged_edge + i) || lane_log[lane][staged_edge + i] != staged_sent[lane][i])
+          fail($sformatf("%s: lane %0d did not take its transfer of edge C+%0d at cycle %0d",
+                         what, lane, i, staged_edge + i));
+    foreach (lane_log[lane])
+      lane_log[lane].delete();
+  endtask
 
   // ENABLE CASES: DISABLED LINKS
 
@@ -2822,6 +2875,160 @@ module hdn_tb;
     end
   endtask
 
+  // ENABLE CASES: ALIGNMENT EDGES
+  // After a core reset, A is the edge at which the last lane of the
+  // alignment set takes its first marker, and C that of the enable write,
+  // whose value holds from C+3 on.
+
+  // Lanes a and b take their first marker t, then lane c takes t+4 at A and
+  // is disabled from A+1 (offset 2) or A+2 (offset 1). Only the lanes
+  // enabled at A+1 give T, which is t without c, or t+4 with it, so that a
+  // and b then discard up to t+4. Only a and b start.
+  task automatic leave_at_target_case(int a, int b, int c, int offset);
+    bit [7:0] pair = (8'h01 << a) | (8'h01 << b);
+    int tag;
+    int target;
+    string what = $sformatf("lane %0d disabled at A+%0d after its first marker", c, 3 - offset);
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(pair | (8'h01 << c));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[a] & 31;
+    link_next_tag(b, tag, a);
+    link_next_tag(c, tag + 4, a);
+    push_stream_event(a, 1);
+    push_stream_event(b, 1);
+    wait_taken(a);
+    wait_taken(b);
+    for (int i = 0; i < offset; i++)
+      staged[c].push_back(hit_item(c));
+    staged[c].push_back(marker_item(c));
+    staged_write_enable(pair, what);
+    wait_cycles(20);
+    target = offset == 2 ? tag : (tag + 4) & 31;
+    if (board.target != target)
+      fail($sformatf("bench: %s: target %0d, expected %0d", what, board.target, target));
+    if (offset == 1)
+      for (int e = 0; e < 4; e++) begin
+        push_stream_event(a, 1);
+        push_stream_event(b, 1);
+      end
+    wait_quiet();
+    if (!board.started || joined_lanes() != pair)
+      fail($sformatf("%s: lanes %b joined at the start, expected %b", what, joined_lanes(), pair));
+    for (int e = 0; e < 3; e++) begin
+      push_stream_event(a, 2);
+      push_stream_event(b, 2);
+    end
+    wait_quiet();
+    level_links(a);
+    join_lanes(8'hFF);
+  endtask
+
+  // Lane a takes its first marker t, and b takes t at A. The write enables
+  // lane c from A+1 (offset 2), A+2 (offset 1) or A+3 (offset 0). Up to A+2
+  // c joins the set without a say in T, discards its marker t-2 at the edge
+  // of the enable, and holds up the start while it discards up to t. From
+  // A+3 it stays out, a and b start alone, and c joins at its marker t.
+  task automatic join_at_target_case(int a, int b, int c, int offset);
+    bit [7:0] lanes = (8'h01 << a) | (8'h01 << b) | (8'h01 << c);
+    bit in_set = offset > 0;
+    int tag;
+    int joins_before;
+    string what = $sformatf("lane %0d enabled at A+%0d", c, 3 - offset);
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(lanes & ~(8'h01 << c));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[a] & 31;
+    link_next_tag(b, tag, a);
+    link_next_tag(c, tag - 2, a);
+    push_stream_event(a, 1);
+    wait_taken(a);
+    for (int i = 0; i < offset; i++)
+      staged[b].push_back(hit_item(b));
+    staged[b].push_back(marker_item(b));
+    for (int i = 0; i < 3; i++)
+      staged[c].push_back(hit_item(c));
+    staged[c].push_back(in_set ? marker_item(c) : hit_item(c));
+    staged_write_enable(lanes, what);
+    wait_cycles(20);
+    joins_before = board.joins[c];
+    if (in_set) begin
+      if (board.started || board.mode[c] != LANE_FIRST)
+        fail($sformatf("bench: %s: started %b, lane %0d %s", what, board.started, c, board.mode[c].name()));
+      push_stream_event(c, 1);
+      push_stream_event(c, 1);
+    end
+    else begin
+      if (!board.started)
+        fail($sformatf("%s: lanes %0d and %0d have not started", what, a, b));
+      link_next_tag(c, tag, a);
+      push_stream_event(c, 1);
+    end
+    wait_quiet();
+    if (joined_lanes() != lanes)
+      fail($sformatf("%s: lanes %b joined, expected %b", what, joined_lanes(), lanes));
+    if (!in_set)
+      check_joined(c, joins_before, tag, what);
+    for (int e = 0; e < 3; e++) begin
+      push_stream_event(a, 2);
+      push_stream_event(b, 2);
+      push_stream_event(c, 2);
+    end
+    wait_quiet();
+    level_links(a);
+    join_lanes(8'hFF);
+  endtask
+
+  // Lane a takes its first marker t while b has none, and the write enables
+  // lane c with its marker t+1 at that edge and t+2 at the next. The first is
+  // discarded, so c's alignment position is t+2, which is T once b takes t.
+  // Lanes a and b then discard up to t+2.
+  task automatic rise_in_alignment_case(int a, int b, int c);
+    bit [7:0] lanes = (8'h01 << a) | (8'h01 << b) | (8'h01 << c);
+    int tag;
+    string what = $sformatf("lane %0d enabled in the alignment with a marker at that edge", c);
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(lanes & ~(8'h01 << c));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[a] & 31;
+    link_next_tag(b, tag, a);
+    link_next_tag(c, tag + 1, a);
+    push_stream_event(a, 1);
+    wait_taken(a);
+    for (int i = 0; i < 3; i++)
+      staged[c].push_back(hit_item(c));
+    staged[c].push_back(marker_item(c));
+    staged[c].push_back(marker_item(c));
+    staged_write_enable(lanes, what);
+    wait_cycles(10);
+    push_stream_event(b, 1);
+    wait_taken(b);
+    wait_cycles(10);
+    if (board.target != ((tag + 2) & 31))
+      fail($sformatf("bench: %s: target %0d, expected %0d", what, board.target, (tag + 2) & 31));
+    for (int e = 0; e < 2; e++) begin
+      push_stream_event(a, 1);
+      push_stream_event(b, 1);
+    end
+    wait_quiet();
+    if (joined_lanes() != lanes)
+      fail($sformatf("%s: lanes %b joined, expected %b", what, joined_lanes(), lanes));
+    for (int e = 0; e < 3; e++) begin
+      push_stream_event(a, 2);
+      push_stream_event(b, 2);
+      push_stream_event(c, 2);
+    end
+    wait_quiet();
+    level_links(a);
+    join_lanes(8'hFF);
+  endtask
+
   // TESTS OF THE LANE ENABLE
 
   // Disabled lanes whose links are silent from power-up, stop, send noise,
@@ -2901,10 +3108,15 @@ module hdn_tb;
   endtask
 
   // Core and AXI resets alone and together in mid-traffic with lanes
-  // disabled, a dead link across each, and an access in the first cycle after
-  // each reset.
+  // disabled, a dead link across each, an access in the first cycle after
+  // each reset, and lanes that leave or join the alignment set around the
+  // edge at which its last lane takes its first marker.
   task automatic test_lane_reset();
     bit [7:0] masks[3] = '{8'h5A, 8'h81, 8'h10};
+    int leave_set[2][3] = '{'{1, 4, 6}, '{2, 7, 0}};
+    int leave_offset[2] = '{2, 1};
+    int join_set[3][3]  = '{'{0, 3, 5}, '{6, 1, 2}, '{4, 5, 7}};
+    int join_offset[3]  = '{2, 1, 0};
     start_random();
     load_region_tables(6);
     load_enable_entries();
@@ -2973,6 +3185,13 @@ module hdn_tb;
       push_events(3, 1, 5);
       aligned_set_check(8'hFF);
     end
+
+    // lanes that leave or join the alignment set around edge A
+    foreach (leave_offset[i])
+      leave_at_target_case(leave_set[i][0], leave_set[i][1], leave_set[i][2], leave_offset[i]);
+    foreach (join_offset[i])
+      join_at_target_case(join_set[i][0], join_set[i][1], join_set[i][2], join_offset[i]);
+    rise_in_alignment_case(3, 2, 1);
 
     set_ready(85);
     push_events(6, 0, 6);
@@ -3272,16 +3491,18 @@ module hdn_tb;
   endfunction
 
   // A lane disabled while four events ahead of R keeps its position p.
-  // Enabled again, its link's markers that are ahead of R but older than p
-  // are not joining markers. Marker p is, and its first event is p+1.
-  // Whether it then waits for the other lanes to reach p, as the interface's
-  // table says, or joins at once, since its position is already p, the
-  // documents do not agree, so its hit_ready is not checked here.
-  task automatic seek_behind_own_case(int lane);
+  // Enabled again, its link sends p again, either at once or after markers
+  // that are ahead of R but older than p, which are not joining markers.
+  // Marker p joins the lane without waiting for the other lanes, whose links
+  // stay silent meanwhile, and its first event is p+1. Its four markers ahead
+  // then fill its path to the first node, which still leaves room for a hit.
+  task automatic own_position_case(int lane, bit older_first);
     bit [7:0] others = ~(8'h01 << lane);
     int joins_before;
     int network;
-    string what = $sformatf("lane %0d enabled again behind its own position", lane);
+    bit taken;
+    string what = $sformatf("lane %0d enabled again with its link at its own position%s", lane,
+                            older_first ? " after older markers" : "");
     set_ready(100);
     join_lanes(8'hFF);
     network = network_tag();
@@ -3292,11 +3513,21 @@ module hdn_tb;
     joins_before = board.joins[lane];
     start_watch();
     write_enable(8'hFF);
-    link_next_tag(lane, network + 2, (lane + 1) % LANES);
-    for (int e = 0; e < 3; e++)
+    link_next_tag(lane, network + (older_first ? 2 : 4), (lane + 1) % LANES);
+    for (int e = 0; e < (older_first ? 3 : 1); e++)
       push_stream_event(lane, 2);
     push_stream_event(lane, 3);
     wait_cycles(60);
+    if (board.mode[lane] != LANE_JOINED || network_tag() != network)
+      fail($sformatf("%s: mode %s, network at %0d, expected joined while the network stays at %0d",
+                     what, board.mode[lane].name(), network_tag(), network));
+    taken = 1'b0;
+    foreach (accepted_at[lane][at])
+      if (at > board.join_cycle[lane])
+        taken = 1'b1;
+    if (!taken)
+      fail($sformatf("%s: the lane took nothing in 60 cycles after its joining marker while the other lanes stood at %0d",
+                     what, network));
     push_events_on(others, 6, 0, 3);
     wait_quiet();
     enable_watch = 1'b0;
@@ -3474,7 +3705,8 @@ module hdn_tb;
 
   task automatic lane_enable_model_cases();
     load_enable_entries();
-    seek_behind_own_case(3);
+    own_position_case(3, 1'b1);
+    own_position_case(6, 1'b0);
     for (int offset = 0; offset < 8; offset++)
       lead_copy_case(offset % 2 == 0 ? 2 : 6, offset % 2 == 0 ? 5 : 0, offset);
     empty_set_case(1, 4, 6);
