@@ -17,48 +17,60 @@ global_route -start_incremental
 source flow/scripts/top_clock_sizing.tcl
 set bound [expr {0.9 * $::clock_slew_limit}]
 set resized [size_clock_cells $bound]
-set largest {sdlclkp_4 clkbuf_16 clkinv_16 inv_16 buf_16}
-set buffered 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[lsearch -exact $largest [string map {sky130_fd_sc_hd__ ""} $master]] < 0} continue
-    set name [$inst getName]
-    if {![string match clkbuf_* $name] && ![string match *sdlclkp* $master]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slew_max] <= $bound} continue
-        # The loads are split in two along the longer side of their spread, and each half gets a buffer beside
-        # the driver, because one buffer for all of them still drove the leaf inverters' input load over the
-        # limit, and buffers at the halves' centres left the driver a long wire to them.
-        set loads {}
-        foreach load [[$iterm getNet] getITerms] {
-            if {![$load isOutputSignal]} {
-                set box [[$load getInst] getBBox]
-                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
-                    [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+set ::clock_buffered 0
+
+# Buffers the loads of every tree cell, trunk tap or clock gate at its largest size that drives a pin above
+# bound, and returns how many buffers it added.
+proc buffer_clock_drivers {bound} {
+    set largest {sdlclkp_4 clkbuf_16 clkinv_16 inv_16 buf_16}
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $largest [string map {sky130_fd_sc_hd__ ""} $master]] < 0} continue
+        set name [$inst getName]
+        if {![string match clkbuf_* $name] && ![string match clock_tap_* $name] && ![string match clock_eco_* $name]
+            && ![string match *sdlclkp* $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] <= $bound} continue
+            # The loads are split in two along the longer side of their spread, and each half gets a buffer
+            # beside the driver, because one buffer for all of them still drove the leaf inverters' input load
+            # over the limit, and buffers at the halves' centres left the driver a long wire to them.
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    set box [[$load getInst] getBBox]
+                    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2000.0}] \
+                        [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+                }
             }
+            set xs [lmap load $loads { lindex $load 0 }]
+            set ys [lmap load $loads { lindex $load 1 }]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set loads [lsort -real -index $axis $loads]
+            set half [expr {max(1, [llength $loads] / 2)}]
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            set box [$inst getBBox]
+            set y [expr {[$box yMin] / 1000.0}]
+            set x [expr {[$box xMax] / 1000.0}]
+            foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+                if {![llength $group]} continue
+                set x [expr {$x + 3.0}]
+                set index [incr ::clock_buffered]
+                insert_buffer -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+                    -location [list $x $y] -buffer_name clock_eco_$index -net_name clock_eco_net_$index
+                incr added
+            }
+            $inst setDoNotTouch $touch
         }
-        set xs [lmap load $loads { lindex $load 0 }]
-        set ys [lmap load $loads { lindex $load 1 }]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set loads [lsort -real -index $axis $loads]
-        set half [expr {max(1, [llength $loads] / 2)}]
-        set touch [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        set box [$inst getBBox]
-        set y [expr {[$box yMin] / 1000.0}]
-        set x [expr {[$box xMax] / 1000.0}]
-        foreach group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
-            if {![llength $group]} continue
-            set x [expr {$x + 3.0}]
-            insert_buffer -load_pins [lmap load $group { lindex $load 2 }] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-                -location [list $x $y] -buffer_name clock_eco_$buffered -net_name clock_eco_net_$buffered
-            incr buffered
-        }
-        $inst setDoNotTouch $touch
     }
+    return $added
 }
+buffer_clock_drivers $bound
 
 # CLOCK BALANCE
 # Routing and the buffers above move the taps' arrivals by up to half a ns, which the balance after the tree
@@ -157,14 +169,28 @@ foreach inst $resized {
 }
 global_route -end_incremental
 detailed_route
-utl::info FLW 951 "ECO: [llength $resized] clock cells sized up, $buffered clock drivers buffered, $pin_buffers macro pins buffered, $diodes diodes"
+utl::info FLW 951 "ECO: [llength $resized] clock cells sized up, $::clock_buffered clock drivers buffered, $pin_buffers macro pins buffered, $diodes diodes"
 
 # SLEW ON THE ROUTED WIRES
 # Legalization can put a repair or hold buffer in the crowded port band or the notch strip, where the router
 # then takes a 14 um connection 300 um round, far over the slew limit. The routed design is extracted again and
 # any net over a limit is repaired and routed once more.
+# Clock drivers are checked again on the routed wires, with the trunk taps and the buffers above among them: in
+# one build a tap and one of those buffers drove 0.15 pF of routed load at 0.25 ns, over the clock slew limit.
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(TOP_SDC)
 global_route -start_incremental
+set routed_resized [size_clock_cells $bound]
+set routed_buffered [buffer_clock_drivers $bound]
+foreach inst $routed_resized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+utl::info FLW 954 "ECO on the routed wires: [llength $routed_resized] clock cells sized up, $routed_buffered clock buffers"
 repair_design -slew_margin 0 -cap_margin 0
 detailed_placement
 global_route -end_incremental
@@ -218,6 +244,21 @@ if {[llength $macro_pins] || [llength $rerouted]} {
     repair_antennas -ratio_margin 15
     detailed_route
     utl::info FLW 953 "ECO: [llength $macro_pins] macro pins buffered and [llength $rerouted] nets routed afresh against antenna violations"
+}
+
+# LAST SLEW ROUND
+# The antenna rounds reroute nets in the crowded lane mouth too: in one build a flop's 60 um net there came
+# out 263 um long, at 1.09 ns of slew. The routed design is extracted once more and any net over a limit is
+# repaired and routed again, with one more antenna round.
+extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(TOP_SDC)
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route
+if {[repair_antennas -ratio_margin 15]} {
+    detailed_route
 }
 check_placement -verbose
 
