@@ -561,7 +561,7 @@ specification and the RTL.
        drop gave before, except when every lane repeats a tag: the ports
        then see it once, where release 1.2 gave it twice.
      - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
-       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
+       and ``+test=reset_both`` (passed in sign-off's bench in the release run at f62586e)
    * - F2
      - Lanes 1 and 2 seek while lane 0 is joined. Lane 1 joins at 20 against
        a network position that is three edges old, while lane 0 is at 21, so
@@ -572,7 +572,7 @@ specification and the RTL.
      - serious
      - A joining marker must also not be older than the lane's own position.
      - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
-       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
+       and ``+test=reset_both`` (passed in sign-off's bench in the release run at f62586e)
    * - F3
      - The specification's lane enable change still described release 1.3's
        empty-span change and its ECO goals, which the new rules exceed.
@@ -591,7 +591,7 @@ specification and the RTL.
        own with no lane joined stops where the lead-limit window would hold
        a joined lane.
      - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
-       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
+       and ``+test=reset_both`` (passed in sign-off's bench in the release run at f62586e)
    * - F5
      - A lane that follows the network writes its marker three or more edges
        after the oldest joined lane accepted it, so a joined lane at the lead
@@ -599,7 +599,7 @@ specification and the RTL.
      - minor
      - The lag is stated in the specification and the interface, in edges.
      - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
-       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
+       and ``+test=reset_both`` (passed in sign-off's bench in the release run at f62586e)
    * - F6
      - The rate with a lane disabled is not stated: the follower's marker
        reaches its node three or more edges after its partner's, once per
@@ -615,7 +615,7 @@ specification and the RTL.
      - The start comes when the set empties after the target is fixed, with
        every position at the target and no lane joined.
      - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
-       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
+       and ``+test=reset_both`` (passed in sign-off's bench in the release run at f62586e)
    * - F8
      - The AXI reset's first ``clk`` edge with the reset value mixed the two
        clocks' edge counts, and the advice to write the enable before a core
@@ -625,7 +625,7 @@ specification and the RTL.
        S'+2, and the procedure disables a dead lane before a core reset or
        after it.
      - the bench's lane enable tests in ``+test=axi``, ``+test=single_lane``
-       and ``+test=reset_both`` (passed in Verilator at commit 0022cd3)
+       and ``+test=reset_both`` (passed in sign-off's bench in the release run at f62586e)
    * - F9
      - The models' plan checked events by their tag modulo 4, which F2
        passes, and its joined senders never repeat a tag.
@@ -649,3 +649,18 @@ written again. E3 is answered by the models of the new rules (see the specificat
 Protocol models), which found five more faults or gaps in the first version
 of these rules. Each is fixed in the specification and the RTL, and each is a
 case of ``+test=model_cases``.
+
+After the first release run of release 2.0, the documents were read against
+the RTL once more, with short simulations of the lane stages and the
+alignment, for the edges that the bench's author had found unstated: when a
+lane's tests see a change of the network position, when the alignment target
+is fixed and which enables count for it, and lanes that join or go off at the
+same edge. The specification now gives each. The reading found no fault of
+the RTL, but two cases in which the bench's reference model differed from it
+and the bench did not reach them: a lane disabled at the edge after the last
+alignment position (the model counted it in the target), and a marker at the
+edge at which a lane's enable rises during the alignment (the model took it
+as the lane's position). The model now follows the specification, and both
+cases, their neighbouring edges and a lane that rejoins at its own position
+are cases of ``+test=reset_both`` and ``+test=model_cases`` (passed in the
+release run at f62586e).

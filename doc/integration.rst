@@ -173,25 +173,26 @@ Clocks and resets
   registers, so the engine array and the link receivers are clocked to that
   arrival, not to the edge at the ``clk`` pin. The arrival below is the
   range over every register of both levels and every SRAM clock pin, flat
-  and extracted, on the release layout. Release 1.3's ECO gives the same
-  ranges as release 1.2 (5.254 to 5.801 ns at ss, 2.925 to 3.248 ns at tt,
-  1.945 to 2.152 ns at ff).
+  and extracted, on the layout of release 2.0's release run. It is about
+  0.35 ns later than in releases 1.2 and 1.3 (5.254 to 5.801 ns at ss, 2.925
+  to 3.248 ns at tt, 1.945 to 2.152 ns at ff), since the top and its clock
+  tree were rebuilt, so the engine array's clock must move with it.
 
   .. list-table::
      :header-rows: 1
 
      * - corner
        - register and SRAM clock arrival (ns)
-       - about the mean (ns)
+       - mean (ns)
      * - ss_100C_1v60
-       - 5.25 to 5.80
-       - 5.4
+       - 5.56 to 6.20
+       - 5.81
      * - tt_025C_1v80
-       - 2.92 to 3.25
-       - 3.0
+       - 3.08 to 3.49
+       - 3.25
      * - ff_n40C_1v95
-       - 1.95 to 2.15
-       - 2.0
+       - 2.05 to 2.35
+       - 2.18
 
 * Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
   and 4.4 ns output delay on ``hit_ready``, engine ports 5.0 ns output delay
@@ -282,7 +283,7 @@ below are from the sign-off runs of the release layout. The 3% drop
 limit per rail is shared as 2.0% for the top and 1.0% for the partition,
 because their drops add. Sign-off counts each SRAM at its Liberty power on
 the workload plus an allowance of 8 mW, so the block's figure is made of the
-top's own cells (22.54 mW in release 1.3, 22.37 mW in release 1.2), the
+top's own cells (24.73 mW in release 2.0, 22.54 mW in release 1.3), the
 SRAMs' Liberty power (35.55 mW), the SRAM allowance (8 x 8 mW) and the four
 partitions (4 x 5.93 mW).
 
@@ -293,14 +294,14 @@ partitions (4 x 5.93 mW).
      - value
      - source
    * - power on the sustained workload, whole block
-     - 145.8 mW at tt_025C_1v80 in release 1.3 (145.6 mW in release 1.2,
-       151.4 mW in release 1.1)
+     - 148.0 mW at tt_025C_1v80 in release 2.0 (145.8 mW in release 1.3,
+       145.6 mW in release 1.2)
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW
      - sign-off power of the partition
    * - static drop of the top
-     - 0.34% on VPWR, 0.33% on VGND, against 2.0%
+     - 0.35% on VPWR, 0.31% on VGND, against 2.0%
      - sign-off IR of the top
    * - stacked drop at each partition's supply pins
      - at most 0.129%, against 3%

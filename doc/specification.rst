@@ -1358,6 +1358,13 @@ with the least margin of a maximum 1.17 ns (``eng_ready`` at ss) and of a
 minimum 0.035 ns (``eng_data`` at ff), as in release 1.2, and flat hold is
 +0.271 ns at ss and +0.057 ns at ff.
 
+The release run of release 2.0 (runs/release_6.rst) measured the rebuilt top
+in the same way. Every group is met by every copy in both modes at both
+corners, with the least margin of a maximum 0.412 ns (``lane_ready`` at ss,
+against 1.17 ns for ``eng_ready`` in release 1.3; its cause was not traced)
+and of a minimum 0.029 ns (``eng_data`` at ff), and flat hold is +0.401 ns at ss and
++0.048 ns at ff.
+
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to
 repair, the partition pins hung at the far end of the fanout tree that it
 builds for the registers, 17 inverters and buffers and 6.98 ns to
