@@ -80,6 +80,26 @@ spare cells               988 cells in 52 groups, 1.92% of 51,564 cells;      pa
                           farthest flop 179.8 um, widest group 19.1 um
 ========================  ==================================================  ======
 
+Record, hand-off and failing inputs
+-----------------------------------
+
+Then, on the same layouts, ``signoff run --record`` wrote each level's
+figures to ``runs/signoff.csv``::
+
+  SIGNOFF PASS hdn_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+  SIGNOFF OPEN hdn_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+``make handoff`` collected the 24 hand-off views of both levels with their
+checksums, and ``make -k checks-fail`` exited 0: each own check failed on its
+bad input (a cut scan chain at each level, a moved partition pin, a hand-off
+netlist with a tap cell, tightened constraints or limits for flat timing,
+skew, clock delay cells and clock slew, swapped engine pins, a lane ready
+that resets to an unknown, a stacked drop limit, a cut spare group).
+CI (``.ci/run`` with an empty HOME, a fresh clone of ``a7ae699``) passed in
+10.8 minutes, beside the record runs and ``make model`` on the same machine.
+``make model`` passed at ``a7ae699``: five runs of the enable rules in 108 to
+173 s each, and five counterexample runs that fail as they must.
+
 The first clean run of this release's flow
 ------------------------------------------
 

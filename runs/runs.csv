@@ -58,3 +58,6 @@ top_power_2_v2,c98b7d7,hdn_top,grt,-3.221,-28.834,0.041,,,283552,,trial: setup s
 top_power_2_v2b,c98b7d7,hdn_top,grt,0.125,0.000,0.004,,,277811,,trial: setup slack given to area and power from the clock tree on; final area 279427; not kept
 top_power_2_v3,f2ef909,hdn_top,signoff,0.576,0.000,0.048,0,0,277221,,spare groups fixed at legal places; spare check passes (farthest flop 179.8 um); own power 24.69 mW; goals open; kept
 top_power_2_v4,f2ef909,hdn_top,signoff-power,,,,,,278692,,trial: V3 with setup slack given to area and power from the tree on; own power 24.57 mW; not kept
+release_2_0_first,0022cd3,both,signoff,1.096,0.000,0.043,0,0,284326,14207,release run from a clean checkout (make signoff exit 2; 21 min): hdn_quadrant PASS; hdn_top FAIL on goals (area 284326 um2; own power 24.56 mW; power 147.83 mW) and record; scan count and spare reach (206.1 um) own checks failed
+release_2_0_e008500,e008500,both,signoff,0.576,0.000,0.048,0,0,277221,14207,clean make signoff (exit 2; 27 min): same verdicts as the release run; own clock slew check failed at ss (0.252 ns on 9 pins behind the lane-mouth tap and an ECO clock buffer); spares within 179.8 um
+release_2_0,f62586e,both,signoff,0.574,0.000,0.048,0,0,277321,14207,release run from a clean checkout (make signoff exit 2; 29 min): hdn_quadrant PASS; hdn_top FAIL on open goals (area 277321 um2; own power 24.73 mW; power 148.01 mW; pending) and on record of release 1.2 figures; every own check passes; flat skew 0.646 ns at ss; 101 clock delay cells; clock slew 0.214 ns
