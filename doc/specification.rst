@@ -1361,8 +1361,9 @@ minimum 0.035 ns (``eng_data`` at ff), as in release 1.2, and flat hold is
 The release run of release 2.0 (runs/release_6.rst) measured the rebuilt top
 in the same way. Every group is met by every copy in both modes at both
 corners, with the least margin of a maximum 0.412 ns (``lane_ready`` at ss,
-against 1.17 ns for ``eng_ready`` in release 1.3; its cause was not traced)
-and of a minimum 0.029 ns (``eng_data`` at ff), and flat hold is +0.401 ns at ss and
+where a chain of small repeaters on the long route to the feed stage's clock
+gate in the street took 1.0 ns more than in the first release run) and of a
+minimum 0.029 ns (``eng_data`` at ff), and flat hold is +0.401 ns at ss and
 +0.048 ns at ff.
 
 ``rst_n`` shares its last stage with the top's 4,500 registers. Left to

@@ -81,9 +81,13 @@ derates and are estimates. The partition is release 1.2's layout.
   4,623 registers have no clock gate; gating them is an RTL change that was
   not tried.
 - Flat skew at ss grew from 0.457 ns in the first release run to 0.646 ns
-  with the spare groups at fixed places (limit 0.8 ns), and the least
-  maximum margin of the budget set is now 0.412 ns (`lane_ready` at ss,
-  against 1.17 ns in release 1.3); neither cause was traced.
+  with the spare groups at fixed places (limit 0.8 ns): the latest pin is now
+  lane 6's SRAM clock (6.202 ns) and the earliest a level-1 FIFO register
+  (5.556 ns). Why the SRAM's tap came later was not traced.
+- The least maximum margin of the budget set is 0.412 ns (`lane_ready` at
+  ss, 1.157 ns in the first release run). The path from partition 1's
+  `lane_ready` pin to its feed stage's clock gate in the street is 1.0 ns
+  slower, through a chain of small repeaters on that long route.
 - The bench of release 2.0 was written from the specification by an author
   other than the RTL's. Its 12 runs pass in both simulators, and sign-off's
   bench, coverage and mutant groups pass at both levels. The edges that its
