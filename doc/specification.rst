@@ -687,7 +687,10 @@ tree behind that pin. Everything else is brought to that arrival.
   again after the tree cells are sized for slew, and once more in the flow's
   routed ECO step, on extracted parasitics, because routing and that step's
   clock buffers moved single taps by up to 0.6 ns. That step balances the
-  taps before it repairs hold. The lane enable ECO balances nothing: it adds
+  taps before it repairs hold. It sizes up every tree cell, trunk tap or
+  clock gate that drives a pin over 90% of the clock slew limit, gives one
+  at its largest size two buffers for its loads, and checks them all once
+  more on the routed wires. The lane enable ECO balances nothing: it adds
   sinks to existing clock nets and measures the skew.
 * The ``s_axi_aclk`` tree in the AXI strip is built to the arrival of the
   strip's ``clk`` tap, because the crossing paths assume aligned edges.
@@ -1027,7 +1030,7 @@ reach; a group spans about 20 about its site, which leaves the flops some
 between macros, except where global placement leaves a flop in a channel
 that nothing else reaches, nor in a lane stage's guide unless no other site
 reaches. A group in a guide joins no group of the guide, since the guides
-are inclusive and fixed cells stay where they are put. In the release run of
+are inclusive and fixed cells stay where they are put. In the first release run of
 release 2.0 the groups were still legalized with the rest: one group spread
 to 70 about its site and left one flop 206 from a whole group.
 
