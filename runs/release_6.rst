@@ -90,7 +90,18 @@ figures to ``runs/signoff.csv``::
   SIGNOFF OPEN hdn_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
 
 ``make handoff`` collected the 24 hand-off views of both levels with their
-checksums, and ``make -k checks-fail`` exited 0: each own check failed on its
+checksums. The partition's views are release 1.2's: every file has release
+1.2's checksum but the GDS, whose records differ only in their dates (the
+final DEF is the same byte for byte). The top's views::
+
+  47147dfaa4697418832a229bece5a0b572a6ae0189a283a953bce8b248a97b90  hdn_top/hdn_top.gds
+  fa87fb17aa08f1bc9a44db11bf5866847a1c1ff2dcc8c123a7e949500c763292  hdn_top/hdn_top.lef
+  7fceb29d6e4f3a08b148db41b3d361491df314354a7d52a3726145a47820ea50  hdn_top/hdn_top.v
+  c6f26dbe24aad7d8e8d01be1ed560ce635091daf81f2eaea9314d7c1966ff10f  hdn_top/hdn_top_slow.lib
+  1606006a224d355396f208c9f458cfccd011d64048d20360e877d3d38da03189  hdn_top/hdn_top_typical.lib
+  6c96d0fdf92860cbfa44920282055b85d4705cf4f8449d31eb27e3e4f0a73e0f  hdn_top/hdn_top_fast.lib
+
+``make -k checks-fail`` exited 0: each own check failed on its
 bad input (a cut scan chain at each level, a moved partition pin, a hand-off
 netlist with a tap cell, tightened constraints or limits for flat timing,
 skew, clock delay cells and clock slew, swapped engine pins, a lane ready
