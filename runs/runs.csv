@@ -61,3 +61,4 @@ top_power_2_v4,f2ef909,hdn_top,signoff-power,,,,,,278692,,trial: V3 with setup s
 release_2_0_first,0022cd3,both,signoff,1.096,0.000,0.043,0,0,284326,14207,release run from a clean checkout (make signoff exit 2; 21 min): hdn_quadrant PASS; hdn_top FAIL on goals (area 284326 um2; own power 24.56 mW; power 147.83 mW) and record; scan count and spare reach (206.1 um) own checks failed
 release_2_0_e008500,e008500,both,signoff,0.576,0.000,0.048,0,0,277221,14207,clean make signoff (exit 2; 27 min): same verdicts as the release run; own clock slew check failed at ss (0.252 ns on 9 pins behind the lane-mouth tap and an ECO clock buffer); spares within 179.8 um
 release_2_0,f62586e,both,signoff,0.574,0.000,0.048,0,0,277321,14207,release run from a clean checkout (make signoff exit 2; 29 min): hdn_quadrant PASS; hdn_top FAIL on open goals (area 277321 um2; own power 24.73 mW; power 148.01 mW; pending) and on record of release 1.2 figures; every own check passes; flat skew 0.646 ns at ss; 101 clock delay cells; clock slew 0.214 ns
+top_power_2_v7,f62586e,hdn_top,signoff,0.262,0.000,0.070,0,0,275738,14207,trial after the release run: timing-driven placement's repair not kept (GPL_KEEP_OVERFLOW = 0); 29 sign-off checks pass; own power 24.40 mW; own checks failed (budget minimum -0.010 ns at ss on u_quadrant_0 engine outputs; two flops 253.3 um from a spare group); not taken

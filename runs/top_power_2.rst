@@ -84,6 +84,15 @@ Setup and hold are the flow's figures at global route (ss and ff).
      - +0.004
      - 278,692
      - 24.57
+   * - V7
+     - the release flow of ``f62586e`` with the timing-driven placement's
+       repair not kept (``GPL_KEEP_OVERFLOW = 0``)
+     - 273,781
+     - 16.73
+     - +0.319
+     - +0.052
+     - 275,738
+     - 24.40
 
 V1 left one path of a level-1 FIFO 12.4 ns short after the tree (the repair
 that sizes all cells together had closed it in the base run) and grew the
@@ -99,6 +108,19 @@ the estimate, within the spread that other trials show without it: V3, whose
 only change is the spares' places, saved 7,100 um2. V4 against V3 gave
 -0.12 mW of own-cell power at sign-off and +1,470 um2. The setting was not
 kept: its gain is smaller than the spread between placements.
+
+V7 came after the release run of ``f62586e`` (runs/release_6.rst). Timing-driven
+placement had kept the buffers and sizes of its own repair passes, 36,838 um2
+(+24.9%) in its first pass, and these were most of the 6,000 ``rebuffer``
+cells. With them left out, the repair after placement inserted 3,469 buffers
+where they were needed. The whole sign-off of the top on V7 passed its 29
+checks (setup +0.262 ns, hold +0.070 ns, own-cell power 24.40 mW, cell area
+275,738 um2), but two own checks failed: the budget set's minimum at ss on
+``u_quadrant_0``'s engine outputs (-0.010 ns on ``eng_data``, ``eng_eoe``
+and ``eng_valid``), and the spare reach (two flops of lane 5's lookup up to
+253.3 um from a whole group, since the flops moved after the groups were
+placed). It gained 0.33 mW and 1,600 um2 against the release run, neither
+near the goals, and was not taken into the release.
 
 Spare reach
 -----------
@@ -143,7 +165,9 @@ Conclusion
 ----------
 
 The third attempt at the area and power goals (slack given to area and
-power) gained less than the run-to-run spread and was not kept. The goals
+power) gained less than the run-to-run spread and was not kept. A fourth,
+after the release run (V7), gained 0.33 mW and 1,600 um2 but failed two own
+checks and was not taken. The goals
 stay open with their best figures (area 274,540 um2 in v17, 277,221 um2 in
 V3; own-cell power 23.76 mW in v17) in signoff/pending. The spare reach fix
 is kept (commit ``f2ef909``).

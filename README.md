@@ -77,6 +77,10 @@ derates and are estimates. The partition is release 1.2's layout.
   off the clock tree and smaller, the network position by trees of choices
   (`runs/top_place_3.rst`), and giving setup slack to area and power, which
   gained less than the spread between placements (`runs/top_power_2.rst`).
+  A fourth after the release run, leaving out the buffers that timing-driven
+  placement keeps from its own repair, gave 24.40 mW and 275,738 um2 but
+  failed the budget set's minimum at ss by 0.010 ns and the spare reach, so
+  it was not taken.
   The clock network is 10.67 mW of the 24.73 mW. About 1,040 of the top's
   4,623 registers have no clock gate; gating them is an RTL change that was
   not tried.
