@@ -33,7 +33,7 @@ The block is NOT signed off. The clean `make signoff` run of release 2.0 at
 commit `f62586e` (`runs/release_6.rst`, 29 minutes) gives SIGNOFF PASS for
 `hdn_quadrant`. For `hdn_top` it gives SIGNOFF FAIL: its three goals (area,
 the own cells' power and the workload power) are open in `signoff/pending`
-after three attempts, and its `record` check failed against release 1.2's
+after four attempts, and its `record` check failed against release 1.2's
 recorded figures. Recorded anew from the same layouts (`runs/signoff.csv`),
 the top reads SIGNOFF OPEN on its goals alone. All its other 29 checks pass,
 the bench, coverage and mutants included, and every own check passes. CI
