@@ -239,6 +239,16 @@ module hdn_tb;
   int            empty_entry[LANES];
   int            grid_entry[LANES];
 
+  // PIN WATCH
+  // While pin_watch is set, hit_ready and the port valids and markers are
+  // kept by edge, with the first marker that each port delivers.
+  bit            pin_watch = 1'b0;
+  bit [LANES-1:0] ready_at[longint];
+  bit [63:0]     valid_at[longint];
+  bit [63:0]     eoe_at[longint];
+  int            first_marker_tag[PORTS];
+  longint        first_marker_cycle[PORTS];
+
   // COUNTER LOADS
   // No pin loads a hit counter. The bench top hdn_counter_wrap_tb sets
   // counter_loader and writes counter_load_value into the counters at the
@@ -360,6 +370,11 @@ module hdn_tb;
       record_valid.push_back(eng_valid);
       record_eoe.push_back(eng_eoe & eng_valid);
     end
+    if (pin_watch) begin
+      ready_at[cycle] = hit_ready;
+      valid_at[cycle] = eng_valid;
+      eoe_at[cycle] = eng_eoe & eng_valid;
+    end
 
     // lane transfers
     board.begin_edge();
@@ -399,8 +414,13 @@ module hdn_tb;
             fail($sformatf("port %0d transfers an unknown word", port));
           board.port_transfer(port, eng_eoe[port], port_word(port));
           port_transfers++;
-          if (eng_eoe[port])
+          if (eng_eoe[port]) begin
             port_marker_count[port]++;
+            if (pin_watch && first_marker_cycle[port] < 0) begin
+              first_marker_tag[port] = int'(eng_data[28*port +: 5]);
+              first_marker_cycle[port] = cycle;
+            end
+          end
           else begin
             port_hit_count[port]++;
             if (enable_watch) begin
@@ -447,8 +467,10 @@ module hdn_tb;
     if (board.start_pending && cycle > board.target_cycle) begin
       bit any_high = 1'b0;
       bit all_high = 1'b1;
+      // A lane at the target whose enable has fallen has left the set, so
+      // it takes no part in the start.
       for (int lane = 0; lane < LANES; lane++)
-        if (board.mode[lane] == LANE_AT) begin
+        if (board.mode[lane] == LANE_AT && board.enable[lane]) begin
           if (hit_ready[lane] === 1'b1)
             any_high = 1'b1;
           else
@@ -3477,6 +3499,7 @@ module hdn_tb;
     atomic_multicast_case();
     drain();
     lane_enable_model_cases();
+    alignment_set_cases();
     push_events(4, 0, 4);
     drain();
   endtask
@@ -3741,6 +3764,389 @@ module hdn_tb;
     if (early)
       fail($sformatf("two-port hit reached port %0d while port %0d was full", low_port + 1, low_port));
     port_stalled = '0;
+  endtask
+
+  // ALIGNMENT SET: LATE LANES AND LANES THAT LEAVE
+
+  function automatic void start_pin_watch();
+    ready_at.delete();
+    valid_at.delete();
+    eoe_at.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      first_marker_tag[port] = -1;
+      first_marker_cycle[port] = -1;
+    end
+    pin_watch = 1'b1;
+  endfunction
+
+  // First edge after the given one at which the lane took a marker with tag.
+  function automatic longint marker_edge(int lane, int tag, longint after);
+    foreach (marker_at[lane][at])
+      if (at > after && marker_at[lane][at] == (tag & 31))
+        return at;
+    return -1;
+  endfunction
+
+  // The start: the first edge at which a lane of the mask shows hit_ready
+  // high at or after its own edge in low_from. Every lane of the mask must
+  // show it high at that edge.
+  function automatic longint start_edge(bit [LANES-1:0] lanes, longint low_from[LANES], string what);
+    longint start = -1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        for (longint at = low_from[lane]; ready_at.exists(at) && (start < 0 || at < start); at++)
+          if (ready_at[at][lane]) begin
+            start = at;
+            break;
+          end
+    if (start < 0)
+      fail($sformatf("%s: lanes %b never raised hit_ready", what, lanes));
+    else if ((ready_at[start] & lanes) != lanes)
+      fail($sformatf("%s: hit_ready %b at cycle %0d, the start, where lanes %b must rise together",
+                     what, ready_at[start], start, lanes));
+    return start;
+  endfunction
+
+  function automatic void check_first_markers(int tag, longint after, string what);
+    for (int port = 0; port < PORTS; port++)
+      if (first_marker_tag[port] != (tag & 31) || first_marker_cycle[port] <= after) begin
+        fail($sformatf("%s: port %0d took marker %0d at cycle %0d as its first after the core reset, expected %0d after cycle %0d",
+                       what, port, first_marker_tag[port], first_marker_cycle[port], tag & 31, after));
+        break;
+      end
+  endfunction
+
+  // The lane's hits after edge from and before its next marker form its
+  // first event at the ports: each reaches exactly its ports, ahead of the
+  // first marker since the core reset.
+  function automatic void check_first_event(int lane, longint from, string what);
+    longint closing = -1;
+    int checked = 0;
+    foreach (marker_at[lane][at])
+      if (at > from && closing < 0)
+        closing = at;
+    foreach (accepted_at[lane][at])
+      if (at > from && (closing < 0 || at < closing)) begin
+        bit [27:0] word = accepted_at[lane][at];
+        int ports = count_ports(reach(bench_table[lane * TABLE_ENTRIES + int'(table_index(word))]));
+        int reached = delivered_words.exists(word) ? delivered_words[word] : 0;
+        checked++;
+        if (reached != ports)
+          fail($sformatf("%s: lane %0d hit %07h of its first event, accepted at cycle %0d, reached %0d ports, expected %0d",
+                         what, lane, word, at, reached, ports));
+        else if (ports > 0 && delivered_after[word] != -1)
+          fail($sformatf("%s: lane %0d hit %07h of its first event, accepted at cycle %0d, came after marker %0d",
+                         what, lane, word, at, delivered_after[word]));
+      end
+    if (checked == 0)
+      fail($sformatf("bench: %s: lane %0d took no hit in its first event", what, lane));
+  endfunction
+
+  // Lanes a and b take their first marker t after a core reset, b at edge A.
+  // Lane c is enabled at A+1 (offset 2) or A+2 (offset 1), and its first
+  // marker after the enable is t+ahead, newer than the target t. It joins
+  // the set without a say in T and discards until its tags come round to t
+  // itself, while a and b wait at t. The three then start together, and
+  // their first event at the ports is t+1.
+  task automatic late_newer_case(int a, int b, int c, int offset, int ahead);
+    bit [7:0] pair = (8'h01 << a) | (8'h01 << b);
+    bit [7:0] lanes = pair | (8'h01 << c);
+    longint low_from[LANES];
+    longint target_edge;
+    longint start;
+    int tag;
+    string what = $sformatf("lane %0d enabled at A+%0d, its first marker %0d ahead of the target",
+                            c, 3 - offset, ahead);
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(pair);
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[a] & 31;
+    link_next_tag(b, tag, a);
+    link_next_tag(c, tag + ahead, a);
+    start_watch();
+    start_pin_watch();
+    push_stream_event(a, 1);
+    wait_taken(a);
+
+    // b takes t at C+offset, c is enabled from C+3 and takes t+ahead at C+4
+    for (int i = 0; i < offset; i++)
+      staged[b].push_back(hit_item(b));
+    staged[b].push_back(marker_item(b));
+    for (int i = 0; i < 4; i++)
+      staged[c].push_back(hit_item(c));
+    staged[c].push_back(marker_item(c));
+    staged_write_enable(lanes, what);
+    wait_cycles(10);
+    if (board.target != tag || board.mode[c] != LANE_BEHIND || board.started)
+      fail($sformatf("bench: %s: target %0d, lane %0d %s, started %b", what, board.target, c,
+                     board.mode[c].name(), board.started));
+
+    // c's link comes round to t, then each lane sends three events
+    for (int e = ahead; e < 32; e++)
+      push_stream_event(c, 1);
+    for (int e = 0; e < 3; e++) begin
+      push_stream_event(a, 2);
+      push_stream_event(b, 2);
+      push_stream_event(c, 2);
+    end
+    wait_quiet();
+    next_tag[c] -= 32;
+    enable_watch = 1'b0;
+    pin_watch = 1'b0;
+
+    target_edge = marker_edge(c, tag, staged_edge + 4);
+    low_from[a] = marker_edge(a, tag, -1) + 1;
+    low_from[b] = marker_edge(b, tag, -1) + 1;
+    low_from[c] = target_edge + 1;
+    start = start_edge(lanes, low_from, what);
+    if (verbose)
+      $display("%s: A %0d, enable from %0d, first marker %0d, marker %0d at %0d, start %0d",
+               what, low_from[b] - 1, staged_edge + 3, staged_edge + 4, tag, target_edge, start);
+    if (target_edge < 0 || start <= target_edge)
+      fail($sformatf("%s: lanes %b started at cycle %0d, lane %0d took the target's marker %0d at cycle %0d",
+                     what, lanes, start, c, tag, target_edge));
+    check_first_markers(tag + 1, start, what);
+    foreach (low_from[lane])
+      if (lanes[lane]) begin
+        check_lane_hits(lane, -1, start - 1, -1, what);
+        check_first_event(lane, start - 1, what);
+      end
+    level_links(a);
+    join_lanes(8'hFF);
+  endtask
+
+  // One pass: after a core reset lanes a and b take their first marker t and
+  // lane c takes t-3, so the target is t, and c discards t-2 and t-1. The
+  // write at C disables c, whose marker t comes at C+3, where the new enable
+  // holds, or at C+2, where c still reaches t. With busy set, c's link then
+  // sends hits that cover the whole grid and markers ahead, at every edge
+  // from C+5.
+  task automatic leave_set_pass(int a, int b, int c, int marker_offset, bit busy, output longint write_edge);
+    bit [7:0] pair = (8'h01 << a) | (8'h01 << b);
+    longint low_from[LANES];
+    longint start;
+    int tag;
+    string what = $sformatf("lane %0d disabled behind the target, its marker t at C+%0d%s", c,
+                            marker_offset, busy ? string'(", its link busy") : string'(""));
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(pair | (8'h01 << c));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[a] & 31;
+    link_next_tag(b, tag, a);
+    link_next_tag(c, tag - 3, a);
+    start_watch();
+    start_pin_watch();
+    for (int e = 0; e < 4; e++) begin
+      push_stream_event(a, e == 0 ? 1 : 2);
+      push_stream_event(b, e == 0 ? 1 : 2);
+    end
+    for (int e = 0; e < 3; e++)
+      push_stream_event(c, 1);
+    wait_taken(c);
+    wait_cycles(10);
+    if (board.target != tag || board.mode[a] != LANE_AT || board.mode[b] != LANE_AT ||
+        board.mode[c] != LANE_BEHIND)
+      fail($sformatf("bench: %s: target %0d, lanes %s, %s and %s", what, board.target,
+                     board.mode[a].name(), board.mode[b].name(), board.mode[c].name()));
+
+    for (int i = 0; i < marker_offset; i++)
+      staged[c].push_back(hit_item(c));
+    staged[c].push_back(marker_item(c));
+    staged_write_enable(pair, what);
+    write_edge = staged_edge;
+    if (busy)
+      for (int e = 0; e < 6; e++) begin
+        for (int i = 0; i < 4; i++)
+          push_hit(c, grid_entry[c]);
+        push_marker(c);
+      end
+    wait_quiet();
+    while (cycle <= write_edge + 200)
+      @(edge_done);
+    enable_watch = 1'b0;
+    pin_watch = 1'b0;
+
+    low_from[a] = marker_edge(a, tag, -1) + 1;
+    low_from[b] = marker_edge(b, tag, -1) + 1;
+    start = start_edge(pair, low_from, what);
+    if (verbose)
+      $display("%s: C %0d, start %0d", what, write_edge, start);
+    if (start <= write_edge + 2)
+      fail($sformatf("%s: lanes %b started at cycle %0d, while lane %0d was still in the set at C+2 (cycle %0d)",
+                     what, pair, start, c, write_edge + 2));
+    // The interface gives a disabled lane's hit_ready as high from C+3 but
+    // its first sure transfer at C+4, so C+3 is left unchecked.
+    for (longint at = write_edge + 4; at <= write_edge + 200; at++)
+      if (ready_at[at][c] !== 1'b1) begin
+        fail($sformatf("%s: disabled lane %0d shows hit_ready low at cycle %0d, C+%0d", what, c, at,
+                       at - write_edge));
+        break;
+      end
+    if (joined_lanes() != pair)
+      fail($sformatf("%s: lanes %b joined, expected %b", what, joined_lanes(), pair));
+    check_first_markers(tag + 1, start, what);
+    check_lane_hits(c, -1, cycle, -1, what);
+    foreach (low_from[lane])
+      if (pair[lane]) begin
+        check_lane_hits(lane, -1, start - 1, -1, what);
+        check_first_event(lane, start - 1, what);
+      end
+    level_links(a);
+  endtask
+
+  // The set is completed by lane c leaving it. The pass with c's link busy
+  // after the write must show the same hit_ready on every other lane and the
+  // same port valids and markers at every edge from C as with it silent.
+  task automatic leave_set_case(int a, int b, int c, int marker_offset);
+    bit [LANES-1:0] others = ~(8'h01 << c);
+    bit [LANES-1:0] ready_base[$];
+    bit [63:0] valid_base[$];
+    bit [63:0] eoe_base[$];
+    longint write_edge;
+    for (int pass = 0; pass < 2; pass++) begin
+      leave_set_pass(a, b, c, marker_offset, pass == 1, write_edge);
+      for (int i = 0; i <= 200; i++) begin
+        longint at = write_edge + i;
+        if (pass == 0) begin
+          ready_base.push_back(ready_at[at]);
+          valid_base.push_back(valid_at[at]);
+          eoe_base.push_back(eoe_at[at]);
+        end
+        else if (((ready_at[at] ^ ready_base[i]) & others) != 0 || valid_at[at] != valid_base[i] ||
+                 eoe_at[at] != eoe_base[i]) begin
+          fail($sformatf("lane %0d leaving the alignment set with its link busy: at C+%0d the other lanes' hit_ready is %b and the ports show valid %h markers %h, against %b, %h and %h with the link silent",
+                         c, i, ready_at[at] & others, valid_at[at], eoe_at[at], ready_base[i] & others,
+                         valid_base[i], eoe_base[i]));
+          break;
+        end
+      end
+    end
+    join_lanes(8'hFF);
+  endtask
+
+  // Lanes a and b take their first marker t and lane c t-3. Disabling a and
+  // b leaves c alone in the set, still behind, and disabling c with its
+  // marker t at C+3 empties it. The start then comes with no lane joined,
+  // and nothing reaches a port while c's link runs on. Lane later, outside
+  // the set since the reset, is enabled with its link one event ahead: the
+  // block closes event t+1 itself, and the lane's first event is t+2.
+  task automatic empty_steps_case(int a, int b, int c, int later);
+    bit [7:0] pair = (8'h01 << a) | (8'h01 << b);
+    longint port_before;
+    longint hits_before[PORTS];
+    longint markers_before[PORTS];
+    longint first_write;
+    longint second_write;
+    int joins_before;
+    int tag;
+    string what = $sformatf("lanes %0d and %0d at the target disabled, then lane %0d behind it", a, b, c);
+    set_ready(100);
+    join_lanes(8'hFF);
+    write_enable(pair | (8'h01 << c));
+    core_reset(4);
+    wait_core_release();
+    tag = next_tag[a] & 31;
+    link_next_tag(b, tag, a);
+    link_next_tag(c, tag - 3, a);
+    start_watch();
+    start_pin_watch();
+    port_before = port_transfers;
+    push_stream_event(a, 1);
+    push_stream_event(b, 1);
+    for (int e = 0; e < 3; e++)
+      push_stream_event(c, 1);
+    wait_taken(a);
+    wait_taken(b);
+    wait_taken(c);
+    wait_cycles(10);
+    if (board.target != tag || board.mode[a] != LANE_AT || board.mode[b] != LANE_AT ||
+        board.mode[c] != LANE_BEHIND)
+      fail($sformatf("bench: %s: target %0d, lanes %s, %s and %s", what, board.target,
+                     board.mode[a].name(), board.mode[b].name(), board.mode[c].name()));
+
+    // a and b leave, c stays behind
+    write_enable(8'h01 << c);
+    first_write = write_accept_cycle;
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      if (pair[lane]) begin
+        if (ready_at[first_write + 2][lane] !== 1'b0)
+          fail($sformatf("%s: lane %0d at the target shows hit_ready high at C+2 of its disable", what, lane));
+        for (longint at = first_write + 4; at < cycle; at++)
+          if (ready_at[at][lane] !== 1'b1) begin
+            fail($sformatf("%s: disabled lane %0d shows hit_ready low at C+%0d", what, lane, at - first_write));
+            break;
+          end
+      end
+    if (board.started || board.mode[c] != LANE_BEHIND)
+      fail($sformatf("bench: %s: started %b with lane %0d %s", what, board.started, c, board.mode[c].name()));
+
+    // c leaves with its marker t at C+3, and its link runs on
+    for (int i = 0; i < 3; i++)
+      staged[c].push_back(hit_item(c));
+    staged[c].push_back(marker_item(c));
+    staged_write_enable(8'h00, what);
+    second_write = staged_edge;
+    for (int e = 0; e < 4; e++) begin
+      for (int i = 0; i < 3; i++)
+        push_hit(c, grid_entry[c]);
+      push_marker(c);
+    end
+    wait_cycles(40);
+    for (longint at = second_write + 4; at < cycle; at++)
+      if (ready_at[at] !== 8'hFF) begin
+        fail($sformatf("%s: hit_ready %b at C+%0d with every lane disabled", what, ready_at[at], at - second_write));
+        break;
+      end
+    if (port_transfers != port_before)
+      fail($sformatf("%s: ports took %0d transfers with no lane joined", what, port_transfers - port_before));
+    if (!board.started || joined_lanes() != 0)
+      fail($sformatf("bench: %s: started %b, lanes %b joined", what, board.started, joined_lanes()));
+
+    // later joins one event ahead of the target
+    hits_before = port_hit_count;
+    markers_before = port_marker_count;
+    joins_before = board.joins[later];
+    write_enable(8'h01 << later);
+    link_next_tag(later, tag + 1, a);
+    push_stream_event(later, 2);
+    wait_quiet();
+    for (int port = 0; port < PORTS; port++)
+      if (port_hit_count[port] != hits_before[port] || port_marker_count[port] - markers_before[port] != 1) begin
+        fail($sformatf("%s: port %0d took %0d hits and %0d markers up to lane %0d's joining marker, expected 0 and 1",
+                       what, port, port_hit_count[port] - hits_before[port],
+                       port_marker_count[port] - markers_before[port], later));
+        break;
+      end
+    check_first_markers(tag + 1, second_write + 2, what);
+    check_joined(later, joins_before, tag + 1, what);
+    for (int e = 0; e < 3; e++)
+      push_stream_event(later, 3);
+    wait_quiet();
+    enable_watch = 1'b0;
+    pin_watch = 1'b0;
+    check_lane_hits(later, -1, board.join_cycle[later], -1, what);
+    check_lane_hits(later, board.join_cycle[later], cycle, tag + 1, what);
+    check_lane_hits(c, -1, cycle, -1, what);
+    level_links(later);
+    join_lanes(8'hFF);
+  endtask
+
+  task automatic alignment_set_cases();
+    int late_lanes[4][3]  = '{'{1, 6, 3}, '{4, 0, 7}, '{2, 5, 0}, '{7, 3, 6}};
+    int late_offset[4]    = '{2, 1, 2, 1};
+    int late_ahead[4]     = '{1, 15, 15, 1};
+    int leave_lanes[2][3] = '{'{0, 5, 2}, '{6, 3, 4}};
+    int marker_offset[2]  = '{3, 2};
+    foreach (late_offset[i])
+      late_newer_case(late_lanes[i][0], late_lanes[i][1], late_lanes[i][2], late_offset[i], late_ahead[i]);
+    foreach (marker_offset[i])
+      leave_set_case(leave_lanes[i][0], leave_lanes[i][1], leave_lanes[i][2], marker_offset[i]);
+    empty_steps_case(7, 1, 5, 2);
   endtask
 
   task automatic test_skip_tag();
