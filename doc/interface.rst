@@ -420,7 +420,9 @@ long a sender holds ``hit_valid`` or its data.
 * while the lane's input buffer is full,
 * while the lane waits for the other enabled lanes during alignment after a
   core reset (a lane that has reached the target waits until every enabled
-  lane has),
+  lane has), and for one cycle after the first marker of a lane that is
+  enabled while the target is being fixed (the specification's edges A+1
+  and A+2),
 * while the tag of the last marker that the lane accepted is 15 ahead,
   modulo 32, of the position of some other lane, or 16 ahead where the
   lane's own marker made that distance (the lead limit),
@@ -549,8 +551,9 @@ The edge is the same for every lane, and it applies to markers as to hits.
 A hit or marker accepted at C+2 on a lane that the write disables enters the
 network as usual. One accepted at C+3 is discarded. Hits and markers already
 in the lane buffer when the lane is disabled go on into the network. A
-disabled lane's ``hit_ready`` is high from edge C+3, so its first transfer
-that is sure to be accepted is at C+4.
+disabled lane's ``hit_ready`` is high at every edge from C+4. At C+3 it
+still has the value that the old enable gave it, so a lane that held it low
+takes its first transfer at C+4.
 
 Every transfer accepted after the B handshake therefore uses the new value.
 

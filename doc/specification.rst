@@ -304,8 +304,9 @@ enable.
 #. A lane whose alignment position is older than T keeps accepting and
    discarding every transfer up to and including the first marker whose tag
    is T or newer ((tag - T) mod 32 in 0 to 15). A lane whose position is
-   newer than T, which only the fallback gives, does the same up to the
-   first marker whose tag is T itself.
+   newer than T, which the fallback or a lane that joins the set at A+1 or
+   A+2 gives, does the same up to the first marker whose tag is T itself,
+   which can take up to 31 events of its link.
 #. A lane that has reached T holds ``hit_ready`` low. When every lane of the
    set has reached T, or the set has become empty after T was fixed, the
    start is given. Every lane of the set becomes
@@ -320,7 +321,12 @@ edge that samples ``rst_n`` high again, from the alignment positions of the lane
 enabled at edge A+1. A lane that is disabled at A+1 or earlier has no say in
 T. A lane that is enabled at A+1 or A+2 joins the set without a say in T
 and holds up the start until it has reached T by step 3. A lane that is
-enabled at A+3 or later stays out and seeks after the start. During the
+enabled at A+3 or later stays out and seeks after the start. The lanes of
+the set raise ``hit_ready`` at edge L+4, where L is the edge at which the
+last lane of the set accepts marker T. Where the set is completed by its
+last lane short of T leaving it, L is the edge before that lane's first
+transfer that is handled with its enable cleared (edge C+2 of the write, as
+the Bromyard-HDN interface specification counts it under Lane enable). During the
 alignment, a lane whose enable rises at edge X discards the transfer at X
 whatever it is, and its alignment position is the tag of its first marker
 after X.

@@ -96,9 +96,9 @@ derates and are estimates. The partition is release 1.2's layout.
   other than the RTL's. Its 12 runs pass in both simulators, and sign-off's
   bench, coverage and mutant groups pass at both levels. The edges that its
   author found unstated are now in the specification, and the reference
-  model follows them (`doc/design_review.rst`). No case covers a late lane
-  whose first alignment marker is newer than the target, or an alignment set
-  completed by a lane that leaves it.
+  model follows them (`doc/design_review.rst`). Directed cases in the model
+  cases run cover a late lane whose first alignment marker is newer than the
+  target, and alignment sets completed or emptied by lanes that leave.
 - The rate with a lane disabled is not a stated figure and is not measured:
   a disabled lane closes each event three or more cycles after the oldest
   enabled lane.
