@@ -20,14 +20,16 @@ TOP_SCRIPTS := $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flo
 .PHONY: top-views top-synth top-floorplan top-place top-timing top-congestion top-early
 
 # SRAM VIEWS
-# The kit's view limits the address and mask slews to 0.04 ns, which no cell meets at the slow corner, so
-# the flow reads a copy without that limit and the SDC sets one. Its LEF has no antenna areas, so every
-# input pin gets one and the router repairs the nets into it.
+# The kit's view limits the address and mask slews to 0.04 ns, which no cell meets at the slow corner, and
+# the other inputs not at all, so the flow reads a copy that limits every input to SRAM_PIN_SLEW_NS. Its LEF
+# has no antenna areas, so every input pin gets one and the router repairs the nets into it.
+SRAM_PIN_SLEW_NS := 0.75
 top-views: $(TOP_VIEWS)/$(SRAM_NAME).lib $(TOP_VIEWS)/$(SRAM_NAME).lef
 
 $(TOP_VIEWS)/$(SRAM_NAME).lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	awk '/max_transition *: *0\.04 *;/ { next } { print } /direction *: *input *;/ { print "        max_transition : $(SRAM_PIN_SLEW_NS) ;" }' $< > $@
+	test $$(grep -c 'max_transition : $(SRAM_PIN_SLEW_NS) ;' $@) -eq 9 || { rm -f $@; exit 1; }
 
 $(TOP_VIEWS)/$(SRAM_NAME).lef: $(SRAM_KIT)/lef/$(SRAM_NAME).lef
 	mkdir -p $(@D)

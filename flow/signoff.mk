@@ -28,8 +28,8 @@ checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew ch
   check-xprop check-ir-stack top-scan check-spares
 
 # Each check must be seen to fail on a bad input.
-checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-north-pins-fails \
-  check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails
+checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
+  check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails
 
 # INPUTS
 # Netlists, layouts and parasitics are the ones that sign-off judged and
@@ -65,7 +65,7 @@ flat_session = MODE=$(2) CORNER=$(3) SDC=$(4) LEFS="$(CHECK_LEFS)" \
   TOP_NETLIST=$(TOP_NETLIST) QUADRANT_NETLIST=$(QUADRANT_NETLIST) \
   TOP_SPEF=$(TOP_PARASITICS)/$(3).spef QUADRANT_SPEF=$(QUADRANT_PARASITICS)/$(3).spef \
   BUDGET_SDC=constraints/hdn_quadrant/hdn_quadrant.sdc SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
-  DELAY_CELL_LIMIT=$(CLOCK_DELAY_CELL_LIMIT) \
+  DELAY_CELL_LIMIT=$(CLOCK_DELAY_CELL_LIMIT) SRAM_SLEW_LIMIT_NS=$(SRAM_PIN_SLEW_NS) \
   REPORT_DIR=$(CHECKS_DIR)/reports \
   $(PNR_RUN) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log 2>&1; session=$$?; \
   grep -E '^(FLAT|SKEW|SLEW) ' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log || tail -5 $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log; \
@@ -112,7 +112,8 @@ check-ir-stack:
 	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT)
 
 # FAILURES ON BAD INPUTS
-.PHONY: check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-north-pins-fails check-ir-stack-fails
+.PHONY: check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
+  check-north-pins-fails check-ir-stack-fails
 
 check-flat-timing-fails: tests/cases/flat_timing_tight.sdc
 	@mkdir -p $(CHECKS_DIR)
@@ -136,6 +137,14 @@ check-clock-slew-fails: tests/cases/clock_slew_tight_flat.sdc
 	@mkdir -p $(CHECKS_DIR)
 	@if $(call flat_session,clock_slew,func,ss_100C_1v60,$<,_bad); then echo "FAIL the tight slew limit passed"; exit 1; fi
 	grep -q '^SLEW func  ss_100C_1v60 slew  *FAIL' $(CHECKS_DIR)/clock_slew_func_ss_100C_1v60_bad.log
+
+# The release layout's SRAM input slews against a limit of 0.1 ns
+check-sram-slew-fails: SRAM_PIN_SLEW_NS := 0.1
+check-sram-slew-fails:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call flat_session,clock_slew,func,ss_100C_1v60,constraints/hdn_top/func.sdc,_sram_bad); then \
+	  echo "FAIL the tight SRAM input limit passed"; exit 1; fi
+	grep -q '^SLEW func  ss_100C_1v60 sram_inputs  *FAIL' $(CHECKS_DIR)/clock_slew_func_ss_100C_1v60_sram_bad.log
 
 check-north-pins-fails: tests/cases/north_pins_swap.sed
 	@mkdir -p $(CHECKS_DIR)

@@ -103,4 +103,34 @@ foreach line [lrange [lsort -real -decreasing -index end $over] 0 9] {
 verdict slew [expr {[llength $pins] == 0 || [llength $over] > 0}] \
   [format "%d pins, worst %.3f ns at %s, limit %.3f ns, over %d" [llength $pins] $worst $worst_pin $limit [llength $over]]
 
+# SRAM INPUTS
+# Sign-off holds the SRAM address and mask pins only to the constraints' data slew limit, because their own
+# view's limit is one that no cell meets. The layout flow holds them to a tighter one, measured here.
+set sram_limit $::env(SRAM_SLEW_LIMIT_NS)
+set sram_pins [get_pins -quiet -filter "direction==input" *u_sram/*]
+set sram_pins [lsearch -all -inline -not -regexp [lmap pin $sram_pins { get_full_name $pin }] {/clk[01]$}]
+set sram_over {}
+set sram_worst 0.0
+set sram_worst_pin ""
+foreach name $sram_pins {
+  set slew [get_property [get_pins $name] slew_max]
+  if {![known $slew]} {
+    lappend sram_over "$name unknown"
+    continue
+  }
+  if {$slew > $sram_limit} {
+    lappend sram_over [format "%s %.3f" $name $slew]
+  }
+  if {$slew > $sram_worst} {
+    set sram_worst $slew
+    set sram_worst_pin $name
+  }
+}
+foreach line [lrange $sram_over 0 9] {
+  puts [format "%s %s %-20s %s" $prefix $label "sram over" $line]
+}
+verdict sram_inputs [expr {[llength $sram_pins] == 0 || [llength $sram_over] > 0}] \
+  [format "%d pins, worst %.3f ns at %s, limit %.3f ns, over %d" [llength $sram_pins] $sram_worst $sram_worst_pin \
+    $sram_limit [llength $sram_over]]
+
 finish

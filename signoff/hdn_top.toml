@@ -47,7 +47,7 @@ reason = "every register is 32 bits wide and address bits 1:0 are ignored, as th
 
 [[timing.macro_pin]]
 name = ["gen_lane*.u_table.u_sram/addr0*", "gen_lane*.u_table.u_sram/addr1*", "gen_lane*.u_table.u_sram/wmask0*"]
-reason = "the SRAM view sets a 0.04 ns transition limit on these pins that no standard cell meets at the slow corner; the constraints hold them to 0.75 ns"
+reason = "the SRAM view sets a 0.04 ns transition limit on these pins that no standard cell meets at the slow corner; the layout flow holds them to 0.75 ns and the project's clock slew check measures that at every corner"
 
 [[crossing]]
 scheme = "reset"

@@ -49,10 +49,10 @@ if {$sdc_mode ne "view"} {
 }
 set_load 0.010 [all_outputs]
 
-# The SRAM view limits address and mask slews to 0.04 ns, which no cell meets at the slow corner. The flow reads
-# a copy of the view without that limit, and this limit binds those pins instead, because the timer takes one
-# only on the design, ports and clocks.
-set_max_transition 0.75 [current_design]
+# The data slew limit is the cell library's own. The SRAM view limits address and mask slews to 0.04 ns, which
+# no cell meets at the slow corner, so the flow reads a copy of the view that holds every SRAM input to 0.75 ns,
+# and sign-off holds them to this limit. A design-wide 0.75 ns had doubled the long wires' repeaters.
+set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
