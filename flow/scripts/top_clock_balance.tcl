@@ -216,6 +216,11 @@ proc fill_delay {target needed {nearest 0}} {
 # overtakes the target by more than half the smallest cell. Later rounds only make up what the delays fell
 # short by, so a tap that overshoots does not raise the target for every other tap. measure is a command that
 # updates the parasitics before each round.
+# The partitions aim partition_offset past the target. The budget set lets a partition's outputs change at its
+# own mean clock arrival, and the engine outputs cross the top to its ports without a register, so a partition
+# clocked earlier than the top's registers by more than that short path misses the set's minimum. The
+# tolerance and the smallest delay cell had left one partition 0.13 ns early at ss.
+set ::partition_offset 0.1
 proc balance_clock {corner insertion rounds measure tolerance} {
     set ::delay_inserted {}
     find_taps
@@ -238,7 +243,10 @@ proc balance_clock {corner insertion rounds measure tolerance} {
         if {$round == 0} {
             set latest [tcl::mathfunc::max {*}[dict values $clock_arrivals]]
         }
-        set lacking [dict map {name time} $clock_arrivals { expr {max(0.0, $latest - $time)} }]
+        set lacking [dict map {name time} $clock_arrivals {
+            set offset [expr {[lindex [dict get $::clock_taps $name] 1] eq "partition" ? $::partition_offset : 0.0}]
+            expr {max(0.0, $latest + $offset - $time)}
+        }]
         set head_gap [dict create]
         dict for {name gap} $lacking {
             set head [lindex [dict get $::clock_taps $name] 2]
