@@ -337,8 +337,13 @@ before it repairs hold, as the specification now states.
        limit, the constraints hold the pins to 0.75 ns, and sign-off's
        configuration names the pins with the reason. The reviewer had only
        the specification's sections on clocking, budgets and floorplan.
+       Since the fifth attempt at release 2.0's area goal the constraints
+       hold data nets to the library's 1.5 ns, and the flow's copy of the
+       view holds every SRAM input to 0.75 ns.
      - sign-off electrical check (passed; 176 macro pins held to the
-       constraints' limit)
+       constraints' limit); the clock slew check's SRAM input item at every
+       corner (seen to fail at a limit of 0.1 ns, and on the write data pins
+       of trial T3 at 0.75 ns)
    * - T3
      - A 20% slew margin does not cover a net whose routed length is 1.5
        times its drawn length, as in the notch strip: a ``buf_2`` net left at
@@ -664,3 +669,13 @@ as the lane's position). The model now follows the specification, and both
 cases, their neighbouring edges and a lane that rejoins at its own position
 are cases of ``+test=reset_both`` and ``+test=model_cases`` (passed in the
 release run at f62586e).
+
+Later, a second bench author added the two alignment corners that had no
+case, working from the specification alone: a lane that joins the alignment
+set at A+1 or A+2 with a first marker newer than the target, and a set
+completed or emptied by lanes that leave it. Both pass in both simulators.
+The reading found no fault of the RTL, and three gaps in the documents, now
+closed. The interface said that a disabled lane's ``hit_ready`` is high from
+C+3, while a lane that held it low still shows it low at C+3. The
+specification said that only the fallback gives a position newer than the
+target, which a late lane also gives, and it did not give the start edge.

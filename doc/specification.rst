@@ -689,7 +689,14 @@ tree behind that pin. Everything else is brought to that arrival.
   pin plus the mean insertion delay of its slow timing view). Delay cells go
   first in front of a run's head for the delay that every tap behind it
   lacks, and then in front of each tap. Each delay cell sits beside the pin
-  that it drives, so no delay cell drives a long wire. The taps are balanced
+  that it drives, so no delay cell drives a long wire. The partitions aim
+  0.1 ns past that arrival. The budget set lets a partition's outputs change
+  at the partition's mean clock arrival, and the engine outputs cross the top
+  to its ports with no register, so the set's minimum at those outputs holds
+  only while no partition is clocked earlier than the top's registers by
+  more than that short path. The balance's 0.1 ns tolerance and its 0.24 ns
+  smallest delay cell had left one partition 0.13 ns early, which failed the
+  minimum by 0.024 ns at ss. The taps are balanced
   again after the tree cells are sized for slew, and once more in the flow's
   routed ECO step, on extracted parasitics, because routing and that step's
   clock buffers moved single taps by up to 0.6 ns. That step balances the
@@ -1382,6 +1389,23 @@ builds for the registers, 17 inverters and buffers and 6.98 ns to
 from the stage, up the street and along the band with a ``buf_16`` every
 500 um, which repair does not touch. The pins then take ``rst_n`` at most
 3.72 ns after the partitions' mean clock arrival at ss in ``func`` (release 1.2).
+
+
+Data slew
+---------
+
+Data nets at the top are held to the cell library's own limit of 1.5 ns at
+ss_100C_1v60, and the flow repairs them to 80% of it. The SRAM view limits
+the address and mask slews to 0.04 ns, which no cell meets, and leaves the
+other inputs without a limit. The flow therefore reads a copy of the view
+that limits every SRAM input to 0.75 ns, sign-off names the address and mask
+pins with that reason and holds them to the constraints' limit, and the
+project's clock slew check measures every SRAM input against 0.75 ns at
+every corner. Until release 2.0's fifth attempt at its area goal the
+constraints held every net to 0.75 ns for the SRAMs' sake, which doubled
+the repeaters on the long nets of the street, the channels and the feed band
+(5,795 against 3,516 on the same placement, in the run record "hdn_top area
+and power, run 3").
 
 
 Planned size
