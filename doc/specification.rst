@@ -772,7 +772,13 @@ Every FIFO entry and buffer entry (lane buffer, level-1 and level-2 FIFOs,
 feed stage, partition FIFOs and engine port buffer) and every AXI holding
 register is written through its own clock gate. The gate is
 ``hdn_clock_gate`` around ``sky130_fd_sc_hd__sdlclkp_2``, and its test enable
-is ``scan_en``. Pointers, counters and state machines are plain flops.
+is ``scan_en``. The upper 28 bits of each lane hit counter are written
+through a clock gate of their own, which opens when the lower four bits
+carry (a hit accepted with those bits at 15), when the counters are cleared
+and during a core reset. Under a sustained workload the lower bits count on
+almost every edge, while the upper bits load once in 16 hits, and the 224
+upper flops were the largest group of ungated registers left at the top.
+Pointers, the counters' lower bits and state machines are plain flops.
 Registers otherwise have no enable muxes. The one exception is the lane
 enable register, which loads through a multiplexer on ``s_axi_aclk``. A gate
 of its own would have added a clock net and a tree sink to the routed layout
