@@ -478,6 +478,10 @@ set tree_args "-repair_clock_nets -max_skew 0.15 -distance_between_buffers 150 -
 # out with 286 buf_16 and 240 buf_12 cells for about 40 registers a gate.
 set ::large_buffers {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__bufbuf_16}
 set_dont_use $::large_buffers
-clock_tree_synthesis -clk_nets $gated_nets -no_inverters -max_slew 0.14 {*}$tree_args
-set ::env(CTS_ARGS) "-clk_nets {$tree_nets} -max_slew 0.17 $tree_args"
+# Both passes name their cells. Left to pick from the libraries, the tree builder took a probe cell, whose
+# metal on every layer shorted a leaf net to the cell's inside in sign-off's LVS.
+set gated_cells [lmap drive {1 2 4 6 8} { string cat sky130_fd_sc_hd__buf_ $drive }]
+set tap_cells [concat $gated_cells [lmap drive {1 2 4 6 8 12 16} { string cat sky130_fd_sc_hd__inv_ $drive }]]
+clock_tree_synthesis -clk_nets $gated_nets -no_inverters -buf_list $gated_cells -max_slew 0.14 {*}$tree_args
+set ::env(CTS_ARGS) "-clk_nets {$tree_nets} -buf_list {$tap_cells} -max_slew 0.17 $tree_args"
 utl::info FLW 932 "clock trunk: [llength $::clock_trunk_cells] cells, [dict size $::clock_taps] taps, trees on [llength $tree_nets] nets"
