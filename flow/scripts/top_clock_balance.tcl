@@ -153,14 +153,16 @@ proc tap_arrivals {samples corner insertion} {
 }
 
 # DELAY CELLS
-# Delays as measured in place at the slow corner behind the tree's slews. The smallest step is a clkbuf_8
-# and not a clkbuf_2, because legalization in the lane areas moved some delay cells up to 260 um from the pin
-# that they drive, which a clkbuf_2 drives at 0.29 ns of slew and a clkbuf_8 at about 0.1 ns.
+# Delays as measured in place at the slow corner behind the tree's slews, the smallest step from the cell
+# library at 0.02 pF. The smallest step is a clkbuf_4 and not a clkbuf_2, because legalization in the lane
+# areas moved some delay cells up to 260 um from the pin that they drive, which a clkbuf_2 drives at 0.29 ns
+# of slew. A clkbuf_4 that ends up so far is sized up by the routed ECO's slew step. A clkbuf_8 took twice
+# the power for the same delay, and 77 of them made 0.65 mW of the clock network.
 set ::delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 0.92
     sky130_fd_sc_hd__clkdlybuf4s25_2 0.51
     sky130_fd_sc_hd__clkdlybuf4s15_2 0.40
-    sky130_fd_sc_hd__clkbuf_8 0.24
+    sky130_fd_sc_hd__clkbuf_4 0.27
 }
 
 # A delay cell in front of the clock input of target, placed beside it, so that it drives only a short wire.
