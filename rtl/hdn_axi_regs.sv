@@ -108,7 +108,10 @@ module hdn_axi_regs
   logic [LANES-1:0]  table_write_q;
   logic              clear_q;
   logic              clear_request;
-  logic [31:0]       hit_count_q [LANES];
+  logic [LANES-1:0][3:0]  count_low_q;
+  logic [LANES-1:0][27:0] count_high_q;
+  logic [LANES-1:0]  count_carry;
+  logic [LANES-1:0]  count_high_clk;
 
   logic [3:0]        unused_addr_bits;
 
@@ -267,7 +270,7 @@ module hdn_axi_regs
   always_comb begin
     r_data_next = 32'd0;
     if (read_counter) begin
-      r_data_next = hit_count_q[ar_addr_q[4:2]];
+      r_data_next = {count_high_q[ar_addr_q[4:2]], count_low_q[ar_addr_q[4:2]]};
     end else if (read_enable) begin
       r_data_next[LANES-1:0] = enable_q;
     end
@@ -301,9 +304,31 @@ module hdn_axi_regs
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
       if (!rst_n || clear_q) begin
-        hit_count_q[n] <= '0;
+        count_low_q[n] <= '0;
       end else begin
-        hit_count_q[n] <= hit_count_q[n] + {31'd0, hit_accept[n]};
+        count_low_q[n] <= count_low_q[n] + {3'd0, hit_accept[n]};
+      end
+    end
+  end
+
+  // UPPER COUNTER BITS
+  // The gate opens on a core reset and a clear too, because the upper bits
+  // take their synchronous clear only on a gated edge.
+  for (genvar n = 0; n < LANES; n++) begin : g_count
+    assign count_carry[n] = hit_accept[n] & (count_low_q[n] == 4'hF);
+
+    hdn_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (~rst_n | clear_q | count_carry[n]),
+      .test_enable (scan_en),
+      .gated_clk   (count_high_clk[n])
+    );
+
+    always_ff @(posedge count_high_clk[n]) begin
+      if (!rst_n || clear_q) begin
+        count_high_q[n] <= '0;
+      end else begin
+        count_high_q[n] <= count_high_q[n] + 28'd1;
       end
     end
   end
