@@ -679,3 +679,57 @@ closed. The interface said that a disabled lane's ``hit_ready`` is high from
 C+3, while a lane that held it low still shows it low at C+3. The
 specification said that only the fallback gives a position newer than the
 target, which a late lane also gives, and it did not give the start edge.
+
+
+Review of the counter clock gates
+=================================
+
+For the top's own-cell power goal, the upper 28 bits of each lane hit
+counter were put behind a clock gate of their own (see Clock gating and scan
+in the specification). One reviewer who had only the requirements and the
+changed specification and interface worked counts across a carry, clears
+and resets at each edge around a carry, counter reads at the wrapping edge,
+scan and the four-state check, hold and skew, and the gate's rate under the
+workload. Nothing was simulated for the review, and the reviewer found the
+counting, the reads and scan sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - The change is not in the table of RTL changes after freeze, its
+       reason was a flop count, and the specification's Layout ECO could
+       not build it, since that ECO adds no clock gate and moves no sink.
+     - serious
+     - The change is a release RTL change with the top rebuilt by the
+       release flow, as release 2.0's. The table of RTL changes gives it
+       with the reason from sign-off's power report. The lane enable
+       register's reason for having no gate now names release 1.3's ECO as
+       its origin.
+     - the release run of release 2.0 (whole sign-off of the rebuilt top)
+   * - G2
+     - A wrong gate enable passes equivalence, because the RTL and the
+       netlist hold the same enable, and bench reads taken under traffic
+       may differ by more than 16 hits. A carry without the accept, an
+       enable without the reset or clear term, or a carry at 14 each gives
+       a wrong idle read (for example 15 hits read as 0x1F).
+     - minor
+     - The specification says that the upper bits load 0 on a clear or in
+       reset and their value plus one otherwise, so the enable is their
+       only condition. The bench reads every counter at idle around each
+       carry, after a clear and after a core reset.
+     - the bench's counter cases and the counter wrap run, each seen to fail
+       on the five wrong enables
+   * - G3
+     - Bits 28 to 31 and the wrap are reached only through the gate, after
+       2^28 hits from a clear, and no pin loads a counter.
+     - minor
+     - The counter wrap run loads both parts of each counter and counts
+       through 0xFFFFFFFF to 0, read at idle.
+     - the counter wrap run in both simulators

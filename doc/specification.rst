@@ -775,14 +775,17 @@ register is written through its own clock gate. The gate is
 is ``scan_en``. The upper 28 bits of each lane hit counter are written
 through a clock gate of their own, which opens when the lower four bits
 carry (a hit accepted with those bits at 15), when the counters are cleared
-and during a core reset. Under a sustained workload the lower bits count on
+and during a core reset. At each gated edge the upper bits load 0 on a clear
+or in reset, and their value plus one otherwise, so the gate's enable is the
+only condition on them. Under a sustained workload the lower bits count on
 almost every edge, while the upper bits load once in 16 hits, and the 224
 upper flops were the largest group of ungated registers left at the top.
 Pointers, the counters' lower bits and state machines are plain flops.
 Registers otherwise have no enable muxes. The one exception is the lane
-enable register, which loads through a multiplexer on ``s_axi_aclk``. A gate
-of its own would have added a clock net and a tree sink to the routed layout
-that the lane enable ECO patches, for eight flops that load once per write.
+enable register, which loads through a multiplexer on ``s_axi_aclk``, as
+release 1.3's layout ECO built it, when a gate of its own would have added a
+clock net to the routed layout that the ECO patched. It is eight flops at
+half the core rate and was left so.
 
 The block has full scan. Flops are swapped for scan flops after the
 floorplan and stitched by location after the first global placement. Scan
@@ -1490,6 +1493,14 @@ These areas are meant to join the specification's limits as
        alignment, the lead limit and the marker merge
      - ``rtl/`` and ``tb/``, the change of release 1.3 included; the top is
        rebuilt by the release flow, the partition's RTL is unchanged
+   * - the lane hit counters' upper 28 bits behind a clock gate each
+       (release 2.0)
+     - sign-off's power report of the release run at ``f62586e``: the top's
+       own cells took 24.73 mW against the 22.7 mW goal, and the 256 counter
+       flops, clocked on every edge, took 0.85 mW of it with their share of
+       the AXI strip's tap tree
+     - ``rtl/hdn_axi_regs.sv`` before the release run of release 2.0; the
+       top is rebuilt by the release flow
 
 
 Lane enable change
