@@ -73,6 +73,11 @@ T3      T1, data slew 1.5 ns, SRAM address and mask 0.75     258,280      23.71
 T4      T3 without T1                                        257,914      23.56
 T5      T4, every SRAM input 0.75 ns                         256,265      23.69
 T6      T5, partitions aimed 0.1 ns past the clock target    255,272      23.71
+T7      T6 with a data slew limit of 1.0 ns                  264,283      24.19
+T8      T6 on V7's placement                                 258,851      23.77
+T9      T6, both tree passes given their cells               259,383      23.91
+T10     T9, a ``clkbuf_4`` as the smallest delay step        256,813      23.38
+T11     T10, counters' upper bits behind clock gates         259,285      22.59
 ======  ===================================================  ===========  ==========
 
 T3 to T6 ran from synthesis, because the constraints and the SRAM view copy
@@ -112,14 +117,38 @@ farthest flop from a spare group     180.3 um    180.3 um
 T6's worst hold is a lane 4 input at ff (``hit_data[116]``), the place that
 has set it since release 1.2, not a partition path.
 
+T7, a limit between the two, gave more repeaters and more power than T6,
+so the receivers' slower edges cost less than the repeaters that they save.
+T8 left out timing-driven placement's own repair again (V7), which now
+changed nothing.
+
+The first release run of T6's commits (runs/release_7.rst) failed LVS on
+one short: the tree builder had taken ``sky130_fd_sc_hd__probe_p_8``, a cell
+with metal on every layer that the platform bars, for a gated tree's leaf
+buffer. T9 names the cells of both tree passes (commit ``183dbf9``).
+
+The balance's delay cells took 0.91 mW in T6, 0.65 mW of it in 77
+``clkbuf_8`` cells that made the last 0.24 ns steps. A ``clkbuf_4`` gives
+about the same delay for half the switching energy at these loads, and T10
+(commit ``9e0cf5e``) has 0.53 mW in all delay cells.
+
+Sign-off's power run of T6 put 0.85 mW in the 256 counter flops, which are
+clocked on every edge although their upper 28 bits change once in 16 hits,
+with a share of the AXI strip's tap tree besides. T11 puts those bits behind
+a clock gate for each lane (commit ``e4368e7``, an RTL change with its own
+review, findings G1 to G3 in the review table) and meets the own-cell goal
+by 0.11 mW.
+
 Conclusion
 ----------
 
-The fifth attempt keeps the library's data slew limit with the SRAM inputs
-held by the flow's view copy (commit ``8c71aab``) and the partitions' clock
-offset (commit ``127f52e``). It meets the area goal by a wide margin. The
-own-cell power is about 1 mW over its goal and the workload power about
-1 mW over its goal. The release run of these commits is runs/release_7.rst.
+The fifth attempt keeps the library's data slew limit with every SRAM input
+held by the flow's view copy (commit ``8c71aab``), the partitions' clock
+offset (``127f52e``), named tree cells (``183dbf9``), the smaller delay step
+(``9e0cf5e``) and the counters' clock gates (``e4368e7``). T11 meets the area
+goal by 10,700 um2 and the own-cell goal by 0.11 mW, which is less than the
+tree's spread from one placement to the next. The release runs of these
+commits are in runs/release_7.rst.
 
-Not run: a whole sign-off of any trial, and the power of T6's layout against
-a second placement. The tree's spread of about 0.6 mW is read from T1 to T2b.
+Not run on the trials: a whole sign-off, and a second placement of the same
+settings. The tree's spread of about 0.6 mW is read from T1 to T2b.
