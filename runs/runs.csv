@@ -62,3 +62,19 @@ release_2_0_first,0022cd3,both,signoff,1.096,0.000,0.043,0,0,284326,14207,releas
 release_2_0_e008500,e008500,both,signoff,0.576,0.000,0.048,0,0,277221,14207,clean make signoff (exit 2; 27 min): same verdicts as the release run; own clock slew check failed at ss (0.252 ns on 9 pins behind the lane-mouth tap and an ECO clock buffer); spares within 179.8 um
 release_2_0,f62586e,both,signoff,0.574,0.000,0.048,0,0,277321,14207,release run from a clean checkout (make signoff exit 2; 29 min): hdn_quadrant PASS; hdn_top FAIL on open goals (area 277321 um2; own power 24.73 mW; power 148.01 mW; pending) and on record of release 1.2 figures; every own check passes; flat skew 0.646 ns at ss; 101 clock delay cells; clock slew 0.214 ns
 top_power_2_v7,f62586e,hdn_top,signoff,0.262,0.000,0.070,0,0,275738,14207,trial after the release run: timing-driven placement's repair not kept (GPL_KEEP_OVERFLOW = 0); 29 sign-off checks pass; own power 24.40 mW; own checks failed (budget minimum -0.010 ns at ss on u_quadrant_0 engine outputs; two flops 253.3 um from a spare group); not taken
+top_power_3_t1,45717c9,hdn_top,signoff-power,,,,,,278296,,trial: tap trees named to the clock cell families; own power 23.94 mW; same setting cost 0.45 mW on another placement (T2); not kept
+top_power_3_t1a,45717c9,hdn_top,signoff-power,,,,,,280822,,trial: tap trees from clkinv alone; own power 25.20 mW; not kept
+top_power_3_t1c,45717c9,hdn_top,signoff-power,,,,,,287738,,trial: T1 with gated trees from clkbuf; own power 24.92 mW; not kept
+top_power_3_t2b,45717c9,hdn_top,signoff-power,,,,,,275238,,trial: V7's placement (GPL_KEEP_OVERFLOW = 0) with the tree builder's own families; own power 24.40 mW
+top_power_3_t2,45717c9,hdn_top,signoff-power,,,,,,277859,,trial: T2b with T1's families; own power 24.85 mW
+top_power_3_t3,45717c9,hdn_top,signoff-subset,1.077,0.000,0.047,,,258280,,trial: T1 with data slew limit 1.5 ns and SRAM address and mask pins 0.75 ns; own power 23.71 mW; SRAM write data pins reached 1.116 ns at ss
+top_power_3_t4,45717c9,hdn_top,signoff-power,,,,,,257914,,trial: T3 without T1's families; own power 23.56 mW
+top_power_3_t5,8c71aab,hdn_top,signoff-subset,0.677,0.000,0.052,,,256265,,trial: every SRAM input held to 0.75 ns; own power 23.69 mW; budget set minimum at engine outputs failed by 0.024 ns at ss
+top_power_3_t6,127f52e,hdn_top,signoff-subset,0.552,0.000,0.032,,,255272,,trial: partitions aimed 0.1 ns past the clock target; own power 23.71 mW; every own check passes
+top_power_3_t7,127f52e,hdn_top,signoff-power,,,,,,264283,,trial: T6 with data slew limit 1.0 ns; own power 24.19 mW; not kept
+top_power_3_t8,127f52e,hdn_top,signoff-power,,,,,,258851,,trial: T6 on V7's placement; own power 23.77 mW; not kept
+release_2_0_127f52e,127f52e,both,signoff,0.552,0.000,0.032,0,0,255860,14097,clean make signoff (exit 2; 22 min): hdn_quadrant PASS; hdn_top FAIL on LVS (a probe cell taken by the tree builder shorted a leaf net), goals (own power 23.705 mW; power 146.96 mW; area met) and record; every own check passes
+top_power_3_t9,183dbf9,hdn_top,signoff-power,,,,,,259383,,trial: both tree passes given their cells; no probe cell; own power 23.91 mW
+top_power_3_t10,9e0cf5e,hdn_top,signoff-power,,,,,,256813,,trial: clkbuf_4 as the smallest delay step; delay cells 0.53 mW (0.91); own power 23.38 mW
+top_power_3_t11,e4368e7,hdn_top,signoff-power,,,,,,259285,,trial: lane hit counters' upper 28 bits behind clock gates; own power 22.59 mW
+release_2_0_fcb49d7,fcb49d7,both,signoff,0.144,0.000,0.092,0,0,259730,14041,clean make signoff (exit 2; 24 min): hdn_quadrant PASS; hdn_top 29 checks pass and every goal is met (area 259730 um2; own power 22.592 mW; power 145.84 mW; hold 0.092 ns); goals failed only on the pending rows left and record on release 2.0's first figures; every own check passes
