@@ -174,9 +174,11 @@ Clocks and resets
   arrival, not to the edge at the ``clk`` pin. The arrival below is the
   range over every register of both levels and every SRAM clock pin, flat
   and extracted, on the layout of release 2.0's release run. It is about
-  0.35 ns later than in releases 1.2 and 1.3 (5.254 to 5.801 ns at ss, 2.925
-  to 3.248 ns at tt, 1.945 to 2.152 ns at ff), since the top and its clock
-  tree were rebuilt, so the engine array's clock must move with it.
+  0.1 ns later at ss than in releases 1.2 and 1.3 (5.254 to 5.801 ns at ss,
+  2.925 to 3.248 ns at tt, 1.945 to 2.152 ns at ff), since the top and its
+  clock tree were rebuilt, so the engine array's clock must move with it.
+  The partitions' registers, which drive the engine ports, arrive at 5.50
+  to 5.79 ns at ss.
 
   .. list-table::
      :header-rows: 1
@@ -185,14 +187,14 @@ Clocks and resets
        - register and SRAM clock arrival (ns)
        - mean (ns)
      * - ss_100C_1v60
-       - 5.56 to 6.20
-       - 5.81
+       - 5.35 to 5.92
+       - 5.62
      * - tt_025C_1v80
-       - 3.08 to 3.49
-       - 3.25
+       - 2.98 to 3.32
+       - 3.13
      * - ff_n40C_1v95
-       - 2.05 to 2.35
-       - 2.18
+       - 1.98 to 2.23
+       - 2.10
 
 * Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
   and 4.4 ns output delay on ``hit_ready``, engine ports 5.0 ns output delay
@@ -283,8 +285,8 @@ below are from the sign-off runs of the release layout. The 3% drop
 limit per rail is shared as 2.0% for the top and 1.0% for the partition,
 because their drops add. Sign-off counts each SRAM at its Liberty power on
 the workload plus an allowance of 8 mW, so the block's figure is made of the
-top's own cells (24.73 mW in release 2.0, 22.54 mW in release 1.3), the
-SRAMs' Liberty power (35.55 mW), the SRAM allowance (8 x 8 mW) and the four
+top's own cells (22.59 mW in release 2.0, 22.54 mW in release 1.3), the
+SRAMs' Liberty power (35.53 mW), the SRAM allowance (8 x 8 mW) and the four
 partitions (4 x 5.93 mW).
 
 .. list-table::
@@ -294,14 +296,14 @@ partitions (4 x 5.93 mW).
      - value
      - source
    * - power on the sustained workload, whole block
-     - 148.0 mW at tt_025C_1v80 in release 2.0 (145.8 mW in release 1.3,
+     - 145.8 mW at tt_025C_1v80 in release 2.0 (145.8 mW in release 1.3,
        145.6 mW in release 1.2)
      - sign-off power of the top, with each partition copy's own run
    * - power of one partition copy
      - 5.93 mW
      - sign-off power of the partition
    * - static drop of the top
-     - 0.35% on VPWR, 0.31% on VGND, against 2.0%
+     - 0.34% on VPWR, 0.31% on VGND, against 2.0%
      - sign-off IR of the top
    * - stacked drop at each partition's supply pins
      - at most 0.129%, against 3%
