@@ -182,6 +182,7 @@ module hdn_tb;
   longint    writes_answered = 0;
   longint    reads_answered = 0;
   longint    counter_reads_checked = 0;
+  logic [31:0] counter_read;
 
   // links that send nothing, whatever the helpers push
   bit [LANES-1:0] link_dead = '0;
@@ -862,6 +863,7 @@ module hdn_tb;
     bit [31:0] counted = data - offset;
     case (area_of(address))
       AREA_COUNTER: begin
+        counter_read = data;
         if (response !== 2'b00)
           fail($sformatf("counter read at %04h answered %b", address, response));
         else if (board.counters_known) begin
@@ -1842,6 +1844,175 @@ module hdn_tb;
       end
     wait_cycles(50);
     port_stalled = '0;
+  endtask
+
+  // COUNTER CARRIES
+
+  // Hits on every lane spread over 20 events, so that no lane runs ahead.
+  function automatic void push_counts(int counts[LANES]);
+    for (int e = 0; e < 20; e++)
+      for (int lane = 0; lane < LANES; lane++)
+        push_event(lane, counts[lane] * (e + 1) / 20 - counts[lane] * e / 20);
+  endfunction
+
+  // Return once every queued lane transfer has been taken and no lane offers one.
+  task automatic wait_lanes_idle(int limit = 3000);
+    int waited = 0;
+    while ((!lanes_empty() || hit_valid != 0) && waited < limit) begin
+      @(edge_done);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("lanes did not go idle within %0d cycles", limit));
+      report_stuck();
+    end
+    wait_cycles(2);
+  endtask
+
+  // With no lane transfer between AR and R, the register map allows exactly
+  // one value.
+  task automatic read_counter_idle(int lane);
+    longint transfers;
+    wait_lanes_idle();
+    transfers = lane_transfers;
+    counter_read = 'x;
+    axi_read(16'h4000 + 16'(4 * lane));
+    if (lane_transfers != transfers)
+      fail($sformatf("bench: lane transfers during the idle read of counter %0d", lane));
+  endtask
+
+  task automatic expect_counter(int lane, bit [31:0] value, string what);
+    read_counter_idle(lane);
+    if (counter_read !== value)
+      fail($sformatf("%s: counter of lane %0d reads %h, expected %h", what, lane, counter_read, value));
+  endtask
+
+  task automatic expect_counters(bit [31:0] value, string what);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_counter(lane, value, what);
+  endtask
+
+  // Counts on both sides of a carry out of the lower four bits, a clear and
+  // a core reset at 0x123, then one hit at each edge around a clear.
+  task automatic test_counter_carries();
+    int counts[LANES] = '{15, 16, 17, 31, 'hFF, 'h100, 'h123, 0};
+    int more[LANES];
+    start_clean();
+    forget_entries();
+    load_region_tables(4);
+    set_ready(100);
+    align_lanes();
+    drain();
+
+    // one count a lane
+    push_counts(counts);
+    for (int lane = 0; lane < LANES; lane++)
+      expect_counter(lane, 32'(counts[lane]), "idle read");
+
+    // clear at 0x123, then the first carry after it
+    for (int lane = 0; lane < LANES; lane++)
+      more[lane] = 'h123 - counts[lane];
+    push_counts(more);
+    expect_counters(32'h123, "idle read before the clear");
+    clear_counters();
+    expect_counters(32'h0, "idle read after a clear at 0x123");
+    for (int lane = 0; lane < LANES; lane++)
+      more[lane] = 'h11;
+    push_counts(more);
+    expect_counters(32'h11, "idle read after the clear and 17 hits");
+
+    // core reset at 0x123
+    for (int lane = 0; lane < LANES; lane++)
+      more[lane] = 'h123 - 'h11;
+    push_counts(more);
+    expect_counter(6, 32'h123, "idle read before the core reset");
+    core_reset(4);
+    drain();
+    expect_counters(32'h0, "idle read after a core reset at 0x123");
+    for (int lane = 0; lane < LANES; lane++)
+      more[lane] = 'h11;
+    push_counts(more);
+    expect_counters(32'h11, "idle read after the core reset and 17 hits");
+
+    clear_sweep();
+    drain();
+  endtask
+
+  // Each lane's counter stands at 0x1F, so its one hit is a carry. Lane n
+  // takes its hit n edges after the round's first, and three rounds reach
+  // from before the AW and W handshake of the clear to past its B handshake.
+  task automatic clear_sweep();
+    bit covered[longint];
+    longint answer = 0;
+    for (int round = 0; round < 3; round++) begin
+      int counts[LANES];
+      longint taken;
+      longint offset;
+      clear_counters();
+      for (int lane = 0; lane < LANES; lane++)
+        counts[lane] = 'h1F;
+      push_counts(counts);
+      wait_lanes_idle();
+      foreach (lane_log[lane])
+        lane_log[lane].delete();
+      log_on = 1'b1;
+
+      wait_axi_edge();
+      fork
+        clear_counters();
+        begin
+          wait_cycles(LANES * round);
+          for (int lane = 0; lane < LANES; lane++) begin
+            push_hit(lane, pick_entry(lane));
+            wait_cycles(1);
+          end
+        end
+      join
+      wait_lanes_idle();
+      log_on = 1'b0;
+
+      // legal values by the edge of the hit against C and B of the clear
+      answer = write_answer_cycle - write_accept_cycle;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_log[lane].num() != 1 || !lane_log[lane].first(taken)) begin
+          fail($sformatf("bench: lane %0d took %0d transfers in the clear sweep, expected one hit",
+                         lane, lane_log[lane].num()));
+          continue;
+        end
+        offset = taken - write_accept_cycle;
+        covered[offset] = 1'b1;
+        read_counter_idle(lane);
+        if (offset < 0 && counter_read !== 32'h0 ||
+            offset > answer && counter_read !== 32'h1 ||
+            counter_read !== 32'h0 && counter_read !== 32'h1)
+          fail($sformatf("clear sweep: a hit at edge %0d from C, B at %0d, leaves counter %0d at %h",
+                         offset, answer, lane, counter_read));
+      end
+    end
+
+    for (longint offset = -2; offset <= answer + 2; offset++)
+      if (!covered.exists(offset))
+        fail($sformatf("bench: the clear sweep has no hit at edge %0d from C", offset));
+  endtask
+
+  // Counters loaded at 0xFFFFFFEE, then hits in successive cycles to
+  // 0xFFFFFFEF, 0xFFFFFFF0, 0xFFFFFFFF and the wrap to 0, each read at idle.
+  task automatic counter_top_cases();
+    bit [31:0] values[LANES];
+    int steps[4] = '{1, 1, 15, 1};
+    bit [31:0] value = 32'hFFFF_FFEE;
+    drain();
+    for (int lane = 0; lane < LANES; lane++)
+      values[lane] = value;
+    load_counters(values);
+    foreach (steps[step]) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < steps[step]; i++)
+          push_hit(lane, pick_entry(lane));
+      value += 32'(steps[step]);
+      expect_counters(value, "idle read after a load of ffffffee");
+    end
+    drain();
   endtask
 
   // LANE ENABLE
@@ -4370,6 +4541,7 @@ module hdn_tb;
     wait (test_started);
     if (test_name == "axi") begin
       test_axi();
+      test_counter_carries();
       test_lane_enable();
       test_done = 1'b1;
     end
@@ -4436,6 +4608,7 @@ module hdn_tb;
     wait (test_started);
     if (test_name == "counter_wrap") begin
       test_counter_wrap();
+      counter_top_cases();
       test_done = 1'b1;
     end
   end

@@ -9,8 +9,10 @@ module hdn_counter_wrap_tb;
     bench.counter_loader = 1'b1;
     forever begin
       @(bench.counter_load);
-      for (int lane = 0; lane < hdn_ref_model_pkg::LANES; lane++)
-        bench.dut.u_axi_regs.hit_count_q[lane] = bench.counter_load_value[lane];
+      for (int lane = 0; lane < hdn_ref_model_pkg::LANES; lane++) begin
+        bench.dut.u_axi_regs.count_low_q[lane] = bench.counter_load_value[lane][3:0];
+        bench.dut.u_axi_regs.count_high_q[lane] = bench.counter_load_value[lane][31:4];
+      end
     end
   end
 endmodule
