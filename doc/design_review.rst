@@ -724,8 +724,10 @@ counting, the reads and scan sound.
        reset and their value plus one otherwise, so the enable is their
        only condition. The bench reads every counter at idle around each
        carry, after a clear and after a core reset.
-     - the bench's counter cases and the counter wrap run, each seen to fail
-       on the five wrong enables
+     - the counter cases of ``+test=axi`` and of the counter wrap run, in
+       both simulators; each of five wrong enables (carry without the
+       accept, no reset term, no clear term, carry at 14, the gate on the
+       accept alone) fails ``+test=axi``
    * - G3
      - Bits 28 to 31 and the wrap are reached only through the gate, after
        2^28 hits from a clear, and no pin loads a counter.
