@@ -15,20 +15,20 @@ hdn_quadrant,timed_endpoints,20376
 hdn_quadrant,wire_length_um,587733
 hdn_top,bench_lane_rate,8
 hdn_top,bench_latency_cycles,10
-hdn_top,cell_area_um2,277321
+hdn_top,cell_area_um2,259725
 hdn_top,core_area_um2,6.51776e+06
 hdn_top,die_area_um2,6.624e+06
 hdn_top,excepted_endpoints,20
 hdn_top,exceptions,5
-hdn_top,hold_slack_ns,0.048117
+hdn_top,hold_slack_ns,0.092132
 hdn_top,max_delays_ns,42.3
 hdn_top,period_ns,12.5
-hdn_top,power_mw,148.009
-hdn_top,setup_slack_ns,0.574037
-hdn_top,synth_cells,14207
-hdn_top,timed_endpoints,24612
-hdn_top,top_cells_power_mw,24.73
-hdn_top,wire_length_um,2.29441e+06
+hdn_top,power_mw,145.844
+hdn_top,setup_slack_ns,0.144432
+hdn_top,synth_cells,14041
+hdn_top,timed_endpoints,24684
+hdn_top,top_cells_power_mw,22.5917
+hdn_top,wire_length_um,2.27776e+06
 hdn_top_eco,bench_lane_rate,8
 hdn_top_eco,bench_latency_cycles,10
 hdn_top_eco,cell_area_um2,253977
