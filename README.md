@@ -13,7 +13,7 @@ and the engine ports.
 ![hdn_top layout](doc/img/hdn_top_layout.png)
 
 The picture is drawn from the top's GDS of the release run of release 2.0 at
-commit `f62586e`.
+commit `86f5b1c`.
 
 The notch in the south-west corner is left free for the link receiver block,
 and the hit lane pins stand on its two inner edges. The four partitions stand
@@ -29,69 +29,67 @@ event boundary. The change is in `rtl/` and `tb/`, and the top is rebuilt by
 the release flow with 52 groups of spare cells; the partition is release
 1.2's. The ECO configuration of release 1.3 is retired.
 
-The block is NOT signed off. The clean `make signoff` run of release 2.0 at
-commit `f62586e` (`runs/release_6.rst`, 29 minutes) gives SIGNOFF PASS for
-`hdn_quadrant`. For `hdn_top` it gives SIGNOFF FAIL: its three goals (area,
-the own cells' power and the workload power) are open in `signoff/pending`
-after four attempts, and its `record` check failed against release 1.2's
-recorded figures. Recorded anew from the same layouts (`runs/signoff.csv`),
-the top reads SIGNOFF OPEN on its goals alone. All its other 29 checks pass,
-the bench, coverage and mutants included, and every own check passes. CI
-(`.ci/run` with an empty HOME) passed at `a7ae699` in 10.8 minutes.
+The block is signed off. The clean `make signoff` run of release 2.0 at
+commit `86f5b1c` (`runs/release_7.rst`, 22 minutes) gives SIGNOFF PASS for
+`hdn_quadrant` (29 checks) and for `hdn_top` (31 checks, its three goals and
+the record of `runs/signoff.csv` included), and every own check passes.
+No item is pending, and `signoff/pending` was removed with its last rows.
+CI (`.ci/run` with an empty HOME) passed at `86f5b1c` in 8.8 minutes.
 
 ## Targets and results
 
-Figures come from the release run of release 2.0 at commit `f62586e`
-(`runs/release_6.rst`); release 1.3's (commit `a8365cc`, the ECO layout)
+Figures come from the release run of release 2.0 at commit `86f5b1c`
+(`runs/release_7.rst`); release 1.3's (commit `a8365cc`, the ECO layout)
 stand in brackets. SRAM figures rest on a typical-only timing model with
 derates and are estimates. The partition is release 1.2's layout.
 
 | target | limit or goal | `hdn_quadrant` | `hdn_top` | source |
 |---|---|---|---|---|
-| sign-off verdict, both levels, one clean `make signoff` | SIGNOFF PASS | PASS, 29 checks | FAIL: goals open (pending), record failed against release 1.2's figures; 29 checks passed | `signoff run` whole |
+| sign-off verdict, both levels, one clean `make signoff` | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | `signoff run` whole |
 | lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
 | latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss, 12.5 ns | 0 or more | +0.156 ns | +0.574 ns (+0.405) | sign-off slack |
-| top hold slack at ss and ff (goal) | +0.030 ns or more | +0.138 ns | +0.048 ns (+0.045) | sign-off slack |
-| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 148.01 mW, missed, pending (145.82) | sign-off goals |
-| power of the top's own cells (goal) | 22.7 mW or less | | 24.73 mW, missed, pending (22.54) | sign-off goals |
-| standard-cell area of the top, spares included (goal) | 270,000 um2 or less | | 277,321 um2, missed, pending (253,977) | sign-off goals |
-| spare cells at the top (own check) | about 2%, a whole group within 200 um of every top flop | | 988 cells in 52 groups, 1.92% of 51,564; farthest flop 179.8 um | `make check-spares` |
-| clock delay cells on the top's clock networks (own check) | 150 or fewer | | 101 (91) | `make checks` |
-| clock slew at every clock pin (own check) | 0.23 ns or less | at most 0.214 ns at ss (0.229) | | `make checks` |
-| flat skew, both levels | 0.8 ns | 0.646 ns at ss, 0.412 at tt, 0.298 at ff (0.547, 0.323, 0.207) | | `make checks` |
-| flat timing and the budget set | met by every copy | func and shift, ss and ff, pass; least margin 0.029 ns | | `make checks` |
+| setup slack at ss, 12.5 ns | 0 or more | +0.156 ns | +0.144 ns (+0.405) | sign-off slack |
+| top hold slack at ss and ff (goal) | +0.030 ns or more | +0.138 ns | +0.092 ns (+0.045) | sign-off slack |
+| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 145.84 mW (145.82) | sign-off goals |
+| power of the top's own cells (goal) | 22.7 mW or less | | 22.59 mW (22.54) | sign-off goals |
+| standard-cell area of the top, spares included (goal) | 270,000 um2 or less | | 259,725 um2 (253,977) | sign-off goals |
+| spare cells at the top (own check) | about 2%, a whole group within 200 um of every top flop | | 988 cells in 52 groups, 2.01% of 49,243; farthest flop 179.0 um | `make check-spares` |
+| clock delay cells on the top's clock networks (own check) | 150 or fewer | | 99 (91) | `make checks` |
+| clock slew at every clock pin (own check) | 0.23 ns or less | at most 0.214 ns at ss (0.229) | 0.222 ns at ss; SRAM inputs 0.371 ns against 0.75 | `make checks` |
+| flat skew, both levels | 0.8 ns | 0.573 ns at ss, 0.346 at tt, 0.245 at ff (0.547, 0.323, 0.207) | | `make checks` |
+| flat timing and the budget set | met by every copy | func and shift, ss and ff, pass; least margin 0.011 ns | | `make checks` |
 | scan chains shifted | every chain | 4 chains | 21 chains, 23,783 flops | `make top-scan` |
 | control outputs known after reset | never unknown | pass | pass | `make checks` |
 | static IR drop, stacked | 3% | | at most 0.129% | `make checks` |
-| protocol models | pass within five minutes each | | five runs pass (108 to 173 s at `a7ae699`), five counterexample runs fail as they must | `make model` |
+| protocol models | pass within five minutes each | | six runs pass (27 to 140 s at `86f5b1c`), five counterexample runs fail as they must | `make model` |
 | mutants, coverage | 85% of 30, 70% of 20; 90% | pass | pass | sign-off |
-| CI (`.ci/run`, empty HOME) | 20 minutes or less | | passed at `a7ae699` in 10.8 minutes (25) | `.ci/run` |
+| CI (`.ci/run`, empty HOME) | 20 minutes or less | | passed at `86f5b1c` in 8.8 minutes (25) | `.ci/run` |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
 | outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | floorplan, `make checks` |
 
 ## Open items and known weaknesses
 
-- The top's standard-cell area, its own cells' power and the workload power
-  miss their goals (`signoff/pending`). Three attempts were made: the spares
-  off the clock tree and smaller, the network position by trees of choices
-  (`runs/top_place_3.rst`), and giving setup slack to area and power, which
-  gained less than the spread between placements (`runs/top_power_2.rst`).
-  A fourth after the release run, leaving out the buffers that timing-driven
-  placement keeps from its own repair, gave 24.40 mW and 275,738 um2 but
-  failed the budget set's minimum at ss by 0.010 ns and the spare reach, so
-  it was not taken.
-  The clock network is 10.67 mW of the 24.73 mW. About 1,040 of the top's
-  4,623 registers have no clock gate; gating them is an RTL change that was
-  not tried.
-- Flat skew at ss grew from 0.457 ns in the first release run to 0.646 ns
-  with the spare groups at fixed places (limit 0.8 ns): the latest pin is now
-  lane 6's SRAM clock (6.202 ns) and the earliest a level-1 FIFO register
-  (5.556 ns). Why the SRAM's tap came later was not traced.
-- The least maximum margin of the budget set is 0.412 ns (`lane_ready` at
-  ss, 1.157 ns in the first release run). The path from partition 1's
-  `lane_ready` pin to its feed stage's clock gate in the street is 1.0 ns
-  slower, through a chain of small repeaters on that long route.
+- The top meets its own-cell power goal by 0.11 mW (22.59 mW against
+  22.7) and the workload goal by 0.16 mW. The clock tree's power moved by
+  about 0.6 mW from one placement to the next in the trials of
+  `runs/top_power_3.rst`, so a change that moves the placement can miss
+  them again. They were met in the fifth attempt, after four that missed:
+  the data slew limit back at the cell library's 1.5 ns, the balance's
+  smallest delay step a `clkbuf_4`, and the lane hit counters' upper 28 bits
+  behind clock gates (an RTL change after freeze, reviewed as G1 to G3).
+- The budget set's minimum at the engine outputs holds by 0.011 ns at ff.
+  The engine outputs cross the top without a register, so the margin is the
+  partitions' clock arrival against the top's, which the balance now aims
+  0.1 ns apart (it had failed by 0.024 ns at ss in a trial).
+- The top's setup slack is +0.144 ns, on a lane 3 input into its tag
+  register: the lane inputs' fan-out now sees the slower edges of the 1.5 ns
+  data slew limit.
+- Sign-off holds the SRAM address and mask pins only to the constraints'
+  1.5 ns, because the SRAM view's own 0.04 ns is one that no cell meets. The
+  flow's copy of the view holds every SRAM input to 0.75 ns, and the
+  project's clock slew check measures it (worst 0.371 ns at ss).
+- The least maximum margin of the budget set is 0.756 ns (`lane_ready` at
+  ss).
 - The bench of release 2.0 was written from the specification by an author
   other than the RTL's. Its 12 runs pass in both simulators, and sign-off's
   bench, coverage and mutant groups pass at both levels. The edges that its
@@ -132,8 +130,13 @@ derates and are estimates. The partition is release 1.2's layout.
 - The sky130 technology LEF has no OVERLAP layer, so tools that read it skip
   the abstract's outline shapes.
 - RTL freeze was declared at commit `55527df`. The lane enable register
-  (release 1.3) and the disabled lane's exit from the marker rules (release
-  2.0) are the changes since, with their reasons in the specification.
+  (release 1.3), the disabled lane's exit from the marker rules and the
+  counters' clock gates (release 2.0) are the changes since, with their
+  reasons in the specification.
+- The counter wrap run (`make sim-counter-wrap`) and the bench's counter
+  cases read the counters on the RTL only. The counters' upper bits are
+  reached on netlists only through sign-off's gate-level runs, which count
+  far fewer hits.
 
 ## Release 2.0
 
@@ -156,17 +159,25 @@ specification's Spare cells). They are made after global placement where
 the top's flops are, fixed at legal places, and every top flop has a whole
 group within 180 um ([picture](doc/img/hdn_top_spares.png)). The ECO
 configuration of release 1.3 is retired; its scripts stay outside `make
-signoff`. The records of the layout work are `runs/top_place_3.rst` and
-`runs/top_power_2.rst`.
+signoff`. The records of the layout work are `runs/top_place_3.rst`,
+`runs/top_power_2.rst` and `runs/top_power_3.rst`.
 
-The release run is `runs/release_6.rst` (commit `f62586e`). Against release
-1.3 the top has +0.574 ns of setup and +0.048 ns of hold, 277,321 um2 of
-cells (253,977) and 24.73 mW in its own cells (22.54). The first clean run of
-the same flow, at `e008500`, failed the own clock slew check at 0.252 ns,
-which the routed ECO now repairs. The hand-off views of `make handoff` are
-those of this run (24 files with their checksums). The engine array's clock
-must move with the top's clock arrival, about 0.35 ns later than in release
-1.3 (`doc/integration.rst`).
+The release run is `runs/release_7.rst` (commit `86f5b1c`), and both levels
+read SIGNOFF PASS. Against release 1.3 the top has +0.144 ns of setup and
++0.092 ns of hold, 259,725 um2 of cells (253,977) and 22.59 mW in its own
+cells (22.54). The goals were met in a fifth attempt (`runs/top_power_3.rst`):
+the data slew limit back at the cell library's 1.5 ns with every SRAM input
+held to 0.75 ns by the flow's copy of the SRAM view, the partitions' clock
+aimed 0.1 ns past the top's, named tree cells (the tree builder had taken a
+probe cell that shorted in LVS), a `clkbuf_4` as the smallest delay step,
+and the upper 28 bits of each lane hit counter behind a clock gate of its
+own. The last is an RTL change after freeze, reviewed (G1 to G3 in
+`doc/design_review.rst`) and covered by new counter cases. The release runs
+before it are `runs/release_6.rst` (`f62586e`, goals missed) and the two
+first runs of the new flow in `runs/release_7.rst`. The hand-off views of
+`make handoff` are those of this run (24 files with their checksums). The
+top's clock arrives 5.35 to 5.92 ns after the `clk` pin at ss, about 0.1 ns
+later than in release 1.3 (`doc/integration.rst`).
 
 ## Release 1.3
 
