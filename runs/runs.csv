@@ -78,3 +78,4 @@ top_power_3_t9,183dbf9,hdn_top,signoff-power,,,,,,259383,,trial: both tree passe
 top_power_3_t10,9e0cf5e,hdn_top,signoff-power,,,,,,256813,,trial: clkbuf_4 as the smallest delay step; delay cells 0.53 mW (0.91); own power 23.38 mW
 top_power_3_t11,e4368e7,hdn_top,signoff-power,,,,,,259285,,trial: lane hit counters' upper 28 bits behind clock gates; own power 22.59 mW
 release_2_0_fcb49d7,fcb49d7,both,signoff,0.144,0.000,0.092,0,0,259730,14041,clean make signoff (exit 2; 24 min): hdn_quadrant PASS; hdn_top 29 checks pass and every goal is met (area 259730 um2; own power 22.592 mW; power 145.84 mW; hold 0.092 ns); goals failed only on the pending rows left and record on release 2.0's first figures; every own check passes
+release_2_0_86f5b1c,86f5b1c,both,signoff,0.144,0.000,0.092,0,0,259725,14041,release run from a clean checkout (make signoff exit 0; 22 min): SIGNOFF PASS at both levels (29 and 31 checks); every own check passes; own power 22.592 mW; power 145.84 mW; flat skew 0.573 ns at ss; 99 clock delay cells; clock slew 0.222 ns
