@@ -265,6 +265,33 @@ per event, in order.
 * Enabled links must keep their tags in sequence. A joined lane discards a
   repeated or older tag, and the hits after it go into the next event.
 
+Release 2.1 adds the lane status register at 0x4028. Bit n reads 1 while
+lane n is joined, and 0 while it is off, seeks or waits for its joining
+marker, or aligns after a core reset. A read returns the lane modes as they
+stood after the ``clk`` edge of its AR handshake (the interface
+specification's Lane status gives the edges). We suggest this procedure.
+
+* After an AXI reset, and after every write that sets an enable bit, wait
+  for 17 events and a few microseconds more, then read 0x4028. A lane whose
+  link is level with the network joins at its next marker, and one whose
+  link is 1 to 15 events ahead joins once the network has reached that
+  event, so every such lane reads 1 by then.
+* A lane that reads 0 after the wait, while its enable is set, has a link
+  that sent no marker from the network's event to 15 events ahead of it: the
+  link is dead, behind the network (its tags are older, so it never joins
+  while the other links run at the same pace), or 16 or more events ahead.
+  Clear its enable bit and report the layer. A seeking lane does no harm,
+  but a dead link that comes back with noise could join on a noisy marker.
+* After a core reset every bit reads 0 until the alignment has started,
+  and then every enabled lane reads 1 at once. If every bit still reads 0
+  after the time of two events, an enabled link sends no marker and holds
+  the alignment. The register cannot show which one, but the hit counters
+  can, because a lane counts the hits that it discards while it aligns.
+  Clear the enable of a lane whose counter stays at 0, and the alignment
+  completes with the other lanes.
+* A lane read as 1 stays joined until its enable is cleared or the core is
+  reset. Reads cost nothing in the network and may be repeated at any rate.
+
 Scan
 ====
 

@@ -513,6 +513,12 @@ Address bits 1:0 are ignored, so each register occupies four byte addresses.
        ``s_axi_wstrb[0]`` = 1 loads bits 7:0 from ``s_axi_wdata[7:0]``. With
        ``s_axi_wstrb[0]`` = 0 it has no effect. Bits 31:8 read 0 and
        ignore writes. Writes and reads return OKAY.
+   * - 0x4028
+     - read only
+     - lane status, bit n for lane n
+     - A read returns 1 in bit n while lane n is joined, and 0 while it is
+       off, seeking, waiting or aligning after a core reset, with OKAY.
+       Bits 31:8 read 0. A write has no effect and returns SLVERR.
    * - any other address
      -
      -
@@ -625,6 +631,56 @@ completes as soon as the write takes effect.
 
 The register is undefined after power-up until the first AXI reset, so the
 AXI reset must be applied before the first lane transfer.
+
+Lane status
+-----------
+
+The lane status register shows which lanes are joined. Its bits are the
+registered copies of the lane modes that the alignment keeps for the network
+position, so a bit is 1 from the edge after the one at which its lane becomes
+joined, and 0 from the edge after the one at which it goes off. The copies
+load 0 at the core reset edges S+4 to R+3 (see Core reset).
+
+Let P be the ``clk`` edge that coincides with the ``s_axi_aclk`` edge of a
+read's AR handshake. The slave samples the copies at the next
+``s_axi_aclk`` edge, P+2, so the read returns them as they stood after edge
+P+1. Bit n is therefore 1 exactly when lane n was joined after edge P and
+P+1 is not a core reset edge.
+
+.. list-table:: Edges of a status bit
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - reads that see it
+   * - the start after the alignment that follows a core reset (every lane
+       of the set becomes joined and raises ``hit_ready`` at edge L+4, see
+       Core reset and the specification's alignment)
+     - bit n is 1 for P >= L+4, 0 for P <= L+3
+   * - a lane that accepts its joining marker at edge X with its own
+       position already at the marker's tag m (a link level with the
+       network, or a lane that went off at m)
+     - it joins at X+2, so the bit is 1 for P >= X+2
+   * - a waiting lane (link ahead of the network)
+     - it joins at W+1, where W is the edge at which it writes its own
+       marker m, at the earliest three edges after the oldest joined lane
+       accepted marker m; the bit is 1 for P >= W+1
+   * - a write that clears lane n's enable, with C the edge of the later of
+       its AW and W handshakes (see Lane enable)
+     - a joined lane goes off at C+3, so the bit is 0 for P >= C+3, which
+       every read after the write's B handshake has
+   * - a write that sets lane n's enable
+     - the lane seeks from C+3, and the bit stays 0 until it joins
+   * - a core reset
+     - 0 in every bit for P+1 >= S+4 until the start after the alignment
+   * - an AXI reset
+     - no change of itself; lanes that were off seek from K+1 (see AXI
+       reset) and read 0 until they join
+
+No read is accepted while either domain is in reset (see Resets), so the
+first read after a core reset returns 0 in every bit until the alignment
+has started, and the first read after an AXI reset returns the modes as
+they stand.
 
 
 Resets
@@ -747,6 +803,13 @@ Requests that meet
    * - a lane enable write and a read of 0x4024
      - One access at a time, as for every register. A read served after the
        write's B handshake returns the new value.
+   * - a lane enable write and a read of 0x4028
+     - One access at a time. A read whose AR handshake comes after the
+       write's B handshake returns 0 for every lane that the write disabled,
+       and 0 for a lane that it enabled until that lane joins.
+   * - a read of 0x4028 and a lane mode change
+     - The read returns the modes after the ``clk`` edge of its AR
+       handshake (see Lane status).
    * - a lane enable write and an AXI reset
      - A write whose launch edge C+2 comes before S'+2 takes effect there and
        is then overwritten with 0xFF. A write not yet launched is dropped.

@@ -395,7 +395,9 @@ every lane's position and mode, and reach the lanes through a second
 register stage, because the lanes are spread over the die. The lane logic
 that loads a lane's mode, position and ready flops at edge X reads R and the
 flag as formed from the positions and modes after edge X-3. We call this the
-lane's tests at edge X.
+lane's tests at edge X. The first register stage of the modes, which holds
+at edge X+1 whether each lane is joined after edge X, is also the lane status
+register that the slow control reads.
 
 * A marker that the oldest joined lane accepts at edge E is in R for the
   tests at edge E+3.
@@ -608,10 +610,14 @@ are undefined after power-up.
 
 The AXI4-Lite slave (``hdn_axi_regs``) handles one access at a time. It
 writes table words, reads the eight 32-bit lane hit counters and clears them,
-and holds the lane enable register. The enables are AXI-domain flops, reset
+holds the lane enable register and reads the lane status register (release
+2.1). The enables are AXI-domain flops, reset
 to 0xFF by the AXI reset only, and reach the lane buffers as timed paths
 between the related clocks, like the counters in the other direction.
 Each counter counts hits (not markers) accepted on its lane, and wraps. The
+status register returns the alignment's registered copies of the lane modes
+(see Lane enable), which reach the slave as timed paths too. It is sampled
+one ``s_axi_aclk`` cycle after the AR handshake, as the counters are. The
 register map and the outcome of every access that meets a lookup or a count
 are given in the Bromyard-HDN interface specification.
 
@@ -1501,6 +1507,13 @@ These areas are meant to join the specification's limits as
        the AXI strip's tap tree
      - ``rtl/hdn_axi_regs.sv`` before the release run of release 2.0; the
        top is rebuilt by the release flow
+   * - the lane status register at 0x4028 (release 2.1)
+     - after an AXI reset every lane is enabled, and the slow control could
+       not see a lane that seeks for good on a dead link, nor when a lane
+       that it enabled has joined
+     - a patch in ``eco/`` on release 2.0's RTL and bench, and a metal-only
+       layout ECO on release 2.0's routed top from its spare cells (see Lane
+       status change)
 
 
 Lane enable change

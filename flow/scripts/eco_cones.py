@@ -382,8 +382,10 @@ def main():
     # the new netlist cannot hold. A copy is kept only while its original
     # stays unchanged, which the check after the comparison makes sure of.
     copies = sorted(name for name in base.instances if re.search(r"_copy\d+$", name) and name not in new.instances)
+    # Spare cells have no part in the function: their inputs are tied and
+    # nothing reads them.
     lost = sorted(name for name in base.instances if base.is_leaf_driver(name) and name not in new.instances
-                  and name not in copies)
+                  and name not in copies and not name.startswith("spare_"))
     if lost:
         raise SystemExit(f"registers or macros lost in the new netlist: {lost[:10]}")
     # A sink has changed where its patterns differ, where its new cone reads a
