@@ -45,27 +45,26 @@ diff -ru a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
  
    // Both clocks come from one source with their rising edges aligned, so
    // every crossing below is an ordinary timed path. Table writes and the
-@@ -71,7 +73,8 @@
-   logic              request_next;
+@@ -72,6 +74,8 @@
    logic              bvalid_next;
    logic              rvalid_next;
--  logic              error_next;
-+  (* keep *) logic   error_next;     // response flag of the registers before the status
+   logic              error_next;
++  (* keep *) logic   error_load;     // response flag as the other registers load it
 +  logic              error_status;
  
    logic              aw_take;
    logic              w_take;
-@@ -88,7 +91,8 @@
+@@ -88,7 +92,8 @@
    logic [3:0]        w_strb_q;
    logic [15:2]       ar_addr_q;
    logic [31:0]       r_data_q;
 -  logic [31:0]       r_data_next;
-+  (* keep *) logic [31:0] r_data_next; // read data of the registers before the status
++  (* keep *) logic [31:0] r_data_next; // read data of the other registers
 +  logic [31:0]       r_data_status;
    logic              aw_clk;
    logic              w_clk;
    logic              ar_clk;
-@@ -102,6 +106,7 @@
+@@ -102,6 +107,7 @@
    logic              read_counter;
    logic              read_clear;
    logic              read_enable;
@@ -73,7 +72,7 @@ diff -ru a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
  
    // CORE DOMAIN
    logic              done_q;
-@@ -128,6 +133,7 @@
+@@ -128,6 +134,7 @@
    assign read_counter  = (ar_addr_q[15:5] == COUNTER_BASE);
    assign read_clear    = (ar_addr_q == CLEAR_ADDR);
    assign read_enable   = (ar_addr_q == ENABLE_ADDR);
@@ -81,27 +80,42 @@ diff -ru a/rtl/hdn_axi_regs.sv b/rtl/hdn_axi_regs.sv
  
    // ACCESS SEQUENCE
    // A write waits until the core has dropped done for the last request.
-@@ -208,7 +214,7 @@
+@@ -197,7 +204,6 @@
+       request_q <= 1'b0;
+       bvalid_q  <= 1'b0;
+       rvalid_q  <= 1'b0;
+-      error_q   <= 1'b0;
+     end else begin
+       awready_q <= awready_next;
+       wready_q  <= wready_next;
+@@ -208,10 +214,23 @@
        request_q <= request_next;
        bvalid_q  <= bvalid_next;
        rvalid_q  <= rvalid_next;
 -      error_q   <= error_next;
-+      error_q   <= error_status;
-     end
-   end
- 
-@@ -276,8 +282,16 @@
      end
    end
  
 +  // STATUS READ
-+  // The status register is selected behind the read data and response flag of
-+  // the other registers, which are kept as nets of their own, so that the
-+  // change can be made on the released layout from its spare cells and its
-+  // existing gates. With the status address those give 0 and SLVERR.
-+  assign r_data_status = {r_data_next[31:LANES], read_status ? lane_status : r_data_next[LANES-1:0]};
-+  assign error_status  = error_next & ~(serve_read & read_status);
++  // The status register is added behind the load values of the other
++  // registers' read data and response flag, which are kept as nets of their
++  // own, so that the change can be made on the released layout from its spare
++  // cells and its existing gates. With the status address the other registers
++  // give 0 and SLVERR.
++  assign r_data_status = {r_data_next[31:LANES], r_data_next[LANES-1:0] | (lane_status & {LANES{read_status}})};
++  assign error_load    = axi_rst_n & error_next;
++  assign error_status  = error_load & ~(serve_read & read_status);
 +
++  always_ff @(posedge s_axi_aclk) begin
++    error_q <= error_status;
++  end
++
+   // LANE ENABLES
+   // Loaded at the edge that launches the write, one AXI cycle after the later
+   // of the AW and W handshakes. Only the AXI reset loads the reset value.
+@@ -277,7 +296,7 @@
+   end
+ 
    always_ff @(posedge r_clk) begin
 -    r_data_q <= r_data_next;
 +    r_data_q <= r_data_status;

@@ -1,35 +1,41 @@
 # SIGN-OFF
-# make signoff rebuilds both levels, runs sign-off on each, and then the
-# project's own checks across the hierarchy. Every step runs even when an
+# make signoff rebuilds both levels and release 2.1's metal-only change on
+# release 2.0's top, runs sign-off on the partition, release 2.0's top and the
+# change, and then the project's own checks across the hierarchy on the
+# change's layout, which is the one handed off. Every step runs even when an
 # earlier one failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 QUADRANT_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_quadrant
-TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
+BASE_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top_eco
 
 # The partition first, since the top is built on its views.
 QUADRANT_BUILD_TARGETS := quadrant-final quadrant-views quadrant-routed-timing
 TOP_BUILD_TARGETS := top-views top-place top-cts top-grt top-route top-final
+ECO_BUILD_TARGETS := eco-src eco-patch eco-final
 
 .PHONY: signoff signoff-build checks checks-fail
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
 	signoff run signoff/hdn_quadrant.toml --out $(QUADRANT_SIGNOFF) || status=1; \
-	signoff run signoff/hdn_top.toml --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/hdn_top.toml --out $(BASE_SIGNOFF) || status=1; \
+	signoff run signoff/hdn_top_eco.toml --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 signoff-build:
 	$(MAKE) --no-print-directory $(QUADRANT_BUILD_TARGETS)
 	$(MAKE) --no-print-directory $(TOP_BUILD_TARGETS)
+	$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS)
 
 # The partition's own clock and scan checks run here too.
 checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
-  check-xprop check-ir-stack top-scan check-spares
+  check-xprop check-ir-stack top-scan check-spares check-li1
 
 # Each check must be seen to fail on a bad input.
 checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
-  check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails
+  check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails check-li1-fails
 
 # INPUTS
 # Netlists, layouts and parasitics are the ones that sign-off judged and
@@ -164,3 +170,27 @@ check-ir-stack-fails:
 	grep -q '^IR VPWR u_quadrant_0  *FAIL' $(CHECKS_DIR)/ir_stack_bad.log
 
 include tools/checks.mk
+
+# LI1 OF THE METAL-ONLY CHANGE
+# Release 2.1's layout against release 2.0's, li1 merged with the cells' and the contacts' pads: sign-off's
+# frozen comparison counts each new contact under li1, so this check shows that the li1 mask itself is the
+# released one.
+LI1_BEFORE ?= build/top/final/hdn_top.gds
+LI1_AFTER ?= build/eco/final/hdn_top.gds
+
+.PHONY: check-li1 check-li1-fails
+check-li1:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -b -r scripts/li1_compare.py -rd before=$(LI1_BEFORE) -rd after=$(LI1_AFTER) -rd top=hdn_top \
+	  -rd report=$(CHECKS_DIR)/li1_compare.txt > $(CHECKS_DIR)/li1_compare.log 2>&1; status=$$?; \
+	  grep '^LI1' $(CHECKS_DIR)/li1_compare.txt || tail -5 $(CHECKS_DIR)/li1_compare.log; \
+	  test $$status -eq 0 && grep -q '^LI1 PASS' $(CHECKS_DIR)/li1_compare.txt
+
+# The same layout with one li1 square added must fail.
+check-li1-fails:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -b -r scripts/li1_compare.py -rd after=$(LI1_AFTER) -rd top=hdn_top -rd plant=$(CHECKS_DIR)/li1_planted.gds
+	@if klayout -b -r scripts/li1_compare.py -rd before=$(LI1_BEFORE) -rd after=$(CHECKS_DIR)/li1_planted.gds -rd top=hdn_top \
+	  -rd report=$(CHECKS_DIR)/li1_compare_bad.txt > $(CHECKS_DIR)/li1_compare_bad.log 2>&1; then \
+	  echo "FAIL the planted li1 square passed"; exit 1; fi
+	grep -q '^LI1 FAIL 1 li1 areas added' $(CHECKS_DIR)/li1_compare_bad.txt

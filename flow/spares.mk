@@ -8,8 +8,11 @@ SPARE_DEF ?= $(TOP_DEF)
 SPARE_SHARE_PCT := 1.8
 SPARE_REACH_UM := 200
 
+# The layout that make signoff checks is release 2.1's, which took some spares, so the check lists them and
+# measures the reach from the groups that stay whole (SPARE_USED empty for release 2.0's own layout).
+SPARE_USED ?= 1
 spare_session = DEF=$(1) LEFS="$(CHECK_LEFS) $(TOP_VIEWS)/hdn_quadrant.lef" \
-  MIN_SHARE_PCT=$(SPARE_SHARE_PCT) REACH_UM=$(SPARE_REACH_UM) \
+  MIN_SHARE_PCT=$(SPARE_SHARE_PCT) REACH_UM=$(SPARE_REACH_UM) USED=$(SPARE_USED) \
   $(PNR_RUN) scripts/spare_cells.tcl > $(2) 2>&1; session=$$?; \
   grep '^SPARES' $(2) || tail -5 $(2); test $$session -eq 0 && grep -q '^SPARES PASS' $(2)
 

@@ -20,8 +20,11 @@ proc finish {} {
 }
 
 # LIMITS
+# On a layout that a metal-only change made from the spares, USED lists the spares that it took and the reach
+# is measured from the groups that stay whole, as a figure and not a limit.
 set min_share_pct $::env(MIN_SHARE_PCT)
 set reach_um $::env(REACH_UM)
+set change [expr {[info exists ::env(USED)] && $::env(USED) ne ""}]
 
 # Kind, count in a group, and the cells that may stand for it
 set kinds {
@@ -84,7 +87,42 @@ set share [expr {$base ? 100.0 * $spares / $base : 0.0}]
 verdict count [expr {$share < $min_share_pct}] [format "%d spare cells in %d groups, %d other cells, %.2f%% against %.2f%%" \
   $spares [dict size $groups] $base $share $min_share_pct]
 
+# A spare is used once an input leaves its group's tie cell or its output drives a net.
+proc spare_used {inst group} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK GCLK Q}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        return 1
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 1
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[$other getInst] getName] eq "spare_${group}_tie_0"} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # GROUPS
+set used {}
+set broken [dict create]
 set patterns [dict create {*}[concat {*}[lmap {kind count pattern} $kinds { list $kind $pattern }]]]
 set incomplete {}
 set unplaced {}
@@ -117,6 +155,11 @@ foreach {group cells} $groups {
   foreach cell $cells {
     lassign $cell kind inst
     if {$kind eq "tie"} {
+      continue
+    }
+    if {$change && [spare_used $inst $group]} {
+      lappend used [list $group $kind $inst]
+      dict set broken $group 1
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -168,7 +211,19 @@ set signs {{1 1} {1 -1} {-1 1} {-1 -1}}
 set bounds {}
 set spread 0.0
 set spread_group ""
+if {$change} {
+  foreach item [lsort -index 0 $used] {
+    lassign $item group kind inst
+    lassign [centre $inst] x y
+    puts [format "SPARES used      %-5s %-6s %-22s (%.1f, %.1f)" $group $kind [$inst getName] $x $y]
+  }
+  verdict used [expr {[llength $used] == 0}] [format "%d spares used in %d groups, %d groups whole" \
+    [llength $used] [dict size $broken] [expr {[dict size $groups] - [dict size $broken]}]]
+}
 foreach {group cells} $groups {
+  if {[dict exists $broken $group]} {
+    continue
+  }
   set least {1e12 1e12 1e12 1e12}
   set sum_x 0.0
   set sum_y 0.0
@@ -221,12 +276,22 @@ foreach flop [expr {[llength $bounds] ? $flops : {}}] {
     set worst_flop [format "%s at (%.1f, %.1f)" [$flop getName] $x $y]
   }
 }
-verdict reach [expr {[llength $flops] == 0 || $beyond > 0}] [format "%d of %d flops without a whole group within %.0f um, farthest %.1f um from %s" \
-  $beyond [llength $flops] $reach_um $worst $worst_flop]
+set reach_failed [expr {[llength $flops] == 0 || $beyond > 0}]
+if {$change} {
+  # The reach of whole groups is release 2.0's rule, shown here and not held
+  puts [format "SPARES reach     note  %d of %d flops without a whole group within %.0f um, farthest %.1f um from %s" \
+    $beyond [llength $flops] $reach_um $worst $worst_flop]
+} else {
+  verdict reach $reach_failed [format "%d of %d flops without a whole group within %.0f um, farthest %.1f um from %s" \
+    $beyond [llength $flops] $reach_um $worst $worst_flop]
+}
 foreach line [lrange [lsort -real -decreasing -index end $far] 0 9] {
   puts "SPARES beyond     $line"
 }
 
-set summary [format "%d groups, %d spare cells, %.2f%% of %d cells, farthest flop %.1f um, widest group %.1f um about its centre (%s)" \
+set summary [format "%d groups, %d spare cells, %.2f%% of %d cells, farthest flop %.1f um from a whole group, widest group %.1f um about its centre (%s)" \
   [dict size $groups] $spares $share $base $worst $spread $spread_group]
+if {$change} {
+  append summary [format ", %d spares used, %d groups whole" [llength $used] [expr {[dict size $groups] - [dict size $broken]}]]
+}
 finish

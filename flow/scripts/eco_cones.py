@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import re
 import sys
@@ -353,6 +354,110 @@ def write_patched(path, base_path, base, new, changed, cone, registers, matched)
     open(path, "w").write(text)
 
 
+# RESUBSTITUTION
+# A net of the patch whose leaves are few (an address decode, say) is evaluated on every combination of them,
+# and so is every layout net on a subset of those leaves. Where the new net is the AND of up to three layout
+# nets or their complements, those nets serve instead of its cone. Random patterns cannot find such nets,
+# because a decode of ten or more bits is almost never 1 under them.
+EXACT_LEAVES = 16
+
+
+def exact_value(design, net, leaves, memo):
+    if net in memo:
+        return memo[net]
+    mask = (1 << (1 << len(leaves))) - 1
+    if net not in design.driver:
+        key = f"port:{net}"
+        value = exhaustive(leaves.index(key), len(leaves)) if key in leaves else None
+    else:
+        name, pin = design.driver[net]
+        if design.is_leaf_driver(name):
+            key = f"{name}/{pin}"
+            value = exhaustive(leaves.index(key), len(leaves)) if key in leaves else None
+        else:
+            master, pins = design.instances[name]
+            cell = design.cells[master]
+            local = {}
+            value = 0
+            for input_pin, bit in design.pin_nets(pins):
+                if input_pin in cell.inputs:
+                    local[input_pin] = exact_value(design, bit, leaves, memo)
+                    if local[input_pin] is None:
+                        value = None
+            if value is not None:
+                key = (cell.name, pin)
+                if key not in FUNCTIONS:
+                    FUNCTIONS[key] = compile(python_function(cell.outputs[pin]), key[0], "eval")
+                value = eval(FUNCTIONS[key], {"MASK": mask}, {"v": local}) & mask
+    memo[net] = value
+    return value
+
+
+def exhaustive(index, count):
+    value = 0
+    for row in range(1 << count):
+        if (row >> index) & 1:
+            value |= 1 << row
+    return value
+
+
+def and_cover(target, candidates, mask, limit=3):
+    remaining = ~target & mask
+    chosen = []
+    while remaining and len(chosen) < limit:
+        best = None
+        best_gain = 0
+        for item in candidates:
+            value = item[2]
+            if target & ~value & mask:
+                continue
+            gain = bin(remaining & ~value).count("1")
+            if gain > best_gain:
+                best_gain = gain
+                best = item
+        if best is None:
+            return None
+        chosen.append(best)
+        remaining &= best[2]
+    return chosen if not remaining else None
+
+
+def resubstitute(base, new, cone, matched, changed, base_support, new_support):
+    found = {}
+    queue = [net for _, _, net in changed]
+    seen = set()
+    while queue:
+        net = queue.pop(0)
+        if net in seen or net not in new.driver or net in matched:
+            continue
+        seen.add(net)
+        name = new.driver[net][0]
+        if name not in cone:
+            continue
+        support = new_support[net]
+        if 0 < len(support) <= EXACT_LEAVES:
+            leaves = sorted(support)
+            mask = (1 << (1 << len(leaves))) - 1
+            target = exact_value(new, net, leaves, {})
+            memo = {}
+            candidates = []
+            for base_net, (driver, _) in sorted(base.driver.items()):
+                if not base_support.get(base_net) or not base_support[base_net] <= support:
+                    continue
+                value = exact_value(base, base_net, leaves, memo)
+                if value is None:
+                    continue
+                candidates.append((base_net, False, value))
+                candidates.append((base_net, True, ~value & mask))
+            cover = and_cover(target, candidates, mask) if target is not None else None
+            if cover:
+                found[net] = [(base_net, inverted) for base_net, inverted, _ in cover]
+                continue
+        master, pins = new.instances[name]
+        queue += [bit for pin, bit in new.pin_nets(pins) if pin in new.cells[master].inputs]
+    return found
+
+
 def tcl_quote(text):
     return "{" + text + "}"
 
@@ -365,6 +470,9 @@ def main():
     arguments.add_argument("--out", required=True)
     arguments.add_argument("--also", action="append", help="file of REGISTER/PIN sinks to take as changed")
     arguments.add_argument("--patched", help="write the base netlist with the patch applied")
+    arguments.add_argument("--json", help="write the patch as JSON too, with references as lists")
+    arguments.add_argument("--resubstitute", action="store_true",
+                           help="in the JSON, take small-support nets from layout nets where an AND of them fits")
     options = arguments.parse_args()
 
     wanted = set()
@@ -519,6 +627,45 @@ def main():
             connections = " ".join(f"{pin} {{{reference(net)}}}" for pin, net in new.pin_nets(pins) if pin != "CLK")
             out.write(f"  {{{tcl_quote(name)} {master} {{{connections}}} {{{' '.join(tcl_quote(peer) for peer in peers)}}}}}\n")
         out.write("}\n")
+
+    if options.json:
+        def listed(net):
+            kind, rest = reference(net).split(" ", 1)
+            return [kind] + [part.strip("{}") for part in re.findall(r"\{[^}]*\}|\S+", rest)]
+
+        def base_listed(net):
+            name, pin = base.driver[net]
+            return ["pin", name, pin]
+
+        substituted = {}
+        json_cone = set(cone)
+        if options.resubstitute:
+            substituted = resubstitute(base, new, cone, matched, changed, base_support, new_support)
+            # The cone shrinks to what the changed inputs still reach
+            json_cone = set()
+            stack = [net for _, _, net in changed]
+            while stack:
+                net = stack.pop()
+                if net in substituted or net in matched or net not in new.driver:
+                    continue
+                name = new.driver[net][0]
+                if name not in cone or name in json_cone:
+                    continue
+                json_cone.add(name)
+                master, pins = new.instances[name]
+                stack += [bit for pin, bit in new.pin_nets(pins) if pin in cells[master].inputs]
+            for net, cover in substituted.items():
+                print(f"  resubstituted {net}: AND of " + ", ".join(("~" if inverted else "") + base_net for base_net, inverted in cover))
+        patch = {
+            "changed": [[name, pin, listed(net)] for name, pin, net in changed],
+            "cells": [[name, new.instances[name][0], [[pin, listed(net)] for pin, net in new.pin_nets(new.instances[name][1])]]
+                      for name in sorted(json_cone)],
+            "ands": [[listed(net), [[base_listed(base_net), inverted] for base_net, inverted in cover]]
+                     for net, cover in sorted(substituted.items())],
+            "flops": sorted(new_registers),
+        }
+        with open(options.json, "w") as out:
+            json.dump(patch, out, indent=1)
 
     if options.patched:
         write_patched(options.patched, options.base, base, new, changed, cone, new_registers, matched)
