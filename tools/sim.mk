@@ -1,6 +1,9 @@
 # SIMULATION
 # make sim runs every bench run of design.json in poppy, four-state, and
-# make sim-verilator runs the same in Verilator, which sign-off uses.
+# make sim-verilator runs the same in Verilator, which sign-off uses. make
+# sim-eco and sim-eco-verilator run release 2.1's patched RTL and bench
+# (designs/hdn_top_eco.json) the same way.
+SIM_DESIGN ?= design.json
 
 SIM_BUILD ?= build/sim
 SIM_THREADS ?= 2
@@ -11,7 +14,7 @@ SIM_MODELS := $(SIM_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
 SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
 # design.json is read here, so the runs and files are kept in one place
-SIM_QUERY = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+SIM_QUERY = python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN)")); print(eval(sys.argv[1]))'
 SIM_TOP := $(shell $(SIM_QUERY) 'd["bench"]["top"]')
 SIM_SOURCES := $(shell $(SIM_QUERY) '" ".join(d["files"] + d["bench"]["files"])')
 SIM_PERIOD := $(shell $(SIM_QUERY) 'd["clocks"][0]["period_ns"]')
@@ -42,7 +45,7 @@ sim:
 	printf '%s\n' $(SIM_DEFINES) --timescale 1ns/1ps $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_BUILD)/poppy/files.f
 	$(call sim_runs,poppy sim -f $(SIM_BUILD)/poppy/files.f --top $(SIM_TOP) --threads $(SIM_THREADS),$(SIM_BUILD)/poppy)
 
-$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) design.json
+$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_DESIGN)
 	mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(SIM_TOP) $(SIM_DEFINES) -j $(SIM_THREADS) --output-split-cfuncs 1000 -CFLAGS -O1 \
@@ -53,6 +56,13 @@ $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) design.json
 sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
 	rm -f $(SIM_BUILD)/verilator/failed
 	$(call sim_runs,$(SIM_BUILD)/verilator/$(SIM_TOP),$(SIM_BUILD)/verilator)
+
+.PHONY: sim-eco sim-eco-verilator
+sim-eco: eco-src
+	$(MAKE) --no-print-directory sim SIM_DESIGN=designs/hdn_top_eco.json SIM_BUILD=build/sim_eco
+
+sim-eco-verilator: eco-src
+	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN=designs/hdn_top_eco.json SIM_BUILD=build/sim_eco
 
 # The counter wrap run loads the lane hit counters from its own bench top,
 # which sign-off's bench rules keep out of the bench, so it runs here in both
