@@ -1,6 +1,6 @@
 # CI
-# The landing checks: sign-off's functional groups at both levels, coverage
-# included since RTL freeze, the
+# The landing checks: sign-off's functional groups at both levels and on
+# release 2.1's patched RTL, coverage included since RTL freeze, the
 # partition's flow through global placement with its own checks, the
 # equivalence proof of that netlist, and early sign-off of both levels. The
 # top is judged early on a netlist whose partitions are black boxes, because
@@ -19,8 +19,10 @@ CI_FUNCTION ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-function ci-early ci-checks
 ci: ci-function ci-flow quadrant-equivalence ci-checks ci-early
 
-ci-function:
+# Release 2.1's configuration judges the patched RTL and bench in build/eco/src.
+ci-function: eco-src
 	signoff run signoff/hdn_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
+	signoff run signoff/hdn_top_eco.toml --only $(CI_FUNCTION) --out $(CI_OUT)/eco_function
 	signoff run signoff/hdn_quadrant.toml --only $(CI_FUNCTION) --out $(CI_OUT)/quadrant_function
 
 ci-checks: check-layout-fails check-flow-fails

@@ -51,24 +51,25 @@ $(HANDOFF_QUADRANT)/hdn_quadrant.v: $$(QUADRANT_VIEWS)/hdn_quadrant.v
 	cp $< $@
 
 # TOP
+# The top's views are release 2.1's, the metal-only change on release 2.0's top, from the same view scripts.
 # The slow session also writes the constraints of the timing views.
-$(HANDOFF_TOP)/hdn_top_%.lib: $$(TOP_HANDOFF)/hdn_top_$$*.lib
+$(HANDOFF_TOP)/hdn_top_%.lib: $$(ECO_HANDOFF)/hdn_top_$$*.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/hdn_top_%.spef: $$(TOP_HANDOFF)/hdn_top_$$*.lib
+$(HANDOFF_TOP)/hdn_top_%.spef: $$(ECO_HANDOFF)/hdn_top_$$*.lib
 	mkdir -p $(@D)
-	cp $(TOP_HANDOFF)/$(@F) $@
+	cp $(ECO_HANDOFF)/$(@F) $@
 
-$(HANDOFF_TOP)/hdn_top_view.sdc: $$(TOP_HANDOFF)/hdn_top_slow.lib
+$(HANDOFF_TOP)/hdn_top_view.sdc: $$(ECO_HANDOFF)/hdn_top_slow.lib
 	mkdir -p $(@D)
-	cp $(TOP_HANDOFF)/hdn_top.sdc $@
+	cp $(ECO_HANDOFF)/hdn_top.sdc $@
 
-$(HANDOFF_TOP)/hdn_top.gds $(HANDOFF_TOP)/hdn_top.lef: $(HANDOFF_TOP)/%: $$(TOP_HANDOFF)/$$*
+$(HANDOFF_TOP)/hdn_top.gds $(HANDOFF_TOP)/hdn_top.lef: $(HANDOFF_TOP)/%: $$(ECO_HANDOFF)/$$*
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/hdn_top.v: $$(TOP_HANDOFF)/hdn_top.v
+$(HANDOFF_TOP)/hdn_top.v: $$(ECO_HANDOFF)/hdn_top.v
 	mkdir -p $(@D)
 	@$(call functional_netlist,$<)
 	@test $$(grep -cE '^ *hdn_quadrant u_quadrant_[0-3] ' $<) -eq 4 && ! grep -q '^module hdn_quadrant' $< \
@@ -109,7 +110,7 @@ $(HANDOFF_QUADRANT)/hdn_quadrant_%.sdc: $$(QUADRANT_RESULTS)/6_final.odb flow/sc
 	DB=$< LIBS="$(quadrant_slow_LIB)" SDC=constraints/hdn_quadrant/$*.sdc MODE=$* OUTPUT=$@ \
 	  $(PNR_RUN) flow/scripts/mode_sdc.tcl > $(HANDOFF)/logs/$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(@F).log; exit 1; }
 
-$(HANDOFF_TOP)/hdn_top_func.sdc $(HANDOFF_TOP)/hdn_top_shift.sdc: $(HANDOFF_TOP)/hdn_top_%.sdc: $$(TOP_RESULTS)/6_final.odb \
+$(HANDOFF_TOP)/hdn_top_func.sdc $(HANDOFF_TOP)/hdn_top_shift.sdc: $(HANDOFF_TOP)/hdn_top_%.sdc: $$(ECO_RESULTS)/6_final.odb \
   flow/scripts/mode_sdc.tcl constraints/hdn_top/%.sdc constraints/hdn_top/hdn_top.sdc constraints/hdn_top/sram_derate.sdc \
   $$(top_slow_LIBS)
 	mkdir -p $(@D) $(HANDOFF)/logs
