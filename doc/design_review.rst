@@ -735,3 +735,123 @@ counting, the reads and scan sound.
      - The counter wrap run loads both parts of each counter and counts
        through 0xFFFFFFFF to 0, read at idle.
      - the counter wrap run in both simulators
+
+
+Review of the lane status register
+==================================
+
+Release 2.1 adds the lane status register at 0x4028 (see Lane status change
+in the specification). One reviewer who had only the requirements and the
+changed specification, interface and integration notes worked reads in and
+around each reset, reads during and after the alignment, lanes enabled
+behind, level with and ahead of the network, dead links, reads meeting
+enable writes, and the slow control's procedure through the documents. The
+reviewer read no RTL and ran nothing. Findings S1 to S3 broke the first
+procedure of the integration notes; the register's edges held, with the
+gaps S5 to S10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - Power-up, or an AXI reset during an alignment, with one dead link: the
+       reset enables every lane, the dead link holds the alignment, every
+       bit reads 0 after the wait, and the procedure cleared every enable,
+       reporting seven good layers, and nothing entered the network. The
+       interface said that a lane that was off seeks from K+1 and that a dead
+       link after an AXI reset lets the network run on, which holds only
+       after the start.
+     - serious
+     - The procedure writes the enables back first, and when no lane reads
+       1 it goes to the core-reset step and never clears every enable. The
+       interface's AXI reset row and Lane enable say that during an
+       alignment the lane joins the set or stays out of it, and that a dead
+       link in the set holds the alignment.
+     - the dead-link case after an AXI reset in the bench (planned with the
+       bench's status cases)
+   * - S2
+     - After a core reset with a dead link the live lanes accept their
+       first marker and hold ``hit_ready`` low, so every hit counter stays
+       at 0, and a lane newer than the target may discard for 31 events
+       while every bit reads 0. The counter test cleared good lanes.
+     - serious
+     - The core-reset step waits 32 events, drops the counter test, writes
+       0x00 and enables one lane at a time until a bit reads 1, then the
+       intended enables, in separate writes.
+     - documents only; the alignment's own cases are in
+       ``+test=reset_core`` and ``+test=model_cases``
+   * - S3
+     - A joined lane whose link stops holds the network at the lead limit;
+       a lane enabled then never joins and reads 0, and the procedure
+       reported that lane while the faulty lane reads 1.
+     - serious
+     - Events are counted as the network closes them (the joined lanes'
+       counters rising). When they all stand still, the lane whose counter
+       stopped first is cleared; the register cannot show it.
+     - documents only
+   * - S4
+     - A link 17 to 31 events behind reads as ahead, joins, and reads 1.
+     - minor
+     - The notes say "behind by 1 to 16" and that tags are compared modulo
+       32, so a 1 shows that the lane joined, not that its link is in step.
+     - documents only
+   * - S5
+     - An AR at P = S+3, where the readys may still be high, reads 0 in
+       every bit, while the requests table and the notes said the modes
+       after P.
+     - minor
+     - Both now add "or 0 in every bit when P+1 is a core reset edge".
+     - the reset cases of the bench (planned)
+   * - S6
+     - The model's decisions say every copy shows the set as joined at the
+       start, which would make a read at P = L+3 return 1.
+     - minor
+     - The specification says that the status copy is not forced at the
+       start and shows the set from L+5, so reads with P >= L+4 see it. The
+       model's statement is about its own copies, which hold no status
+       register.
+     - the alignment reads of the bench (planned)
+   * - S7
+     - The join edge X+2 did not follow from the text, which tested at X+1
+       and said "joins without waiting".
+     - minor
+     - The specification gives the edges: test at X+1, waiting from there,
+       joined at the edge after the position reaches m, so X+2 for a lane
+       whose position is already m; the interface's rows are keyed on the
+       lane's position.
+     - the re-enable cases of the bench (planned)
+   * - S8
+     - Clocking said counter reads cross with the request and done
+       handshake, which conflicts with a direct sample at P+2.
+     - minor
+     - Clocking now says that counter and status reads sample the core
+       registers directly one ``s_axi_aclk`` cycle after the AR handshake,
+       as the RTL has always done.
+     - the counter and status cases of ``+test=axi``
+   * - S9
+     - A lane enabled at A+3 or later is outside the set and reads 0 at the
+       start, while the notes said every enabled lane reads 1 at once.
+     - minor
+     - The notes say every lane of the alignment set, and the interface's
+       enable row gives A+2 and A+3.
+     - documents only
+   * - S10
+     - Where the set is completed by a lane without a position leaving it,
+       A is not defined, so a lane enabled by the same write is undecided.
+     - minor
+     - Not fixed: the edge is not stated. The notes' procedure uses
+       separate writes and says so.
+     - open, listed in the README
+   * - S11
+     - The table of RTL changes pointed to a section that did not exist, and
+       the Layout ECO text described release 1.3's placement of new cells.
+     - minor
+     - The specification's Lane status change gives the RTL, the spares and
+       the ECO stages, and release 1.3's scripts are retired.
+     - the release run of release 2.1

@@ -268,29 +268,60 @@ per event, in order.
 Release 2.1 adds the lane status register at 0x4028. Bit n reads 1 while
 lane n is joined, and 0 while it is off, seeks or waits for its joining
 marker, or aligns after a core reset. A read returns the lane modes as they
-stood after the ``clk`` edge of its AR handshake (the interface
-specification's Lane status gives the edges). We suggest this procedure.
+stood after the ``clk`` edge of its AR handshake, or 0 in every bit if the
+core reset begins at the next edge (the interface specification's Lane
+status gives the edges). We suggest the procedures below. Events are counted
+as the network closes them: while the joined lanes' hit counters rise, the
+network is moving.
 
-* After an AXI reset, and after every write that sets an enable bit, wait
-  for 17 events and a few microseconds more, then read 0x4028. A lane whose
-  link is level with the network joins at its next marker, and one whose
-  link is 1 to 15 events ahead joins once the network has reached that
-  event, so every such lane reads 1 by then.
-* A lane that reads 0 after the wait, while its enable is set, has a link
-  that sent no marker from the network's event to 15 events ahead of it: the
-  link is dead, behind the network (its tags are older, so it never joins
-  while the other links run at the same pace), or 16 or more events ahead.
-  Clear its enable bit and report the layer. A seeking lane does no harm,
-  but a dead link that comes back with noise could join on a noisy marker.
-* After a core reset every bit reads 0 until the alignment has started,
-  and then every enabled lane reads 1 at once. If every bit still reads 0
-  after the time of two events, an enabled link sends no marker and holds
-  the alignment. The register cannot show which one, but the hit counters
-  can, because a lane counts the hits that it discards while it aligns.
-  Clear the enable of a lane whose counter stays at 0, and the alignment
-  completes with the other lanes.
+After an AXI reset, and after every write that sets an enable bit:
+
+* After an AXI reset, first write the enable register back to the lanes
+  that should run, because the reset enables all eight.
+* Wait until the network has closed 17 events, then read 0x4028. A lane
+  whose link is level with the network joins at its next marker, and one
+  whose link is 1 to 15 events ahead joins once the network has reached
+  that event, so every such lane reads 1 by then.
+* If no lane reads 1 at all, the alignment after a core reset has not
+  started, and the step for a core reset below applies. Never clear every
+  enable because every bit reads 0.
+* Otherwise, a lane that reads 0 while its enable is set has a link that
+  sent no marker from the network's event to 15 events ahead of it: the link
+  is dead, behind the network by 1 to 16 events (its tags are older, so it
+  never joins while the links run at the same pace), or 16 or more events
+  ahead. Clear its enable bit and report the layer. A seeking lane does no
+  harm, but a dead link that comes back with noise could join on a noisy
+  marker. Tags are compared modulo 32, so a link 17 to 31 events behind
+  reads as ahead and joins, and a 1 shows that the lane joined, not that its
+  link is in step beyond that.
+
+After a core reset:
+
+* Every bit reads 0 until the alignment has started, and then every lane of
+  the alignment set reads 1 from the same edge. A lane enabled late in the
+  alignment stays out of the set, seeks from the start and joins as above.
+* A lane whose first marker is older than the target may need up to 31
+  events of its link to reach it. If every bit still reads 0 after 32
+  events of the links, an enabled link sends no marker and holds the
+  alignment. The register cannot show which one, and the hit counters cannot
+  either, because lanes that have their first marker hold ``hit_ready`` low.
+  Write 0x00 to the enable register, then enable one lane. A set of one lane
+  starts at that lane's next marker, so its bit reads 1 soon after; if it
+  stays 0, try another lane. Once a bit reads 1, write the intended enables
+  and treat the other lanes as after an enable write. Use separate writes:
+  the edges at which a lane that leaves and one that joins in the same
+  write enter the alignment are not stated.
+
+While the network runs:
+
 * A lane read as 1 stays joined until its enable is cleared or the core is
   reset. Reads cost nothing in the network and may be repeated at any rate.
+* A joined lane whose link stops holds the whole network once the other
+  lanes reach the lead limit, and its bit still reads 1. When the joined
+  lanes' hit counters all stand still while the links are known to be
+  sending, read the counters repeatedly: the lane whose counter stopped
+  first is the one whose link stopped. Clear its enable, and the network
+  runs on with the other lanes.
 
 Scan
 ====

@@ -620,9 +620,12 @@ The enable register keeps its value through a core reset. After a core
 reset only the enabled lanes align (see Core reset), and an enabled lane
 with a dead link holds the alignment until it is disabled.
 
-An AXI reset sets every lane enabled again. A lane whose link is dead then
-seeks for good: it discards nothing because it receives nothing, the network
-runs on without it and no port sees a change. A lane whose link sends noise
+An AXI reset sets every lane enabled again. After the start, a lane whose
+link is dead then seeks for good: it discards nothing because it receives
+nothing, the network runs on without it and no port sees a change. During an
+alignment the same lane joins the alignment set, or stays out of it as the
+Lane status table gives, and a dead link in the set holds the alignment
+until its lane is disabled. A lane whose link sends noise
 can join on a noisy marker and put its noise into the network. The slow
 control therefore writes the enable register again after every AXI reset,
 before it relies on the ports. A lane whose link is known to be dead is
@@ -639,13 +642,16 @@ The lane status register shows which lanes are joined. Its bits are the
 registered copies of the lane modes that the alignment keeps for the network
 position, so a bit is 1 from the edge after the one at which its lane becomes
 joined, and 0 from the edge after the one at which it goes off. The copies
-load 0 at the core reset edges S+4 to R+3 (see Core reset).
+load 0 at the core reset edges S+4 to R+3 (see Core reset), and nothing
+else sets or clears them.
 
 Let P be the ``clk`` edge that coincides with the ``s_axi_aclk`` edge of a
 read's AR handshake. The slave samples the copies at the next
-``s_axi_aclk`` edge, P+2, so the read returns them as they stood after edge
-P+1. Bit n is therefore 1 exactly when lane n was joined after edge P and
-P+1 is not a core reset edge.
+``s_axi_aclk`` edge, P+2, over a timed path and without the request and
+done handshake of the writes, so the read returns them as they stood after
+edge P+1. Bit n is therefore 1 exactly when lane n was joined after edge P
+and P+1 is not a core reset edge. The readys may still be high at S+3 (see
+Core reset), and a read with P = S+3 returns 0 in every bit.
 
 .. list-table:: Edges of a status bit
    :header-rows: 1
@@ -654,14 +660,18 @@ P+1 is not a core reset edge.
    * - event
      - reads that see it
    * - the start after the alignment that follows a core reset (every lane
-       of the set becomes joined and raises ``hit_ready`` at edge L+4, see
-       Core reset and the specification's alignment)
-     - bit n is 1 for P >= L+4, 0 for P <= L+3
-   * - a lane that accepts its joining marker at edge X with its own
-       position already at the marker's tag m (a link level with the
-       network, or a lane that went off at m)
-     - it joins at X+2, so the bit is 1 for P >= X+2
-   * - a waiting lane (link ahead of the network)
+       of the alignment set becomes joined and raises ``hit_ready`` at edge
+       L+4, see Core reset and the specification's alignment)
+     - bit n of a lane of the set is 1 for P >= L+4, 0 for P <= L+3. A lane
+       outside the set (disabled, or enabled at A+3 or later) reads 0 at the
+       start and seeks from it
+   * - a seeking lane that accepts its joining marker with tag m at edge X
+     - it tests the marker at X+1 and is waiting from there. If its own
+       position is already m and it writes no marker of its own, it joins
+       at X+2 and the bit is 1 for P >= X+2
+   * - a waiting lane whose position is behind m (a link ahead of the
+       network, or a lane whose own marker m waits for room in its full
+       buffer)
      - it joins at W+1, where W is the edge at which it writes its own
        marker m, at the earliest three edges after the oldest joined lane
        accepted marker m; the bit is 1 for P >= W+1
@@ -670,12 +680,17 @@ P+1 is not a core reset edge.
      - a joined lane goes off at C+3, so the bit is 0 for P >= C+3, which
        every read after the write's B handshake has
    * - a write that sets lane n's enable
-     - the lane seeks from C+3, and the bit stays 0 until it joins
+     - after the start, the lane seeks from C+3, and the bit stays 0 until
+       it joins. During an alignment a lane enabled at A+2 or earlier joins
+       the set and reads 1 from the start, and one enabled at A+3 or later
+       seeks from the start
    * - a core reset
      - 0 in every bit for P+1 >= S+4 until the start after the alignment
    * - an AXI reset
-     - no change of itself; lanes that were off seek from K+1 (see AXI
-       reset) and read 0 until they join
+     - no change of itself. The enables become 0xFF from K+1 (see AXI
+       reset): after the start a lane that was off seeks from K+1 and reads
+       0 until it joins, and during an alignment it joins the set or seeks
+       from the start, as for an enable write
 
 No read is accepted while either domain is in reset (see Resets), so the
 first read after a core reset returns 0 in every bit until the alignment
@@ -808,8 +823,9 @@ Requests that meet
        write's B handshake returns 0 for every lane that the write disabled,
        and 0 for a lane that it enabled until that lane joins.
    * - a read of 0x4028 and a lane mode change
-     - The read returns the modes after the ``clk`` edge of its AR
-       handshake (see Lane status).
+     - The read returns the modes after the ``clk`` edge P of its AR
+       handshake, or 0 in every bit when P+1 is a core reset edge (see Lane
+       status).
    * - a lane enable write and an AXI reset
      - A write whose launch edge C+2 comes before S'+2 takes effect there and
        is then overwritten with 0xFF. A write not yet launched is dropped.

@@ -397,7 +397,8 @@ that loads a lane's mode, position and ready flops at edge X reads R and the
 flag as formed from the positions and modes after edge X-3. We call this the
 lane's tests at edge X. The first register stage of the modes, which holds
 at edge X+1 whether each lane is joined after edge X, is also the lane status
-register that the slow control reads.
+register that the slow control reads. It is not forced at the start: it
+shows the lanes of the set as joined from L+5, the edge after the start.
 
 * A marker that the oldest joined lane accepts at edge E is in R for the
   tests at edge E+3.
@@ -428,7 +429,10 @@ the next edge, so its first transfer is at E+5 at the earliest.
 A seeking lane looks at each marker that it accepts. It keeps the marker's
 tag and tests it in the next cycle, with ``hit_ready`` low and without
 writing a marker of its own, so that the test stays off the path from the
-lane port to the ready flop. A marker with tag m for which (m - R) mod 32 and
+lane port to the ready flop. A marker accepted at edge X is tested at X+1,
+where the lane becomes waiting if the marker is its joining marker, and a
+waiting lane joins at the edge after the one at which its position reaches
+m. A lane whose position is already m therefore joins at X+2. A marker with tag m for which (m - R) mod 32 and
 (m - p) mod 32 are both 0 to 15 is its joining marker. The second test
 matters after R has fallen back, when a lane that joined behind R has become
 the oldest while the seeking lane's own position had already followed the
@@ -616,8 +620,8 @@ to 0xFF by the AXI reset only, and reach the lane buffers as timed paths
 between the related clocks, like the counters in the other direction.
 Each counter counts hits (not markers) accepted on its lane, and wraps. The
 status register returns the alignment's registered copies of the lane modes
-(see Lane enable), which reach the slave as timed paths too. It is sampled
-one ``s_axi_aclk`` cycle after the AR handshake, as the counters are. The
+(see Lane enable), which reach the slave as timed paths too. Both are
+sampled one ``s_axi_aclk`` cycle after the AR handshake. The
 register map and the outcome of every access that meets a lookup or a count
 are given in the Bromyard-HDN interface specification.
 
@@ -644,8 +648,9 @@ The block has two related clocks and no asynchronous clock.
 
 Every ``s_axi_aclk`` rising edge is also a ``clk`` rising edge. The two
 domains are timed together, so crossings are timed paths without
-synchronizers. Table write requests, clear requests and counter reads cross
-with a four-phase request and done handshake. A crossing path in either
+synchronizers. Table write requests and clear requests cross with a
+four-phase request and done handshake. Counter and status reads sample the
+core registers directly, one ``s_axi_aclk`` cycle after the AR handshake. A crossing path in either
 direction is timed over one ``clk`` period of 12.5 ns, which is its worst
 case. In shift mode both clocks run at 40 ns.
 
@@ -1524,8 +1529,9 @@ lane's hits turned into hits with an empty span and its markers handled as
 before. The review of that change found that a disabled lane whose link
 stops or sends corrupt tags still stops or skews the network (E1 and E2).
 Release 2.0 fixes this in the RTL, as the sections on the lane input stage
-and lane enable give, and the repository holds one design again. The ECO's
-scripts stay for a later change (see Layout ECO).
+and lane enable give. Release 1.3's ECO scripts placed new cells and are
+retired; release 2.1's change is made from the spare cells (see Lane status
+change).
 
 RTL
 ---
@@ -1554,58 +1560,103 @@ columns moved 30 east (see SRAM columns and rows) and the spare cells added
 (see Spare cells). The partition is rebuilt by the same scripts and from the
 same RTL as release 1.2, so its layout and views are those of release 1.2.
 
+Lane status change
+==================
+
+Release 2.1 adds the lane status register at 0x4028 as a metal-only change
+of release 2.0's routed top, made from the spare cells that release 2.0
+placed for such a change. Release 2.0's base layers are taken as released.
+The change's RTL and bench are patches in ``eco/`` that ``make`` applies to a
+copy of ``rtl/`` and ``tb/``, so that ``rtl/`` and the flow still build
+release 2.0's top, and the ECO is a scripted stage on that routed database.
+It has its own sign-off configuration, ``hdn_top_eco``, with the top's
+limits and a ``[frozen]`` table against release 2.0's final layout.
+
+RTL
+---
+
+``hdn_align`` brings out the first register stage of the lane modes
+(``joined_q``), ``hdn_top`` passes it to ``hdn_axi_regs``, and the slave
+decodes 0x4028. The status bits are ORed into bits 7:0 of the read data
+behind the address decode, and a status read clears the response flag. The
+read data and response flag of the other registers are kept as nets of
+their own (a ``keep`` attribute), so that the released layout's gates for
+them serve unchanged and the patch only adds the status behind them. The
+other registers give 0 and SLVERR at 0x4028, so the OR and the AND are the
+whole change. No flop is added.
+
 Layout ECO
 ----------
 
-A change after a release is made on the released top's routed database, so
-that ``rtl/`` and the flow keep building the release. The change's RTL and
-bench are patches in ``eco/`` that ``make`` applies to a copy, and the ECO
-has its own sign-off configuration with the top's limits, a ``[frozen]``
-table against the release and its own targets. The scripts of release 1.3's
-ECO stay for this (``flow/top_eco.mk`` and ``flow/scripts/eco_*``) and run
-outside ``make signoff``. They are not yet changed to use the spare cells, so
-release 1.3's steps stand as follows.
+The base is release 2.0's routed database, as ``make`` builds it from this
+checkout. The ECO runs in stages, each saving its result.
 
-The base is the release 1.2 top's routed database, as ``make`` builds it
-from this checkout's frozen RTL and scripts. The partition is not rebuilt.
-The ECO runs in stages, each saving a database.
+#. Synthesis of the patched RTL with the top's script and constraints. This
+   netlist is what sign-off's equivalence check compares the ECO layout
+   with.
+#. Changed cone. The registers whose next state differs from the released
+   layout's netlist are found by random patterns, and the equivalence
+   checker proves the result, adding any register that it refutes (the
+   status decode is almost never 1 under random patterns, so the proof finds
+   half of the read data bits). Their input cones are copied down to layout
+   nets of equal function and leaves. A cone net whose leaves are 16 or
+   fewer is then evaluated on every combination of them, and where it is the
+   AND of up to three layout nets or their complements, those nets serve:
+   the 14-bit status decode becomes the AND of the released upper-address
+   decode, address bit 5 and the released decode of bits 4:2.
+#. Resynthesis. The cone is written as logic over those layout nets and
+   synthesized again from the kinds that every spare group holds two or
+   more of (inverter, nand2, nor2, a21oi, o21ai and the buffer), for area.
+#. Choice of spares. Each gate of the patch takes the nearest free spare of
+   its kind to the weighted median of the points that its pins reach, where
+   a point weighs four over the drive strength of the driver of its net, so
+   weak drivers keep their wires short. Gates whose points lie near weak
+   drivers choose first. Spares whose output pin other nets' met1 covers are
+   left out. Where the groups near the changed registers hold fewer a21oi or
+   inverters than the patch needs there, an a21oi and the inverter behind it
+   (B1 | (A1 & A2), the read data ORed with a status bit under the decode)
+   are taken as a mux2 with the decode as its select, up to the free mux2
+   there. The other registers give 0 whenever the decode is 1, so the two
+   are equal, and the proof below shows it.
+#. Repeaters. A load farther from its net's driver than the driver can
+   reach (5,000 um over its drive resistance in kilohm at ss, at most 1,250
+   um for a buf_4, measured round the macros) is reached through a chain of
+   free spare buffers. The first is the free buffer nearest to the driver,
+   and each next one the free buffer within a step that lies nearest to the
+   load. The lane modes cross the die from the alignment at the notch corner
+   to the AXI strip, about 1.8 mm.
+#. Proof. The patched layout's netlist, before routing, is proved equal to
+   the new synthesis, register by register, with the equivalence checker.
+   Routing starts only after this proof.
+#. Routing. In a scratch session from the patched DEF every net whose pins
+   did not change keeps its wires as special wiring, which the router
+   neither moves nor reroutes. A net that lost a pin is routed again whole,
+   and one that only gained pins keeps its wires and gets a branch. Three
+   tapped nets run on met4 in the release layout: they are routed first,
+   alone, with met4 blocked everywhere but 0.5 um about their own met4
+   wires, so that they keep them. The other changed nets are then routed on
+   met1 to met3, and antennas are cured with metal bridges alone. Each
+   session's routes are spliced into the patched DEF.
+#. Passes. A hop of a repeater chain that routes round a full channel can
+   be twice its estimate. After each pass the routed length of every hop is
+   read, and a hop over 1,600 um is split in the next pass at the free
+   buffer nearest to the point halfway along its route. Routed hops up to
+   1,750 um kept a buf_4's slew within 1.5 ns at ss; 1,870 and 2,060 um did
+   not. The release run needed two passes.
+#. Finishing. The spliced DEF becomes the flow's final stage of the variant
+   ``eco``, whose GDS step merges it with the SRAMs and partitions as for the
+   base, and the hand-off views are written from it.
 
-#. Synthesis of the changed RTL with the top's script and constraints.
-#. Patch. The registers that are new, or whose next state differs from the
-   released layout's netlist, are taken with the union of their input
-   cones from the new netlist. Registers, clock gates and macro outputs are
-   the leaves, matched by name. A cone stops early at a net of the layout
-   whose function and leaves equal those of the new net, so the old logic
-   stays in use. Random patterns pick the changed registers and the equal
-   nets, and the equivalence checker then proves the patched netlist equal
-   to the new one, register by register; a register that it refutes joins
-   the patch, and the proof runs again. The cone cells are created in the
-   database, and each changed register's input is moved to its new cone.
-   Cells that then drive nothing are removed, and the nets that fed them
-   keep their wires.
-#. Placement. Each new cell goes to the median of the drivers of the nets
-   that it reads and the loads of the nets that it drives, and is legalized
-   with every base cell locked.
-#. Scan. New flops are created as scan flops. Each joins the chain of its
-   clock domain right behind its clock peer, which then feeds it, and the
-   last new flop feeds the peer's old successor.
-#. Clock. A new flop's clock peers are the base registers on the same clock
-   net of the new netlist (the same gate's output or the same clock port),
-   and it joins the clock net of the nearest peer, beside it. No tap or
-   clock cell is added, and the other sinks see one more pin's load.
-#. Routing. Only nets whose pins changed or moved lose their wires and are
-   routed again, incrementally.
-#. Repair of hold (to 0.08 ns at ff), slew and antennas where the patched
-   design needs it, on extracted parasitics, with every base cell held, then
-   a last slew round on the routed wires and filler cells.
+The frozen comparison keeps base layers, placement, clock tree, pins, pin
+order and outline, and the layers li1, via3, met4, via4 and met5. Sign-off
+counts each new contact (mcon) as a change of li1, although no li1 wire
+changes, so that item stays open with a reason that starts with 'tool:', and
+``make check-li1`` shows that the li1 mask, merged with the cells' and
+contacts' pads, is release 2.0's.
 
-Release 1.3's ECO had its own sign-off configuration with the top's limits
-and a ``[frozen]`` table (pins, outline, pin order, placement and clock
-tree), whose exceptions were the new flops and the cells that the patch
-removed. It added 297 cells, moved none, and rerouted 1,116 nets against its
-target of 1,000 (runs/eco_1.rst). That configuration is retired with
-release 2.0. A metal-only change on release 2.0 would take its cells from the
-spare groups instead of placing new ones, which these scripts do not do yet.
+Release 1.3's ECO (new cells placed at the median of their pins, with
+hold, slew and antenna repair) is retired with its scripts, because a
+metal-only change may add no cell.
 
 Protocol models
 ===============
