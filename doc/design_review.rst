@@ -813,7 +813,7 @@ gaps S5 to S10.
        start, which would make a read at P = L+3 return 1.
      - minor
      - The specification says that the status copy is not forced at the
-       start and shows the set from L+5, so reads with P >= L+4 see it. The
+       start and shows the set from J+1, so reads with P >= J see it. The
        model's statement is about its own copies, which hold no status
        register.
      - the alignment reads of the bench (planned)
@@ -855,3 +855,40 @@ gaps S5 to S10.
      - The specification's Lane status change gives the RTL, the spares and
        the ECO stages, and release 1.3's scripts are retired.
      - the release run of release 2.1
+
+The bench author of release 2.1, working from the specification alone,
+added status cases to ``+test=axi``, ``+test=reset_core``,
+``+test=reset_axi``, ``+test=reset_both`` and ``+test=single_lane``, and
+found two faults of the documents at the start after an alignment, where the
+RTL was release 2.0's and unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S12
+     - Enables 0x6D after a core reset, the last lane catching up to T: a
+       read at P = L+3 returned 0x6D where the table said 0. The lanes'
+       modes load at the same edge as their ready flops, L+3, one edge
+       before ``hit_ready`` is first high, and "becomes joined and raises
+       hit_ready at edge L+4" used one edge for both.
+     - minor
+     - The specification and the interface give the edge J at which the
+       lanes become joined and say that ``hit_ready`` is high from J+1.
+     - the start probes of ``+test=reset_core``
+   * - S13
+     - With every lane's first marker equal to T (L = A), ``hit_ready`` was
+       first high at L+7 and the bit 1 from L+6, not L+4: the target is
+       fixed at A+2 and the lanes at T see it at A+3.
+     - serious
+     - J is three edges after the last lane of the set reaches T, and the
+       specification gives when each lane reaches it (A+3 at T, the edge
+       after a late first marker at T, or L while catching up, A+4 or
+       later), so J is L+3 or A+6 in the two cases. This was already the
+       release 2.0 RTL's behaviour; only the documents change.
+     - the start probes of ``+test=reset_core``

@@ -660,9 +660,10 @@ Core reset), and a read with P = S+3 returns 0 in every bit.
    * - event
      - reads that see it
    * - the start after the alignment that follows a core reset (every lane
-       of the alignment set becomes joined and raises ``hit_ready`` at edge
-       L+4, see Core reset and the specification's alignment)
-     - bit n of a lane of the set is 1 for P >= L+4, 0 for P <= L+3. A lane
+       of the alignment set becomes joined at edge J, three edges after the
+       last lane of the set has reached the target, and its ``hit_ready`` is
+       high from J+1; the specification's alignment gives J)
+     - bit n of a lane of the set is 1 for P >= J, 0 for P < J. A lane
        outside the set (disabled, or enabled at A+3 or later) reads 0 at the
        start and seeks from it
    * - a seeking lane that accepts its joining marker with tag m at edge X

@@ -322,11 +322,17 @@ enabled at edge A+1. A lane that is disabled at A+1 or earlier has no say in
 T. A lane that is enabled at A+1 or A+2 joins the set without a say in T
 and holds up the start until it has reached T by step 3. A lane that is
 enabled at A+3 or later stays out and seeks after the start. The lanes of
-the set raise ``hit_ready`` at edge L+4, where L is the edge at which the
-last lane of the set accepts marker T. Where the set is completed by its
-last lane short of T leaving it, L is the edge before that lane's first
-transfer that is handled with its enable cleared (edge C+2 of the write, as
-the Bromyard-HDN interface specification counts it under Lane enable). During the
+the set become joined at edge J, three edges after the last lane of the set
+has reached T, and their ``hit_ready`` is high from edge J+1. A lane reaches T
+at A+3 if its alignment position is T, at the edge after its first marker if
+that marker is T and comes after A+2 (a lane that joined the set late), and
+otherwise at the edge L at which it accepts marker T while it catches up,
+which is A+4 or later. So J is L+3 when the last lane to reach T caught up,
+and A+6 when every lane's first marker was T. Where the set is completed by
+its last lane leaving it, L (short of T) or A (without a position) is the
+edge before that lane's first transfer that is handled with its enable
+cleared (edge C+2 of the write, as the Bromyard-HDN interface specification
+counts it under Lane enable), and J is L+3. During the
 alignment, a lane whose enable rises at edge X discards the transfer at X
 whatever it is, and its alignment position is the tag of its first marker
 after X.
@@ -398,7 +404,7 @@ flag as formed from the positions and modes after edge X-3. We call this the
 lane's tests at edge X. The first register stage of the modes, which holds
 at edge X+1 whether each lane is joined after edge X, is also the lane status
 register that the slow control reads. It is not forced at the start: it
-shows the lanes of the set as joined from L+5, the edge after the start.
+shows the lanes of the set as joined from J+1, the edge after the start.
 
 * A marker that the oldest joined lane accepts at edge E is in R for the
   tests at edge E+3.
