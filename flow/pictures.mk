@@ -1,6 +1,6 @@
 # PICTURES
-# The README's picture of the merged top-level GDS, metal layers only.
-doc/img/hdn_top_layout.png: build/top/final/hdn_top.gds scripts/gds_image.py
+# The README's picture of the merged top-level GDS that is handed off (release 2.1's), metal layers only.
+doc/img/hdn_top_layout.png: build/eco/final/hdn_top.gds scripts/gds_image.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_image.py -rd gds=$< -rd image=$@ -rd width=360
 
 # Where the spare groups stand against the top's flops, on the final DEF.

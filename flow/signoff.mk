@@ -31,7 +31,7 @@ signoff-build:
 
 # The partition's own clock and scan checks run here too.
 checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
-  check-xprop check-ir-stack top-scan check-spares check-li1
+  check-xprop check-ir-stack top-scan check-spares check-li1 eco-read-path
 
 # Each check must be seen to fail on a bad input.
 checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \

@@ -142,6 +142,17 @@ $(ECO_FINAL)/hdn_top.gds: $(ECO_RESULTS)/6_final.gds flow/scripts/gds_pins.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/scripts/gds_pins.py $< $@ hdn_top
 
+# READ PATH ON THE ROUTED LAYOUT
+# The new read path's slack at ss on the layout and parasitics that sign-off judged.
+.PHONY: eco-read-path
+eco-read-path:
+	@mkdir -p $(CHECKS_DIR)
+	LEFS="$(ECO_LEFS)" DEF=$(TOP_DEF) LIBS="$(top_slow_LIBS)" SDC=constraints/hdn_top/func.sdc \
+	  SPEF=$(TOP_PARASITICS)/ss_100C_1v60.spef REPORT=$(CHECKS_DIR)/eco_read_path.txt \
+	  $(PNR_RUN) flow/scripts/eco_estimate.tcl > $(CHECKS_DIR)/eco_read_path.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/eco_read_path.log; exit 1; }
+	@head -2 $(CHECKS_DIR)/eco_read_path.txt
+
 # HAND-OFF VIEWS
 # Timing views and SPEF for each corner, each in a session of its own, the abstract, GDS and netlist of the
 # changed layout, made by the same scripts as the released top's.
