@@ -79,3 +79,8 @@ top_power_3_t10,9e0cf5e,hdn_top,signoff-power,,,,,,256813,,trial: clkbuf_4 as th
 top_power_3_t11,e4368e7,hdn_top,signoff-power,,,,,,259285,,trial: lane hit counters' upper 28 bits behind clock gates; own power 22.59 mW
 release_2_0_fcb49d7,fcb49d7,both,signoff,0.144,0.000,0.092,0,0,259730,14041,clean make signoff (exit 2; 24 min): hdn_quadrant PASS; hdn_top 29 checks pass and every goal is met (area 259730 um2; own power 22.592 mW; power 145.84 mW; hold 0.092 ns); goals failed only on the pending rows left and record on release 2.0's first figures; every own check passes
 release_2_0_86f5b1c,86f5b1c,both,signoff,0.144,0.000,0.092,0,0,259725,14041,release run from a clean checkout (make signoff exit 0; 22 min): SIGNOFF PASS at both levels (29 and 31 checks); every own check passes; own power 22.592 mW; power 145.84 mW; flat skew 0.573 ns at ss; 99 clock delay cells; clock slew 0.222 ns
+eco_2_a,aedaf82,hdn_top_eco,eco-patch,,,,,,,,trial A: full-synthesis cones resynthesized from the spare kinds; 31 spare gates (11 buffers); 98 nets; three data bits and the decode inverter in the lookup street; not routed
+eco_2_b,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial B: kept read-data nets and a resubstituted decode; 19 spare gates (16 buffers); 71 nets; frozen via3 and met4 changed on three tapped nets that the router routed anew
+eco_2_c,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial C: branches on nets that only gained pins, met4 nets first with met4 blocked; frozen only li1; electrical: 43 fF on an o21ai_0 (26.6) and 1.72 ns slew on a 1300 um hop
+eco_2_d,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial D: driver-weighted spare choice and reach; hops measured round macros; 77 nets; two hops routed 1868 and 2064 um (1.65 and 1.68 ns)
+eco_2_e,4439ffe,hdn_top_eco,eco-final,0.145,0.000,0.092,0,0,259725,,trial E: hops over 1600 um routed split halfway in a second pass; 80 nets; 41 spares used; sign-off: every group passes but frozen layer/li1 (each new contact)
