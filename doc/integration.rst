@@ -15,9 +15,11 @@ Hand-off views
 ``make handoff``, which ``make`` runs too, builds every view of both levels
 from the repository and the installed tools, and collects them in
 ``build/handoff/hdn_top`` and ``build/handoff/hdn_quadrant`` with a list of
-their checksums (``SHA256SUMS``). The views are never committed. The
-partition's views are needed only to read the top with its partitions as
-blocks, for example in flat timing.
+their checksums (``SHA256SUMS``). The views are never committed. The top's
+views are release 2.1's, the metal-only change of release 2.0's top that
+adds the lane status register; its cells, pins and outline are release
+2.0's. The partition's views are needed only to read the top with its
+partitions as blocks, for example in flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -84,3 +84,4 @@ eco_2_b,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial B: kept read-data nets
 eco_2_c,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial C: branches on nets that only gained pins, met4 nets first with met4 blocked; frozen only li1; electrical: 43 fF on an o21ai_0 (26.6) and 1.72 ns slew on a 1300 um hop
 eco_2_d,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial D: driver-weighted spare choice and reach; hops measured round macros; 77 nets; two hops routed 1868 and 2064 um (1.65 and 1.68 ns)
 eco_2_e,4439ffe,hdn_top_eco,eco-final,0.145,0.000,0.092,0,0,259725,,trial E: hops over 1600 um routed split halfway in a second pass; 80 nets; 41 spares used; sign-off: every group passes but frozen layer/li1 (each new contact)
+release_2_1_f5f77ea,f5f77ea,both,signoff,0.145,0.000,0.092,0,0,259725,14022,release run of release 2.1 from a clean checkout (make signoff exit 0; 36 min): hdn_quadrant and hdn_top SIGNOFF PASS; hdn_top_eco SIGNOFF OPEN (31 checks pass; frozen layer/li1 pending as a fault of the command; li1 mask unchanged); 80 nets rerouted; 41 spares used; cells added/removed/moved/resized 0; new read path +5.570 ns; own power 22.615 mW; power 145.87 mW; every own check passes

@@ -12,8 +12,8 @@ and the engine ports.
 
 ![hdn_top layout](doc/img/hdn_top_layout.png)
 
-The picture is drawn from the top's GDS of the release run of release 2.0 at
-commit `86f5b1c`.
+The picture is drawn from the GDS that is handed off, release 2.1's
+metal-only change of the top, in the release run at commit `f5f77ea`.
 
 The notch in the south-west corner is left free for the link receiver block,
 and the hit lane pins stand on its two inner edges. The four partitions stand
@@ -22,72 +22,109 @@ two columns on either side of the lookup street.
 
 ## Status
 
-Release 2.0 takes a disabled lane out of the marker rules: its link is
-ignored, the lane closes each event with markers of its own, only enabled
-lanes align after a core reset, and a lane enabled again joins at a stated
-event boundary. The change is in `rtl/` and `tb/`, and the top is rebuilt by
-the release flow with 52 groups of spare cells; the partition is release
-1.2's. The ECO configuration of release 1.3 is retired.
+Release 2.1 adds a read-only lane status register at 0x4028: bit n reads 1
+while lane n is joined. It is made as a metal-only change of release 2.0's
+routed top from the spare cells that release 2.0 placed, the first use of
+them ([picture](doc/img/hdn_top_eco.png): used spares in red, new wires by
+layer). No cell is added, removed, moved or resized, and li1, via3, met4,
+via4 and met5 stay as release 2.0 drew them. The RTL and bench changes are
+patches in `eco/`, so `rtl/` and the flow still build release 2.0, and the
+change has its own sign-off configuration, `hdn_top_eco`. The partition is
+release 1.2's.
 
-The block is signed off. The clean `make signoff` run of release 2.0 at
-commit `86f5b1c` (`runs/release_7.rst`, 22 minutes) gives SIGNOFF PASS for
-`hdn_quadrant` (29 checks) and for `hdn_top` (31 checks, its three goals and
-the record of `runs/signoff.csv` included), and every own check passes.
-No item is pending, and `signoff/pending` was removed with its last rows.
-CI (`.ci/run` with an empty HOME) passed at `86f5b1c` in 8.8 minutes.
+The release run of release 2.1 is a clean `make signoff` of commit `f5f77ea`
+(`runs/release_8.rst`). It gives SIGNOFF PASS for `hdn_quadrant` and for
+release 2.0's `hdn_top`, and SIGNOFF OPEN for `hdn_top_eco`: every check
+passes but one item of the frozen comparison, `layer/li1`, which the command
+fails for each new contact (mcon, whose lower layer is li1), so that no
+spare pin can be reached without failing it. That item is pending with a
+reason that starts with 'tool:' (`signoff/pending`), and `make check-li1`
+stands in: li1 of both GDS, merged with the cells' and contacts' pads, is the
+same. Release 2.1 is therefore not signed off by the command. Every own
+check passes on the ECO layout. CI (`.ci/run` with an empty HOME) passed at
+`f5f77ea` in 13.7 minutes.
 
 ## Targets and results
 
-Figures come from the release run of release 2.0 at commit `86f5b1c`
-(`runs/release_7.rst`); release 1.3's (commit `a8365cc`, the ECO layout)
-stand in brackets. SRAM figures rest on a typical-only timing model with
-derates and are estimates. The partition is release 1.2's layout.
+Figures come from the release run of release 2.1 at commit `f5f77ea`
+(`runs/release_8.rst`), on the ECO layout that `make handoff` hands off;
+release 2.0's (commit `86f5b1c`) stand in brackets. SRAM figures rest on a
+typical-only timing model with derates and are estimates. The partition is
+release 1.2's layout.
 
-| target | limit or goal | `hdn_quadrant` | `hdn_top` | source |
+| target | limit or goal | `hdn_quadrant` | `hdn_top`, release 2.1 (2.0) | source |
 |---|---|---|---|---|
-| sign-off verdict, both levels, one clean `make signoff` | SIGNOFF PASS | PASS, 29 checks | PASS, 31 checks | `signoff run` whole |
-| lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 | bench `+test=workload` |
-| latency, lane to engine port | 11 cycles or less | 10 | 10 | bench `+test=latency` |
-| setup slack at ss, 12.5 ns | 0 or more | +0.156 ns | +0.144 ns (+0.405) | sign-off slack |
-| top hold slack at ss and ff (goal) | +0.030 ns or more | +0.138 ns | +0.092 ns (+0.045) | sign-off slack |
-| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 145.84 mW (145.82) | sign-off goals |
-| power of the top's own cells (goal) | 22.7 mW or less | | 22.59 mW (22.54) | sign-off goals |
-| standard-cell area of the top, spares included (goal) | 270,000 um2 or less | | 259,725 um2 (253,977) | sign-off goals |
-| spare cells at the top (own check) | about 2%, a whole group within 200 um of every top flop | | 988 cells in 52 groups, 2.01% of 49,243; farthest flop 179.0 um | `make check-spares` |
-| clock delay cells on the top's clock networks (own check) | 150 or fewer | | 99 (91) | `make checks` |
-| clock slew at every clock pin (own check) | 0.23 ns or less | at most 0.214 ns at ss (0.229) | 0.222 ns at ss; SRAM inputs 0.371 ns against 0.75 | `make checks` |
-| flat skew, both levels | 0.8 ns | 0.573 ns at ss, 0.346 at tt, 0.245 at ff (0.547, 0.323, 0.207) | | `make checks` |
-| flat timing and the budget set | met by every copy | func and shift, ss and ff, pass; least margin 0.011 ns | | `make checks` |
+| sign-off verdict, one clean `make signoff` | SIGNOFF PASS | PASS, 29 checks | `hdn_top_eco` OPEN, 31 checks pass, one item pending (tool); release 2.0's `hdn_top` PASS, 31 checks | `signoff run` whole |
+| cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | sign-off frozen |
+| layers li1, via3, met4, via4, met5 | unchanged | | via3, met4, via4, met5 unchanged; li1 pending (each new contact counted), li1 mask unchanged | sign-off frozen, `make check-li1` |
+| nets rerouted (goal) | 100 or fewer | | 80 | sign-off goals |
+| lane rate, equal event lengths | 7.9 or more | 8.0 | 8.0 (8.0) | bench `+test=workload` |
+| latency, lane to engine port | 11 cycles or less | 10 | 10 (10) | bench `+test=latency` |
+| setup slack at ss, 12.5 ns | 0 or more | +0.156 ns | +0.145 ns (+0.144); new read path +5.570 ns | sign-off slack, `make eco-read-path` |
+| top hold slack at ss and ff (goal) | +0.030 ns or more | +0.138 ns | +0.092 ns (+0.092) | sign-off slack |
+| power, sustained workload (goal) | 146 mW or less | 5.93 mW | 145.87 mW (145.84) | sign-off goals |
+| power of the top's own cells (goal) | 22.7 mW or less | | 22.62 mW (22.59) | sign-off goals |
+| standard-cell area of the top, spares included (goal) | 270,000 um2 or less | | 259,725 um2 (259,725) | sign-off goals |
+| spares used (own check) | as the change needs | | 41 of 988: 22 buffers, 8 inverters, 6 AOI21, 3 MUX2, 2 NAND2, in 15 groups; 37 groups whole, farthest top flop 1,094 um from a whole group (179.0) | `make check-spares` |
+| clock delay cells on the top's clock networks (own check) | 150 or fewer | | 99 (99) | `make checks` |
+| clock slew at every clock pin (own check) | 0.23 ns or less | at most 0.214 ns at ss | 0.225 ns at ss (0.222); SRAM inputs 0.372 ns against 0.75 (0.371) | `make checks` |
+| flat skew, both levels | 0.8 ns | 0.574 ns at ss, 0.346 at tt, 0.246 at ff (0.573, 0.346, 0.245) | | `make checks` |
+| flat timing and the budget set | met by every copy | func and shift, ss and ff, pass; least margin 0.021 ns (0.011) | | `make checks` |
 | scan chains shifted | every chain | 4 chains | 21 chains, 23,783 flops | `make top-scan` |
-| control outputs known after reset | never unknown | pass | pass | `make checks` |
+| li1 mask after the change (own check) | unchanged | | unchanged, 0 areas added or removed | `make check-li1` |
+| control outputs known after reset | never unknown | pass | pass, on release 2.1's RTL and netlist | `make checks` |
 | static IR drop, stacked | 3% | | at most 0.129% | `make checks` |
-| protocol models | pass within five minutes each | | six runs pass (27 to 140 s at `86f5b1c`), five counterexample runs fail as they must | `make model` |
-| mutants, coverage | 85% of 30, 70% of 20; 90% | pass | pass | sign-off |
-| CI (`.ci/run`, empty HOME) | 20 minutes or less | | passed at `86f5b1c` in 8.8 minutes (25) | `.ci/run` |
+| mutants, coverage | 85% of 30, 70% of 20; 90% | pass | pass: 27 of 30, 19 of 20; 97.3% of lines, 93.1% of branches | sign-off |
+| CI (`.ci/run`, empty HOME), the ECO configuration's groups included | 20 minutes or less | | passed at `f5f77ea` in 13.7 minutes (8.8) | `.ci/run` |
 | DRC, LVS, antennas, routing | clean | clean | clean | sign-off |
 | outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | floorplan, `make checks` |
 
 ## Open items and known weaknesses
 
-- The top meets its own-cell power goal by 0.11 mW (22.59 mW against
-  22.7) and the workload goal by 0.16 mW. The clock tree's power moved by
+- Release 2.1's frozen item `layer/li1` is pending as a fault of the
+  command (`signoff/pending`): it counts every new contact under li1. The
+  change asks for mcon with met1 to met3, and `make check-li1` shows the
+  merged li1 mask unchanged.
+- The AXI strip's three spare groups are used up by release 2.1, so the
+  AXI slave's flops are now about 1,094 um from a whole group (release 2.0's
+  200 um reach rule is not a target of the change). Its three groups held
+  six AOI21 and nine inverters for nine AOI21-inverter pairs, so three pairs
+  became MUX2 by a rule of the spare choice, which the equivalence check of
+  the patched netlist proves, not by the resynthesis.
+- Two weak-driver loads of the change have no buffer, because no free buffer
+  lies within their drivers' reach; sign-off's slew and capacitance checks
+  pass on them (`runs/eco_2.rst`).
+- Where the alignment's set is completed by a lane without a position
+  leaving it, the documents give A as C+2 but the bench's model dates the
+  target a cycle later and no test joins a lane to such a set; a lane that
+  leaves short of T at A+2 or A+3 is not exercised either (review S10 and
+  the bench author's notes).
+- Four mutants survive on the patched RTL, the same four as on release 2.0's
+  and none in the new logic: a port's clock-gate enable without its reset
+  term and a level-6 empty-span test (neither visible where the interface
+  states an outcome), and a level-2 clip bit and a FIFO entry's gate enable,
+  which have no test yet.
+
+- The top meets its own-cell power goal by 0.08 mW (22.62 mW against
+  22.7) and the workload goal by 0.13 mW. The clock tree's power moved by
   about 0.6 mW from one placement to the next in the trials of
   `runs/top_power_3.rst`, so a change that moves the placement can miss
   them again. They were met in the fifth attempt, after four that missed:
   the data slew limit back at the cell library's 1.5 ns, the balance's
   smallest delay step a `clkbuf_4`, and the lane hit counters' upper 28 bits
   behind clock gates (an RTL change after freeze, reviewed as G1 to G3).
-- The budget set's minimum at the engine outputs holds by 0.011 ns at ff.
+- The budget set's minimum at the engine outputs holds by 0.021 ns at ff
+  (0.011 ns on release 2.0's layout).
   The engine outputs cross the top without a register, so the margin is the
   partitions' clock arrival against the top's, which the balance now aims
   0.1 ns apart (it had failed by 0.024 ns at ss in a trial).
-- The top's setup slack is +0.144 ns, on a lane 3 input into its tag
+- The top's setup slack is +0.145 ns, on a lane 3 input into its tag
   register: the lane inputs' fan-out now sees the slower edges of the 1.5 ns
   data slew limit.
 - Sign-off holds the SRAM address and mask pins only to the constraints'
   1.5 ns, because the SRAM view's own 0.04 ns is one that no cell meets. The
   flow's copy of the view holds every SRAM input to 0.75 ns, and the
-  project's clock slew check measures it (worst 0.371 ns at ss).
+  project's clock slew check measures it (worst 0.372 ns at ss).
 - The least maximum margin of the budget set is 0.756 ns (`lane_ready` at
   ss).
 - The bench of release 2.0 was written from the specification by an author
@@ -105,9 +142,7 @@ derates and are estimates. The partition is release 1.2's layout.
 - A lane enabled while the alignment's target falls back (links more than
   15 events apart) discards until its tags come round to the target.
 - Spare flops take no clock and are out of the scan chains until a change
-  uses them, so they are not tested by scan. The ECO scripts of release 1.3
-  (`flow/top_eco.mk`, outside `make signoff`) place new cells and do not yet
-  use the spares.
+  uses them, so they are not tested by scan. Release 2.1 uses none.
 - The partition holds no spare cells: its outline is fixed at the
   specification's 50% utilization.
 - Every input port's buffer is kept from global placement on, because setup
@@ -131,12 +166,48 @@ derates and are estimates. The partition is release 1.2's layout.
   the abstract's outline shapes.
 - RTL freeze was declared at commit `55527df`. The lane enable register
   (release 1.3), the disabled lane's exit from the marker rules and the
-  counters' clock gates (release 2.0) are the changes since, with their
-  reasons in the specification.
+  counters' clock gates (release 2.0) and the lane status register (release
+  2.1, a patch in `eco/`) are the changes since, with their reasons in the
+  specification.
 - The counter wrap run (`make sim-counter-wrap`) and the bench's counter
   cases read the counters on the RTL only. The counters' upper bits are
   reached on netlists only through sign-off's gate-level runs, which count
   far fewer hits.
+
+## Release 2.1
+
+Release 2.1 adds the lane status register at 0x4028 (the interface's Lane
+status; the integration notes' Slow control gives the procedures that use
+it). The RTL patch brings out the alignment's registered lane modes and ORs
+them into the read data behind the released read multiplexer, which stays a
+net of its own so that its gates serve unchanged; no flop is added.
+
+The change is a scripted stage on release 2.0's routed database, rebuilt by
+`make` (the specification's Lane status change; `runs/eco_2.rst`). The
+changed cone (nine register inputs) is found by random patterns and the
+equivalence checker, reduced to layout nets (the 14-bit decode becomes the
+AND of three released nets), resynthesized from the spare kinds and taken
+gate by gate from the nearest free spares: 19 gates in the AXI strip's three
+groups and 22 buffers in chains across the die for the eight lane modes. The
+patched netlist is proved equal to the new synthesis before routing. Only
+the 80 changed nets are routed, on met1 to met3 against every other net's
+wiring held as special wiring, with antennas cured by metal bridges; three
+tapped nets that run on met4 keep their met4. A buffer hop that routed over
+1,600 um round a full channel was split in a second pass.
+
+A fresh reviewer worked the documents through (S1 to S11 in
+`doc/design_review.rst`): the first procedure of the integration notes
+could clear every lane after an AXI reset during an alignment, misjudge a
+core reset and miss a stalled joined lane (S1 to S3, serious); they are
+rewritten. A separate bench author added the status cases from the
+specification and found the start edge after the alignment wrong in the
+documents since release 2.0 (S12, S13); the RTL was right, and the
+documents now give the edge J. All 12 bench runs pass in both simulators
+(`make sim-eco`, `make sim-eco-verilator`).
+
+Against release 2.0, the top's cells, area, setup and hold are the same;
+own-cell power rose by 0.03 mW to 22.62 mW and the workload's power to
+145.87 mW; the new read path has +5.570 ns at ss.
 
 ## Release 2.0
 
@@ -158,8 +229,7 @@ buffers, a clock gate with two scan flops and a tie cell each (the
 specification's Spare cells). They are made after global placement where
 the top's flops are, fixed at legal places, and every top flop has a whole
 group within 180 um ([picture](doc/img/hdn_top_spares.png)). The ECO
-configuration of release 1.3 is retired; its scripts stay outside `make
-signoff`. The records of the layout work are `runs/top_place_3.rst`,
+configuration of release 1.3 is retired, and release 2.1 retired its scripts. The records of the layout work are `runs/top_place_3.rst`,
 `runs/top_power_2.rst` and `runs/top_power_3.rst`.
 
 The release run is `runs/release_7.rst` (commit `86f5b1c`), and both levels
@@ -216,14 +286,16 @@ budgets, resets, power and what is left to the chip.
 |---|---|
 | `make ci` | the landing checks, run by `.ci/run`: sign-off's lock, design, bench, mutant and coverage groups at both levels, the partition's flow through global placement with its own checks, the equivalence proof of that netlist, and early sign-off of both levels |
 | `make` | every result of both levels, their views, checks, pictures and the hand-off views, from the committed files |
-| `make signoff` | both levels rebuilt to GDS, partition first; the sign-off command on each, then the project's own checks across the hierarchy |
-| `make eco-src`, `make eco-final` | a layout ECO of a later change (patches in `eco/`) on the released top's routed database; outside `make signoff`, and not yet using the spare cells |
+| `make signoff` | both levels rebuilt to GDS, partition first, then release 2.1's ECO; the sign-off command on the partition, release 2.0's top and the ECO, then the project's own checks across the hierarchy on the ECO layout |
+| `make eco-src`, `make eco-final` | release 2.1's patched RTL and bench, and its metal-only ECO from the spare cells on release 2.0's routed top (part of `make signoff`) |
+| `make sim-eco`, `make sim-eco-verilator` | release 2.1's bench runs in the project's simulator and in Verilator |
+| `make check-li1`, `make eco-read-path` | the ECO layout's li1 mask against release 2.0's, and the new read path's slack on sign-off's parasitics |
 | `make handoff` | the hand-off views of both levels |
 | `make checks`, `make checks-fail` | the project's own checks on the signed-off layouts, and the same checks on bad inputs, where each must fail |
 | `make flat-reports` | the flat timing reports by mode, corner and port group |
 | `make sim`, `make sim-verilator` | the testbench runs in the project's simulator and in Verilator; `make sim` also runs the counter wrap case |
 | `make model` | the Murphi models of the marker protocol and the lane enable rules (needs the Debian package rumur; not run in CI) |
-| `make check-spares`, `make check-spares-fails` | the spare cells on the top's final layout, and the same check on a layout with one group cut |
+| `make check-spares`, `make check-spares-fails` | the spare cells on the handed-off layout (the spares that release 2.1 took, the groups left whole and their reach), and the same check on a layout with one group cut |
 
 `build/` holds every result and is never committed; a link to a cache folder
 serves as well.
