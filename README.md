@@ -99,11 +99,12 @@ release 1.2's layout.
   target a cycle later and no test joins a lane to such a set; a lane that
   leaves short of T at A+2 or A+3 is not exercised either (review S10 and
   the bench author's notes).
-- Four mutants survive on the patched RTL, the same four as on release 2.0's
-  and none in the new logic: a port's clock-gate enable without its reset
-  term and a level-6 empty-span test (neither visible where the interface
-  states an outcome), and a level-2 clip bit and a FIFO entry's gate enable,
-  which have no test yet.
+- Four mutants survive on the patched RTL, the same four as on release
+  2.0's and none in the new logic: a level-2 clip bit inside one tile, a
+  FIFO entry's gate enable at a pointer value that never occurs, a level-6
+  empty-span test that no hit reaches, and a port's gate without its reset
+  term, visible only on `eng_eoe` while `eng_valid` is low, where the
+  interface states no value (`runs/bench_1.rst` gives each reason).
 
 - The top meets its own-cell power goal by 0.08 mW (22.62 mW against
   22.7) and the workload goal by 0.13 mW. The clock tree's power moved by
