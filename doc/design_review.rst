@@ -773,8 +773,9 @@ gaps S5 to S10.
        interface's AXI reset row and Lane enable say that during an
        alignment the lane joins the set or stays out of it, and that a dead
        link in the set holds the alignment.
-     - the dead-link case after an AXI reset in the bench (planned with the
-       bench's status cases)
+     - ``+test=reset_both``: a dead link after an AXI reset reads 0 at R'+2,
+       through 20 events and after them (passed in both simulators in the
+       release run at ``f5f77ea``)
    * - S2
      - After a core reset with a dead link the live lanes accept their
        first marker and hold ``hit_ready`` low, so every hit counter stays
@@ -807,7 +808,8 @@ gaps S5 to S10.
        after P.
      - minor
      - Both now add "or 0 in every bit when P+1 is a core reset edge".
-     - the reset cases of the bench (planned)
+     - ``+test=reset_core``: a read taken at S+3 reads 0 (release run at
+       ``f5f77ea``)
    * - S6
      - The model's decisions say every copy shows the set as joined at the
        start, which would make a read at P = L+3 return 1.
@@ -816,7 +818,8 @@ gaps S5 to S10.
        start and shows the set from J+1, so reads with P >= J see it. The
        model's statement is about its own copies, which hold no status
        register.
-     - the alignment reads of the bench (planned)
+     - the start probes of ``+test=reset_core``: P = J-1 reads 0 and P = J
+       reads 1 in both cases of J (release run at ``f5f77ea``)
    * - S7
      - The join edge X+2 did not follow from the text, which tested at X+1
        and said "joins without waiting".
@@ -825,7 +828,8 @@ gaps S5 to S10.
        joined at the edge after the position reaches m, so X+2 for a lane
        whose position is already m; the interface's rows are keyed on the
        lane's position.
-     - the re-enable cases of the bench (planned)
+     - ``+test=single_lane``: level and behind links read at X+1 and X+2,
+       links ahead by 1 and 9 at E+3 and E+4 (release run at ``f5f77ea``)
    * - S8
      - Clocking said counter reads cross with the request and done
        handshake, which conflicts with a direct sample at P+2.
@@ -854,7 +858,7 @@ gaps S5 to S10.
      - minor
      - The specification's Lane status change gives the RTL, the spares and
        the ECO stages, and release 1.3's scripts are retired.
-     - the release run of release 2.1
+     - the release run of release 2.1 at ``f5f77ea``
 
 The bench author of release 2.1, working from the specification alone,
 added status cases to ``+test=axi``, ``+test=reset_core``,
