@@ -77,6 +77,29 @@ skips its antenna cure (14 violations). A reach that shrank after each long
 hop instead of splitting it moved the detours from hop to hop and did not
 converge in three passes.
 
+Mapping before routing
+----------------------
+
+In the release run (commit ``f5f77ea``, runs/release_8.rst) the resynthesis
+gave 22 cells (9 a21oi, 11 inverters, 2 nand2); three a21oi and inverter
+pairs became mux2, so 19 spares serve as gates, all in the AXI strip's
+groups g07, g10 and g13, each within 240 um of the point that it wanted
+(``build/eco/layout/spares_used.txt``)::
+
+  _18__mux   spare_g13_mux2_0    mux2_1   2376.1  923.4   66.2
+  _25_       spare_g13_aoi21_0   a21oi_1  2365.3  923.4   57.2
+  _26_       spare_g13_inv_2     inv_2    2357.3  923.4    8.1
+  _31_       spare_g07_aoi21_0   a21oi_1  2324.4  743.9  211.2
+  ...
+
+The lane modes reach them through chains of two or three spare buffers,
+the first within 190 um of its flop at the notch corner. The second pass
+split three hops halfway along their first routes, at g32 and g34 beside
+channel 2/3. The longest routed hops are then 1,350 um (g06 to the AXI
+strip) and 1,285 um; the estimate of the new read path before routing was
++6.563 ns of setup at ss on placement parasitics, and sign-off's extracted
+parasitics give +5.570 ns.
+
 Routing against held wires
 --------------------------
 
