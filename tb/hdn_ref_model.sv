@@ -88,7 +88,7 @@ package hdn_ref_model_pkg;
 
   // REGISTER MAP
 
-  typedef enum int { AREA_TABLE, AREA_COUNTER, AREA_CLEAR, AREA_ENABLE, AREA_NONE } area_e;
+  typedef enum int { AREA_TABLE, AREA_COUNTER, AREA_CLEAR, AREA_ENABLE, AREA_STATUS, AREA_NONE } area_e;
 
   function automatic area_e area_of(bit [15:0] address);
     if (address < 16'h4000)
@@ -99,6 +99,8 @@ package hdn_ref_model_pkg;
       return AREA_CLEAR;
     if (address < 16'h4028)
       return AREA_ENABLE;
+    if (address < 16'h402C)
+      return AREA_STATUS;
     return AREA_NONE;
   endfunction
 
@@ -205,6 +207,9 @@ package hdn_ref_model_pkg;
     longint behind_since[LANES];        // edge at which a lane's place against T is known
     int target;
     longint target_cycle;               // edge A+2, at which the block fixes T
+    longint align_cycle;                // edge A
+    longint reach_cycle;                // last edge at which a lane of the set reached T or left short of it
+    longint join_edge;                  // edge J, at which the set becomes joined
     longint fix_cycle;                  // edge A+1, whose enables give T
     bit target_by_leave;                // set completed by a lane leaving it
     longint rise_cycle[LANES];          // last edge at which the enable rose during the alignment
@@ -259,6 +264,19 @@ package hdn_ref_model_pkg;
     bit [LANES-1:0] lead_free;
     bit lead_sixteen[LANES][LANES];
     bit lead_made[LANES][LANES];
+
+    // lane status
+    // Whether each lane is joined after an edge, as the status copies take
+    // it: 0 before status_open, either value from there up to status_sure,
+    // and 1 from then on, with -1 for an edge not known yet. A copy holds the
+    // bits of the edge before, and 0 at a core reset edge.
+    longint status_open[LANES];
+    longint status_sure[LANES];
+    longint follow_cycle[LANES];        // last edge at which following R moved the position
+    bit [LANES-1:0] status_now;
+    bit [LANES-1:0] status_now_free;
+    bit [LANES-1:0] status_copy[longint];
+    bit [LANES-1:0] status_copy_free[longint];
 
     // lane enable register, and the values that the last two edges used
     bit [LANES-1:0] enable;
@@ -329,6 +347,9 @@ package hdn_ref_model_pkg;
         seek_marker_cycle[lane] = -1;
         events[lane] = 0;
         join_key[lane] = 0;
+        status_open[lane] = -1;
+        status_sure[lane] = -1;
+        follow_cycle[lane] = -1;
         lane_keys[lane] = {0};
         key_cursor[lane] = 0;
         for (int other = 0; other < LANES; other++) begin
@@ -343,6 +364,9 @@ package hdn_ref_model_pkg;
       lead_free = '0;
       target = -1;
       target_cycle = -1;
+      align_cycle = -1;
+      reach_cycle = -1;
+      join_edge = -1;
       fix_cycle = -1;
       target_by_leave = 1'b0;
       started = 1'b0;
@@ -518,6 +542,46 @@ package hdn_ref_model_pkg;
       counter_offset[lane] = value;
     endfunction
 
+    // LANE STATUS
+
+    function void status_join(int lane, longint open_at, longint sure_at);
+      status_open[lane] = open_at;
+      status_sure[lane] = sure_at;
+    endfunction
+
+    // A transfer that the lane takes as joined shows that the block has
+    // joined it. An edge that the documents give is kept.
+    function void status_shown(int lane);
+      if (status_sure[lane] >= 0)
+        return;
+      status_sure[lane] = cycle;
+      if (status_open[lane] < 0 || status_open[lane] > cycle)
+        status_open[lane] = cycle;
+    endfunction
+
+    // Called once an edge, after the core reset of the edge.
+    function void status_edge(bit reset_edge);
+      status_copy[cycle] = reset_edge ? '0 : status_now;
+      status_copy_free[cycle] = reset_edge ? '0 : status_now_free;
+      status_copy.delete(cycle - 256);
+      status_copy_free.delete(cycle - 256);
+      for (int lane = 0; lane < LANES; lane++) begin
+        status_now[lane] = status_sure[lane] >= 0 && cycle >= status_sure[lane];
+        status_now_free[lane] = !status_now[lane] && status_open[lane] >= 0 && cycle >= status_open[lane];
+      end
+    endfunction
+
+    // A read whose AR handshake is at edge P returns the copies after P+1.
+    function bit status_at(longint handshake, output bit [LANES-1:0] value, output bit [LANES-1:0] free);
+      value = '0;
+      free = '1;
+      if (!status_copy.exists(handshake + 1))
+        return 1'b0;
+      value = status_copy[handshake + 1];
+      free = status_copy_free[handshake + 1];
+      return 1'b1;
+    endfunction
+
     // LANE MODES
 
     function bit in_set(lane_mode_e lane_mode);
@@ -645,10 +709,15 @@ package hdn_ref_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         lane_mode_e was = mode[lane];
         // A lane enabled up to edge A+2 joins the set and a later one stays
-        // out. Where a lane leaving the set completed it, no edge A is given.
+        // out. Where a lane leaving the set completed it, the model takes no
+        // later lane into the set, and the bench enables none near that edge.
         if (!started) begin
-          if (!enable[lane] && in_set(mode[lane]))
+          if (!enable[lane] && in_set(mode[lane])) begin
+            if (target >= 0 && mode[lane] inside {LANE_FIRST, LANE_BEHIND})
+              reached(cycle - 1);
             mode[lane] = LANE_OUT;
+            status_join(lane, -1, -1);
+          end
           else if (enable[lane] && mode[lane] == LANE_OUT) begin
             if (target < 0 || (!target_by_leave && cycle <= target_cycle)) begin
               mode[lane] = LANE_FIRST;
@@ -664,6 +733,7 @@ package hdn_ref_model_pkg;
             LANE_JOINED, LANE_SEEKING, LANE_WAITING:
               if (!enable[lane]) begin
                 mode[lane] = LANE_OFF;
+                status_join(lane, -1, -1);
                 shown_joined[lane] = 1'b0;
                 for (int waiting = 0; waiting < LANES; waiting++)
                   join_holders[waiting][lane] = 1'b0;
@@ -684,6 +754,7 @@ package hdn_ref_model_pkg;
       else if (changed && !started) begin
         if (target < 0 && set_complete()) begin
           target_by_leave = 1'b1;
+          align_cycle = cycle - 1;
           fix_target(cycle);
         end
         check_start();
@@ -792,16 +863,34 @@ package hdn_ref_model_pkg;
       mode[lane] = align_tag[lane] == target ? LANE_AT : LANE_BEHIND;
       align_newer[lane] = ((target - align_tag[lane]) & 31) > 15;
       behind_since[lane] = known_at;
+      if (mode[lane] == LANE_AT)
+        reached(known_at + 1 > align_cycle + 3 ? known_at + 1 : align_cycle + 3);
     endfunction
 
-    // With lanes at the target the start shows at hit_ready. A set that has
-    // become empty after the target was fixed starts with no lane joined,
-    // which no pin shows, so the model starts at once.
+    // A lane whose first marker is T reaches it at A+3, or at the edge after
+    // that marker where it came after A+2, and a lane that catches up at the
+    // edge of marker T. A lane that leaves short of T counts at the edge
+    // before its first transfer with the enable cleared. A lane that reaches
+    // T and then leaves before J still counts, so that its marker T at C+2
+    // gives the same J as one discarded at C+3.
+    function void reached(longint at);
+      if (at > reach_cycle)
+        reach_cycle = at;
+    endfunction
+
+    // With every lane of the set at the target, the set becomes joined at J,
+    // three edges after the last of them reached it, and raises hit_ready at
+    // J+1. A set that has become empty after the target was fixed starts with
+    // no lane joined, which no pin shows, so the model starts at once.
     function void check_start();
       bit any = 1'b0;
       start_pending = 1'b0;
+      join_edge = -1;
       if (target < 0 || started)
         return;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_AT)
+          status_join(lane, -1, -1);
       for (int lane = 0; lane < LANES; lane++) begin
         if (mode[lane] inside {LANE_FIRST, LANE_HOLD, LANE_BEHIND})
           return;
@@ -809,11 +898,17 @@ package hdn_ref_model_pkg;
           any = 1'b1;
       end
       start_pending = any;
-      if (!any)
+      if (!any) begin
         start();
+        return;
+      end
+      join_edge = reach_cycle + 3;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mode[lane] == LANE_AT)
+          status_join(lane, join_edge, join_edge);
     endfunction
 
-    // The bench calls this at the edge at which the lanes of the set show
+    // The bench calls this at edge J+1, at which the lanes of the set show
     // hit_ready high, before its transfers.
     function void start();
       start_pending = 1'b0;
@@ -905,6 +1000,7 @@ package hdn_ref_model_pkg;
       case (mode[lane])
         LANE_JOINED: begin
           shown_joined[lane] = 1'b1;
+          status_shown(lane);
           take(lane, transfer);
         end
         LANE_WAITING: begin
@@ -914,6 +1010,7 @@ package hdn_ref_model_pkg;
           catch_up(lane, join_key[lane]);
           join_lane(lane);
           shown_joined[lane] = 1'b1;
+          status_shown(lane);
           take(lane, transfer);
         end
         LANE_SEEKING: begin
@@ -932,8 +1029,10 @@ package hdn_ref_model_pkg;
             align_tag[lane] = tag;
             if (target < 0) begin
               mode[lane] = LANE_HOLD;
-              if (set_complete())
+              if (set_complete()) begin
                 fix_cycle = cycle + 1;
+                align_cycle = cycle;
+              end
             end
             else begin
               place(lane, cycle);
@@ -947,6 +1046,7 @@ package hdn_ref_model_pkg;
           discard(lane, transfer);
           if (eoe && (align_newer[lane] ? tag == target : ((tag - target) & 31) <= 15)) begin
             mode[lane] = LANE_AT;
+            reached(cycle);
             if (tag != target)
               fail($sformatf("lane %0d reached tag %0d, not the target %0d: the bench skipped a tag",
                              lane, tag, target));
@@ -985,11 +1085,13 @@ package hdn_ref_model_pkg;
           join_cycle[lane] = cycle;
           if (events[lane] == key) begin
             join_lane(lane);
+            status_join(lane, cycle + 2, settled(lane) ? cycle + 2 : -1);
             return;
           end
           mode[lane] = LANE_WAITING;
           hold_unsure[lane] = !any_joined() || cycle - joined_since <= 8;
           join_holders[lane] = shown_joined;
+          status_join(lane, hold_unsure[lane] ? cycle + 2 : -1, -1);
           if (!any_joined()) begin
             if (cycle > unsettled_until) begin
               unsettled_from = cycle;
@@ -1017,6 +1119,35 @@ package hdn_ref_model_pkg;
             events[other] < join_key[lane])
           return other;
       return -1;
+    endfunction
+
+    // The block writes a waiting lane's marker m three edges after the last
+    // joined lane took m, with its buffer empty, and joins it at the next
+    // edge. With no lane joined, or lanes joined since its joining marker,
+    // only the lane's transfers show when.
+    function void waiting_joined(int lane);
+      bit holders_only = 1'b1;
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && mode[other] == LANE_JOINED && !join_holders[lane][other])
+          holders_only = 1'b0;
+      if (!hold_unsure[lane] && holders_only && any_joined_other(lane))
+        status_join(lane, cycle + 4, cycle + 4);
+      else if (status_open[lane] < 0)
+        status_join(lane, join_cycle[lane] + 2, -1);
+    endfunction
+
+    function bit any_joined_other(int lane);
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && mode[other] == LANE_JOINED)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The model moves a lane that follows R at once, the block three edges
+    // later and one marker an edge, so the block's own test may still find
+    // the position short of the joining marker.
+    function bit settled(int lane);
+      return follow_cycle[lane] < 0 || cycle - follow_cycle[lane] > 8;
     endfunction
 
     function void join_lane(int lane);
@@ -1056,6 +1187,7 @@ package hdn_ref_model_pkg;
               end
               if (events[lane] == join_key[lane] && position >= join_key[lane]) begin
                 join_lane(lane);
+                waiting_joined(lane);
                 moved = 1'b1;
               end
             end
@@ -1066,8 +1198,10 @@ package hdn_ref_model_pkg;
     endfunction
 
     function void catch_up(int lane, int position);
-      if (events[lane] < position)
+      if (events[lane] < position) begin
         followed[lane] = 1'b1;
+        follow_cycle[lane] = cycle;
+      end
       while (events[lane] < position) begin
         events[lane]++;
         add_marker(lane);
