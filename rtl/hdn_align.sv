@@ -19,7 +19,10 @@ module hdn_align
   output logic                   start,
   output logic [31:0]            tag_present,
   output logic [TAG_W-1:0]       network_position,
-  output logic                   any_joined
+  output logic                   any_joined,
+
+  // TO THE REGISTERS
+  output logic [LANES-1:0]       joined           // lane modes, as registered here
 );
 
   // Inputs and outputs are registered because the lanes are spread over the
@@ -180,5 +183,6 @@ module hdn_align
   assign tag_present      = tag_present_q;
   assign network_position = network_position_q;
   assign any_joined       = any_joined_q;
+  assign joined           = joined_q;
 
 endmodule

@@ -1,4 +1,4 @@
-// AXI4-Lite slave for the table writes, the hit counters, the counter clear and the lane enables.
+// AXI4-Lite slave for the table writes, the hit counters, the counter clear, the lane enables and the lane status.
 module hdn_axi_regs
   import hdn_pkg::*;
 (
@@ -27,6 +27,7 @@ module hdn_axi_regs
   output logic [31:0]             s_axi_rdata,
   output logic [1:0]              s_axi_rresp,
   output logic [LANES-1:0]        lane_enable,
+  input  logic [LANES-1:0]        lane_status,    // core domain, registered
 
   // CORE DOMAIN
   input  logic                    clk,
@@ -43,6 +44,7 @@ module hdn_axi_regs
   localparam logic [15:5] COUNTER_BASE = 11'h200;  // 0x4000 to 0x401C
   localparam logic [15:2] CLEAR_ADDR   = 14'h1008; // 0x4020
   localparam logic [15:2] ENABLE_ADDR  = 14'h1009; // 0x4024
+  localparam logic [15:2] STATUS_ADDR  = 14'h100A; // 0x4028
 
   // Both clocks come from one source with their rising edges aligned, so
   // every crossing below is an ordinary timed path. Table writes and the
@@ -102,6 +104,7 @@ module hdn_axi_regs
   logic              read_counter;
   logic              read_clear;
   logic              read_enable;
+  logic              read_status;
 
   // CORE DOMAIN
   logic              done_q;
@@ -128,6 +131,7 @@ module hdn_axi_regs
   assign read_counter  = (ar_addr_q[15:5] == COUNTER_BASE);
   assign read_clear    = (ar_addr_q == CLEAR_ADDR);
   assign read_enable   = (ar_addr_q == ENABLE_ADDR);
+  assign read_status   = (ar_addr_q == STATUS_ADDR);
 
   // ACCESS SEQUENCE
   // A write waits until the core has dropped done for the last request.
@@ -150,7 +154,7 @@ module hdn_axi_regs
       end
     end else if (serve_read) begin
       rvalid_next = 1'b1;
-      error_next  = ~(read_counter | read_clear | read_enable);
+      error_next  = ~(read_counter | read_clear | read_enable | read_status);
     end
 
     if (request_q && done_q) begin
@@ -273,6 +277,8 @@ module hdn_axi_regs
       r_data_next = {count_high_q[ar_addr_q[4:2]], count_low_q[ar_addr_q[4:2]]};
     end else if (read_enable) begin
       r_data_next[LANES-1:0] = enable_q;
+    end else if (read_status) begin
+      r_data_next[LANES-1:0] = lane_status;
     end
   end
 

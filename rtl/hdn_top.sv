@@ -73,6 +73,7 @@ module hdn_top
   logic [31:0]                   tag_present;
   logic [TAG_W-1:0]              network_position;
   logic                          any_joined;
+  logic [LANES-1:0]              lane_status;
   logic [LANES-1:0]              hit_accept;
   logic [LANES-1:0]              lane_enable;
 
@@ -226,7 +227,8 @@ module hdn_top
     .start            (start),
     .tag_present      (tag_present),
     .network_position (network_position),
-    .any_joined       (any_joined)
+    .any_joined       (any_joined),
+    .joined           (lane_status)
   );
 
   // LEVEL 1, COLUMN BIT 4
@@ -427,6 +429,7 @@ module hdn_top
     .s_axi_rdata      (s_axi_rdata),
     .s_axi_rresp      (s_axi_rresp),
     .lane_enable      (lane_enable),
+    .lane_status      (lane_status),
     .clk              (clk),
     .rst_n            (core_rst_n),
     .hit_accept       (hit_accept),
