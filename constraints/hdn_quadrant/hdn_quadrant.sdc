@@ -1,10 +1,26 @@
+# SPEED GRADE
+# One layout serves both grades. SPEED_GRADE (80 or 90, in MHz) comes from the
+# environment in the layout flow and the project's checks, and from each
+# mode's variables in sign-off.
+switch -- $::env(SPEED_GRADE) {
+  80 {
+    set func_period 12.5
+  }
+  90 {
+    set func_period 11.111
+  }
+  default {
+    error "SPEED_GRADE $::env(SPEED_GRADE) is neither 80 nor 90"
+  }
+}
+
 # CLOCK
 # The layout flow times the functional period with scan_en left free, so
 # that shift paths through the scan inputs get hold repair too.
 if {$sdc_mode eq "shift"} {
   set period 40.0
 } else {
-  set period 12.5
+  set period $func_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.375 [get_clocks clk]
@@ -67,7 +83,7 @@ if {$sdc_mode eq "shift"} {
   set scan_in     21.3
   set scan_out    21.3
   set reset_in    17.6
-} else {
+} elseif {$::env(SPEED_GRADE) == 80} {
   # Clock 0.6, feed register 0.7, up to 1.6 mm from the street 2.9
   set lane_in     4.3
   # Clock 0.6, 1.6 mm back 2.9, pop logic and ready 0.8, setup 0.2
@@ -80,6 +96,17 @@ if {$sdc_mode eq "shift"} {
   set scan_out    10.3
   # Clock 0.6, last reset stage 0.7, 2.4 mm across the die 4.3
   set reset_in    5.6
+} else {
+  # The 90 MHz set is the top's measured share of each port path with a
+  # margin, held within the bound between the grades that the specification
+  # states.
+  set lane_in     3.7
+  set lane_out    4.1
+  set engine_in   5.9
+  set engine_out  5.9
+  set scan_in     9.0
+  set scan_out    9.0
+  set reset_in    4.3
 }
 # Fast corner: clock to output 0.25 ns less skew 0.25 ns and OCV 0.1 ns
 set input_min -0.1
@@ -107,7 +134,12 @@ set_input_delay {*}$outside -max $scan_in [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $input_min [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_out [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# scan_en switches only in shift, so the flow bounds it by the time that the
+# shift budget leaves inside the partition, not by the functional budget.
+# It still gets hold repair.
+set scan_enable_shift 21.3
 if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$outside -max $scan_in [get_ports scan_en]
+  set_input_delay {*}$outside -max 0.0 [get_ports scan_en]
   set_input_delay {*}$outside -min $input_min [get_ports scan_en]
+  set_max_delay [expr {40.0 - $scan_enable_shift}] -from [get_ports scan_en]
 }

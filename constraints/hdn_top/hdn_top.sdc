@@ -1,3 +1,25 @@
+# SPEED GRADE
+# One layout serves both grades. SPEED_GRADE (80 or 90, in MHz) comes from the environment in the layout flow
+# and the project's checks, and from each mode's variables in sign-off. Port budgets keep their share of the
+# core period, rounded up.
+switch -- $::env(SPEED_GRADE) {
+  80 {
+    set func_period   12.5
+    set lane_func     4.4
+    set engine_func   5.0
+    set axi_func      11.3
+  }
+  90 {
+    set func_period   11.111
+    set lane_func     3.92
+    set engine_func   4.45
+    set axi_func      10.05
+  }
+  default {
+    error "SPEED_GRADE $::env(SPEED_GRADE) is neither 80 nor 90"
+  }
+}
+
 # CLOCKS
 # The AXI clock is the core clock divided by two outside the block, with rising edges aligned at the pins.
 # The two are timed together as related clocks, so no clock groups are set. Scan shift runs both at 40 ns.
@@ -5,8 +27,8 @@ if {$sdc_mode eq "shift"} {
   set core_period 40.0
   set axi_period 40.0
 } else {
-  set core_period 12.5
-  set axi_period 25.0
+  set core_period $func_period
+  set axi_period [expr {2 * $func_period}]
 }
 create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
 create_clock -name s_axi_aclk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports s_axi_aclk]
@@ -65,10 +87,10 @@ if {$sdc_mode eq "shift"} {
   set axi_budget    16.0
   set scan_budget   16.0
 } else {
-  set lane_budget   4.4
-  set engine_budget 5.0
-  set axi_budget    11.3
-  set scan_budget   5.0
+  set lane_budget   $lane_func
+  set engine_budget $engine_func
+  set axi_budget    $axi_func
+  set scan_budget   $engine_func
 }
 
 # HIT LANES
