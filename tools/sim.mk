@@ -1,8 +1,8 @@
 # SIMULATION
 # make sim runs every bench run of design.json in poppy, four-state, and
-# make sim-verilator runs the same in Verilator, which sign-off uses. make
-# sim-eco and sim-eco-verilator run release 2.1's patched RTL and bench
-# (designs/hdn_top_eco.json) the same way.
+# make sim-verilator runs the same in Verilator, which sign-off uses. The
+# 90 MHz runs take SIM_DESIGN=designs/hdn_top_90.json, whose runs pass the
+# grade's period to the bench.
 SIM_DESIGN ?= design.json
 
 SIM_BUILD ?= build/sim
@@ -56,13 +56,6 @@ $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_DESIGN)
 sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
 	rm -f $(SIM_BUILD)/verilator/failed
 	$(call sim_runs,$(SIM_BUILD)/verilator/$(SIM_TOP),$(SIM_BUILD)/verilator)
-
-.PHONY: sim-eco sim-eco-verilator
-sim-eco: eco-src
-	$(MAKE) --no-print-directory sim SIM_DESIGN=designs/hdn_top_eco.json SIM_BUILD=build/sim_eco
-
-sim-eco-verilator: eco-src
-	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN=designs/hdn_top_eco.json SIM_BUILD=build/sim_eco
 
 # The counter wrap run loads the lane hit counters from its own bench top,
 # which sign-off's bench rules keep out of the bench, so it runs here in both

@@ -66,4 +66,3 @@ build/%/eqcheck/pass: build/%/eqcheck/in/net.v build/%/synth/synth.v
 	cd $(eq_dir) && $(EQCHECK_EXE) --config job.yaml > run.txt 2>&1; status=$$?; \
 	  tail -5 run.txt; test $$status -eq 0
 	touch $@
-include tools/eco.mk
