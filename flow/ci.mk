@@ -1,6 +1,7 @@
 # CI
-# The landing checks: sign-off's functional groups at both levels and on
-# release 2.1's patched RTL, coverage included since RTL freeze, the
+# The landing checks: sign-off's functional groups at both levels and both
+# grades, coverage and mutants at 80 MHz since they do not depend on the
+# period, the
 # partition's flow through global placement with its own checks, the
 # equivalence proof of that netlist, and early sign-off of both levels. The
 # top is judged early on a netlist whose partitions are black boxes, because
@@ -15,18 +16,21 @@ build/topci/synth/synth.v: $(topci_MACRO_LIBS) $(topci_MACRO_LEFS)
 
 CI_OUT := build/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
+CI_FUNCTION_90 ?= lock,design,bench
 
 .PHONY: ci ci-function ci-early ci-checks
 ci: ci-function ci-flow quadrant-equivalence ci-checks ci-early
 
-# Release 2.1's configuration judges the patched RTL and bench in build/eco/src.
-ci-function: eco-src
+ci-function:
 	signoff run signoff/hdn_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top_function
-	signoff run signoff/hdn_top_eco.toml --only $(CI_FUNCTION) --out $(CI_OUT)/eco_function
+	signoff run signoff/hdn_top_90.toml --only $(CI_FUNCTION_90) --out $(CI_OUT)/top_90_function
 	signoff run signoff/hdn_quadrant.toml --only $(CI_FUNCTION) --out $(CI_OUT)/quadrant_function
+	signoff run signoff/hdn_quadrant_90.toml --only $(CI_FUNCTION_90) --out $(CI_OUT)/quadrant_90_function
 
 ci-checks: check-layout-fails check-flow-fails
 
 ci-early: build/quadrant/place/3_3_place_gp.def build/topci/synth/synth.v
 	signoff run signoff/hdn_quadrant.toml --early build/quadrant/place/3_3_place_gp.def --out $(CI_OUT)/quadrant_early
+	signoff run signoff/hdn_quadrant_90.toml --early build/quadrant/place/3_3_place_gp.def --out $(CI_OUT)/quadrant_90_early
 	signoff run signoff/hdn_top.toml --early build/topci/synth/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/hdn_top_90.toml --early build/topci/synth/synth.v --out $(CI_OUT)/top_90_early

@@ -8,15 +8,19 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_QUADRANT := $(HANDOFF)/hdn_quadrant
 HANDOFF_TOP := $(HANDOFF)/hdn_top
+# Both grades' constraints, the partition's budget sets among them, go beside the one layout's views. Shift
+# runs at 40 ns in both grades, so its constraints are written once.
+SPEED_GRADES := 80 90
 
 HANDOFF_QUADRANT_FILES := $(addprefix $(HANDOFF_QUADRANT)/, hdn_quadrant.gds hdn_quadrant.lef hdn_quadrant.v \
   $(foreach corner,$(HANDOFF_CORNERS),hdn_quadrant_$(corner).lib hdn_quadrant_$(corner).spef) \
-  $(foreach mode,func shift view,hdn_quadrant_$(mode).sdc))
+  hdn_quadrant_shift.sdc $(foreach grade,$(SPEED_GRADES),$(foreach mode,func view,hdn_quadrant_$(mode)_$(grade).sdc)))
 # The top's timing views come first, because their step makes the folder
 # that the top's GDS and netlist are copied into.
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/, \
   $(foreach corner,$(HANDOFF_CORNERS),hdn_top_$(corner).lib hdn_top_$(corner).spef) \
-  hdn_top.gds hdn_top.lef hdn_top.v $(foreach mode,func shift view,hdn_top_$(mode).sdc))
+  hdn_top.gds hdn_top.lef hdn_top.v hdn_top_shift.sdc \
+  $(foreach grade,$(SPEED_GRADES),hdn_top_func_$(grade).sdc hdn_top_view_$(grade).sdc))
 
 .PHONY: handoff
 all: handoff
@@ -51,25 +55,21 @@ $(HANDOFF_QUADRANT)/hdn_quadrant.v: $$(QUADRANT_VIEWS)/hdn_quadrant.v
 	cp $< $@
 
 # TOP
-# The top's views are release 2.1's, the metal-only change on release 2.0's top, from the same view scripts.
-# The slow session also writes the constraints of the timing views.
-$(HANDOFF_TOP)/hdn_top_%.lib: $$(ECO_HANDOFF)/hdn_top_$$*.lib
+# The top's views come from its own view step. The slow session also writes the constraints of the timing
+# views, at the layout's grade.
+$(HANDOFF_TOP)/hdn_top_%.lib: $$(TOP_HANDOFF)/hdn_top_$$*.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/hdn_top_%.spef: $$(ECO_HANDOFF)/hdn_top_$$*.lib
+$(HANDOFF_TOP)/hdn_top_%.spef: $$(TOP_HANDOFF)/hdn_top_$$*.lib
 	mkdir -p $(@D)
-	cp $(ECO_HANDOFF)/$(@F) $@
+	cp $(TOP_HANDOFF)/$(@F) $@
 
-$(HANDOFF_TOP)/hdn_top_view.sdc: $$(ECO_HANDOFF)/hdn_top_slow.lib
-	mkdir -p $(@D)
-	cp $(ECO_HANDOFF)/hdn_top.sdc $@
-
-$(HANDOFF_TOP)/hdn_top.gds $(HANDOFF_TOP)/hdn_top.lef: $(HANDOFF_TOP)/%: $$(ECO_HANDOFF)/$$*
+$(HANDOFF_TOP)/hdn_top.gds $(HANDOFF_TOP)/hdn_top.lef: $(HANDOFF_TOP)/%: $$(TOP_HANDOFF)/$$*
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/hdn_top.v: $$(ECO_HANDOFF)/hdn_top.v
+$(HANDOFF_TOP)/hdn_top.v: $$(TOP_HANDOFF)/hdn_top.v
 	mkdir -p $(@D)
 	@$(call functional_netlist,$<)
 	@test $$(grep -cE '^ *hdn_quadrant u_quadrant_[0-3] ' $<) -eq 4 && ! grep -q '^module hdn_quadrant' $< \
@@ -102,19 +102,23 @@ check-handoff-netlist-fails: tests/cases/netlist_tap_cell.sed
 
 # CONSTRAINTS BY MODE
 # Each mode's constraints are read on the final database at the slow corner
-# and written out with every variable and helper resolved. The view mode is
-# the one that the partition's timing views were written with.
+# and written out with every variable and helper resolved, for each grade.
+# The view mode is the one that the timing views were written with.
+handoff_grade = $(lastword $(subst _, ,$*))
+handoff_mode = $(firstword $(subst _, ,$*))
+
 $(HANDOFF_QUADRANT)/hdn_quadrant_%.sdc: $$(QUADRANT_RESULTS)/6_final.odb flow/scripts/mode_sdc.tcl \
-  constraints/hdn_quadrant/%.sdc constraints/hdn_quadrant/hdn_quadrant.sdc
+  constraints/hdn_quadrant/$$(handoff_mode).sdc constraints/hdn_quadrant/hdn_quadrant.sdc
 	mkdir -p $(@D) $(HANDOFF)/logs
-	DB=$< LIBS="$(quadrant_slow_LIB)" SDC=constraints/hdn_quadrant/$*.sdc MODE=$* OUTPUT=$@ \
+	DB=$< LIBS="$(quadrant_slow_LIB)" SDC=constraints/hdn_quadrant/$(handoff_mode).sdc MODE=$(handoff_mode) OUTPUT=$@ \
+	  SPEED_GRADE=$(if $(filter shift,$*),90,$(handoff_grade)) \
 	  $(PNR_RUN) flow/scripts/mode_sdc.tcl > $(HANDOFF)/logs/$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(@F).log; exit 1; }
 
-$(HANDOFF_TOP)/hdn_top_func.sdc $(HANDOFF_TOP)/hdn_top_shift.sdc: $(HANDOFF_TOP)/hdn_top_%.sdc: $$(ECO_RESULTS)/6_final.odb \
-  flow/scripts/mode_sdc.tcl constraints/hdn_top/%.sdc constraints/hdn_top/hdn_top.sdc constraints/hdn_top/sram_derate.sdc \
-  $$(top_slow_LIBS)
+$(HANDOFF_TOP)/hdn_top_%.sdc: $$(TOP_RESULTS)/6_final.odb flow/scripts/mode_sdc.tcl \
+  constraints/hdn_top/$$(handoff_mode).sdc constraints/hdn_top/hdn_top.sdc constraints/hdn_top/sram_derate.sdc $$(top_slow_LIBS)
 	mkdir -p $(@D) $(HANDOFF)/logs
-	DB=$< LIBS="$(top_slow_LIBS)" SDC=constraints/hdn_top/$*.sdc MODE=$* OUTPUT=$@ \
+	DB=$< LIBS="$(top_slow_LIBS)" SDC=constraints/hdn_top/$(handoff_mode).sdc MODE=$(handoff_mode) OUTPUT=$@ \
+	  SPEED_GRADE=$(if $(filter shift,$*),90,$(handoff_grade)) \
 	  $(PNR_RUN) flow/scripts/mode_sdc.tcl > $(HANDOFF)/logs/$(@F).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(@F).log; exit 1; }
 
 # PARTITION PIN TABLE

@@ -1,41 +1,41 @@
 # SIGN-OFF
-# make signoff rebuilds both levels and release 2.1's metal-only change on
-# release 2.0's top, runs sign-off on the partition, release 2.0's top and the
-# change, and then the project's own checks across the hierarchy on the
-# change's layout, which is the one handed off. Every step runs even when an
-# earlier one failed, and the target fails if any did.
+# make signoff builds both levels once, at the 90 MHz grade, and runs
+# sign-off on the partition and the top at 80 MHz (the specification's
+# limits) and at 90 MHz (the grade's), then the project's own checks across
+# the hierarchy at both grades. Every step runs even when an earlier one
+# failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff
 QUADRANT_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_quadrant
-BASE_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
-TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top_eco
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/hdn_top
+QUADRANT_SIGNOFF_90 ?= $(SIGNOFF_OUT)/hdn_quadrant_90
+TOP_SIGNOFF_90 ?= $(SIGNOFF_OUT)/hdn_top_90
 
 # The partition first, since the top is built on its views.
 QUADRANT_BUILD_TARGETS := quadrant-final quadrant-views quadrant-routed-timing
 TOP_BUILD_TARGETS := top-views top-place top-cts top-grt top-route top-final
-ECO_BUILD_TARGETS := eco-src eco-patch eco-final
 
 .PHONY: signoff signoff-build checks checks-fail
 signoff:
 	$(MAKE) --no-print-directory signoff-build
 	status=0; \
 	signoff run signoff/hdn_quadrant.toml --out $(QUADRANT_SIGNOFF) || status=1; \
-	signoff run signoff/hdn_top.toml --out $(BASE_SIGNOFF) || status=1; \
-	signoff run signoff/hdn_top_eco.toml --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/hdn_quadrant_90.toml --out $(QUADRANT_SIGNOFF_90) || status=1; \
+	signoff run signoff/hdn_top.toml --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/hdn_top_90.toml --out $(TOP_SIGNOFF_90) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 signoff-build:
 	$(MAKE) --no-print-directory $(QUADRANT_BUILD_TARGETS)
 	$(MAKE) --no-print-directory $(TOP_BUILD_TARGETS)
-	$(MAKE) --no-print-directory $(ECO_BUILD_TARGETS)
 
 # The partition's own clock and scan checks run here too.
 checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew check-clock-slew check-north-pins \
-  check-xprop check-ir-stack top-scan check-spares check-li1 eco-read-path
+  check-xprop check-ir-stack top-scan check-spares
 
 # Each check must be seen to fail on a bad input.
 checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
-  check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails check-li1-fails
+  check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails
 
 # INPUTS
 # Netlists, layouts and parasitics are the ones that sign-off judged and
@@ -112,9 +112,15 @@ check-north-pins:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call north_session,$(TOP_DEF),$(CHECKS_DIR)/north_pins.log)
 
-# Static drop of the top at each copy's supply pins plus the partition's own.
+# Static drop of the top at each copy's supply pins plus the partition's own,
+# at each grade's power.
+TOP_IR_90 = $(TOP_SIGNOFF_90)/ir
+QUADRANT_IR_90 = $(QUADRANT_SIGNOFF_90)/ir
+
 check-ir-stack:
 	python3 scripts/ir_stack.py --top $(TOP_IR) --partition $(QUADRANT_IR) \
+	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT)
+	python3 scripts/ir_stack.py --top $(TOP_IR_90) --partition $(QUADRANT_IR_90) \
 	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT)
 
 # FAILURES ON BAD INPUTS
@@ -170,27 +176,3 @@ check-ir-stack-fails:
 	grep -q '^IR VPWR u_quadrant_0  *FAIL' $(CHECKS_DIR)/ir_stack_bad.log
 
 include tools/checks.mk
-
-# LI1 OF THE METAL-ONLY CHANGE
-# Release 2.1's layout against release 2.0's, li1 merged with the cells' and the contacts' pads: sign-off's
-# frozen comparison counts each new contact under li1, so this check shows that the li1 mask itself is the
-# released one.
-LI1_BEFORE ?= build/top/final/hdn_top.gds
-LI1_AFTER ?= build/eco/final/hdn_top.gds
-
-.PHONY: check-li1 check-li1-fails
-check-li1:
-	@mkdir -p $(CHECKS_DIR)
-	klayout -b -r scripts/li1_compare.py -rd before=$(LI1_BEFORE) -rd after=$(LI1_AFTER) -rd top=hdn_top \
-	  -rd report=$(CHECKS_DIR)/li1_compare.txt > $(CHECKS_DIR)/li1_compare.log 2>&1; status=$$?; \
-	  grep '^LI1' $(CHECKS_DIR)/li1_compare.txt || tail -5 $(CHECKS_DIR)/li1_compare.log; \
-	  test $$status -eq 0 && grep -q '^LI1 PASS' $(CHECKS_DIR)/li1_compare.txt
-
-# The same layout with one li1 square added must fail.
-check-li1-fails:
-	@mkdir -p $(CHECKS_DIR)
-	klayout -b -r scripts/li1_compare.py -rd after=$(LI1_AFTER) -rd top=hdn_top -rd plant=$(CHECKS_DIR)/li1_planted.gds
-	@if klayout -b -r scripts/li1_compare.py -rd before=$(LI1_BEFORE) -rd after=$(CHECKS_DIR)/li1_planted.gds -rd top=hdn_top \
-	  -rd report=$(CHECKS_DIR)/li1_compare_bad.txt > $(CHECKS_DIR)/li1_compare_bad.log 2>&1; then \
-	  echo "FAIL the planted li1 square passed"; exit 1; fi
-	grep -q '^LI1 FAIL 1 li1 areas added' $(CHECKS_DIR)/li1_compare_bad.txt

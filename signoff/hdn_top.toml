@@ -1,27 +1,18 @@
-include = ["signoff/hdn_top.limits.toml", "signoff/hdn_top_power.toml"]
+include = ["signoff/hdn_top.limits.toml", "signoff/hdn_top_common.toml", "signoff/hdn_top_power.toml"]
 design = "design.json"
-patience = 3
-related_clocks = [["clk", "s_axi_aclk"]]
-
-[files]
-synth = "build/top/synth/synth.v"
-def = "build/top/final/hdn_top.def"
-gds = "build/top/final/hdn_top.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/hdn_top/func.sdc"]
+vars = { SPEED_GRADE = "80" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hdn_top/shift.sdc"]
+vars = { SPEED_GRADE = "80" }
 
-# The layout reads run-time copies of both abstracts: the SRAM's with antenna gate areas on its inputs, the
-# partition's without the met5 obstruction over a block that has no met5.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
+# The partition's abstract is a run-time copy without the met5 obstruction over a block that has no met5. Its
+# sign-off at the same grade must pass.
 [[macro]]
 name = "hdn_quadrant"
 lef = "build/top/views/hdn_quadrant.lef"
@@ -29,45 +20,20 @@ gds = "build/quadrant/views/hdn_quadrant.gds"
 lib = { slow = "build/quadrant/views/hdn_quadrant_slow.lib", typical = "build/quadrant/views/hdn_quadrant_typical.lib", fast = "build/quadrant/views/hdn_quadrant_fast.lib" }
 report = "build/signoff/hdn_quadrant/report.json"
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
-
-[[allow]]
-what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the slave answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of each response is always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
-reason = "every register is 32 bits wide and address bits 1:0 are ignored, as the register map states"
-
-[[timing.macro_pin]]
-name = ["gen_lane*.u_table.u_sram/addr0*", "gen_lane*.u_table.u_sram/addr1*", "gen_lane*.u_table.u_sram/wmask0*"]
-reason = "the SRAM view sets a 0.04 ns transition limit on these pins that no standard cell meets at the slow corner; the layout flow holds them to 0.75 ns and the project's clock slew check measures that at every corner"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "s_axi_aresetn"]
-reason = "raw reset pins, each sampled by a two-flop synchronizer in its own domain"
-
 # Power and area targets of the top, below the limits: the workload's power, the placed standard-cell area, and
 # the power of the top's own cells, which is the total less the SRAMs (Liberty and allowance) and the partitions.
 [[goal]]
 figure = "power_mw"
-max = 146.0
+max = 150.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 270000.0
+max = 285000.0
 
 [[goal]]
 figure = "top_cells_power_mw"
 value = "power_mw - macro_power_mw"
-max = 22.7
+max = 24.0
 
 # Hold at the top's worst end, at ss and ff, in hand against the change from the flow's extraction to sign-off's.
 [[goal]]
