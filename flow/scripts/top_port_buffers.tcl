@@ -43,3 +43,35 @@ foreach bterm [$block getBTerms] {
     }
 }
 utl::info FLW 924 "port buffers restored: [llength $restored] $restored; $kept input port buffers kept"
+
+# KEPT BUFFERS AT THEIR PINS
+# The global placer can pull a lane pin's buffer into the notch, and legalizing then moved one 140 um round
+# the notch corner, so that the external driver ran a 0.57 pF wire (3.1 ns at ss). Each kept input buffer
+# goes to the row site nearest its pin, and detailed placement only settles it there.
+proc nearest_row_point {block x y} {
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+        set row_y [$box yMin]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row_x $row_y]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {![$buffer isDoNotTouch] || ![regexp {__(buf|clkbuf)_} [[$buffer getMaster] getName]]} continue
+        set box [$bterm getBBox]
+        lassign [nearest_row_point $block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+        $buffer setLocation $x $y
+        incr moved
+    }
+}
+utl::info FLW 925 "$moved input port buffers moved to the row nearest their pin"
