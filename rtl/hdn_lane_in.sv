@@ -70,13 +70,11 @@ module hdn_lane_in
   logic             push_link;
   logic             push_own;
   logic             push;
-  logic [TAG_W-1:0] tag_offset;
   logic [TAG_W-1:0] position_offset;
-  logic             tag_reached;
   logic             position_at_target;
   logic             position_newer;
   logic             exact_q;                    // catching up from a position newer than the target
-  logic [TAG_W-1:0] own_offset;
+  logic [31:0]      ahead_mask;                 // tags 1 to 15 ahead of the position
   logic             tag_ahead;
   logic [TAG_W-1:0] join_offset;
   logic             candidate;
@@ -92,9 +90,9 @@ module hdn_lane_in
   logic             room;
   logic [TAG_W-1:0] tag_base;
   logic             take_hit_tag;
-  logic [TAG_W-1:0] window_tag;
-  logic [TAG_W-1:0] tag_minus_15;
-  logic [TAG_W-1:0] tag_minus_16;
+  logic [31:0]      window_mask;                // tags that a copy reads 15 or 16 behind
+  logic [31:0]      catch_mask;                 // tags that end the catch-up
+  logic             pass_next;
   logic             tag_moved;
   logic             in_window;
   logic             fills;
@@ -111,6 +109,20 @@ module hdn_lane_in
   logic [1:0]       entry_eoe;
   logic [HIT_W-1:0] entry_data [2];
 
+  // TAG MASKS
+  // Both tests on the tag at the lane port are made from registered values
+  // ahead of the transfer, as one bit per tag, so that the port only selects
+  // a bit. Bit t of the ahead mask is set when t is 1 to 15 ahead of the
+  // position, and bit t of the window mask when some lane's copy reads t - 15
+  // or t - 16.
+  assign ahead_mask  = (32'h0000_FFFE << tag_q) | (32'h0000_FFFE >> (6'd32 - {1'b0, tag_q}));
+  assign window_mask = {tag_present[16:0], tag_present[31:17]} | {tag_present[15:0], tag_present[31:16]};
+
+  // A catching-up lane stops at the target's own tag, or else at any tag 0 to
+  // 15 ahead of the target.
+  assign catch_mask = exact_q ? (32'd1 << target) :
+                      (32'h0000_FFFF << target) | (32'h0000_FFFF >> (6'd32 - {1'b0, target}));
+
   // LANE HANDSHAKE
   // A transfer is handled with the enable of the cycle before its edge. Only a
   // joined lane that is still enabled writes what it accepts, and of the
@@ -122,16 +134,12 @@ module hdn_lane_in
   assign passing       = (state_q == PASS) & lane_enable;
   assign started       = (state_q == PASS) | (state_q == OFF) | (state_q == SEEK) | (state_q == SEEK_CHECK) |
                          (state_q == JOIN_WAIT);
-  assign own_offset    = hit_tag - tag_q;
-  assign tag_ahead     = (own_offset != '0) & ~own_offset[TAG_W-1];
+  assign tag_ahead     = ahead_mask[hit_tag];
   assign push_link     = accept & passing & (~hit_eoe | tag_ahead);
 
-  // A tag is at the target or newer when it is 0 to 15 ahead of it. A lane
-  // whose position is newer than the target, which only the target's
+  // A lane whose position is newer than the target, which only the target's
   // fallback gives, waits for the target's own tag to come round.
-  assign tag_offset         = hit_tag - target;
   assign position_offset    = position_q - target;
-  assign tag_reached        = ~tag_offset[TAG_W-1];
   assign position_at_target = (position_offset == '0);
   assign position_newer     = (position_offset != '0) & ~position_offset[TAG_W-1];
 
@@ -172,7 +180,7 @@ module hdn_lane_in
           state_next = lane_enable ? SEEK : OFF;
         end else if (!lane_enable) begin
           state_next = ALIGN_OFF;
-        end else if (accept_marker && (exact_q ? (hit_tag == target) : tag_reached)) begin
+        end else if (accept_marker && catch_mask[hit_tag]) begin
           state_next = WAIT_START;
         end
       end
@@ -290,7 +298,14 @@ module hdn_lane_in
   end
 
   // BUFFER POINTERS
-  assign count_next = count_q + {1'b0, push} - {1'b0, head_pop};
+  // The three counts are ready before push and the pop arrive, which only select one.
+  always_comb begin
+    case ({push, head_pop})
+      2'b10:   count_next = count_q + 2'd1;
+      2'b01:   count_next = count_q - 2'd1;
+      default: count_next = count_q;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -355,16 +370,17 @@ module hdn_lane_in
   // on the path from the lane port to the ready flop. A dropped repeat reads
   // the lane's own tag. A dropped older tag can release a held lane for one
   // marker, which the limit then holds 16 ahead, as after a skipped tag.
-  assign marker_in    = accept_marker & passing;
-  assign window_tag   = marker_in ? hit_tag : tag_base;
-  assign tag_minus_15 = window_tag - TAG_W'(15);
-  assign tag_minus_16 = window_tag - TAG_W'(16);
-  assign in_window    = tag_present[tag_minus_15] | tag_present[tag_minus_16];
+  assign marker_in = accept_marker & passing;
+  assign in_window = marker_in ? window_mask[hit_tag] : window_mask[tag_base];
 
   // A distance of 16 reads the same from both lanes. Only the lane whose own
   // marker made it is held, otherwise both lanes would wait for each other.
   assign tag_moved = marker_in & (hit_tag != tag_q);
-  assign held_next = in_window & (held_q | tag_moved) & (state_next == PASS);
+  // The lane passes after this edge in three cases, none of which waits for
+  // the lane port.
+  assign pass_next = lane_enable & ((state_q == PASS) | ((state_q == WAIT_START) & start) |
+                                    ((state_q == JOIN_WAIT) & at_join_tag));
+  assign held_next = in_window & (held_q | tag_moved) & pass_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
