@@ -185,13 +185,13 @@ PARTITION_PORT_GROUPS := lane_valid lane_eoe lane_hit lane_span lane_ready eng_v
 .PHONY: flat-reports
 flat-reports:
 	@mkdir -p $(CHECKS_DIR)/reports
-	@result=0; for mode in func shift; do for corner in $(TIMING_CORNERS); do \
-	  summary=$(CHECKS_DIR)/reports/flat_$${mode}_$${corner}_summary.rpt; rm -f $$summary; \
-	  $(call flat_session,flat_timing,$${mode},$${corner},constraints/hdn_top/$${mode}.sdc); \
+	@result=0; for grade in $(SPEED_GRADES); do for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+	  summary=$(CHECKS_DIR)/reports/flat_$${grade}_$${mode}_$${corner}_summary.rpt; rm -f $$summary; \
+	  $(call flat_session,flat_timing,$${mode},$${corner},constraints/hdn_top/$${mode}.sdc,,$${grade}); \
 	  missing=""; \
 	  for row in setup hold $(foreach instance,$(QUADRANT_INSTANCES),$(foreach group,$(PARTITION_PORT_GROUPS),$(instance):$(group))); do \
 	    grep -qE "^$$(echo $$row | sed 's/:/ +/') " $$summary 2>/dev/null || missing="$$missing $$row"; \
 	  done; \
 	  if [ -n "$$missing" ]; then echo "FAIL $$summary lacks$$missing" | cut -c1-240; result=1; \
-	  else echo "REPORTS $$mode $$corner complete in $$summary"; fi; \
-	done; done; exit $$result
+	  else echo "REPORTS $$grade $$mode $$corner complete in $$summary"; fi; \
+	done; done; done; exit $$result

@@ -34,8 +34,9 @@ checks: quadrant-clock-check quadrant-scan check-flat-timing check-clock-skew ch
   check-xprop check-ir-stack top-scan check-spares
 
 # Each check must be seen to fail on a bad input.
-checks-fail: scan-fails check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
-  check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails check-spares-fails
+checks-fail: scan-fails check-flat-timing-fails check-flat-bound-fails check-clock-skew-fails check-clock-delay-cells-fails \
+  check-clock-slew-fails check-sram-slew-fails check-north-pins-fails check-xprop-fails check-ir-stack-fails top-scan-fails \
+  check-spares-fails
 
 # INPUTS
 # Netlists, layouts and parasitics are the ones that sign-off judged and
@@ -62,30 +63,39 @@ CLOCK_SKEW_LIMIT_NS := 0.8
 CLOCK_DELAY_CELL_LIMIT := 150
 IR_DROP_LIMIT_PCT := 3.0
 
+# The two speed grades that flat timing judges, each against its own budget set
+SPEED_GRADES := 80 90
+BUDGET_SDC := constraints/hdn_quadrant/hdn_quadrant.sdc
+TOP_BUDGET_SDC := constraints/hdn_top/hdn_top.sdc
+
 # FLAT SESSIONS
 # One session for each script, mode and corner: $(1) script, $(2) mode,
-# $(3) corner, $(4) constraints. A session passes only on exit 0 with its
-# closing PASS line.
-flat_session = MODE=$(2) CORNER=$(3) SDC=$(4) LEFS="$(CHECK_LEFS)" \
+# $(3) corner, $(4) constraints, $(5) a suffix for the log, and $(6) the
+# speed grade of a session that judges one, which the log name then carries.
+# Other sessions take SPEED_GRADE as it stands. A session passes only on exit
+# 0 with its closing PASS line.
+flat_session = log=$(CHECKS_DIR)/$(1)_$(if $(6),$(6)_)$(2)_$(3)$(5).log; \
+  $(if $(6),SPEED_GRADE=$(6)) MODE=$(2) CORNER=$(3) SDC=$(4) LEFS="$(CHECK_LEFS)" \
   LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(3).lib $(TOP_VIEWS)/$(SRAM_NAME).lib" \
   TOP_NETLIST=$(TOP_NETLIST) QUADRANT_NETLIST=$(QUADRANT_NETLIST) \
   TOP_SPEF=$(TOP_PARASITICS)/$(3).spef QUADRANT_SPEF=$(QUADRANT_PARASITICS)/$(3).spef \
-  BUDGET_SDC=constraints/hdn_quadrant/hdn_quadrant.sdc SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
+  BUDGET_SDC=$(BUDGET_SDC) TOP_BUDGET_SDC=$(TOP_BUDGET_SDC) SKEW_LIMIT_NS=$(CLOCK_SKEW_LIMIT_NS) \
   DELAY_CELL_LIMIT=$(CLOCK_DELAY_CELL_LIMIT) SRAM_SLEW_LIMIT_NS=$(SRAM_PIN_SLEW_NS) \
   REPORT_DIR=$(CHECKS_DIR)/reports \
-  $(PNR_RUN) scripts/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log 2>&1; session=$$?; \
-  grep -E '^(FLAT|SKEW|SLEW) ' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log || tail -5 $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log; \
-  test $$session -eq 0 && grep -qE '^(FLAT|SKEW|SLEW) .* PASS$$' $(CHECKS_DIR)/$(1)_$(2)_$(3)$(5).log
+  $(PNR_RUN) scripts/$(1).tcl > $$log 2>&1; session=$$?; \
+  grep -E '^(FLAT|SKEW|SLEW) ' $$log || tail -5 $$log; \
+  test $$session -eq 0 && grep -qE '^(FLAT|SKEW|SLEW) .* PASS$$' $$log
 
 .PHONY: check-flat-timing check-clock-skew check-clock-slew check-north-pins check-ir-stack
 
-# Setup and hold across both levels, the worst paths through each copy's
-# ports, and each port group against the partition's budget set.
+# Setup and hold across both levels at each grade, the worst paths through
+# each copy's ports, each port group against the grade's budget set, and the
+# bound between the two sets.
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; for mode in func shift; do for corner in $(TIMING_CORNERS); do \
-	  $(call flat_session,flat_timing,$${mode},$${corner},constraints/hdn_top/$${mode}.sdc) || status=1; \
-	done; done; exit $$status
+	@status=0; for grade in $(SPEED_GRADES); do for mode in func shift; do for corner in $(TIMING_CORNERS); do \
+	  $(call flat_session,flat_timing,$${mode},$${corner},constraints/hdn_top/$${mode}.sdc,,$${grade}) || status=1; \
+	done; done; done; exit $$status
 
 # Core clock skew over the registers of both levels and the SRAMs.
 check-clock-skew:
@@ -124,13 +134,25 @@ check-ir-stack:
 	  --instances $(QUADRANT_INSTANCES) --limit-pct $(IR_DROP_LIMIT_PCT)
 
 # FAILURES ON BAD INPUTS
-.PHONY: check-flat-timing-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
+.PHONY: check-flat-timing-fails check-flat-bound-fails check-clock-skew-fails check-clock-delay-cells-fails check-clock-slew-fails check-sram-slew-fails \
   check-north-pins-fails check-ir-stack-fails
 
+# At 80 MHz only, where the tight uncertainty leaves 1.5 ns of the period
 check-flat-timing-fails: tests/cases/flat_timing_tight.sdc
 	@mkdir -p $(CHECKS_DIR)
-	@if $(call flat_session,flat_timing,func,ss_100C_1v60,$<,_bad); then echo "FAIL the tight clock passed"; exit 1; fi
-	grep -q '^FLAT func  ss_100C_1v60 setup  *FAIL' $(CHECKS_DIR)/flat_timing_func_ss_100C_1v60_bad.log
+	@if $(call flat_session,flat_timing,func,ss_100C_1v60,$<,_bad,80); then echo "FAIL the tight clock passed"; exit 1; fi
+	grep -q '^FLAT 80 func  ss_100C_1v60 setup  *FAIL' $(CHECKS_DIR)/flat_timing_80_func_ss_100C_1v60_bad.log
+
+# The partition's constraints with the 90 MHz lane input budget below the
+# bound, judged in one session at 80 MHz, whose own set is unchanged
+check-flat-bound-fails: BUDGET_SDC := $(CHECKS_DIR)/flat_bound_bad.sdc
+check-flat-bound-fails: tests/cases/flat_bound_lane_in.sed
+	@mkdir -p $(CHECKS_DIR)
+	sed -f $< constraints/hdn_quadrant/hdn_quadrant.sdc > $(BUDGET_SDC)
+	! cmp -s constraints/hdn_quadrant/hdn_quadrant.sdc $(BUDGET_SDC)
+	@if $(call flat_session,flat_timing,func,ss_100C_1v60,constraints/hdn_top/func.sdc,_bound_bad,80); then \
+	  echo "FAIL the budget outside the bound passed"; exit 1; fi
+	grep -q '^FLAT 80 func  ss_100C_1v60 bound lane_\* input max  *FAIL' $(CHECKS_DIR)/flat_timing_80_func_ss_100C_1v60_bound_bad.log
 
 check-clock-skew-fails: tests/cases/clock_skew_slow_quadrant.sdc
 	@mkdir -p $(CHECKS_DIR)

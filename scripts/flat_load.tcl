@@ -1,6 +1,9 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set label [format "%-5s %-12s" $mode $corner]
+if {[info exists grade]} {
+  set label "$grade $label"
+}
 set failures 0
 
 proc verdict {name failed detail} {

@@ -1,8 +1,9 @@
 set prefix FLAT
+set grade $::env(SPEED_GRADE)
 source [file join [file dirname [info script]] flat_load.tcl]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
-set stem $reports/flat_${mode}_$corner
+set stem $reports/flat_${grade}_${mode}_$corner
 file delete ${stem}_ports_setup.rpt ${stem}_ports_hold.rpt ${stem}_summary.rpt
 
 # WHOLE CHIP
@@ -57,7 +58,7 @@ proc worst_path {pins delay} {
 }
 
 set summary {}
-lappend summary "Flat timing across both levels, mode $mode, corner $corner"
+lappend summary "Flat timing across both levels, $grade MHz, mode $mode, corner $corner"
 lappend summary "top: $::env(TOP_NETLIST) with $::env(TOP_SPEF)"
 lappend summary "partition, on each copy: $::env(QUADRANT_NETLIST) with $::env(QUADRANT_SPEF)"
 lappend summary "constraints: $::env(SDC)"
@@ -112,74 +113,109 @@ close $file
 file rename -force ${stem}_summary.rpt.part ${stem}_summary.rpt
 
 # PARTITION BUDGET SET
-# The partition's constraints are run in a bare interpreter that only
-# records each port delay, its side and its ports, so the budgets are read
-# from the file that the partition is built with.
-set reader [interp create]
-$reader eval [list set sdc_mode $mode]
-$reader eval {
-  set delays {}
-  set uncertainty {}
-  proc source {args} {
-    return ""
-  }
-  proc unknown {args} {
-    return ""
-  }
-  proc get_ports {args} {
-    concat {*}[lsearch -all -inline -not -glob $args -*]
-  }
-  proc record {direction words} {
-    global delays
-    set positional {}
-    set sides {min max}
-    for {set i 0} {$i < [llength $words]} {incr i} {
-      set word [lindex $words $i]
-      switch -- $word {
-        -clock - -reference_pin { incr i }
-        -min { set sides min }
-        -max { set sides max }
-        default {
-          # A negative delay is a value, not an option
-          if {[string index $word 0] ne "-" || [string is double -strict $word]} {
-            lappend positional $word
+# A constraints file is run in a bare interpreter that only records each port
+# delay with its side and ports, the clock uncertainty and the clock periods,
+# so the budgets are read from the file that the partition is built with. The
+# interpreter is a safe one, which has no env array, so the grade given to it
+# stays out of the session's own environment.
+proc read_constraints {path grade} {
+  global mode
+  set reader [interp create -safe]
+  $reader eval [list set sdc_mode $mode]
+  $reader eval [list set ::env(SPEED_GRADE) $grade]
+  $reader eval {
+    set delays {}
+    set uncertainty {}
+    set periods {}
+    proc source {args} {
+      return ""
+    }
+    proc unknown {args} {
+      return ""
+    }
+    proc get_ports {args} {
+      concat {*}[lsearch -all -inline -not -glob $args -*]
+    }
+    proc record {direction words} {
+      global delays
+      set positional {}
+      set sides {min max}
+      for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        switch -- $word {
+          -clock - -reference_pin { incr i }
+          -min { set sides min }
+          -max { set sides max }
+          default {
+            # A negative delay is a value, not an option
+            if {[string index $word 0] ne "-" || [string is double -strict $word]} {
+              lappend positional $word
+            }
           }
         }
       }
+      lassign $positional value ports
+      foreach side $sides {
+        lappend delays [list $direction $side $value $ports]
+      }
     }
-    lassign $positional value ports
-    foreach side $sides {
-      lappend delays [list $direction $side $value $ports]
+    proc set_input_delay {args} {
+      record input $args
+    }
+    proc set_output_delay {args} {
+      record output $args
+    }
+    proc set_clock_uncertainty {args} {
+      global uncertainty
+      dict set uncertainty [string range [lindex $args 0] 1 end] [lindex $args 1]
+    }
+    proc create_clock {args} {
+      global periods
+      set name ""
+      set period ""
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        switch -- [lindex $args $i] {
+          -name { set name [lindex $args [incr i]] }
+          -period { set period [lindex $args [incr i]] }
+          -waveform { incr i }
+        }
+      }
+      dict set periods $name $period
     }
   }
-  proc set_input_delay {args} {
-    record input $args
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set failed [catch {$reader eval $text} message]
+  set constraints [$reader eval {dict create delays $delays uncertainty $uncertainty periods $periods}]
+  interp delete $reader
+
+  if {$failed} {
+    error "$path at $grade MHz stopped: $message"
   }
-  proc set_output_delay {args} {
-    record output $args
+  set delays [dict get $constraints delays]
+  set uncertainty [dict get $constraints uncertainty]
+  if {![llength $delays] || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
+    error "no port delays or clock uncertainty read from $path at $grade MHz"
   }
-  proc set_clock_uncertainty {args} {
-    global uncertainty
-    dict set uncertainty [string range [lindex $args 0] 1 end] [lindex $args 1]
+  foreach entry $delays {
+    lassign $entry direction side value patterns
+    if {![string is double -strict $value] || ![llength $patterns]} {
+      error "a $direction $side delay of $path at $grade MHz was not read as a value and ports: $entry"
+    }
   }
+  if {![dict exists $constraints periods clk] || ![string is double -strict [dict get $constraints periods clk]]} {
+    error "no period of clk read from $path at $grade MHz"
+  }
+  return $constraints
 }
-set file [open $::env(BUDGET_SDC)]
-$reader eval [read $file]
-close $file
-set budgets [$reader eval {set delays}]
-set uncertainty [$reader eval {set uncertainty}]
-interp delete $reader
-if {![llength $budgets] || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
-  verdict budgets 1 "no port delays or clock uncertainty read from $::env(BUDGET_SDC)"
+
+if {[catch {read_constraints $::env(BUDGET_SDC) $grade} constraints]} {
+  verdict budgets 1 $constraints
   finish
 }
-foreach entry $budgets {
-  lassign $entry direction side value patterns
-  if {![string is double -strict $value] || ![llength $patterns]} {
-    verdict budgets 1 "a $direction $side delay of $::env(BUDGET_SDC) was not read as a value and ports: $entry"
-    finish
-  }
-}
+set budgets [dict get $constraints delays]
+set uncertainty [dict get $constraints uncertainty]
 
 # The later of the two arrivals or required times, or the earlier, leaving
 # out an edge that no path times.
@@ -198,8 +234,7 @@ proc pick {choose pin property} {
 }
 
 # The last delay that names a port binds, as in the constraints.
-proc budget {port direction side} {
-  global budgets
+proc budget {budgets port direction side} {
   set found ""
   foreach entry $budgets {
     lassign $entry entry_direction entry_side value patterns
@@ -244,7 +279,7 @@ foreach instance $quadrants {
     set direction [get_property $pin direction]
     set group [regsub {\[.*} $port ""]
     foreach side {max min} {
-      set value [budget $port $direction $side]
+      set value [budget $budgets $port $direction $side]
       if {$value eq ""} {
         continue
       }
@@ -296,6 +331,94 @@ foreach key [lsort [dict keys $groups]] {
   set slack [dict get $entry slack]
   verdict "budget $group $side" [expr {$slack < 0}] [format "budget %.2f ns, used %.3f ns, slack %.3f ns at %s, %d pins timed, %d untimed" \
     [dict get $entry budget] [dict get $entry used] $slack [dict get $entry worst] [dict get $entry timed] $untimed]
+}
+
+# BOUND BETWEEN THE GRADES
+# One layout meets both budget sets, so each maximum of the 90 MHz set must
+# lie between B80 - (P80 - P90) and B80 - dE in the session's mode, as the
+# specification's partition budget set states. dE is the drop of the top's
+# own budget on the pin that the port is wired to.
+foreach set_grade {80 90} {
+  foreach {level path} [list partition $::env(BUDGET_SDC) top $::env(TOP_BUDGET_SDC)] {
+    if {[catch {read_constraints $path $set_grade} constraints]} {
+      verdict bound 1 $constraints
+      finish
+    }
+    dict set grade_sets $level $set_grade $constraints
+  }
+  set maxima($set_grade) {}
+  foreach entry [dict get $grade_sets partition $set_grade delays] {
+    lassign $entry direction side value patterns
+    if {$side eq "max"} {
+      dict set maxima($set_grade) [list $direction $patterns] $value
+    }
+  }
+}
+set period_drop [expr {[dict get $grade_sets partition 80 periods clk] - [dict get $grade_sets partition 90 periods clk]}]
+
+# An entry is named by its ports' common prefix.
+proc entry_name {patterns} {
+  set first [lindex $patterns 0]
+  if {[llength $patterns] == 1} {
+    return $first
+  }
+  set length [string length $first]
+  foreach pattern $patterns {
+    while {![string equal -length $length $first $pattern]} {
+      incr length -1
+    }
+  }
+  return "[string range $first 0 [expr {$length - 1}]]*"
+}
+
+# A partition port counts as wired straight to a top pin when the top has a
+# port of the same name with a port delay at both grades (eng_* and scan_*).
+# The lane ports meet top registers under other names, and the top bounds
+# rst_n by a maximum delay to its synchronizer, not a port delay, so their dE
+# is 0. Budgets are given to 10 ps, so the 1 fs allowed below only absorbs
+# rounding in the differences.
+set keys [dict keys $maxima(80)]
+foreach key [dict keys $maxima(90)] {
+  if {$key ni $keys} {
+    lappend keys $key
+  }
+}
+foreach key $keys {
+  lassign $key direction patterns
+  set name "bound [entry_name $patterns] $direction max"
+  if {![dict exists $maxima(80) $key] || ![dict exists $maxima(90) $key]} {
+    verdict $name 1 "set at [expr {[dict exists $maxima(80) $key] ? 80 : 90}] MHz only, for $patterns"
+    continue
+  }
+  set b80 [dict get $maxima(80) $key]
+  set b90 [dict get $maxima(90) $key]
+
+  set top_drop 0.0
+  set one_grade {}
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      set port_name [get_full_name $port]
+      set t80 [budget [dict get $grade_sets top 80 delays] $port_name $direction max]
+      set t90 [budget [dict get $grade_sets top 90 delays] $port_name $direction max]
+      if {$t80 eq "" && $t90 eq ""} {
+        continue
+      }
+      if {$t80 eq "" || $t90 eq ""} {
+        lappend one_grade $port_name
+        continue
+      }
+      set top_drop [expr {max($top_drop, $t80 - $t90)}]
+    }
+  }
+  if {[llength $one_grade]} {
+    verdict $name 1 "top pins with a budget at one grade only: [llength $one_grade] [lrange $one_grade 0 3]"
+    continue
+  }
+
+  set low [expr {$b80 - $period_drop}]
+  set high [expr {$b80 - $top_drop}]
+  verdict $name [expr {$b90 < $low - 1e-6 || $b90 > $high + 1e-6}] \
+    [format "B80 %.2f B90 %.2f within %.3f to %.3f" $b80 $b90 $low $high]
 }
 
 finish
