@@ -20,11 +20,10 @@ proc finish {} {
 }
 
 # LIMITS
-# On a layout that a metal-only change made from the spares, USED lists the spares that it took and the reach
-# is measured from the groups that stay whole, as a figure and not a limit.
 set min_share_pct $::env(MIN_SHARE_PCT)
 set reach_um $::env(REACH_UM)
-set change [expr {[info exists ::env(USED)] && $::env(USED) ne ""}]
+set axi_groups $::env(AXI_GROUPS)
+set axi_slave u_axi_regs
 
 # Kind, count in a group, and the cells that may stand for it
 set kinds {
@@ -64,6 +63,7 @@ proc centre {inst} {
 set groups [dict create]
 set base 0
 set flops {}
+set axi_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -80,6 +80,9 @@ foreach inst [$block getInsts] {
   incr base
   if {[regexp {__s?e?df} [$master getName]]} {
     lappend flops $inst
+    if {[string match $axi_slave.* $name]} {
+      lappend axi_flops $inst
+    }
   }
 }
 set spares [tcl::mathop::+ 0 {*}[lmap {group cells} $groups { llength $cells }]]
@@ -87,41 +90,8 @@ set share [expr {$base ? 100.0 * $spares / $base : 0.0}]
 verdict count [expr {$share < $min_share_pct}] [format "%d spare cells in %d groups, %d other cells, %.2f%% against %.2f%%" \
   $spares [dict size $groups] $base $share $min_share_pct]
 
-# A spare is used once an input leaves its group's tie cell or its output drives a net.
-proc spare_used {inst group} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set net [$iterm getNet]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin in {CLK GCLK Q}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
-        return 1
-      }
-      continue
-    }
-    if {$net eq "NULL"} {
-      return 1
-    }
-    set tied 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [[$other getInst] getName] eq "spare_${group}_tie_0"} {
-        set tied 1
-      }
-    }
-    if {!$tied} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # GROUPS
-set used {}
+# A group is whole when none of the findings below is against it.
 set broken [dict create]
 set patterns [dict create {*}[concat {*}[lmap {kind count pattern} $kinds { list $kind $pattern }]]]
 set incomplete {}
@@ -138,15 +108,18 @@ foreach {group cells} $groups {
       dict incr found $kind
     } else {
       lappend incomplete "$group has [$inst getName] ($master)"
+      dict set broken $group 1
     }
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} {
       lappend unplaced [$inst getName]
+      dict set broken $group 1
     }
   }
   foreach {kind count pattern} $kinds {
     set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
     if {$have < $count} {
       lappend incomplete "$group has $have $kind of $count"
+      dict set broken $group 1
     }
   }
 
@@ -155,11 +128,6 @@ foreach {group cells} $groups {
   foreach cell $cells {
     lassign $cell kind inst
     if {$kind eq "tie"} {
-      continue
-    }
-    if {$change && [spare_used $inst $group]} {
-      lappend used [list $group $kind $inst]
-      dict set broken $group 1
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -171,12 +139,14 @@ foreach {group cells} $groups {
       if {($kind eq "flop" && $pin in {CLK Q}) || ($kind eq "gate" && $pin eq "GCLK")} {
         if {$pin eq "CLK" && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
           lappend unclocked [$inst getName]
+          dict set broken $group 1
         }
         continue
       }
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
           lappend driving "[$inst getName]/$pin"
+          dict set broken $group 1
         }
         continue
       }
@@ -190,6 +160,7 @@ foreach {group cells} $groups {
       }
       if {!$tied} {
         lappend untied "[$inst getName]/$pin"
+        dict set broken $group 1
       }
     }
   }
@@ -208,18 +179,9 @@ verdict clocked [expr {[llength $unclocked] > 0}] "flops without a clock net: [l
 # |dx| + |dy| is the largest of sx * dx + sy * dy, so each group keeps the least of sx * x + sy * y over its
 # cells, and the farthest cell's distance is the largest of sx * fx + sy * fy less that least value.
 set signs {{1 1} {1 -1} {-1 1} {-1 -1}}
-set bounds {}
+set bounds [dict create]
 set spread 0.0
 set spread_group ""
-if {$change} {
-  foreach item [lsort -index 0 $used] {
-    lassign $item group kind inst
-    lassign [centre $inst] x y
-    puts [format "SPARES used      %-5s %-6s %-22s (%.1f, %.1f)" $group $kind [$inst getName] $x $y]
-  }
-  verdict used [expr {[llength $used] == 0}] [format "%d spares used in %d groups, %d groups whole" \
-    [llength $used] [dict size $broken] [expr {[dict size $groups] - [dict size $broken]}]]
-}
 foreach {group cells} $groups {
   if {[dict exists $broken $group]} {
     continue
@@ -238,7 +200,7 @@ foreach {group cells} $groups {
       incr index
     }
   }
-  lappend bounds $least
+  dict set bounds $group $least
   set middle_x [expr {$sum_x / [llength $cells]}]
   set middle_y [expr {$sum_y / [llength $cells]}]
   foreach cell $cells {
@@ -250,22 +212,29 @@ foreach {group cells} $groups {
     }
   }
 }
+
+# Distance from (x, y) to a group's farthest cell
+proc farthest_cell {least x y} {
+  global signs
+  set farthest -1e12
+  set index 0
+  foreach sign $signs {
+    lassign $sign sx sy
+    set farthest [expr {max($farthest, $sx * $x + $sy * $y - [lindex $least $index])}]
+    incr index
+  }
+  return $farthest
+}
+
 set worst 0.0
 set worst_flop ""
-set beyond [expr {[llength $bounds] ? 0 : [llength $flops]}]
+set beyond [expr {[dict size $bounds] ? 0 : [llength $flops]}]
 set far {}
-foreach flop [expr {[llength $bounds] ? $flops : {}}] {
+foreach flop [expr {[dict size $bounds] ? $flops : {}}] {
   lassign [centre $flop] x y
   set nearest 1e12
-  foreach least $bounds {
-    set farthest -1e12
-    set index 0
-    foreach sign $signs {
-      lassign $sign sx sy
-      set farthest [expr {max($farthest, $sx * $x + $sy * $y - [lindex $least $index])}]
-      incr index
-    }
-    set nearest [expr {min($nearest, $farthest)}]
+  foreach {group least} $bounds {
+    set nearest [expr {min($nearest, [farthest_cell $least $x $y])}]
   }
   if {$nearest > $reach_um} {
     incr beyond
@@ -277,21 +246,35 @@ foreach flop [expr {[llength $bounds] ? $flops : {}}] {
   }
 }
 set reach_failed [expr {[llength $flops] == 0 || $beyond > 0}]
-if {$change} {
-  # The reach of whole groups is release 2.0's rule, shown here and not held
-  puts [format "SPARES reach     note  %d of %d flops without a whole group within %.0f um, farthest %.1f um from %s" \
-    $beyond [llength $flops] $reach_um $worst $worst_flop]
-} else {
-  verdict reach $reach_failed [format "%d of %d flops without a whole group within %.0f um, farthest %.1f um from %s" \
-    $beyond [llength $flops] $reach_um $worst $worst_flop]
-}
+verdict reach $reach_failed [format "%d of %d flops without a whole group within %.0f um, farthest %.1f um from %s" \
+  $beyond [llength $flops] $reach_um $worst $worst_flop]
 foreach line [lrange [lsort -real -decreasing -index end $far] 0 9] {
   puts "SPARES beyond     $line"
 }
 
-set summary [format "%d groups, %d spare cells, %.2f%% of %d cells, farthest flop %.1f um from a whole group, widest group %.1f um about its centre (%s)" \
-  [dict size $groups] $spares $share $base $worst $spread $spread_group]
-if {$change} {
-  append summary [format ", %d spares used, %d groups whole" [llength $used] [expr {[dict size $groups] - [dict size $broken]}]]
+# AXI SLAVE
+# Each flop of the AXI slave needs AXI_GROUPS whole groups within reach, so that a change there as large as
+# release 2.1's, which took three groups, leaves it one. The worst-served flop's groups end the line.
+set fewest [expr {[llength $axi_flops] ? 1000000 : 0}]
+set fewest_flop "no flop"
+set fewest_groups {}
+foreach flop $axi_flops {
+  lassign [centre $flop] x y
+  set near {}
+  foreach {group least} $bounds {
+    if {[farthest_cell $least $x $y] <= $reach_um} {
+      lappend near $group
+    }
+  }
+  if {[llength $near] < $fewest} {
+    set fewest [llength $near]
+    set fewest_flop [format "%s at (%.1f, %.1f)" [$flop getName] $x $y]
+    set fewest_groups [lsort $near]
+  }
 }
+verdict axi [expr {$fewest < $axi_groups}] [format "%d flops of %s, %d whole groups within %.0f um of the worst served, %s, against %d: groups %s" \
+  [llength $axi_flops] $axi_slave $fewest $reach_um $fewest_flop $axi_groups $fewest_groups]
+
+set summary [format "%d groups, %d spare cells, %.2f%% of %d cells, farthest flop %.1f um from a whole group, %d whole groups within reach of every %s flop, widest group %.1f um about its centre (%s)" \
+  [dict size $groups] $spares $share $base $worst $fewest $axi_slave $spread $spread_group]
 finish

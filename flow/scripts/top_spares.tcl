@@ -1,6 +1,6 @@
 # The flow sources this script inside a procedure, so what the procedures below share is global.
-global dbu flops sites reached served bin_weight chosen min_spacing row_orient row_height site_width core_left core_bottom \
-    taken row_spans
+global dbu flops sites reached served bin_weight bin_axi axi_groups chosen min_spacing row_orient row_height site_width \
+    core_left core_bottom taken row_spans
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,9 +28,10 @@ set spare_kinds {
 set tie_master sky130_fd_sc_hd__conb_1
 
 # GROUP COUNT
-# Release 1.2's routed top holds 49,448 standard cells without fill (26,563 of them taps). 2% of that is 989
-# cells, or 52 groups of 19 (988 cells).
-set group_count 52
+# 56 groups of 19 (1,064 cells), 2.2% of the 49,243 standard cells without fill of release 2.0's routed top.
+# About 40 groups cover the flops and 13 give each flop of the AXI slave four within reach, and the few left go
+# where flops are densest.
+set group_count 56
 
 # REACH
 # Every top flop must have a whole group within 200 um (Manhattan). Sites are chosen within 160 um of the flops
@@ -92,8 +93,9 @@ foreach region [$block getRegions] {
 }
 
 # FLOPS
-# Every flop of the top's own logic, in 10 um bins. A flop that global placement left over a macro is counted at
-# the nearest edge of that macro, where legalization will put it.
+# Every flop of the top's own logic, in 10 um bins, with the AXI slave's counted apart. A flop that global
+# placement left over a macro is counted at the nearest edge of that macro, where legalization will put it.
+set axi_slave u_axi_regs
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -116,20 +118,29 @@ foreach flop $flops {
     }
     set key [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}]]
     if {![dict exists $bins $key]} {
-        dict set bins $key [list [expr {([lindex $key 0] + 0.5) * $bin_size}] [expr {([lindex $key 1] + 0.5) * $bin_size}] 0 [$flop getName]]
+        dict set bins $key [list [expr {([lindex $key 0] + 0.5) * $bin_size}] [expr {([lindex $key 1] + 0.5) * $bin_size}] 0 [$flop getName] 0]
     }
-    dict set bins $key [lreplace [dict get $bins $key] 2 2 [expr {[lindex [dict get $bins $key] 2] + 1}]]
+    lassign [dict get $bins $key] centre_x centre_y weight name axi_weight
+    if {[string match $axi_slave.* [$flop getName]]} {
+        incr axi_weight
+    }
+    dict set bins $key [list $centre_x $centre_y [expr {$weight + 1}] $name $axi_weight]
 }
 set bin_x {}
 set bin_y {}
 set bin_weight {}
 set bin_flop {}
+set bin_axi {}
 foreach {key bin} $bins {
-    lassign $bin x y weight name
+    lassign $bin x y weight name axi_weight
     lappend bin_x $x
     lappend bin_y $y
     lappend bin_weight $weight
     lappend bin_flop $name
+    lappend bin_axi $axi_weight
+}
+if {[tcl::mathop::+ {*}$bin_axi] == 0} {
+    utl::error FLW 995 "spare cells: no flop of $axi_slave found"
 }
 set cell_size [expr {2.0 * $reach}]
 set buckets [dict create]
@@ -199,15 +210,39 @@ proc cover_score {site} {
     return $score
 }
 
-# Flops already served by several groups count less, so the rest go where flops are dense and few groups reach.
-proc density_score {site} {
-    global reached served bin_weight chosen sites min_spacing
+# Too close to a chosen site
+proc crowded {site} {
+    global sites chosen min_spacing
     lassign [lindex $sites $site] x y
     foreach other $chosen {
         lassign [lindex $sites $other] other_x other_y
         if {abs($other_x - $x) + abs($other_y - $y) < $min_spacing} {
-            return 0.0
+            return 1
         }
+    }
+    return 0
+}
+
+# AXI slave flops short of their groups
+proc axi_score {site} {
+    global reached served bin_axi axi_groups
+    if {[crowded $site]} {
+        return 0
+    }
+    set score 0
+    foreach index [lindex $reached $site] {
+        if {[lindex $served $index] < $axi_groups} {
+            incr score [lindex $bin_axi $index]
+        }
+    }
+    return $score
+}
+
+# Flops already served by several groups count less, so the rest go where flops are dense and few groups reach.
+proc density_score {site} {
+    global reached served bin_weight
+    if {[crowded $site]} {
+        return 0.0
     }
     set score 0.0
     foreach index [lindex $reached $site] {
@@ -257,8 +292,25 @@ for {set index 0} {$index < [llength $bin_x]} {incr index} {
 if {[llength $unserved]} {
     utl::warn FLW 991 "spare cells: [llength $unserved] flop bins have no site within $reach um, such as [lrange $unserved 0 4]"
 }
-set density_groups [choose_sites [expr {$group_count - $cover_groups}] density_score $open_sites]
-utl::info FLW 992 "spare cells: $cover_groups groups cover the flops, $density_groups more where they are densest"
+
+# Release 2.1's change in the AXI slave took all three groups there. Each of its flops now gets four within
+# reach, so that a change of that size leaves it one whole.
+set axi_groups 4
+set axi_added [choose_sites [expr {$group_count - $cover_groups}] axi_score $open_sites]
+incr axi_added [choose_sites [expr {$group_count - $cover_groups - $axi_added}] axi_score $channel_sites]
+set short {}
+for {set index 0} {$index < [llength $bin_x]} {incr index} {
+    if {[lindex $bin_axi $index] && [lindex $served $index] < $axi_groups} {
+        lappend short [format "%s (%.0f, %.0f) %d" [lindex $bin_flop $index] [lindex $bin_x $index] [lindex $bin_y $index] \
+            [lindex $served $index]]
+    }
+}
+if {[llength $short]} {
+    utl::warn FLW 996 "spare cells: [llength $short] flop bins of $axi_slave have fewer than $axi_groups sites within $reach um, such as [lrange $short 0 4]"
+}
+
+set density_groups [choose_sites [expr {$group_count - $cover_groups - $axi_added}] density_score $open_sites]
+utl::info FLW 992 "spare cells: $cover_groups groups cover the flops, $axi_added more for $axi_slave, $density_groups more where they are densest"
 
 # GROUPS
 # Cells are named spare_gNN_KIND_I, and groups are numbered from south to north. Each group is laid out in three
@@ -452,12 +504,15 @@ foreach site $chosen {
         incr created
     }
     set served_flops 0
+    set served_axi 0
     for {set index 0} {$index < [llength $bin_x]} {incr index} {
         if {abs([lindex $bin_x $index] - $site_x) + abs([lindex $bin_y $index] - $site_y) <= $reach} {
             incr served_flops [lindex $bin_weight $index]
+            incr served_axi [lindex $bin_axi $index]
         }
     }
-    puts $report [format "%s  site %7.1f %7.1f  flops within %.0f um: %d" $prefix $site_x $site_y $reach $served_flops]
+    puts $report [format "%s  site %7.1f %7.1f  flops within %.0f um: %4d, of %s: %d" $prefix $site_x $site_y $reach \
+        $served_flops $axi_slave $served_axi]
     incr group
 }
 close $report
