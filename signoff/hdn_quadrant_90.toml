@@ -23,8 +23,8 @@ against = "mean"
 [[timing.port]]
 name = "eng_*"
 modes = ["func"]
-input_ns = [-0.1, 5.9]
-output_ns = [0.0, 5.9]
+input_ns = [-0.1, 5.95]
+output_ns = [0.0, 5.85]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"
@@ -32,8 +32,8 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.1, 9.0]
-output_ns = [0.0, 9.0]
+input_ns = [-0.1, 8.95]
+output_ns = [0.0, 8.95]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"
@@ -68,8 +68,8 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.1, 3.7]
-output_ns = [0.0, 4.1]
+input_ns = [-0.1, 4.0]
+output_ns = [0.0, 4.45]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 against = "mean"

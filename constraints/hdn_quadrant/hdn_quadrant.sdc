@@ -97,15 +97,15 @@ if {$sdc_mode eq "shift"} {
   # Clock 0.6, last reset stage 0.7, 2.4 mm across the die 4.3
   set reset_in    5.6
 } else {
-  # The 90 MHz set is the top's measured share of each port path with a
-  # margin, held within the bound between the grades that the specification
-  # states.
-  set lane_in     3.7
-  set lane_out    4.1
-  set engine_in   5.9
-  set engine_out  5.9
-  set scan_in     9.0
-  set scan_out    9.0
+  # The top's measured share at 90 MHz plus 0.25 ns, rounded up to 0.05 ns,
+  # and no lower than the bound between the grades allows (see the
+  # specification's partition budget set)
+  set lane_in     4.0
+  set lane_out    4.45
+  set engine_in   5.95
+  set engine_out  5.85
+  set scan_in     8.95
+  set scan_out    8.95
   set reset_in    4.3
 }
 # Fast corner: clock to output 0.25 ns less skew 0.25 ns and OCV 0.1 ns
