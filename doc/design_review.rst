@@ -896,3 +896,57 @@ RTL was release 2.0's and unchanged.
        later), so J is L+3 or A+6 in the two cases. This was already the
        release 2.0 RTL's behaviour; only the documents change.
      - the start probes of ``+test=reset_core``
+
+Review of the 90 MHz grade plan
+===============================
+
+Release 3.0 adds a 90 MHz speed grade on the same layout. One fresh reviewer
+read the requirements, the plan's speed-grade section, the grade's limits
+and the released documents, hunting faults against the budgets and at mode
+changes, before design work. A fourth point was raised about the latency
+goal's figure name and withdrawn, because sign-off records the largest of
+every printed figure under that name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - V1
+     - The budget set's terms are fixed nanoseconds, so at 11.111 ns only
+       the top pin's own term moves (5.0 to 4.45 ns). The time inside the
+       partition falls by 1.389 ns on lane, ``lane_ready`` and reset ports
+       and by 0.839 ns on engine and scan ports, while the partition's worst
+       path is already a port path at +0.156 ns, and the top leaves 1.2 to
+       3.6 ns of its share unused.
+     - serious
+     - The 90 MHz set is the top's measured share of each port path on the
+       3.0 floorplan plus 0.25 ns, within the bound of V2, and ``scan_en``
+       is held to the shift budget in the partition's flow (the
+       specification's Speed grade 90 MHz).
+     - ``hdn_quadrant_90``'s sign-off and the flat budget check at 90 MHz
+       in the release run of release 3.0
+   * - V2
+     - Closing at 90 MHz need not meet the 80 MHz set: with a feed run
+       lengthened to 1.9 mm a top feed path of 4.6 ns passes at 90 MHz and
+       fails the 80 MHz set's 4.3 ns, and a reset budget cut to 4.0 ns at
+       90 MHz gives the partition more time inside than at 80 MHz.
+     - serious
+     - Each port keeps B80 - 1.389 <= B90 <= B80 - dE, stated in the
+       specification and checked by the project's flat timing check at both
+       grades.
+     - the flat check at both grades in the release run, and
+       ``make check-flat-bound-fails``, which fails on a set with the lane
+       inputs at 2.8 ns
+   * - V3
+     - Misses of the bench in ``tb/pending`` and of other checks in
+       ``signoff/pending`` make two lists, and sign-off, which reads one,
+       stops in error on every configuration instead of reporting OPEN.
+     - serious
+     - While ``tb/pending`` is locked it is the project's one list of open
+       items, and ``signoff/pending`` is removed.
+     - sign-off of the four configurations in CI and in the release run

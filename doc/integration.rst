@@ -15,11 +15,11 @@ Hand-off views
 ``make handoff``, which ``make`` runs too, builds every view of both levels
 from the repository and the installed tools, and collects them in
 ``build/handoff/hdn_top`` and ``build/handoff/hdn_quadrant`` with a list of
-their checksums (``SHA256SUMS``). The views are never committed. The top's
-views are release 2.1's, the metal-only change of release 2.0's top that
-adds the lane status register; its cells, pins and outline are release
-2.0's. The partition's views are needed only to read the top with its
-partitions as blocks, for example in flat timing.
+their checksums (``SHA256SUMS``). The views are never committed. They come
+from release 3.0's one layout of each level, which serves both speed grades,
+80 MHz and 90 MHz. The cells and timing views are the same for both grades,
+and only the constraints differ. The partition's views are needed only to
+read the top with its partitions as blocks, for example in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +46,12 @@ partitions as blocks, for example in flat timing.
      - each level at the same three corners; the partition's is read with
        ``-path u_quadrant_N`` for each copy
    * - SDC
-     - ``func`` and ``shift``, the sign-off constraints of each mode, and
-       ``view``, the constraints that the timing views were written with
-       (no drivers and no source latency), each written from the final
-       database at the slow corner with every variable resolved
+     - ``func_80`` and ``func_90``, the functional sign-off constraints of
+       each grade (the partition's hold its budget set of that grade),
+       ``shift``, the same at both grades, and ``view_80`` and ``view_90``,
+       the constraints that the timing views were written with (no drivers
+       and no source latency), each written from the final database at the
+       slow corner with every variable resolved
 
 The port delays in every SDC count from the clock arrival at one register
 inside the block (``-reference_pin``), so that they follow the mean clock
@@ -267,7 +269,7 @@ per event, in order.
 * Enabled links must keep their tags in sequence. A joined lane discards a
   repeated or older tag, and the hits after it go into the next event.
 
-Release 2.1 adds the lane status register at 0x4028. Bit n reads 1 while
+The lane status register at 0x4028 (since release 2.1) shows the lane modes. Bit n reads 1 while
 lane n is joined, and 0 while it is off, seeks or waits for its joining
 marker, or aligns after a core reset. A read returns the lane modes as they
 stood after the ``clk`` edge of its AR handshake, or 0 in every bit if the

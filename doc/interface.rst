@@ -6,6 +6,11 @@ This note gives what is seen at the pins of ``hdn_top`` and of the partition
 ``hdn_quadrant``, fully enough to verify from. Word formats, network rules
 and port delays are in the Bromyard-HDN specification.
 
+One layout serves two speed grades, 80 MHz and 90 MHz. Everything below is
+counted in clock edges and is the same at both, and the port delays of each
+grade are in the specification's Speed grade 90 MHz section and in the
+integration notes.
+
 Every signal is active high except ``rst_n`` and ``s_axi_aresetn``. A
 transfer on a valid/ready pair takes place at a rising edge of its clock at
 which both are high.
@@ -27,7 +32,7 @@ Ports of hdn_top
      - in
      - 1
      -
-     - core clock, 12.5 ns
+     - core clock, 12.5 ns (80 MHz) or 11.111 ns (90 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -37,7 +42,8 @@ Ports of hdn_top
      - in
      - 1
      -
-     - AXI4-Lite clock, 25 ns, ``clk`` divided by two outside the block with
+     - AXI4-Lite clock, 25 ns (22.222 ns in the 90 MHz grade), ``clk``
+       divided by two outside the block with
        rising edges aligned at the pins
    * - ``s_axi_aresetn``
      - in

@@ -1024,7 +1024,7 @@ between rows. AXI4-Lite, ``clk``, ``rst_n``, ``s_axi_aclk``,
 Spare cells
 -----------
 
-The top holds 52 groups of spare cells, so that a later change of up to
+The top holds 56 groups of spare cells, so that a later change of up to
 about 20 gates and 2 flops anywhere in the top's own logic can be made in
 metal only. Each group has 19 cells.
 
@@ -1057,8 +1057,16 @@ metal only. Each group has 19 cells.
      - 1
      - ties every input of the group
 
-The 988 cells are 2% of the 49,448 standard cells, fill excluded, of release
-1.2's routed top. Groups are made after the first global placement, each
+The 1,064 cells are about 2.2% of the top's placed standard cells, fill
+excluded. Release 2.0 had 52 groups, 2% of release 1.2's routed top.
+Release 2.1's status register took 19 gates from the three groups of the AXI
+strip, which left the AXI slave's flops about 1,094 um from a whole group.
+Release 3.0 therefore sites groups until every AXI slave flop has four whole
+groups within reach, so that a change of that size there leaves one. On the
+placement that this was first run on, 40 groups covered the flops, 13 were
+added for the AXI slave (most in the east strip beside the SRAM columns,
+three in the street beside an AXI flop that the placer put there) and 3 went
+where flops are densest. Groups are made after the first global placement, each
 in three rows about its site at free legal places (clear of the taps, with a
 site free either side of the tie cell), and fixed there, so that no later
 legalization spreads a group. Every top flop must have a whole group within
@@ -1089,7 +1097,9 @@ spare flops are not tested by scan.
 The own check ``make
 check-spares`` reads the final layout and fails below 1.8% of the cells, on
 an incomplete, unplaced or untied group, on a logic spare that drives a net,
-or on a top flop with no whole group within 200. Cells are named
+on a top flop with no whole group within 200, or on an AXI slave flop with
+fewer than four whole groups within 200. A group counts as whole only when
+every one of its cells is present, placed, tied and open. Cells are named
 ``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_0``).
 
 Routing layers
@@ -1434,6 +1444,179 @@ the repeaters on the long nets of the street, the channels and the feed band
 and power, run 3").
 
 
+Speed grade 90 MHz
+==================
+
+Release 3.0 has one layout of each level, closed at 90 MHz and signed off on
+the same files twice: at 80 MHz against the specification's limits
+(``hdn_quadrant``, ``hdn_top``) and at 90 MHz against the grade's
+(``hdn_quadrant_90``, ``hdn_top_90``). The constraints of each level are
+written once, with the grade as a variable (``SPEED_GRADE``, 80 or 90), which
+the flow and the project's checks take from the environment and sign-off
+from each mode's variables. The layout is built at 90 MHz.
+
+.. list-table:: The two grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 80 MHz
+     - 90 MHz
+   * - ``clk``
+     - 12.5 ns
+     - 11.111 ns, the same uncertainty and derates
+   * - ``s_axi_aclk``, ``clk`` divided by two
+     - 25 ns
+     - 22.222 ns
+   * - hit lanes in, ``hit_ready`` out
+     - 4.4 ns
+     - 3.92 ns
+   * - engine ports, other functional ports
+     - 5.0 ns
+     - 4.45 ns
+   * - AXI4-Lite in and out
+     - 11.3 ns
+     - 10.05 ns
+   * - ``shift``
+     - 16 ns of 40
+     - 16 ns of 40
+   * - SRAM power allowance
+     - 8 mW
+     - 9 mW
+
+Latency (10 cycles against 11), rate and the one-cycle node hop are counted
+in cycles and do not change. Hold does not move with the period: it is
+repaired once, and the budget sets' minimums are the same at both grades.
+
+90 MHz partition budget set
+---------------------------
+
+The terms of the 80 MHz set are fixed nanoseconds, so at 90 MHz only the top
+pin's own term would move, and the whole cut of 1.389 ns would fall inside
+the partition, whose worst path is a port path. The 90 MHz set is therefore
+the top's measured share of each port path on the 3.0 floorplan, plus a
+margin of 0.25 ns for the next build's variation, rounded up to 0.05 ns. The
+shares come from flat timing of the trial layout at ss (the run record "90
+MHz trial of both levels", run t5).
+
+One layout must meet both sets. For each port, with B80 and B90 its two
+maximums and dE the drop of the top pin's own budget between the grades
+(0.55 ns for the engine and scan ports, which are wired to top pins, and 0
+for the rest), the sets keep
+
+    B80 - 1.389 <= B90 <= B80 - dE.
+
+The lower bound keeps the time inside the partition at 90 MHz no larger than
+at 80 MHz, so a partition that meets B90 at 90 MHz meets B80 at 80 MHz. The
+upper bound keeps the top's share within the 80 MHz set where the top pin's
+own budget shrinks with the period. Where the measured share plus margin
+falls below the bound, the set takes the bound, rounded up. In ``shift`` both
+grades run at 40 ns, so the sets are equal. The project's flat timing check
+prints the bound for every entry in every session, at both grades, and fails
+outside it (``make check-flat-bound-fails`` shows it failing on a set with
+the lane inputs at 2.8 ns). If the floorplan moves, both sets are derived
+again.
+
+.. list-table:: Partition port budgets, ``func`` maximums (ns)
+   :header-rows: 1
+   :widths: 28 12 14 16 14 16
+
+   * - ports
+     - 80 MHz set
+     - top's share at 90 MHz
+     - bound
+     - 90 MHz set
+     - inside at 90 MHz
+   * - lane inputs (in)
+     - 4.3
+     - 3.753
+     - 2.911 to 4.3
+     - 4.0
+     - 7.111
+   * - ``lane_ready`` (out)
+     - 4.5
+     - 4.184
+     - 3.111 to 4.5
+     - 4.45
+     - 6.661
+   * - engine outputs (out)
+     - 7.2
+     - 5.027
+     - 5.811 to 6.65
+     - 5.85
+     - 5.261
+   * - ``eng_ready`` (in)
+     - 7.2
+     - 5.669
+     - 5.811 to 6.65
+     - 5.95
+     - 5.161
+   * - ``rst_n`` (in)
+     - 5.6
+     - 4.033
+     - 4.211 to 5.6
+     - 4.3
+     - 6.811
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 10.3
+     - 7.419, 6.910
+     - 8.911 to 9.75
+     - 8.95
+     - 2.161
+
+The minimums and the ``shift`` maximums are those of the 80 MHz set. The
+cut therefore falls on the top where it has room (scan, engine and reset
+paths, 1.2 to 2.1 ns of unused share at 90 MHz) and on the partition's lane
+paths by 1.1 to 1.3 ns, which the partition's repair at 11.111 ns takes up.
+
+``scan_en`` switches only in ``shift``. The partition's flow gives it an input
+delay of zero and bounds it from the pin by the 18.7 ns that the shift
+budget leaves inside (``set_max_delay``, in the flow's constraints only), so
+it gets hold repair but no functional setup target. A first trial that
+counted the shift budget into the functional period as a negative input
+delay made the timer take it for the early arrival too, and the tree's hold
+repair saw -6.96 ns on every scan enable pin.
+
+Changes for the grade
+---------------------
+
+The trial's worst paths and the plan of fixes are in the run record "90 MHz
+trial of both levels". Of the path classes read there, only the lane inputs
+failed at 90 MHz on release 2.1's layout (-0.839 ns) and on the first
+global route of the new top (-0.178 ns).
+
+.. list-table:: Changes and their gains
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - change
+     - reason
+     - gain
+   * - lane input stage: the tag tests as bit masks from registered values,
+       the pass decision of the next state from registered values, the
+       buffer count selected among precomputed counts
+     - the lane inputs' paths ran a five-bit subtraction (1.4 ns at ss) and
+       the tag tests after the port's 3.92 ns, behind a hold cell that the
+       input's shortest paths need at ff
+     - global route at ss from -0.178 to +0.145 ns (with the next fix),
+       flat routed +0.344 ns on the trial
+   * - every kept input port buffer at the row nearest its pin, after global
+       placement
+     - the placer had pulled a lane pin's buffer into the notch, and
+       legalizing moved it 140 um round the corner (0.57 pF on the external
+       driver, 3.06 ns)
+     - global route from -3.209 to +0.145 ns on the same netlist
+   * - four spare groups within reach of every AXI slave flop
+     - release 2.1 used up the AXI strip's groups
+     - see Spare cells
+   * - the partition's 90 MHz budget set and ``scan_en`` bound
+     - see above
+     - the partition closes at 90 MHz with the released scripts
+
+The SRAM columns, feed stages, clock balance and slew limits are unchanged,
+since no path class called for them.
+
+
 Planned size
 ============
 
@@ -1525,6 +1708,17 @@ These areas are meant to join the specification's limits as
      - a patch in ``eco/`` on release 2.0's RTL and bench, and a metal-only
        layout ECO on release 2.0's routed top from its spare cells (see Lane
        status change)
+   * - the lane status register in ``rtl/`` (release 3.0)
+     - release 2.1's function carried into a new layout
+     - ``rtl/hdn_align.sv``, ``rtl/hdn_axi_regs.sv`` and ``rtl/hdn_top.sv``,
+       in the read multiplexer's form (see Lane status change)
+   * - lane input stage: tag tests as bit masks, the pass decision and the
+       buffer count from registered values (release 3.0)
+     - the 90 MHz grade's lane input paths: -0.839 ns on release 2.1's
+       layout and -0.178 ns at the new top's first global route, the only
+       failing class (see Speed grade 90 MHz)
+     - ``rtl/hdn_lane_in.sv``, the same function in the same cycle, proved
+       equal to the previous RTL; no pipeline stage and no port change
 
 
 Lane enable change
@@ -1569,100 +1763,17 @@ same RTL as release 1.2, so its layout and views are those of release 1.2.
 Lane status change
 ==================
 
-Release 2.1 adds the lane status register at 0x4028 as a metal-only change
-of release 2.0's routed top, made from the spare cells that release 2.0
-placed for such a change. Release 2.0's base layers are taken as released.
-The change's RTL and bench are patches in ``eco/`` that ``make`` applies to a
-copy of ``rtl/`` and ``tb/``, so that ``rtl/`` and the flow still build
-release 2.0's top, and the ECO is a scripted stage on that routed database.
-It has its own sign-off configuration, ``hdn_top_eco``, with the top's
-limits and a ``[frozen]`` table against release 2.0's final layout.
-
-RTL
----
-
-``hdn_align`` brings out the first register stage of the lane modes
-(``joined_q``), ``hdn_top`` passes it to ``hdn_axi_regs``, and the slave
-decodes 0x4028. The status bits are ORed into bits 7:0 of the read data
-behind the address decode, and a status read clears the response flag. The
-read data and response flag of the other registers are kept as nets of
-their own (a ``keep`` attribute), so that the released layout's gates for
-them serve unchanged and the patch only adds the status behind them. The
-other registers give 0 and SLVERR at 0x4028, so the OR and the AND are the
-whole change. No flop is added.
-
-Layout ECO
-----------
-
-The base is release 2.0's routed database, as ``make`` builds it from this
-checkout. The ECO runs in stages, each saving its result.
-
-#. Synthesis of the patched RTL with the top's script and constraints. This
-   netlist is what sign-off's equivalence check compares the ECO layout
-   with.
-#. Changed cone. The registers whose next state differs from the released
-   layout's netlist are found by random patterns, and the equivalence
-   checker proves the result, adding any register that it refutes (the
-   status decode is almost never 1 under random patterns, so the proof finds
-   half of the read data bits). Their input cones are copied down to layout
-   nets of equal function and leaves. A cone net whose leaves are 16 or
-   fewer is then evaluated on every combination of them, and where it is the
-   AND of up to three layout nets or their complements, those nets serve:
-   the 14-bit status decode becomes the AND of the released upper-address
-   decode, address bit 5 and the released decode of bits 4:2.
-#. Resynthesis. The cone is written as logic over those layout nets and
-   synthesized again from the kinds that every spare group holds two or
-   more of (inverter, nand2, nor2, a21oi, o21ai and the buffer), for area.
-#. Choice of spares. Each gate of the patch takes the nearest free spare of
-   its kind to the weighted median of the points that its pins reach, where
-   a point weighs four over the drive strength of the driver of its net, so
-   weak drivers keep their wires short. Gates whose points lie near weak
-   drivers choose first. Spares whose output pin other nets' met1 covers are
-   left out. Where the groups near the changed registers hold fewer a21oi or
-   inverters than the patch needs there, an a21oi and the inverter behind it
-   (B1 | (A1 & A2), the read data ORed with a status bit under the decode)
-   are taken as a mux2 with the decode as its select, up to the free mux2
-   there. The other registers give 0 whenever the decode is 1, so the two
-   are equal, and the proof below shows it.
-#. Repeaters. A load farther from its net's driver than the driver can
-   reach (5,000 um over its drive resistance in kilohm at ss, at most 1,250
-   um for a buf_4, measured round the macros) is reached through a chain of
-   free spare buffers. The first is the free buffer nearest to the driver,
-   and each next one the free buffer within a step that lies nearest to the
-   load. The lane modes cross the die from the alignment at the notch corner
-   to the AXI strip, about 1.8 mm.
-#. Proof. The patched layout's netlist, before routing, is proved equal to
-   the new synthesis, register by register, with the equivalence checker.
-   Routing starts only after this proof.
-#. Routing. In a scratch session from the patched DEF every net whose pins
-   did not change keeps its wires as special wiring, which the router
-   neither moves nor reroutes. A net that lost a pin is routed again whole,
-   and one that only gained pins keeps its wires and gets a branch. Three
-   tapped nets run on met4 in the release layout: they are routed first,
-   alone, with met4 blocked everywhere but 0.5 um about their own met4
-   wires, so that they keep them. The other changed nets are then routed on
-   met1 to met3, and antennas are cured with metal bridges alone. Each
-   session's routes are spliced into the patched DEF.
-#. Passes. A hop of a repeater chain that routes round a full channel can
-   be twice its estimate. After each pass the routed length of every hop is
-   read, and a hop over 1,600 um is split in the next pass at the free
-   buffer nearest to the point halfway along its route. Routed hops up to
-   1,750 um kept a buf_4's slew within 1.5 ns at ss; 1,870 and 2,060 um did
-   not. The release run needed two passes.
-#. Finishing. The spliced DEF becomes the flow's final stage of the variant
-   ``eco``, whose GDS step merges it with the SRAMs and partitions as for the
-   base, and the hand-off views are written from it.
-
-The frozen comparison keeps base layers, placement, clock tree, pins, pin
-order and outline, and the layers li1, via3, met4, via4 and met5. Sign-off
-counts each new contact (mcon) as a change of li1, although no li1 wire
-changes, so that item stays open with a reason that starts with 'tool:', and
-``make check-li1`` shows that the li1 mask, merged with the cells' and
-contacts' pads, is release 2.0's.
-
-Release 1.3's ECO (new cells placed at the median of their pins, with
-hold, slew and antenna repair) is retired with its scripts, because a
-metal-only change may add no cell.
+Release 2.1 added the lane status register at 0x4028 as a metal-only change
+of release 2.0's routed top, made from its spare cells, with the RTL and
+bench changes as patches and a configuration of its own (``hdn_top_eco``).
+Its method and figures are in the releases document, section Release 2.1,
+and in the run record of that change. Release 3.0 lays the top out anew, so
+the register is now written in ``rtl/`` as it would have been from the
+start: ``hdn_align`` brings out its registered lane modes (``joined_q``),
+``hdn_top`` passes them to ``hdn_axi_regs``, and the slave decodes 0x4028 in
+its read data multiplexer and response decode like every other register.
+No flop is added. The ECO stage, its patches, scripts and configuration are
+retired, and ``tb/`` holds release 2.1's bench with the status tests.
 
 Protocol models
 ===============
