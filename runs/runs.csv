@@ -85,3 +85,11 @@ eco_2_c,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial C: branches on nets th
 eco_2_d,aedaf82,hdn_top_eco,eco-route,,,,0,,259725,,trial D: driver-weighted spare choice and reach; hops measured round macros; 77 nets; two hops routed 1868 and 2064 um (1.65 and 1.68 ns)
 eco_2_e,4439ffe,hdn_top_eco,eco-final,0.145,0.000,0.092,0,0,259725,,trial E: hops over 1600 um routed split halfway in a second pass; 80 nets; 41 spares used; sign-off: every group passes but frozen layer/li1 (each new contact)
 release_2_1_f5f77ea,f5f77ea,both,signoff,0.145,0.000,0.092,0,0,259725,14022,release run of release 2.1 from a clean checkout (make signoff exit 0; 36 min): hdn_quadrant and hdn_top SIGNOFF PASS; hdn_top_eco SIGNOFF OPEN (31 checks pass; frozen layer/li1 pending as a fault of the command; li1 mask unchanged); 80 nets rerouted; 41 spares used; cells added/removed/moved/resized 0; new read path +5.570 ns; own power 22.615 mW; power 145.87 mW; every own check passes
+grade90_r21,f5f77ea,both,flat,-0.839,-20.096,0.396,,,,,release 2.1's signed-off layouts timed flat at 11.111 ns with the provisional 90 MHz set: lane inputs -0.839 (hold cell on the shared input net); partition level 6 -0.539; level-1 pop to lane buffer -0.301
+grade90_q1,ace41ea,hdn_quadrant,cts,,,-6.964,,,,,scan_en at a negative input delay (shift budget counted into the functional period); tree hold repair saw -6.96 ns on every scan enable; stopped
+grade90_q2,ace41ea,hdn_quadrant,route,-0.028,-0.028,0.586,,0,,,released scripts at 90 MHz with scan_en bounded by set_max_delay; placed +0.636 (ideal clocks); routed misses only four scan_in paths in func
+grade90_t2,ace41ea,hdn_top,grt,-0.178,-0.411,0.187,,,,,released scripts at 90 MHz, lane status register in the RTL; only the lane inputs fail (hold cell on the port net ahead of the tag tests)
+grade90_t3,ace41ea,hdn_top,grt,-3.209,-38.143,0.232,,,,15279,ace41ea with the lane stage tag tests as masks in a first form that was not committed; a lane pin's kept buffer pulled into the notch and legalized 140 um round its corner (0.57 pF on the external driver)
+grade90_t4,ace41ea,hdn_top,grt,0.145,0.000,0.258,,,,15279,t3 with every kept input port buffer at the row nearest its pin
+grade90_t5,70f2cc7,hdn_top,route,0.344,0.000,0.070,0,0,,15644,lane stage catch-up test and pass decision from registered values; flat at 90 MHz on the flow's extraction +0.344 ss; provisional budget set fails lane_hit by 0.053 and lane_ready by 0.084
+grade90_q6,80f153d,hdn_quadrant,route,0.059,0.000,0.126,0,0,,,partition on the derived 90 MHz set (lane inputs 4.0; lane_ready 4.45; engine 5.85 and 5.95; rst_n 4.3; scan 8.95); worst scan_in in func

@@ -29,19 +29,3 @@ hdn_top,synth_cells,14041
 hdn_top,timed_endpoints,24684
 hdn_top,top_cells_power_mw,22.5917
 hdn_top,wire_length_um,2.27776e+06
-hdn_top_eco,bench_lane_rate,8
-hdn_top_eco,bench_latency_cycles,10
-hdn_top_eco,cell_area_um2,259725
-hdn_top_eco,core_area_um2,6.51776e+06
-hdn_top_eco,die_area_um2,6.624e+06
-hdn_top_eco,excepted_endpoints,20
-hdn_top_eco,exceptions,5
-hdn_top_eco,hold_slack_ns,0.092132
-hdn_top_eco,max_delays_ns,42.3
-hdn_top_eco,period_ns,12.5
-hdn_top_eco,power_mw,145.868
-hdn_top_eco,setup_slack_ns,0.144931
-hdn_top_eco,synth_cells,14022
-hdn_top_eco,timed_endpoints,24684
-hdn_top_eco,top_cells_power_mw,22.6154
-hdn_top_eco,wire_length_um,2.30338e+06
