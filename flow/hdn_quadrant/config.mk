@@ -12,6 +12,9 @@ export SDC_FILE = constraints/hdn_quadrant/flow.sdc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SLOW_LIB)
 export FAST_LIB_FILES = $(FAST_LIB)
+# Hold is repaired to 0.15 ns, three times the top's margin, because no copy can be repaired from the top:
+# it covers the change from the flow's parasitics to sign-off's extraction and the copies' ports in flat
+# timing, where the top's registers drive them at their real arrival.
 export HOLD_SLACK_MARGIN = 0.15
 
 # FLOORPLAN
