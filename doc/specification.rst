@@ -1348,8 +1348,7 @@ timing, where the top's registers drive them at their real arrival rather
 than at the set's minimum (release 1.2: least minimum margin of any group
 +0.035 ns, ``eng_data`` at ff). The rest is margin for a partition that four
 positions share and that is not rebuilt for a top-level change. The
-partition's configuration gets this reason as a comment when it is next
-rebuilt; it was not rebuilt for the lane enable change.
+partition's configuration carries this reason as a comment.
 
 The same figures stand in the partition's constraints and in its sign-off
 configuration, and the project's flat timing check reads them from the
