@@ -177,12 +177,9 @@ Clocks and resets
   registers, so the engine array and the link receivers are clocked to that
   arrival, not to the edge at the ``clk`` pin. The arrival below is the
   range over every register of both levels and every SRAM clock pin, flat
-  and extracted, on the layout of release 2.0's release run. It is about
-  0.1 ns later at ss than in releases 1.2 and 1.3 (5.254 to 5.801 ns at ss,
-  2.925 to 3.248 ns at tt, 1.945 to 2.152 ns at ff), since the top and its
-  clock tree were rebuilt, so the engine array's clock must move with it.
-  The partitions' registers, which drive the engine ports, arrive at 5.50
-  to 5.79 ns at ss.
+  and extracted, on release 3.0's layout. It is the same at both grades,
+  since the clock tree is one. The partitions' registers, which drive the
+  engine ports, arrive at 5.66 to 5.99 ns at ss.
 
   .. list-table::
      :header-rows: 1
@@ -191,20 +188,40 @@ Clocks and resets
        - register and SRAM clock arrival (ns)
        - mean (ns)
      * - ss_100C_1v60
-       - 5.35 to 5.92
-       - 5.62
+       - 5.48 to 6.03
+       - 5.80
      * - tt_025C_1v80
-       - 2.98 to 3.32
-       - 3.13
+       - 3.06 to 3.39
+       - 3.23
      * - ff_n40C_1v95
-       - 1.98 to 2.23
-       - 2.10
+       - 2.04 to 2.27
+       - 2.16
 
-* Port budgets at the pins, from that arrival: hit lanes 4.4 ns input delay
-  and 4.4 ns output delay on ``hit_ready``, engine ports 5.0 ns output delay
-  and 5.0 ns input delay on ``eng_ready``, AXI4-Lite 11.3 ns in and out
-  against 25 ns, other ports 5.0 ns in ``func`` and 16 ns of 40 ns in
-  ``shift``, each at most and with a minimum of 0.0 ns.
+* Port budgets at the pins, from that arrival, each at most and with a
+  minimum of 0.0 ns:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ports
+       - 80 MHz (12.5 ns)
+       - 90 MHz (11.111 ns)
+     * - hit lanes in, ``hit_ready`` out
+       - 4.4 ns
+       - 3.92 ns
+     * - engine ports out, ``eng_ready`` in
+       - 5.0 ns
+       - 4.45 ns
+     * - AXI4-Lite in and out, against ``s_axi_aclk``
+       - 11.3 ns of 25
+       - 10.05 ns of 22.222
+     * - other ports in ``func``
+       - 5.0 ns
+       - 4.45 ns
+     * - every port in ``shift``
+       - 16 ns of 40
+       - 16 ns of 40
+
 * Both resets are synchronized inside the block, and they may be asserted
   and released in any order, each alone or both together. ``rst_n`` must be
   low for at least 4 ``clk`` cycles and ``s_axi_aresetn`` for at least 2
@@ -343,32 +360,43 @@ Power
 ``VPWR`` and ``VGND`` run on met4 straps up the block and met5 straps across
 it. The chip grid joins the met5 straps at their east and west ends, and the
 block's static drop was computed with its sources only there. The figures
-below are from the sign-off runs of the release layout. The 3% drop
-limit per rail is shared as 2.0% for the top and 1.0% for the partition,
-because their drops add. Sign-off counts each SRAM at its Liberty power on
-the workload plus an allowance of 8 mW, so the block's figure is made of the
-top's own cells (22.59 mW in release 2.0, 22.54 mW in release 1.3), the
-SRAMs' Liberty power (35.53 mW), the SRAM allowance (8 x 8 mW) and the four
-partitions (4 x 5.93 mW).
+below are from the sign-off runs of release 3.0's layout at each grade. The
+3% drop limit per rail is shared as 2.0% for the top and 1.0% for the
+partition, because their drops add. Sign-off counts each SRAM at its Liberty
+power on the workload plus an allowance of 8 mW at 80 MHz and 9 mW at
+90 MHz, so the block's figure is made of the top's own cells, the SRAMs'
+Liberty power, the allowance and the four partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - 80 MHz
+     - 90 MHz
      - source
    * - power on the sustained workload, whole block
-     - 145.8 mW at tt_025C_1v80 in release 2.0 (145.8 mW in release 1.3,
-       145.6 mW in release 1.2)
+     - 146.1 mW (145.9 mW in release 2.1)
+     - 164.3 mW
      - sign-off power of the top, with each partition copy's own run
-   * - power of one partition copy
-     - 5.93 mW
+   * - the top's own cells
+     - 22.71 mW
+     - 25.54 mW
+     - sign-off power of the top less its macros
+   * - SRAMs, Liberty power and allowance
+     - 35.52 + 8 x 8 mW
+     - 39.94 + 8 x 9 mW
+     - sign-off power of the top
+   * - one partition copy
+     - 5.96 mW
+     - 6.71 mW
      - sign-off power of the partition
    * - static drop of the top
-     - 0.34% on VPWR, 0.31% on VGND, against 2.0%
+     - 0.35% on VPWR, 0.31% on VGND, against 2.0%
+     - 0.39% on VPWR
      - sign-off IR of the top
    * - stacked drop at each partition's supply pins
-     - at most 0.129%, against 3%
+     - at most 0.130%, against 3%
+     - at most 0.146%
      - the project's stacked drop check
 
 Left to the chip
@@ -384,5 +412,6 @@ Left to the chip
   which carries no obstruction, or from the GDS.
 * The SRAM timing figures rest on the kit's typical-only view, derated to the
   slow and fast corners by the standard cells' delay ratios. The lookup read
-  path, the one that binds, had 2.11 ns of slack at ss on the routed top.
+  path, the one that binds, has 2.33 ns of slack at ss at 80 MHz and 1.64 ns
+  at 90 MHz on release 3.0's layout, flat.
   These are estimates.
