@@ -1613,7 +1613,10 @@ global route of the new top (-0.178 ns).
      - the partition closes at 90 MHz with the released scripts
 
 The SRAM columns, feed stages, clock balance and slew limits are unchanged,
-since no path class called for them.
+since no path class called for them. On the release layout the worst flat
+path at 90 MHz is a lane input into a buffer entry's clock gate, +0.246 ns
+at ss, and the top's own worst runs from the alignment's target register to
+lane 3's ready flop, +0.273 ns. The release record gives every class.
 
 
 Planned size
