@@ -928,8 +928,9 @@ every printed figure under that name.
        3.0 floorplan plus 0.25 ns, within the bound of V2, and ``scan_en``
        is held to the shift budget in the partition's flow (the
        specification's Speed grade 90 MHz).
-     - ``hdn_quadrant_90``'s sign-off and the flat budget check at 90 MHz
-       in the release run of release 3.0
+     - ``hdn_quadrant_90``'s sign-off (PASS) and the flat budget check at
+       90 MHz (pass, least margin 0.110 ns) in the release run of release 3.0
+       at ``3057314``
    * - V2
      - Closing at 90 MHz need not meet the 80 MHz set: with a feed run
        lengthened to 1.9 mm a top feed path of 4.6 ns passes at 90 MHz and
@@ -939,9 +940,9 @@ every printed figure under that name.
      - Each port keeps B80 - 1.389 <= B90 <= B80 - dE, stated in the
        specification and checked by the project's flat timing check at both
        grades.
-     - the flat check at both grades in the release run, and
-       ``make check-flat-bound-fails``, which fails on a set with the lane
-       inputs at 2.8 ns
+     - the flat check at both grades in the release run (every bound line
+       passes), and ``make check-flat-bound-fails``, which fails on a set
+       with the lane inputs at 2.8 ns, as it must
    * - V3
      - Misses of the bench in ``tb/pending`` and of other checks in
        ``signoff/pending`` make two lists, and sign-off, which reads one,
@@ -949,4 +950,5 @@ every printed figure under that name.
      - serious
      - While ``tb/pending`` is locked it is the project's one list of open
        items, and ``signoff/pending`` is removed.
-     - sign-off of the four configurations in CI and in the release run
+     - sign-off of the four configurations in CI (passed at ``09ba0cf``)
+       and in the release run (four SIGNOFF PASS, ``tb/pending`` empty)

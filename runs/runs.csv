@@ -93,3 +93,4 @@ grade90_t3,ace41ea,hdn_top,grt,-3.209,-38.143,0.232,,,,15279,ace41ea with the la
 grade90_t4,ace41ea,hdn_top,grt,0.145,0.000,0.258,,,,15279,t3 with every kept input port buffer at the row nearest its pin
 grade90_t5,70f2cc7,hdn_top,route,0.344,0.000,0.070,0,0,,15644,lane stage catch-up test and pass decision from registered values; flat at 90 MHz on the flow's extraction +0.344 ss; provisional budget set fails lane_hit by 0.053 and lane_ready by 0.084
 grade90_q6,80f153d,hdn_quadrant,route,0.059,0.000,0.126,0,0,,,partition on the derived 90 MHz set (lane inputs 4.0; lane_ready 4.45; engine 5.85 and 5.95; rst_n 4.3; scan 8.95); worst scan_in in func
+release_3_0_3057314,3057314,both,signoff,0.246,0.000,0.042,0,0,269970,15683,release run of release 3.0 from a clean checkout (make signoff exit 0; 40 min): hdn_quadrant; hdn_quadrant_90; hdn_top and hdn_top_90 SIGNOFF PASS; WNS is flat at 90 MHz (80 MHz +1.155; top own +0.273 at 90 and +1.292 at 80); power 146.08 and 164.32 mW; own cells 22.71 and 25.54 mW; every own check passes at both grades
