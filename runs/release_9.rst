@@ -173,7 +173,9 @@ Not run in this record
 ----------------------
 
 Mutants and coverage at 90 MHz (the RTL and bench are the same as at
-80 MHz). The hand-off (``make handoff``, 28 views) and ``make checks-fail``
-ran after it in the same checkout. CI (``.ci/run`` with an empty HOME)
+80 MHz). The hand-off (``make handoff``, 28 views, with ``func`` and ``view``
+constraints at both grades) and ``make checks-fail`` (every check fails on
+its bad input, the bound check on a 90 MHz lane input budget of 2.8 ns
+included) ran after it in the same checkout and exited 0. CI (``.ci/run`` with an empty HOME)
 passed at ``09ba0cf``, whose design files are the same, in 13.3 minutes
 (799 s).
