@@ -140,6 +140,15 @@ The target reaches all eight lanes' catch-up masks, so its fan-out tree
 takes most of the path. Flat at 90 MHz the worst is ``hit_data[112]`` into
 lane 4's buffer entry gate (+0.246 ns), the lane's push decision.
 
+``hdn_top``, setup at ss (sign-off's report, cut)::
+
+  Startpoint: hit_data[112] (input port clocked by clk)
+  Endpoint: gen_lane[4].u_lane_in.gen_entry[1].u_gate.u_cell
+      10.3540 ^ input external delay (4.4 ns after the mean arrival)
+      14.8054 v gen_lane[4].u_lane_in.gen_entry[1].u_gate.u_cell/GATE
+      16.0972   data required time
+      1.2919   slack (MET)
+
 Hold at ff, both grades (sign-off's report)::
 
   Startpoint: hit_data[136] (input port clocked by clk)
