@@ -1563,10 +1563,11 @@ again.
      - 8.95
      - 2.161
 
-The minimums and the ``shift`` maximums are those of the 80 MHz set. The
-cut therefore falls on the top where it has room (scan, engine and reset
-paths, 1.2 to 2.1 ns of unused share at 90 MHz) and on the partition's lane
-paths by 1.1 to 1.3 ns, which the partition's repair at 11.111 ns takes up.
+The minimums and the ``shift`` maximums are those of the 80 MHz set. Of the
+1.389 ns cut, the top takes 1.3 ns on ``rst_n`` and 0.7 to 0.8 ns on the
+engine and scan paths beyond their pins' own 0.55 ns, where its share had
+room, and the partition takes 1.1 to 1.3 ns on the lane paths and under
+0.14 ns on the rest, which its repair at 11.111 ns takes up.
 
 ``scan_en`` switches only in ``shift``. The partition's flow gives it an input
 delay of zero and bounds it from the pin by the 18.7 ns that the shift
