@@ -950,5 +950,6 @@ every printed figure under that name.
      - serious
      - While ``tb/pending`` is locked it is the project's one list of open
        items, and ``signoff/pending`` is removed.
-     - sign-off of the four configurations in CI (passed at ``09ba0cf``)
+     - sign-off of the four configurations in CI (passed at ``09ba0cf`` and
+       ``b59cb31``)
        and in the release run (four SIGNOFF PASS, ``tb/pending`` empty)

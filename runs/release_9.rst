@@ -187,4 +187,5 @@ constraints at both grades) and ``make checks-fail`` (every check fails on
 its bad input, the bound check on a 90 MHz lane input budget of 2.8 ns
 included) ran after it in the same checkout and exited 0. CI (``.ci/run`` with an empty HOME)
 passed at ``09ba0cf``, whose design files are the same, in 13.3 minutes
-(799 s).
+(799 s), and at ``b59cb31``, which records this run, in 10.6 minutes
+(635 s).

@@ -39,8 +39,8 @@ SIGNOFF PASS for all four configurations: `hdn_quadrant` and
 `hdn_quadrant_90` (29 checks each), `hdn_top` and `hdn_top_90` (31 checks
 each). Every own check passes at both grades, the locked bench passes in both
 simulators at both periods, and every target below is met. CI (`.ci/run`
-with an empty HOME) passed in 13.3 minutes at `09ba0cf`, whose design files
-are the release commit's.
+with an empty HOME) passed in 10.6 minutes at `b59cb31`, the commit that
+records the release run.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ derates and are estimates.
 | static IR drop, stacked | 3% | 0.130% (top alone 0.346% against 2.0%) | 0.129% | 0.146% (top alone 0.389%) | sign-off, `make checks` |
 | locked bench, both simulators | pass | 12 of 12 runs in each | 12 of 12 | 12 of 12 runs in each at 11.111 ns | `make sim`, `make sim-verilator` |
 | mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 19 of 20; 97.3% of lines, 93.3% of branches | 27, 19; 97.3%, 93.1% | not run (the same RTL and bench) | sign-off |
-| CI (`.ci/run`, empty HOME), the grade's lock, design and bench groups included | 20 minutes or less | passed in 13.3 minutes (at `09ba0cf`) | 13.7 minutes | included | `.ci/run` |
+| CI (`.ci/run`, empty HOME), the grade's lock, design and bench groups included | 20 minutes or less | passed in 10.6 minutes (at `b59cb31`) | 13.7 minutes | included | `.ci/run` |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off |
 | outline, channels, pin order, partition pins | unchanged | unchanged | unchanged | unchanged | floorplan, `make checks` |
 
