@@ -170,32 +170,44 @@ Clocks and resets
 =================
 
 * ``s_axi_aclk`` must be ``clk`` divided by two outside the block, with
-  rising edges aligned at the pins. The two clocks are timed together, so
-  the chip's clock tree must keep that alignment within the skew that the
-  block's constraints assume.
-* Every port delay counts from the mean clock arrival at the block's
-  registers, so the engine array and the link receivers are clocked to that
-  arrival, not to the edge at the ``clk`` pin. The arrival below is the
-  range over every register of both levels and every SRAM clock pin, flat
-  and extracted, on release 3.0's layout. It is the same at both grades,
-  since the clock tree is one. The partitions' registers, which drive the
-  engine ports, arrive at 5.66 to 5.99 ns at ss.
+  rising edges aligned at the pins. The constraints create both clocks at
+  their pins with rising edges at 0, and the only allowance between them is
+  the 0.375 ns setup and 0.05 ns hold uncertainty that every path has.
+  Crossings run in both directions, each with a hold check, so the rising
+  edge of ``s_axi_aclk`` at its pin must be within 0.05 ns of that of
+  ``clk``, early or late.
+* Every port delay counts from the mean arrival of its clock at the block's
+  registers, so the engine array, the link receivers and the AXI master are
+  clocked to that arrival, not to the edge at the pin. The arrivals below
+  are ranges over every register of both levels and every SRAM clock pin
+  for ``clk``, and over every register for ``s_axi_aclk``, flat and
+  extracted, on release 3.0's layout (run record "Release run 3.0"). They
+  are the same at both grades, since the clock tree is one. The partitions'
+  registers, which drive the engine ports, arrive at 5.66 to 5.99 ns at ss.
 
   .. list-table::
      :header-rows: 1
 
      * - corner
-       - register and SRAM clock arrival (ns)
+       - ``clk`` arrival at registers and SRAMs (ns)
+       - mean (ns)
+       - ``s_axi_aclk`` arrival at registers (ns)
        - mean (ns)
      * - ss_100C_1v60
        - 5.48 to 6.03
        - 5.80
+       - 5.58 to 5.75
+       - 5.67
      * - tt_025C_1v80
        - 3.06 to 3.39
        - 3.23
+       - 3.07 to 3.14
+       - 3.10
      * - ff_n40C_1v95
        - 2.04 to 2.27
        - 2.16
+       - 2.04 to 2.09
+       - 2.06
 
 * Port budgets at the pins, from that arrival, each at most and with a
   minimum of 0.0 ns:
@@ -320,7 +332,8 @@ After a core reset:
 
 * Every bit reads 0 until the alignment has started, and then every lane of
   the alignment set reads 1 from the same edge. A lane enabled late in the
-  alignment stays out of the set, seeks from the start and joins as above.
+  alignment stays out of the set, seeks from the edge after the start and
+  joins as above.
 * A lane whose first marker is older than the target may need up to 31
   events of its link to reach it. If every bit still reads 0 after 32
   events of the links, an enabled link sends no marker and holds the

@@ -429,9 +429,11 @@ long a sender holds ``hit_valid`` or its data.
   lane has), and for one cycle after the first marker of a lane that is
   enabled while the target is being fixed (the specification's edges A+1
   and A+2),
-* while the tag of the last marker that the lane accepted is 15 ahead,
-  modulo 32, of the position of some other lane, or 16 ahead where the
-  lane's own marker made that distance (the lead limit),
+* while the lane's position (the tag of the last marker that it wrote) is
+  15 ahead, modulo 32, of the position of some other lane, or 16 ahead where
+  the lane's own marker made that distance (the lead limit, with the cycle
+  after a marker that the lane drops given under the specification's Lead
+  limit),
 * while an enabled lane that is joining again waits after its joining
   marker, and for one cycle after each marker that it accepts while it
   seeks (see Lane enable),
@@ -572,14 +574,16 @@ Every transfer accepted after the B handshake therefore uses the new value.
 A lane that is enabled again joins at an event boundary. It discards its
 link's transfers up to and including its joining marker, the first marker
 whose tag m is 0 to 15 ahead of the network's position R (modulo 32), and
-its first event into the network is m+1. R is the tag of the last marker
-that the oldest joined lane has accepted, as it stood three ``clk`` edges
-earlier, or, with no lane joined, the newest position of any lane. A lane is
-joined from the start after the alignment, or from its joining marker, until
-it is disabled. A joining marker must also not be older than the lane's own
-position. The specification's section on lane enable defines the positions,
-gives the edge at which each lane sees a change of R, and covers lanes that
-join or go off at the same edge.
+its first event into the network is m+1. R is the position of the oldest
+joined lane (the tag of the last marker that it wrote), as it stood three
+``clk`` edges earlier, or, with no lane joined, the newest position of any
+lane. A marker that a joined lane drops leaves its position as it was, and
+the specification's Lead limit gives the one cycle in which the lead limit
+reads it. A lane is joined from the start after the alignment, or from its
+joining marker, until it is disabled. A joining marker must also not be
+older than the lane's own position. The specification's section on lane
+enable defines the positions, gives the edge at which each lane sees a
+change of R, and covers lanes that join or go off at the same edge.
 
 .. list-table:: First event of a lane that is enabled again
    :header-rows: 1
@@ -603,8 +607,8 @@ join or go off at the same edge.
      - Read as behind, and discarded until its tags come round.
    * - every other lane disabled
      - Joins by the same rule against the newest position. If its link is
-       ahead, the block itself closes the events R+1 to m, one per cycle,
-       and each reaches every port as a marker without hits.
+       ahead, the block itself closes the events R+1 to m, at most one per
+       cycle, and each reaches every port as a marker without hits.
    * - enabled and disabled again before it has joined
      - Nothing of its link entered the network.
 
@@ -671,7 +675,7 @@ Core reset), and a read with P = S+3 returns 0 in every bit.
        high from J+1; the specification's alignment gives J)
      - bit n of a lane of the set is 1 for P >= J, 0 for P < J. A lane
        outside the set (disabled, or enabled at A+3 or later) reads 0 at the
-       start and seeks from it
+       start, and an enabled one seeks from J+1
    * - a seeking lane that accepts its joining marker with tag m at edge X
      - it tests the marker at X+1 and is waiting from there. If its own
        position is already m and it writes no marker of its own, it joins
@@ -690,14 +694,14 @@ Core reset), and a read with P = S+3 returns 0 in every bit.
      - after the start, the lane seeks from C+3, and the bit stays 0 until
        it joins. During an alignment a lane enabled at A+2 or earlier joins
        the set and reads 1 from the start, and one enabled at A+3 or later
-       seeks from the start
+       seeks from J+1
    * - a core reset
      - 0 in every bit for P+1 >= S+4 until the start after the alignment
    * - an AXI reset
      - no change of itself. The enables become 0xFF from K+1 (see AXI
        reset): after the start a lane that was off seeks from K+1 and reads
        0 until it joins, and during an alignment it joins the set or seeks
-       from the start, as for an enable write
+       from J+1, as for an enable write
 
 No read is accepted while either domain is in reset (see Resets), so the
 first read after a core reset returns 0 in every bit until the alignment
@@ -807,13 +811,13 @@ Requests that meet
      - Performed in the order in which they were accepted. The later one
        wins.
    * - a counter clear and a count
-     - Hits accepted before the AW or W handshake that completes the clear
-       write are not in the counter afterwards. Hits accepted after the B
-       handshake are. Hits accepted in between may or may not be.
+     - Hits accepted at or before the AW or W handshake that completes the
+       clear write are not in the counter afterwards. Hits accepted at or
+       after the B handshake are. Hits accepted in between may or may not be.
    * - a counter read and a count
-     - The value counts every hit accepted before the AR handshake and none
-       accepted after the R handshake. Hits in between may or may not be
-       counted.
+     - The value counts every hit accepted up to and including the AR
+       handshake and none accepted at or after the R handshake. Hits in
+       between may or may not be counted.
    * - a lane enable write and a lane transfer (hit or marker)
      - The transfer is handled with the old enable at ``clk`` edges up to C+2
        and with the new one from C+3, where C is the edge of the later of the
@@ -839,7 +843,8 @@ Requests that meet
        Either way the register holds 0xFF from S'+2 on.
    * - a complete write (AW and W) and AR, pending together while the slave
        is idle
-     - The write goes first.
+     - The write goes first, unless AW and W are both valid for the first
+       time at the edge of the AR handshake. The read then goes first.
    * - AW or W alone and AR, pending together while the slave is idle
      - The order is free.
    * - two FIFO heads that need one node output
@@ -868,10 +873,11 @@ Requests that meet
      - A write that has not reached the core is dropped whole and one that
        has reached it is performed whole. No B is given for either.
    * - a lane transfer and the lead limit
-     - The lane holds ``hit_ready`` low while its last accepted tag leads
-       another lane's by 15 or 16, and accepts again a few edges after the
-       slowest lane accepts its next marker, at the edge that the
-       specification gives under Lead limit.
+     - The lane holds ``hit_ready`` low while its position (the tag of the
+       last marker that it wrote) leads another lane's by 15 or 16, and
+       accepts again a few edges after the slowest lane accepts its next
+       marker, at the edge that the specification gives under Lead limit,
+       which also gives the cycle after a marker that the lane drops.
 
 
 Engine-port order

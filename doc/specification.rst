@@ -288,8 +288,8 @@ are the alignment set: every lane whose enable is 1, until the target is
 fixed. A lane that is disabled leaves the set at once. A lane that is
 enabled again before the target is fixed starts again at step 1 with its
 next marker, because its link has moved on. A lane that is enabled after
-the target is fixed stays out and seeks after the start, as under Lane
-enable.
+the target is fixed stays out and seeks from the edge after the start, as
+under Lane enable.
 
 #. Each lane of the set accepts and discards every transfer up to and
    including its first marker. That marker's tag is the lane's alignment
@@ -321,7 +321,7 @@ edge that samples ``rst_n`` high again, from the alignment positions of the lane
 enabled at edge A+1. A lane that is disabled at A+1 or earlier has no say in
 T. A lane that is enabled at A+1 or A+2 joins the set without a say in T
 and holds up the start until it has reached T by step 3. A lane that is
-enabled at A+3 or later stays out and seeks after the start. The lanes of
+enabled at A+3 or later stays out and seeks from J+1. The lanes of
 the set become joined at edge J, three edges after the last lane of the set
 has reached T, and their ``hit_ready`` is high from edge J+1. A lane reaches T
 at A+3 if its alignment position is T, at the edge after its first marker if
@@ -343,7 +343,8 @@ still discarding, a second reset during alignment finds the lanes no further
 apart than the first did, so repeated resets cannot widen the gap.
 
 A lane outside the set accepts and discards every transfer during the
-alignment. With every lane disabled, the alignment waits, and no traffic
+alignment. It discards its transfer at J too, and an enabled one seeks from
+J+1. With every lane disabled, the alignment waits, and no traffic
 enters the network. An enabled lane whose link is dead holds the alignment
 until it is disabled.
 
@@ -424,7 +425,7 @@ buffer is not full and (R - p) mod 32 is 1 to 15, it writes a marker with tag
 p+1 into its buffer, so its position rises by one. A pop in the same cycle
 does not count as room, which keeps the lookup's pop off this path. A waiting lane stops at
 p = m. With no lane joined, a waiting lane also moves towards m on its own,
-one marker per cycle while the lead limit allows. These markers carry only
+at most one marker per cycle while the lead limit allows. These markers carry only
 their tag, like every marker, and pass the lookup and the nodes as markers
 from the link would. Because such a lane writes every tag in sequence and
 never passes the R that it sees, a node never drops a joined lane's marker
@@ -2116,7 +2117,7 @@ The models rest on the following readings of the lane rules.
   R that is two events old, as finding 2 below shows.
 * At the start every copy holds T and shows the lanes of the set as joined.
   A lane that is enabled after the target is fixed therefore seeks against
-  T from the start edge and not against positions from before it.
+  T from the edge after the start and not against positions from before it.
 * A lane that writes a hit before it is disabled and joins again in the same
   event adds its later hits to that event. Both belong to the event that its
   next marker closes.

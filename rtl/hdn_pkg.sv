@@ -2,7 +2,7 @@
 package hdn_pkg;
 
   // SIZING
-  localparam int NODE_FIFO_DEPTH = 3;     // every node FIFO, 2 to 3 allowed
+  localparam int NODE_FIFO_DEPTH = 3;     // every node FIFO, 3 for the credit rule
 
   // HIT WORD
   localparam int HIT_W     = 28;

@@ -189,3 +189,34 @@ included) ran after it in the same checkout and exited 0. CI (``.ci/run`` with a
 passed at ``09ba0cf``, whose design files are the same, in 13.3 minutes
 (799 s), and at ``b59cb31``, which records this run, in 10.6 minutes
 (635 s).
+
+AXI clock arrival
+-----------------
+
+The integration notes give the arrival of ``s_axi_aclk`` at its registers
+beside that of ``clk``. Release 3.0's layout was built again for it: a
+fresh clone of ``3057314`` on another machine with the same tool versions,
+``make signoff-build`` on four threads (13 minutes), then the sign-off
+command on ``hdn_quadrant`` and ``hdn_top``::
+
+  SIGNOFF PASS hdn_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS hdn_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Their record checks passed 16 of 16 and 18 of 18 items against
+``runs/signoff.csv``, so the layout is the release layout. The arrivals
+were read with a scratch script, not part of the repository, that loads
+the flat design as the clock skew check does (both netlists and
+sign-off's parasitics of each corner, ``func``) and takes each register
+clock pin's arrival midway between early and late:
+
+============  ===========================  ===========================
+corner        ``clk``, 23,683 pins (ns)    ``s_axi_aclk``, 116 pins (ns)
+============  ===========================  ===========================
+ss_100C_1v60  5.475 to 6.033, mean 5.801   5.576 to 5.748, mean 5.671
+tt_025C_1v80  3.060 to 3.385, mean 3.232   3.067 to 3.141, mean 3.103
+ff_n40C_1v95  2.037 to 2.270, mean 2.163   2.041 to 2.087, mean 2.062
+============  ===========================  ===========================
+
+The ``clk`` figures equal those that the integration notes already gave.
+The 116 ``s_axi_aclk`` pins are the AXI slave's registers and its reset
+synchronizer.
