@@ -89,6 +89,38 @@ drop (0.35% on VPWR), slew and capacitance, port skew (0.475 ns against
 crossings, mutants (27 of 30, 19 of 20) and coverage (97.4% of lines,
 93.3% of branches).
 
+Open items keyed to their items
+-------------------------------
+
+The first rows of ``tb/pending`` for the top's hold misses were keyed
+``slack:hold/*``, so they covered every mode and corner. To key them to
+the items that fail, the layout was built again on another machine with
+the same tool versions, from the design files of commit ``62f3155`` (the
+same as ``5b89ecf``'s for every stage), and signed off. The partitions'
+record checks passed 16 of 16 items, and the tops' figures equal those
+above. The tops' reports name four hold items, on one path::
+
+  fail hold/shift/tt_025C_1v80: -0.03666 ns (at least 0), hit_data[90] to gen_lane[3].u_lane_in.gen_entry[0].data_q[6]$_DFF_P_/D
+  fail hold/shift/ff_n40C_1v95: -0.063849 ns (at least 0), hit_data[90] to gen_lane[3].u_lane_in.gen_entry[0].data_q[6]$_DFF_P_/D
+  fail hold/func/tt_025C_1v80: -0.03666 ns (at least 0), hit_data[90] to gen_lane[3].u_lane_in.gen_entry[0].data_q[6]$_DFF_P_/D
+  fail hold/func/ff_n40C_1v95: -0.063849 ns (at least 0), hit_data[90] to gen_lane[3].u_lane_in.gen_entry[0].data_q[6]$_DFF_P_/D
+
+With rows for the two ``func`` items alone, both tops read SIGNOFF FAIL
+on the ``shift`` items, which the ``*`` had covered without naming them.
+Each grade now has a row for each of the four items. The setup row at
+90 MHz already named ``setup/func/ss_100C_1v60``. The goal rows name a
+figure, which has no mode or corner. A second sign-off of the four
+configurations at commit ``f65b11b`` read::
+
+  SIGNOFF PASS hdn_quadrant: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS hdn_quadrant_90: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF OPEN hdn_top (not signed off): 29 passed; open: slack, goals; not applicable: frozen, rebuilt, faults
+  SIGNOFF OPEN hdn_top_90 (not signed off): 29 passed; open: slack, goals; not applicable: frozen, rebuilt, faults
+
+A top run between the two failed the levels check, since a comment changed
+in ``rtl/hdn_pkg.sv`` after the partitions' sign-off. The partitions were
+signed off again before the runs above.
+
 Path classes
 ------------
 

@@ -103,3 +103,5 @@ lookup_read_s7,a639a5a,hdn_top,signoff slack,0.251,,-0.007,,,,,measured ss read 
 sram_views_1,162cc74,sram,characterization,,,,,,,,views from ngspice on the reduced schematic netlist collected from stopped runs: read 3.46 ns at 5 fF and 4.92 at 60 fF after the falling edge at ss; valid end 1.94 ns at ff; setup 0.30 and hold 0.56 bounds at ss; the extracted netlist in single reads: 9.05 ns at ss with a 16 ns low phase and no word read with the 80 MHz low phase
 release_3_1_route1,6f632a3,hdn_top,route,,,,,,,,fresh clone; routed ECO with 0.15 ns hold margin on every path added 793 hold cells and legalizing ran 239 sites short (DPL-0038) in the 94% full lane 3 guide
 release_3_1_build,5b89ecf,both,signoff,-0.293,,-0.064,0,0,285397,16321,release 3.1 first layout (ECO hold margin 0.11 with 0.15 on port paths; guides dropped in the ECO): partitions PASS; hdn_top FAIL (hold -0.064 at ff on a lane 3 input; goals cell area 285397 and own power 25.98 mW); hdn_top_90 FAIL (setup -0.293 on lane 3 inputs; the same hold; own power 29.23 mW); WNS is hdn_top_90 at ss (80 MHz +0.616)
+release_3_0_rebuild,3057314,both,signoff,1.292,,0.042,0,0,269970,15683,release 3.0 built again on another machine with the same tool versions for the s_axi_aclk arrival: hdn_quadrant and hdn_top PASS with record checks equal (16 and 18 items); s_axi_aclk at its 116 registers 5.576 to 5.748 ns at ss (clk 5.475 to 6.033)
+release_3_1_rebuild,62f3155,both,signoff,-0.293,,-0.064,0,0,285397,16321,release 3.1 first layout built again from the same design files: the same figures; hold misses named per item (func and shift at ff and tt on one lane 3 input); tops FAIL on the shift items with func-only pending rows and OPEN with all four
