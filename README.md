@@ -81,7 +81,7 @@ that the extracted netlist shows to be optimistic.
 | bench, both simulators | pass | 12 of 12 runs in each | 12 of 12 runs in each at 11.111 ns | 12 of 12 | `make sim`, `make sim-verilator` |
 | mutants, coverage | 85% of 30, 70% of 20; 90% | 27 of 30, 19 of 20; 97.4%, 93.3% | not run (the same RTL and bench) | 27 of 30, 19 of 20; 97.3%, 93.3% | sign-off |
 | SRAM views' timer reading at each corner (own check) | pass | 50 checks at each corner | the same views | none | `make sram-views-check` |
-| CI (`.ci/run`, empty HOME) | 20 minutes or less | 14.2 minutes at `66f298d`, on a loaded machine | included | 10.6 minutes | `.ci/run` |
+| CI (`.ci/run`, empty HOME) | 20 minutes or less | 11.8 minutes (707 s) at `fc41202` | included | 10.6 minutes | `.ci/run` |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | sign-off |
 
 ## Open items and known weaknesses
